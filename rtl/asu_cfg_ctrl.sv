@@ -1,0 +1,192 @@
+// Configuration controller, core side of the crossing
+
+module asu_cfg_ctrl (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            fabric_rst_n,
+
+  input  logic            req,
+  input  logic [14:0]     req_addr,
+  input  logic            req_write,
+  input  logic [31:0]     req_wdata,
+  output logic            ack,
+  output logic            ack_error,
+  output logic [31:0]     ack_rdata,
+  output logic            ready,
+
+  output logic [4:0]      cfg_valid,
+  output logic            cfg_write,
+  output logic [13:0]     cfg_addr,
+  output logic [31:0]     cfg_wdata,
+  input  logic [4:0]      cfg_done,
+  input  logic [4:0]      cfg_error,
+  input  logic [4:0][31:0] cfg_rdata
+);
+
+  localparam logic [31:0] ASU_ID = 32'h4153_5501;
+  localparam int          POOL   = 4;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    SERVE,
+    ACKNOWLEDGE
+  } state_t;
+
+  state_t      state;
+  logic        req_sync;
+  logic        fabric_rst_n_sync;
+  logic        fabric_reset;
+  logic        orphan;
+
+  logic [14:0] access_addr;
+  logic        access_write;
+  logic [31:0] access_wdata;
+
+  logic [1:0]  region;
+  logic        id_access;
+  logic        allot_access;
+  logic        top_error;
+  logic [4:0]  target;
+  logic [13:0] target_addr;
+
+  logic        take;
+  logic        answered;
+  logic        served;
+  logic [31:0] served_rdata;
+  logic        served_error;
+
+  // Synchronize the request and the fabric reset
+  asu_sync u_req_sync (
+    .clk (clk),
+    .d   (req),
+    .q   (req_sync)
+  );
+
+  asu_sync u_fabric_reset_sync (
+    .clk (clk),
+    .d   (fabric_rst_n),
+    .q   (fabric_rst_n_sync)
+  );
+
+  assign fabric_reset = !fabric_rst_n_sync;
+
+  // Take a request only once req has been seen low since the last reset
+  assign take = (state == IDLE) && ready && req_sync && !fabric_reset;
+
+  // Decode the word address
+  assign region       = access_addr[14:13];
+  assign id_access    = access_addr[12:0] == 13'h0000;
+  assign allot_access = access_addr[12:0] == 13'h0001;
+  assign top_error    = !allot_access && (access_write || !id_access);
+
+  always_comb begin
+    target      = '0;
+    target_addr = {1'b0, access_addr[12:0]};
+    case (region)
+      2'b00, 2'b01: begin
+        target[{1'b0, access_addr[13:12]}] = 1'b1;
+        target_addr                = {2'b00, access_addr[11:0]};
+      end
+      2'b10: begin
+        target[POOL] = 1'b1;
+      end
+      default: begin
+        target[POOL] = allot_access;
+        target_addr  = 14'h2000;
+      end
+    endcase
+  end
+
+  // Collect the answer of the partition in service
+  assign served       = |(cfg_done & cfg_valid);
+  assign served_error = |(cfg_error & cfg_valid);
+
+  always_comb begin
+    served_rdata = '0;
+    for (int unit = 0; unit < 5; unit++)
+      served_rdata = served_rdata | ({32{cfg_valid[unit]}} & cfg_rdata[unit]);
+  end
+
+  // Top registers answer at once
+  assign answered = (state == DECODE) && !fabric_reset && (target == '0);
+
+  // Control state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state     <= IDLE;
+      ack       <= 1'b0;
+      ready     <= 1'b0;
+      orphan    <= 1'b0;
+      cfg_valid <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (take)
+            state <= DECODE;
+        end
+        DECODE: begin
+          if (fabric_reset) begin
+            state <= IDLE;
+          end else if (target == '0) begin
+            state <= ACKNOWLEDGE;
+            ack   <= 1'b1;
+          end else begin
+            state     <= SERVE;
+            cfg_valid <= target;
+          end
+        end
+        SERVE: begin
+          if (fabric_reset)
+            orphan <= 1'b1;
+          if (served) begin
+            cfg_valid <= '0;
+            orphan    <= 1'b0;
+            if (orphan || fabric_reset) begin
+              state <= IDLE;
+            end else begin
+              state <= ACKNOWLEDGE;
+              ack   <= 1'b1;
+            end
+          end
+        end
+        ACKNOWLEDGE: begin
+          if (fabric_reset || !req_sync) begin
+            state <= IDLE;
+            ack   <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+      // An access cut off by a fabric reset keeps the slave out until it has ended
+      if (fabric_reset && (state != IDLE || req_sync))
+        ready <= 1'b0;
+      else if (state == IDLE && !req_sync && !fabric_reset)
+        ready <= 1'b1;
+    end
+  end
+
+  // Copy the held access and drive the shared buses
+  always_ff @(posedge clk) begin
+    if (take) begin
+      access_addr  <= req_addr;
+      access_write <= req_write;
+      access_wdata <= req_wdata;
+    end
+    if (state == DECODE) begin
+      cfg_write <= access_write;
+      cfg_addr  <= target_addr;
+      cfg_wdata <= access_wdata;
+    end
+    if (answered) begin
+      ack_error <= top_error;
+      ack_rdata <= top_error ? 32'd0 : ASU_ID;
+    end else if (state == SERVE && served) begin
+      ack_error <= served_error;
+      ack_rdata <= served_rdata;
+    end
+  end
+
+endmodule
