@@ -7,27 +7,31 @@ hit against that member and read the member's action entry from a shared
 pool. The pool aligns each entry into the lane's quarter of a 1,024-bit
 action bus. The block runs at 1.125 GHz (889 ps) and returns every result
 exactly 18 cycles after its match result. What you see at the ports and in
-the address map is given in the interface page (ASU interface). This page is
-the specification of the inside: partitions, pipeline, configuration path,
-floorplan and clocking.
+the address map is given in the interface page (ASU interface). This page
+specifies the inside of the block and derives its main sizes and margins.
 
 Levels
 ------
 
-============== ============ ===================== =====================================
-Level          Module       Instances             Memories
-============== ============ ===================== =====================================
-Top            ``asu``      one                   none of its own
-Lane           ``asu_lane`` ``u_lane0``..``u_lane3`` one ``fakeram_256x128`` (group),
-                                                  one ``fakeram_256x64`` (member), four
-                                                  ``fakeregfile_128x64`` (counters)
-Pool           ``asu_pool`` ``u_pool``            eight ``fakeram_256x128`` (banks)
-============== ============ ===================== =====================================
+============== ============ ============================ =====================================
+Level          Module       Instances                    Memories
+============== ============ ============================ =====================================
+Top            ``asu``      one                          none of its own
+Lane           ``asu_lane`` ``u_lane0`` to ``u_lane3``   one ``fakeram_256x128`` (group),
+                                                         one ``fakeram_256x64`` (member), four
+                                                         ``fakeregfile_128x64`` (counters)
+Pool           ``asu_pool`` ``u_pool``                   eight ``fakeram_256x128`` (banks)
+============== ============ ============================ =====================================
 
 The lane is hardened once and placed four times. Its parameter ``MAX_GROUP``
 (the width of the live-member bitmap) has its value as the default in
 ``asu_lane``, because the top instantiates the hardened block without
 overrides.
+
+``MAX_GROUP`` is 64. You may set it anywhere from 48 to 80 once the first
+synthesis has shown the lane's area, and ``LANE_INFO`` reads the value back.
+The group entry always stores an 80-bit bitmap, and bits from ``MAX_GROUP``
+up are kept but never selected.
 
 Clocks and resets
 -----------------
@@ -80,6 +84,202 @@ stage 15 to 18 each data register is clocked when its valid bit or the
 previous cycle's valid bit is set, or while the core reset is asserted, and
 loads zeros whenever its valid bit is low. The valid, error and context
 registers of these stages have a synchronous reset.
+
+Tables
+------
+
+The field layouts and addresses of every table are in ASU interface, Address
+map. The macros hold the tables as follows.
+
+========= =============================== ==============================================
+Table     Macros                          Entry ``e``, or pool word ``W``
+========= =============================== ==============================================
+Group     one ``fakeram_256x128``         Row ``e``
+Member    one ``fakeram_256x64``          Row ``e[8:1]``, bits ``32e[0]+31:32e[0]``
+Counter   four ``fakeregfile_128x64``     Macro ``e[8:7]``, row ``e[6:0]``
+Pool      eight ``fakeram_256x128``       Bank ``2W[10:9] + W[0]``, row ``W[8:1]``
+========= =============================== ==============================================
+
+The member macro has no write mask. A member write therefore reads its row,
+replaces one half and writes the row back, which takes two free cycles of the
+member port. Group and pool entries are committed whole from a staging
+register, and counters are written whole by the update pipeline.
+
+Selection
+---------
+
+A group lookup reads its group entry in stage 3, and stages 5 to 8 turn the
+entry into a member index. The bitmap is cut to ``MAX_GROUP`` bits and split
+into bytes. For byte ``j``, ``p_j`` is its number of set bits and ``s_j`` the
+number of set bits in all bytes below it.
+
+===== ==========================================================================
+Stage Registered result
+===== ==========================================================================
+5     ``p_j`` and ``s_j`` for every byte, and the live count ``c``, all from the macro output
+6     ``n = (h * c) >> 16``, the top bits of a 16 by 7 bit product
+7     The byte ``j`` with ``s_j <= n < s_j + p_j``, its eight bits and the rank ``r = n - s_j``
+8     The bit ``t`` of that byte with exactly ``r`` set bits below it, and the member ``(base + 8j + t) mod 512``, or the fallback member when ``c = 0``
+===== ==========================================================================
+
+Because ``n < c``, exactly one byte meets the condition of stage 7, and that
+byte has at least one set bit. Stage 7 compares ``n`` with every byte
+boundary in parallel, so no stage searches the bitmap bit by bit.
+
+For example, a group with base 500, live bits 1, 4, 9, 10 and 20 (bitmap
+0x00100612) and a hash of 0xC000 resolves as follows.
+
+============================= ===========================================
+Quantity                      Value
+============================= ===========================================
+Live count ``c``              5
+``n``                         ``(0xC000 * 5) >> 16 = 3``
+``p_j`` for bytes 0, 1, 2     2, 2, 1
+``s_j`` for bytes 0, 1, 2     0, 2, 4
+Selected byte, rank           Byte 1 (0x06), ``r = 1``
+Bit within the byte           ``t = 2``, so ``i = 10``
+Member                        ``(500 + 10) mod 512 = 510``
+============================= ===========================================
+
+A member pointer skips the group table. Its index (pointer bits 8:0) is
+delayed to stage 9, where both paths meet. Pointer errors are decoded in
+stage 2 and travel with the request as ``req_error``. They read no table and
+count no hit.
+
+Counter update
+--------------
+
+Every lookup without a pointer error, and every counter access from the
+configuration port, passes through the lane's update pipeline as one
+operation. An operation reads its counter on the edge that ends stage 9 and
+writes it back on the edge that ends stage 12, three edges later.
+
+============= ===================================================================
+Edge          Work
+============= ===================================================================
+End of 9      The counter macro samples the read address
+End of 10     The sum register (stage 11) loads the operand plus the addends
+End of 11     The write-back register (stage 12) loads the sum
+End of 12     The counter macro writes the sum
+============= ===================================================================
+
+The addends are one packet and ``max(0, length + overhead)`` bytes. The
+overhead comes from the member entry, which the member macro returns in
+stage 10 together with the counter. Both members of the row are clamped in
+parallel, and index bit 0 picks one.
+
+Hits on one member are legal in consecutive cycles, so the operand must be
+the newest value of the counter. While in stage 9, an operation compares its
+counter index with the three operations ahead of it.
+
+============================== ======================== ============================================
+Operation ahead, same index    Where its value is       How the operand gets it
+============================== ======================== ============================================
+One cycle ahead                Still being added        From the sum register, directly, in stage 10
+Two cycles ahead               Sum register             Registered in stage 9, used in stage 10
+Three cycles ahead             Write-back register      Registered in stage 9, used in stage 10
+Four or more cycles ahead      Written                  From the counter macro's read data
+============================== ======================== ============================================
+
+The youngest match wins. The three-ahead case needs forwarding because its
+write and the later read fall on one edge, and the macro then returns the
+old word. Only the operand select and the adders lie in the loop from the
+sum register back to itself. The loop must close in one cycle without a
+multicycle exception, so the adders are parallel-prefix adders and the loop
+is placed between the counter macros.
+
+A counter access from the configuration port waits for a free stage-9 slot
+(a cycle in which stage 9 holds no hit) and enters there. A read adds
+nothing and writes nothing back. Its stage-11 value is the answer, with the
+low word returned and the high word kept as the snapshot. A write takes the
+staged 64-bit value as its operand and writes it back. Hits behind either
+kind forward from it as from a hit, so no hit is ever half-applied.
+
+Pool read
+---------
+
+The pool serves one request per lane in every cycle.
+
+===== ==========================================================================
+Stage Work
+===== ==========================================================================
+12    Request register. The pointer splits into pair ``p[12:11]``, word ``k = p[10:2]`` and offset ``o = p[1:0]``. Ownership is checked against ``POOL_ALLOT``, the entry is checked against the window and the pair end, and the bank rows are formed.
+13    Each pair takes the request of the lane that owns it, if that lane asked for it, and registers its two bank addresses.
+14    Bank data (macro outputs).
+15    The window is ordered, shifted down by ``32 * o`` bits and cut to ``32 * (w + 1)`` bits.
+===== ==========================================================================
+
+Word ``k`` of a pair lies in the pair's even bank when ``k`` is even and in
+its odd bank when ``k`` is odd, at row ``k[8:1]``. The window needs words
+``k`` and ``k + 1``, one from each bank.
+
+===================== ================= ================= =====================
+``k``                 Even bank row     Odd bank row      Low half of window
+===================== ================= ================= =====================
+Even                  ``k[8:1]``        ``k[8:1]``        Even bank
+Odd, below 511        ``k[8:1] + 1``    ``k[8:1]``        Odd bank
+511                   Not read          255               Odd bank, high half zero
+===================== ================= ================= =====================
+
+Ownership is decided once, in stage 12, against the allotment of that cycle,
+and the decision travels with the request. No later stage reads
+``POOL_ALLOT``.
+
+An entry of ``w + 1`` words at offset ``o`` must lie inside the window, and
+at ``k = 511`` inside word 511 alone.
+
+============ ====== ========================== =======================
+Entry width  ``w``  Offsets, ``k`` below 511   Offsets, ``k = 511``
+============ ====== ========================== =======================
+32 bits      0      0 to 3                     0 to 3
+64 bits      1      0 to 3                     0 to 2
+96 bits      2      0 to 3                     0 and 1
+128 bits     3      0 to 3                     0
+160 bits     4      0 to 3                     None
+192 bits     5      0 to 2                     None
+224 bits     6      0 and 1                    None
+256 bits     7      0                          None
+============ ====== ========================== =======================
+
+A lookup outside these rules still reads its pair, returns zeros beyond the
+window or the pair and sets ``action_error`` (ASU interface, Action results).
+
+Two single-port banks cannot deliver three words in one cycle. An entry with
+``o + w > 7`` covers words ``k``, ``k + 1`` and ``k + 2``, and words ``k``
+and ``k + 2`` lie in the same bank on different rows. That bank reads one
+row per cycle, and its owning lane may read it again in the very next cycle,
+so a second read would break the fixed latency. The requirement that entries
+start at any 32-bit offset therefore holds only for entries of up to 160
+bits. It stays an open item, and the table compiler must follow the rule
+above (ASU integration notes, Placing action entries).
+
+Return crossbar
+---------------
+
+Stage 15 holds one aligned entry per pair. The first level of the crossbar
+is a 4:1 select in front of stage 16, where each lane takes the entry of the
+pair that served it, or zero when no pair was read. The second level is the
+route from stage 16 to stage 17, which registers word ``j`` of lane ``l`` at
+its ALU position ``4j + l`` along the pool's north edge.
+
+The select is small, but each lane's 256 bits must spread across the whole
+width of the pool, so the crossbar's wires set its size. With the selects on
+the pool's vertical center line and the pair columns about 50 um to either
+side, the estimate is as follows.
+
+====================================================================================== ===========
+Quantity                                                                               Estimate
+====================================================================================== ===========
+Pair outputs to the selects, 1,024 wires of about 50 um                                51 mm
+Selected words to their ALU positions, 1,024 wires of about 34 um                      35 mm
+Horizontal track length per um of band height (M4 and M6, half usable, 134 um wide)    2.4 mm
+Band height that the wires need                                                        36 um
+Band height that its 2,200 registers and selects need at 50% density                   18 um
+====================================================================================== ===========
+
+The crossbar therefore takes a band of about 36 um along the pool's north
+edge, above the banks, and the band is set by routing, not by cells. Its
+real height is to be measured at the first global route of the pool.
 
 Partition ports
 ---------------
@@ -146,6 +346,11 @@ Port               Dir  Width Edge   Function
 ``scan_out``       out  4     south
 ================== ==== ===== ====== ==========================================
 
+Each partition output comes straight from a register, and each input reaches
+a register, or a clock gate's enable, through at most a few gates. Every
+boundary path is therefore one register-to-register path on ``clk``, and
+its budget is derived under Port budgets.
+
 Configuration path
 ------------------
 
@@ -196,6 +401,345 @@ high get ERROR. The top maps lane ``l``'s window (``0x4000l`` to
 ``0x4000l + 0x3FFF``) to lane ``l``, 0x10000 to 0x17FFF to the pool
 memory, and 0x18004 to ``POOL_ALLOT``.
 
+A partition serves each access on the memory port that it needs, in the
+first cycle that lookups leave free. The 256-cycle limit counts from the
+cycle in which the partition first sees ``cfg_valid`` high.
+
+======================================= ==============================================================
+Access                                  Free cycle that it takes
+======================================= ==============================================================
+Group read or commit                    Stage 3 holds no group lookup
+Member read                             Stage 9 holds no lookup
+Member write                            Two such cycles, one to read the row and one to write it
+Counter read or commit                  Stage 9 holds no lookup, and the access enters the update pipeline
+Pool read or commit                     Stage 13 does not read the word's bank
+Registers, staging writes, snapshot     None, served at once
+======================================= ==============================================================
+
+Floorplan
+---------
+
+The top is a rectangle whose north edge is 1.5 times its height. The pool
+sits in the middle under the action bus pins, and the lanes take the four
+corners. Lanes 0 and 1 are placed as drawn (R0), and lanes 2 and 3 are
+mirrored about the vertical axis (MY), so every lane turns its request edge
+to the pool. Pair ``p`` lies beside lane ``p``, which owns it after reset.
+
+::
+
+     match, lanes 0 and 1     action bus in ALU order, bit 0 west     match, lanes 2 and 3
+    +-------------------------------------------------------------------------------------+
+    | north strip, 12 um: port registers of stages 1 and 18                               |
+    +---+---------------+---+-----------------------------------+---+---------------------+
+    |   | u_lane0 (R0)  |   | crossbar band                     |   | u_lane2 (MY)        |
+    |   | 107 x 110     |   |                                   |   | 107 x 110           |
+    |   |               |   | banks 0 1     aligners  banks 4 5 |   |                     |
+    | W +---------------+ V |                                   | V +---------------------+
+    |   | channel       |   |               requests            |   | channel             |
+    |   +---------------+   |                                   |   +---------------------+
+    |   | u_lane1 (R0)  |   | banks 2 3     aligners  banks 6 7 |   | u_lane3 (MY)        |
+    |   | 107 x 110     |   |                                   |   | 107 x 110           |
+    |   |               |   | u_pool, 134 x 232                 |   |                     |
+    +---+---------------+---+-----------------------------------+---+---------------------+
+    | south channel, 12 um: clock trunk, configuration, resets, scan                       |
+    +-------------------------------------------------------------------------------------+
+     west edge: ahb_*, clocks, resets, scan_*, test_mode                 top: 384 x 256 um
+
+Every channel is 12 um wide.
+
+==================================== ================================================================
+Channel                              Contents
+==================================== ================================================================
+North strip                          Port registers of stages 1 and 18, drivers of the match routes to lanes 1 and 3
+West channel (W)                     AHB-Lite slave, clock-domain crossing, reset synchronizers, configuration fan-out
+South channel                        Clock trunk, configuration, resets, scan and ``scan_en`` to every partition
+Channels beside the pool (V)         Request crossings, and branches of the clock and configuration to lanes 0 and 2
+Channels between the lanes           Clock, configuration, scan and reset to the south edges of lanes 0 and 2
+==================================== ================================================================
+
+Over the pool the top has only M7, which is vertical, so every east-west
+route of the top runs in the north strip or the south channel. Over the lanes
+the top has M6 and M7. Match results for lanes 1 and 3 cross lanes 0 and 2 on
+M7, where no repeater can stand, so they start from strong drivers in the
+north strip.
+
+======= ================== =========================================================================
+Level   Edge               Pins
+======= ================== =========================================================================
+Top     North              Match inputs above their lane column, action outputs above the pool, bit 0 at the west end
+Top     West               AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan, ``test_mode``
+Lane    North              Match inputs
+Lane    Pool side          Requests (east in R0)
+Lane    South              Clock, reset, configuration and scan
+Pool    North              Action outputs in ALU order, bit 0 at the west end
+Pool    West, east         Requests from lanes 0 and 1, and from lanes 2 and 3
+Pool    South              Clock, reset, configuration and scan
+======= ================== =========================================================================
+
+The 1,104 action pins fit above the pool on every other M5 track, which gives
+about 1,400 places in 134 um.
+
+Outlines
+~~~~~~~~
+
+A partition's utilization counts cells, taps and macros over its core. Cell
+area grows by 8 to 24% from the scan netlist to the routed layout, so the
+first outlines take the full 24%. Routed utilization then lands at most
+about four points below the target, and never above it. The outlines are set
+again from the first routed layouts at RTL freeze. The cell areas below
+assume 19,000 cells in each partition, at about 0.36 um2 for a scan flop and
+0.085 um2 for a gate, with flops a sixth of the lane's cells and a fifth of
+the pool's.
+
+==================================== ================ ================
+Quantity                             Lane             Pool
+==================================== ================ ================
+Macro area                           3,230 um2        11,236 um2
+Scan netlist cell area (estimate)    2,500 um2        2,700 um2
+Routed cell area, 24% more           3,100 um2        3,350 um2
+Utilization target                   54%              47%
+Core area                            11,720 um2       31,030 um2
+Outline (width x height)             107 x 110 um     134 x 232 um
+Utilization at 24% growth            53.8%            46.9%
+Utilization at 8% growth             50.4%            45.5%
+==================================== ================ ================
+
+The heights follow from the top's shape. With lane height ``h``, lane core
+area ``a`` and pool core area ``A``, the pool is two lanes and a channel high,
+and the top adds the north strip and the south channel:
+
+::
+
+    H = 2h + 36
+    W = 2a / h + A / (2h + 12) + 36 = 1.5 H
+
+This gives ``h`` = 110 um and a top of 384 x 256 um. The outlines are core
+areas, and each floorplan script adds its edge margin and rounds them to the
+placement grid. The top's own cells (about 10,000, estimate) stand in the
+channels, which have about 20,000 um2 between them.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+In the lane, the group macro lies near the north-west corner beside the match
+inputs, and the member macro at the south end of the request edge. The four
+counter macros stand in two columns that face the update loop between them,
+and the loop's strip keeps a placement density of about 45% for revision B.
+
+In the pool, pairs 0 and 1 form the west column and pairs 2 and 3 the east
+column, with macro pins facing the center. Each pair's aligner stands beside
+it, the request registers of each lane at its edge, and the crossbar band
+along the north edge.
+
+Every level routes up to its own top layer, supplies included: lanes to M5,
+the pool to M6 and the top to M7.
+
+Port budgets
+------------
+
+Each boundary path runs from a register in one level to a register in
+another. Its usable time is the period less the setup uncertainty, 864 ps,
+shared in three legs: the driver's (clock pin to output pin), the top's (pin
+to pin) and the receiver's (input pin to register, setup included). Each leg
+counts from the mean clock arrival at its own registers and carries its own
+registers' deviation from that mean.
+
+The top's leg follows from its route. A repeated route is taken at 600 ps/mm
+on M6 and M7 and at 800 ps/mm on M4 and M5, at the slow corner. These figures
+are estimates from static timing of a chain of BUFx12 repeaters (RVT) at
+their best spacing of 150 to 200 um, with the slow-corner Liberty and the
+platform's resistance and capacitance for minimum-width wires (about
+12 ohm/um and 0.16 fF/um on M6 and M7, 20 ohm/um and 0.18 fF/um on M4 and
+M5). The chain gave about 555 and 735 ps/mm, and the figures above add the
+5% derate and a loss for repeaters that can stand only in channels. Wires are
+this slow because minimum-width wires at this node are highly resistive and
+the slow corner runs at 0.63 V. SLVT repeaters are about 30% faster but count
+against the 35% SLVT limit. The figures are to be measured on the first routed
+top.
+
+The legs are set as follows.
+
+#. The top's leg is its route at 600 ps/mm, plus 30% for detours and
+   repeater positions, plus 40 ps for variation on the clock branches that
+   the two ends do not share (see Clocking).
+#. The driver and the receiver share the rest, with 75 ps more for the
+   driver. That is the difference between a flop's clock-to-output (about
+   110 ps) and its setup time (about 35 ps) at the slow corner.
+#. The lane's budgets cover the worst of its four copies.
+
+The numbers below are provisional and in ps. The partitions' constraints
+hold the figures in force.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 10 10 11 11
+
+   * - Path
+     - Top route, worst copy
+     - Route estimate
+     - Top leg
+     - Driver leg
+     - Receiver leg
+   * - Match results, top stage 1 to lane stage 2
+     - 135 um over lane 0 or 2 on M7
+     - 80
+     - 150
+     - 395
+     - 319
+   * - Requests, lane stage 11 to pool stage 12
+     - 20 um across a channel
+     - 12
+     - 60
+     - 440
+     - 364
+   * - Action bus, pool stage 17 to top stage 18
+     - 15 um into the north strip
+     - 9
+     - 60
+     - 440
+     - 364
+   * - Configuration and reset, top to lane
+     - 500 um to lane 2
+     - 300
+     - 430
+     - 255
+     - 179
+   * - Completion and read data, lane to top
+     - 500 um from lane 2
+     - 300
+     - 430
+     - 255
+     - 179
+   * - Configuration and reset, top to pool
+     - 200 um
+     - 120
+     - 200
+     - 370
+     - 294
+   * - Completion and read data, pool to top
+     - 200 um
+     - 120
+     - 200
+     - 370
+     - 294
+
+A partition's input delay is the usable time less its receiver leg, and its
+output delay the usable time less its driver leg. Minimum delays are zero,
+so each side guards its own hold against the mean clock arrival.
+
+========= ============================================================ ========= ==============
+Level     Ports                                                        Kind      Maximum (ps)
+========= ============================================================ ========= ==============
+Lane      ``match_valid``, ``match_data``                              Input     545
+Lane      ``req_*``                                                    Output    424
+Lane      ``rst_n``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,       Input     685
+          ``cfg_wdata``
+Lane      ``cfg_done``, ``cfg_error``, ``cfg_rdata``                   Output    609
+Pool      ``req_*``                                                    Input     500
+Pool      ``action_*``                                                 Output    424
+Pool      ``rst_n``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,       Input     570
+          ``cfg_wdata``
+Pool      ``cfg_done``, ``cfg_error``, ``cfg_rdata``                   Output    494
+========= ============================================================ ========= ==============
+
+The top's smallest margin is on the configuration routes to lane 2, where
+its 430 ps leg holds the 300 ps route and 40 ps of clock variation with
+90 ps to spare. The top's own ports have the specification's delays, which
+leave the following times inside the block.
+
+========================== ================ ==================================
+Ports                      External delay   Left inside, after uncertainty
+========================== ================ ==================================
+``match_*`` to stage 1     400 ps           464 ps
+Stage 18 to ``action_*``   445 ps           419 ps
+``ahb_*`` inputs           1.0 ns           1,425 ps
+``ahb_*`` outputs          1.1 ns           1,325 ps
+========================== ================ ==================================
+
+Scan ports are timed in shift mode only, at the 10 ns period.
+
+Clocking
+--------
+
+The core clock enters on the west edge at ``clk``. The top's tree runs its
+trunk east along the south channel and taps the south-edge clock pins of
+lanes 1 and 3 and of the pool. Branches climb the two channels beside the
+pool to the clock pins of lanes 0 and 2 and to the port registers in the
+north strip. The top's registers in the west channel hang near the root.
+
+Each partition builds its own tree from its ``clk`` pin to one
+insertion-delay target, shared by the lane and the pool, so the top balances
+a single latency at its five taps and at its own registers. The target is the
+larger of the two partitions' own insertion delays (to be measured), and the
+other partition is padded to it. All four lane copies carry the same view and
+therefore the same latency.
+
+The clock paths of two partitions part in the top, and the 5% derate applies
+to everything after the split. With about 300 ps after the split on each side
+(estimate), a boundary path loses about 30 ps, which the 40 ps in the top's
+leg of every port budget covers.
+
+The SRAM clock pins are tapped about 50 ps ahead of the flops in their
+partition. The macros need 50 ps of hold at every corner, and the early clock
+gives every macro input that hold without delay buffers.
+
+============================== =========== ===============================================
+Path                           Setup       Hold
+============================== =========== ===============================================
+Register to macro input        50 ps less  50 ps more
+Macro output to register       50 ps more  50 ps less, covered by the macro's output delay
+============================== =========== ===============================================
+
+The paths into the macros come straight from address and data registers at
+the macro pins and have room to spare. The paths out of the macros (the data
+of stages 4, 10 and 14 into logic) are the long ones, and they gain.
+
+The fabric clock ``hclk`` serves only the west channel, where the AHB-Lite
+slave and the fabric side of the crossing stand. Only the request,
+acknowledge and ready levels and the synchronized fabric reset cross between
+``clk`` and ``hclk``, each through a two-flop synchronizer. The address,
+write flag, write data, read data and error flag cross without one, because
+the handshake holds them stable for at least two cycles of the receiving
+clock before they are copied. Their paths are bounded at one period of the
+receiving clock (889 ps into the core domain, 2.5 ns into the fabric domain)
+and have no hold check.
+
+Power grid
+----------
+
+Each level builds its grid up to its own top layer and hands its top straps
+to the level above as supply pins.
+
+======= ===================================================================================== ===============================================
+Level   Rails and straps                                                                      Supply pins
+======= ===================================================================================== ===============================================
+Lane    M1 and M2 rails, M5 straps across the cells and across the macros' M4 supply pins     M5 straps
+Pool    M1 and M2 rails, M5 and M6 straps                                                     M6 straps
+Top     M1 and M2 rails in the channels, M6 straps over the lanes, M7 straps everywhere       Fed where the chip's grid lands on the M7 straps
+======= ===================================================================================== ===============================================
+
+The specification allows a static drop of 2% on each rail. The drops of a
+partition and of the top add, so each level gets 1%, which is 7 mV of the
+0.7 V typical supply at which the drop is analyzed.
+
+The analysis counts each macro at the specification's power.
+
+======================== ============ ============== ==============
+Macro                    Power        Lane           Pool
+======================== ============ ============== ==============
+``fakeram_256x128``      4.0 mW       1, 4.0 mW      8, 32.0 mW
+``fakeram_256x64``       2.5 mW       1, 2.5 mW      None
+``fakeregfile_128x64``   3.0 mW       4, 12.0 mW     None
+Total                                 18.5 mW        32.0 mW
+======================== ============ ============== ==============
+
+The top's analysis loads each partition with the power of that partition's
+own sign-off run, which holds its macros and its logic at the workload's
+activity. The top's M7 straps must be sized for that whole load: four lanes,
+the pool and the top's own logic. The macros alone take 106 mW (about 150 mA
+at 0.7 V), and the logic power is to be measured. Strap widths and pitches
+are set from the first analysis at each level.
+
 Scan and clock gating
 ---------------------
 
@@ -208,3 +752,64 @@ Until the chains are stitched, each ``scan_out`` is tied low in the RTL.
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``asu_clock_gate``, with
 the test enable tied to ``scan_en``.
+
+================ ============ ======= ===============================================
+Top chains       Level        Clock   Contents
+================ ============ ======= ===============================================
+0 to 2           Top          clk     Core-domain flops of the top
+3                Top          hclk    Fabric-domain flops of the top
+4 to 7           ``u_lane0``  clk     Lane chains 0 to 3
+8 to 11          ``u_lane1``  clk     Lane chains 0 to 3
+12 to 15         ``u_lane2``  clk     Lane chains 0 to 3
+16 to 19         ``u_lane3``  clk     Lane chains 0 to 3
+20 to 23         ``u_pool``   clk     Pool chains 0 to 3
+================ ============ ======= ===============================================
+
+Chains are stitched by location after the first global placement, and the
+four chains of one level differ in length by at most one flop. No chain mixes
+clocks, so no lockup latch is needed. The chain lengths are to be measured
+from the stitched netlists. The ASAP7 scan flop has only an inverted output,
+so a chain inverts its data once for each such flop, and the scan shift test
+takes each chain's polarity from its netlist. In shift mode ``test_mode``
+holds both synchronized resets inactive and ``scan_en`` opens every clock
+gate.
+
+Data registers are gated as the pipeline section states. Clock gates also
+serve the staging registers, the snapshot and the configuration input
+registers, each enabled by its own load. Valid bits and state registers are
+never gated, because their reset must always take effect.
+
+Revision B
+----------
+
+Revision A wraps both counts. Revision B makes them saturate, as a functional
+change on the routed lane of about 70 gates and no new flops, with at most
+400 cells added or moved. Floorplan, macros, clock tree, pool and top stay
+frozen. Saturation forces every bit of a count to one when its adder carries
+out, which takes about three gate levels including the buffers that spread
+the carry over 36 or 28 bits.
+
+A gate level at the slow corner takes 25 to 30 ps in SLVT at a fanout of
+about four (NAND2 and AO21 in the slow-corner Liberty), so three levels need
+about 80 ps. Every path that ends at the counter sum register therefore keeps
+at least 80 ps of setup slack at sign-off in revision A. The saturation logic
+sits after the adders, so the rule covers the loop and also the paths from
+the macros, of which the one through the byte addend is the longest.
+
+============================================================= ================ ================
+Path into the sum register                                    Time used        Slack
+============================================================= ================ ================
+Sum register, operand select, adder (the loop)                about 450 ps     about 430 ps
+Counter macro, bank and forward select, adder                 about 590 ps     about 300 ps
+Member macro, addend and clamp, adder                         about 700 ps     about 180 ps
+============================================================= ================ ================
+
+These figures are estimates at about 27 ps a level with the 5% derate. The
+macro paths rest on the typical-only SRAM model with its 10% derate and the
+50 ps early clock. They are to be measured on the routed lane. In LVT the
+addend path would fall near 50 ps, so keep it in SLVT.
+
+The strip between the counter columns keeps a placement density of about
+45%, which leaves several hundred square microns beside the adders. Revision
+B's gates need about 10 um2 with their buffers. No spare cells are added,
+because every cell must serve revision A's function.
