@@ -35,39 +35,49 @@ module asu_pool_cfg (
   state_t       state_next;
 
   logic         write_q;
-  logic [13:0]  addr_q;
+  logic         register_q;
+  logic         allot_q;
+  logic [10:0]  entry_q;
+  logic [3:0]   column_q;
+  logic [7:0]   bank_q;
   logic [31:0]  wdata_q;
-  logic [7:0]   timer;
 
+  logic [7:0]   pending;
+  logic [7:0]   timer;
   logic [2:0]   mask;
   logic [10:0]  tag;
 
-  logic         register_access;
-  logic         allot_access;
-  logic [10:0]  entry;
-  logic [1:0]   column;
-  logic [2:0]   bank;
-  logic [127:0] bank_word;
+  logic         word_write;
+  logic         last_write;
   logic         staged_full;
-  logic         bank_free;
+  logic [127:0] bank_word;
+  logic [31:0]  column_word;
 
   logic         finish;
   logic         finish_error;
   logic [31:0]  finish_data;
   logic         stage_load;
   logic         mask_clear;
+  logic         to_wait;
 
-  // Split the word address
-  assign register_access = addr_q[13];
-  assign allot_access    = addr_q[12:0] == 13'h0000;
-  assign entry           = addr_q[12:2];
-  assign column          = addr_q[1:0];
-  assign bank            = {addr_q[12:11], addr_q[2]};
-  assign bank_row        = addr_q[10:3];
-  assign bank_word       = bank_rdata[bank];
-  assign bank_free       = !bank_busy[bank];
-  assign bank_write      = write_q;
-  assign staged_full     = (mask == 3'b111) && (tag == entry);
+  // Classify the access
+  assign word_write  = write_q && !register_q;
+  assign last_write  = word_write && column_q[3];
+  assign staged_full = (mask == 3'b111) && (tag == entry_q);
+
+  // Issue into the bank's first cycle without a lookup
+  assign bank_issue = pending & ~bank_busy;
+  assign bank_write = write_q;
+
+  // Select the addressed word of the bank read
+  always_comb begin
+    bank_word   = '0;
+    column_word = '0;
+    for (int bank = 0; bank < 8; bank++)
+      bank_word = bank_word | ({128{bank_q[bank]}} & bank_rdata[bank]);
+    for (int column = 0; column < 4; column++)
+      column_word = column_word | ({32{column_q[column]}} & bank_word[32*column +: 32]);
+  end
 
   // Sequence one access
   always_comb begin
@@ -76,34 +86,35 @@ module asu_pool_cfg (
     finish_error = 1'b0;
     finish_data  = '0;
     stage_load   = 1'b0;
-    mask_clear       = 1'b0;
+    mask_clear   = 1'b0;
+    to_wait      = 1'b0;
     case (state)
       IDLE: begin
         if (cfg_valid)
           state_next = DECODE;
       end
       DECODE: begin
-        if (register_access) begin
+        if (register_q) begin
           finish       = 1'b1;
-          finish_error = !allot_access;
-          finish_data  = (allot_access && !write_q) ? {24'd0, pool_allot} : '0;
+          finish_error = !allot_q;
+          finish_data  = (allot_q && !write_q) ? {24'd0, pool_allot} : '0;
         end else if (!write_q) begin
-          state_next = WAIT;
-        end else if (column != 2'd3) begin
+          to_wait = 1'b1;
+        end else if (!last_write) begin
           finish     = 1'b1;
           stage_load = 1'b1;
         end else if (staged_full) begin
-          state_next = WAIT;
+          to_wait    = 1'b1;
           stage_load = 1'b1;
-          mask_clear     = 1'b1;
+          mask_clear = 1'b1;
         end else begin
           finish       = 1'b1;
           finish_error = 1'b1;
-          mask_clear       = 1'b1;
+          mask_clear   = 1'b1;
         end
       end
       WAIT: begin
-        if (bank_free) begin
+        if (|bank_issue) begin
           if (write_q)
             finish = 1'b1;
           else
@@ -118,7 +129,7 @@ module asu_pool_cfg (
       end
       CAPTURE: begin
         finish      = 1'b1;
-        finish_data = bank_word[32*column +: 32];
+        finish_data = column_word;
       end
       DONE: begin
         state_next = IDLE;
@@ -127,17 +138,17 @@ module asu_pool_cfg (
         state_next = IDLE;
       end
     endcase
+    if (to_wait)
+      state_next = WAIT;
     if (finish)
       state_next = DONE;
   end
-
-  // Issue into the bank's first cycle without a lookup
-  assign bank_issue = {7'd0, state == WAIT && bank_free} << bank;
 
   // Control state
   always_ff @(posedge clk) begin
     if (reset) begin
       state      <= IDLE;
+      pending    <= '0;
       cfg_done   <= 1'b0;
       cfg_error  <= 1'b0;
       mask       <= '0;
@@ -147,32 +158,43 @@ module asu_pool_cfg (
       cfg_done <= finish;
       if (finish)
         cfg_error <= finish_error;
-      if (state == DECODE && register_access && allot_access && write_q)
+      if (to_wait)
+        pending <= bank_q;
+      else if (state_next != WAIT)
+        pending <= '0;
+      if (state == DECODE && register_q && allot_q && write_q)
         pool_allot <= wdata_q[7:0];
       if (mask_clear)
         mask <= '0;
-      else if (stage_load && tag == entry)
-        mask <= mask | (3'b001 << column);
+      else if (stage_load && tag == entry_q)
+        mask <= mask | column_q[2:0];
       else if (stage_load)
-        mask <= 3'b001 << column;
+        mask <= column_q[2:0];
     end
   end
 
-  // Access, staging and read data
+  // Copy the access, already decoded
   always_ff @(posedge clk) begin
     if (state == IDLE && cfg_valid) begin
-      write_q <= cfg_write;
-      addr_q  <= cfg_addr;
-      wdata_q <= cfg_wdata;
+      write_q    <= cfg_write;
+      register_q <= cfg_addr[13];
+      allot_q    <= cfg_addr[12:0] == 13'h0000;
+      entry_q    <= cfg_addr[12:2];
+      column_q   <= 4'b0001 << cfg_addr[1:0];
+      bank_q     <= 8'h01 << {cfg_addr[12:11], cfg_addr[2]};
+      bank_row   <= cfg_addr[10:3];
+      wdata_q    <= cfg_wdata;
     end
     if (state == DECODE)
       timer <= '0;
     else if (state == WAIT)
       timer <= timer + 8'd1;
-    if (stage_load)
-      stage_data[32*column +: 32] <= wdata_q;
+    for (int column = 0; column < 4; column++) begin
+      if (stage_load && column_q[column])
+        stage_data[32*column +: 32] <= wdata_q;
+    end
     if (stage_load && !mask_clear)
-      tag <= entry;
+      tag <= entry_q;
     if (finish)
       cfg_rdata <= finish_data;
   end

@@ -42,11 +42,12 @@ module asu_pool_pair #(
   logic [2:0]   width_s13;
   logic         clk_s13;
 
+  logic [7:0]   keep;
+
   logic         read_s14;
   logic         odd_s14;
-  logic         last_s14;
   logic [1:0]   offset_s14;
-  logic [2:0]   width_s14;
+  logic [7:0]   keep_s14;
   logic         clk_s14;
 
   logic [127:0] word_low;
@@ -131,6 +132,12 @@ module asu_pool_pair #(
     width_s13  <= hit_width;
   end
 
+  // Mark the columns inside the entry and before the end of the pair
+  always_comb begin
+    for (int column = 0; column < 8; column++)
+      keep[column] = (column <= int'(width_s13)) && !(last_s13 && column + int'(offset_s13) > 3);
+  end
+
   // Stage 14 pair state
   always_ff @(posedge clk) begin
     if (reset)
@@ -148,26 +155,23 @@ module asu_pool_pair #(
 
   always_ff @(posedge clk_s14) begin
     odd_s14    <= odd_s13;
-    last_s14   <= last_s13;
     offset_s14 <= offset_s13;
-    width_s14  <= width_s13;
+    keep_s14   <= keep;
   end
 
   // Order the two bank words into the window
+  // The even bank is not read at word 511 and holds an old word, which the
+  // column mask removes.
   assign word_low  = odd_s14 ? bank_rdata[1] : bank_rdata[0];
-  assign word_high = last_s14 ? '0 : (odd_s14 ? bank_rdata[0] : bank_rdata[1]);
+  assign word_high = odd_s14 ? bank_rdata[0] : bank_rdata[1];
   assign window    = {word_high, word_low};
 
-  // Shift by the offset and cut to the width
+  // Shift by the offset and cut to the entry
   assign shifted = window >> {offset_s14, 5'd0};
 
   always_comb begin
-    for (int column = 0; column < 8; column++) begin
-      if (column <= int'(width_s14))
-        masked[32*column +: 32] = shifted[32*column +: 32];
-      else
-        masked[32*column +: 32] = '0;
-    end
+    for (int column = 0; column < 8; column++)
+      masked[32*column +: 32] = {32{keep_s14[column]}} & shifted[32*column +: 32];
   end
 
   // Stage 15 aligned entry
