@@ -7,7 +7,7 @@ module asu_counter (
   input  logic        op_load,
   input  logic        op_hit,
   input  logic        op_write,
-  input  logic [1:0]  op_bank,
+  input  logic [8:0]  op_index,
   input  logic [8:0]  s9_index,
   input  logic [13:0] s10_length,
   input  logic [7:0]  s10_overhead_low,
@@ -18,20 +18,27 @@ module asu_counter (
   output logic [63:0] result_value
 );
 
-  // Stage 9: read address and operation kind
+  // Stage 9: read address, operation kind and matches with older operations
 
-  logic [3:0] s9_read_enable;
-  logic       s9_valid;
-  logic       s9_hit;
-  logic       s9_write;
-  logic       s9_clk;
+  logic [3:0]  s9_read_enable;
+  logic        s9_valid;
+  logic        s9_hit;
+  logic        s9_write;
+  logic        s9_match_10;
+  logic        s9_match_11;
+  logic        s9_match_12;
+  logic        s9_clk;
+  logic        s10_valid;
+  logic [8:0]  s10_index;
+  logic        s11_valid;
+  logic [8:0]  s11_index;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (reset) begin
         s9_read_enable[bank] <= 1'b0;
       end else begin
-        s9_read_enable[bank] <= op_load & (op_bank == 2'(bank));
+        s9_read_enable[bank] <= op_load & (op_index[8:7] == 2'(bank));
       end
     end
   end
@@ -43,9 +50,13 @@ module asu_counter (
     .gated_clk (s9_clk)
   );
 
+  // Compare the whole counter index one cycle early, against the operations that will be one, two and three stages ahead
   always_ff @(posedge s9_clk) begin
-    s9_hit   <= op_hit;
-    s9_write <= op_write;
+    s9_hit      <= op_hit;
+    s9_write    <= op_write;
+    s9_match_10 <= s9_valid & (s9_index == op_index);
+    s9_match_11 <= s10_valid & (s10_index == op_index);
+    s9_match_12 <= s11_valid & (s11_index == op_index);
   end
 
   assign s9_valid = |s9_read_enable;
@@ -54,7 +65,7 @@ module asu_counter (
 
   logic [3:0][63:0] bank_data;
   logic [3:0]       s12_write_enable;
-  logic [8:0]       s12_index;
+  logic [6:0]       s12_row;
   logic [63:0]      s12_value;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -64,29 +75,16 @@ module asu_counter (
       .read_addr    (s9_index[6:0]),
       .read_data    (bank_data[bank]),
       .write_enable (s12_write_enable[bank]),
-      .write_addr   (s12_index[6:0]),
+      .write_addr   (s12_row),
       .write_data   (s12_value)
     );
   end
 
   // Stage 10: find the newest value of the counter
 
-  logic        s10_valid;
-  logic [8:0]  s10_index;
-  logic        s11_valid;
-  logic        s12_valid;
-  logic [8:0]  s11_index;
   logic [63:0] s11_sum;
-  logic        s9_match_10;
-  logic        s9_match_11;
-  logic        s9_match_12;
   logic        s9_forward;
   logic [63:0] s9_forward_value;
-
-  // Compare the whole counter index with every operation still in flight
-  assign s9_match_10 = s10_valid & (s10_index == s9_index);
-  assign s9_match_11 = s11_valid & (s11_index == s9_index);
-  assign s9_match_12 = s12_valid & (s12_index == s9_index);
 
   // A write brings its own value; otherwise take the newer in-flight sum
   assign s9_forward = s9_write | s9_match_11 | s9_match_12;
@@ -236,11 +234,6 @@ module asu_counter (
   logic s12_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      s12_valid <= 1'b0;
-    end else begin
-      s12_valid <= s11_valid;
-    end
     for (int bank = 0; bank < 4; bank++) begin
       if (reset) begin
         s12_write_enable[bank] <= 1'b0;
@@ -258,7 +251,7 @@ module asu_counter (
   );
 
   always_ff @(posedge s12_clk) begin
-    s12_index <= s11_index;
+    s12_row   <= s11_index[6:0];
     s12_value <= s11_sum;
   end
 

@@ -277,7 +277,7 @@ module asu_lane #(
     .op_load           (s8_counts | (slot_grant & ~slot_member)),
     .op_hit            (s8_counts),
     .op_write          (slot_grant & ~slot_member & slot_write),
-    .op_bank           (slot_next_index[8:7]),
+    .op_index          (slot_next_index),
     .s9_index          (s9_index),
     .s10_length        (stage_length[10]),
     .s10_overhead_low  (member_row[23:16]),

@@ -3,19 +3,19 @@
 module asu_selector #(
   parameter int MAX_GROUP = 64
 ) (
-  input  logic         clk,
-  input  logic         scan_en,
-  input  logic         s4_valid,
-  input  logic         s5_valid,
-  input  logic         s6_valid,
-  input  logic         s7_valid,
-  input  logic         s4_group,
-  input  logic [8:0]   s4_member,
-  input  logic [15:0]  s4_hash,
+  input  logic                 clk,
+  input  logic                 scan_en,
+  input  logic                 s4_valid,
+  input  logic                 s5_valid,
+  input  logic                 s6_valid,
+  input  logic                 s7_valid,
+  input  logic                 s4_group,
+  input  logic [8:0]           s4_member,
+  input  logic [15:0]          s4_hash,
   input  logic [MAX_GROUP-1:0] s4_live,
-  input  logic [8:0]   s4_base,
-  input  logic [8:0]   s4_fallback,
-  output logic [8:0]   s8_member
+  input  logic [8:0]           s4_base,
+  input  logic [8:0]           s4_fallback,
+  output logic [8:0]           s8_member
 );
 
   function automatic int bits_for(input int value);
@@ -31,11 +31,71 @@ module asu_selector #(
   localparam int COUNT_WIDTH = bits_for(MAX_GROUP);
   localparam int INDEX_WIDTH = bits_for(BYTES - 1);
 
-  // Stage 5: prefix counts of the live bitmap
+  // Register clocks of stages 5 to 7
 
-  logic [BYTES*8-1:0]                        s4_bitmap;
-  logic [BYTES-1:0][3:0]                     s4_byte_count;
-  logic [BYTES:1][COUNT_WIDTH-1:0]           s4_prefix;
+  logic s4_group_valid;
+  logic s5_group;
+  logic s5_group_valid;
+  logic s6_group;
+  logic s6_group_valid;
+  logic s5_pass_clk;
+  logic s5_group_clk;
+  logic s6_pass_clk;
+  logic s6_group_clk;
+  logic s7_pass_clk;
+  logic s7_group_clk;
+
+  assign s4_group_valid = s4_valid & s4_group;
+  assign s5_group_valid = s5_valid & s5_group;
+  assign s6_group_valid = s6_valid & s6_group;
+
+  asu_clock_gate u_gate_s5_pass (
+    .clk       (clk),
+    .enable    (s4_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s5_pass_clk)
+  );
+
+  asu_clock_gate u_gate_s5_group (
+    .clk       (clk),
+    .enable    (s4_group_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s5_group_clk)
+  );
+
+  asu_clock_gate u_gate_s6_pass (
+    .clk       (clk),
+    .enable    (s5_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s6_pass_clk)
+  );
+
+  asu_clock_gate u_gate_s6_group (
+    .clk       (clk),
+    .enable    (s5_group_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s6_group_clk)
+  );
+
+  asu_clock_gate u_gate_s7_pass (
+    .clk       (clk),
+    .enable    (s6_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s7_pass_clk)
+  );
+
+  asu_clock_gate u_gate_s7_group (
+    .clk       (clk),
+    .enable    (s6_group_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s7_group_clk)
+  );
+
+  // Stage 5: live count and the count below each byte
+
+  logic [BYTES*8-1:0]     s4_bitmap;
+  logic [BYTES-1:0][3:0]  s4_byte_count;
+  logic [COUNT_WIDTH-1:0] s4_count;
 
   // Clear the bits above the group size
   always_comb begin
@@ -53,42 +113,20 @@ module asu_selector #(
     end
   end
 
-  // Sum the bytes below each byte boundary; the last sum is the live count
-  for (genvar byte_index = 1; byte_index <= BYTES; byte_index++) begin : g_prefix
-    always_comb begin
-      s4_prefix[byte_index] = '0;
-      for (int lower = 0; lower < byte_index; lower++) begin
-        s4_prefix[byte_index] = s4_prefix[byte_index] + COUNT_WIDTH'(s4_byte_count[lower]);
-      end
+  // Add all bytes
+  always_comb begin
+    s4_count = '0;
+    for (int byte_index = 0; byte_index < BYTES; byte_index++) begin
+      s4_count = s4_count + COUNT_WIDTH'(s4_byte_count[byte_index]);
     end
   end
 
-  logic                              s4_group_valid;
-  logic                              s5_group;
-  logic [8:0]                        s5_member;
-  logic [MAX_GROUP-1:0]              s5_bitmap;
-  logic [BYTES:1][COUNT_WIDTH-1:0]   s5_prefix;
-  logic [15:0]                       s5_hash;
-  logic [8:0]                        s5_base;
-  logic [8:0]                        s5_fallback;
-  logic                              s5_pass_clk;
-  logic                              s5_group_clk;
-
-  assign s4_group_valid = s4_valid & s4_group;
-
-  asu_clock_gate u_gate_s5_pass (
-    .clk       (clk),
-    .enable    (s4_valid),
-    .scan_en   (scan_en),
-    .gated_clk (s5_pass_clk)
-  );
-
-  asu_clock_gate u_gate_s5_group (
-    .clk       (clk),
-    .enable    (s4_group_valid),
-    .scan_en   (scan_en),
-    .gated_clk (s5_group_clk)
-  );
+  logic [8:0]             s5_member;
+  logic [MAX_GROUP-1:0]   s5_bitmap;
+  logic [COUNT_WIDTH-1:0] s5_count;
+  logic [15:0]            s5_hash;
+  logic [8:0]             s5_base;
+  logic [8:0]             s5_fallback;
 
   always_ff @(posedge s5_pass_clk) begin
     s5_group  <= s4_group;
@@ -97,7 +135,7 @@ module asu_selector #(
 
   always_ff @(posedge s5_group_clk) begin
     s5_bitmap   <= s4_live;
-    s5_prefix   <= s4_prefix;
+    s5_count    <= s4_count;
     s5_hash     <= s4_hash;
     s5_base     <= s4_base;
     s5_fallback <= s4_fallback;
@@ -107,36 +145,16 @@ module asu_selector #(
 
   logic [COUNT_WIDTH-1:0] s5_target;
   logic [15:0]            unused_fraction;
-  logic                   s5_group_valid;
 
   // The target is the integer part of hash / 65536 times the live count
-  assign {s5_target, unused_fraction} = {{COUNT_WIDTH{1'b0}}, s5_hash} * {16'b0, s5_prefix[BYTES]};
-  assign s5_group_valid = s5_valid & s5_group;
+  assign {s5_target, unused_fraction} = {{COUNT_WIDTH{1'b0}}, s5_hash} * {16'b0, s5_count};
 
-  logic                              s6_group;
-  logic [8:0]                        s6_member;
-  logic [MAX_GROUP-1:0]              s6_bitmap;
-  logic [BYTES-1:1][COUNT_WIDTH-1:0] s6_prefix;
-  logic [COUNT_WIDTH-1:0]            s6_target;
-  logic                              s6_empty;
-  logic [8:0]                        s6_base;
-  logic [8:0]                        s6_fallback;
-  logic                              s6_pass_clk;
-  logic                              s6_group_clk;
-
-  asu_clock_gate u_gate_s6_pass (
-    .clk       (clk),
-    .enable    (s5_valid),
-    .scan_en   (scan_en),
-    .gated_clk (s6_pass_clk)
-  );
-
-  asu_clock_gate u_gate_s6_group (
-    .clk       (clk),
-    .enable    (s5_group_valid),
-    .scan_en   (scan_en),
-    .gated_clk (s6_group_clk)
-  );
+  logic [8:0]             s6_member;
+  logic [MAX_GROUP-1:0]   s6_bitmap;
+  logic [COUNT_WIDTH-1:0] s6_target;
+  logic                   s6_empty;
+  logic [8:0]             s6_base;
+  logic [8:0]             s6_fallback;
 
   always_ff @(posedge s6_pass_clk) begin
     s6_group  <= s5_group;
@@ -145,20 +163,54 @@ module asu_selector #(
 
   always_ff @(posedge s6_group_clk) begin
     s6_bitmap   <= s5_bitmap;
-    s6_prefix   <= s5_prefix[BYTES-1:1];
     s6_target   <= s5_target;
-    s6_empty    <= s5_prefix[BYTES] == '0;
+    s6_empty    <= s5_count == '0;
     s6_base     <= s5_base;
     s6_fallback <= s5_fallback;
   end
 
-  // Stage 7: find the byte that holds the target member
+  // Byte boundaries: count below, then compare with the target
 
-  logic [BYTES*8-1:0]    s6_padded;
   logic [BYTES:0]        s6_reached;
-  logic [BYTES-1:0]      s6_select;
-  logic [7:0]            s6_byte;
-  logic [2:0]            s6_rank;
+  logic [BYTES-1:0][2:0] s6_offset;
+
+  assign s6_reached[0]     = 1'b1;
+  assign s6_reached[BYTES] = 1'b0;
+  assign s6_offset[0]      = s6_target[2:0];
+
+  // Each boundary count is only as wide as its largest value
+  for (genvar boundary = 1; boundary < BYTES; boundary++) begin : g_boundary
+    localparam int WIDTH = bits_for(8 * boundary);
+
+    logic [WIDTH-1:0] s4_below;
+    logic [WIDTH-1:0] s5_below;
+    logic [WIDTH-1:0] s6_below;
+
+    always_comb begin
+      s4_below = '0;
+      for (int lower = 0; lower < boundary; lower++) begin
+        s4_below = s4_below + WIDTH'(s4_byte_count[lower]);
+      end
+    end
+
+    always_ff @(posedge s5_group_clk) begin
+      s5_below <= s4_below;
+    end
+
+    always_ff @(posedge s6_group_clk) begin
+      s6_below <= s5_below;
+    end
+
+    assign s6_reached[boundary] = s6_target >= COUNT_WIDTH'(s6_below);
+    assign s6_offset[boundary]  = s6_target[2:0] - s6_below[2:0];
+  end
+
+  // Stage 7: pick the byte that holds the target member
+
+  logic [BYTES*8-1:0]     s6_padded;
+  logic [BYTES-1:0]       s6_select;
+  logic [7:0]             s6_byte;
+  logic [2:0]             s6_rank;
   logic [INDEX_WIDTH-1:0] s6_byte_index;
 
   always_comb begin
@@ -166,19 +218,12 @@ module asu_selector #(
     s6_padded[MAX_GROUP-1:0] = s6_bitmap;
   end
 
-  // Compare the target with every byte boundary
-  assign s6_reached[0]     = 1'b1;
-  assign s6_reached[BYTES] = 1'b0;
-  for (genvar byte_index = 1; byte_index < BYTES; byte_index++) begin : g_reached
-    assign s6_reached[byte_index] = s6_target >= s6_prefix[byte_index];
-  end
-
-  // The selected byte is the last boundary reached
+  // The selected byte is the last boundary that the target reaches
   for (genvar byte_index = 0; byte_index < BYTES; byte_index++) begin : g_select
     assign s6_select[byte_index] = s6_reached[byte_index] & ~s6_reached[byte_index+1];
   end
 
-  // Pick the byte, the rank inside it and its index
+  // Take its bits, its index and the rank of the target inside it
   always_comb begin
     s6_byte       = '0;
     s6_rank       = '0;
@@ -186,20 +231,12 @@ module asu_selector #(
     for (int byte_index = 0; byte_index < BYTES; byte_index++) begin
       if (s6_select[byte_index]) begin
         s6_byte       = s6_byte | s6_padded[8*byte_index +: 8];
+        s6_rank       = s6_rank | s6_offset[byte_index];
         s6_byte_index = s6_byte_index | INDEX_WIDTH'(byte_index);
-      end
-    end
-    if (s6_select[0]) begin
-      s6_rank = s6_target[2:0];
-    end
-    for (int byte_index = 1; byte_index < BYTES; byte_index++) begin
-      if (s6_select[byte_index]) begin
-        s6_rank = s6_rank | (s6_target[2:0] - s6_prefix[byte_index][2:0]);
       end
     end
   end
 
-  logic                   s6_group_valid;
   logic                   s7_group;
   logic [8:0]             s7_member;
   logic [7:0]             s7_byte;
@@ -208,24 +245,6 @@ module asu_selector #(
   logic                   s7_empty;
   logic [8:0]             s7_base;
   logic [8:0]             s7_fallback;
-  logic                   s7_pass_clk;
-  logic                   s7_group_clk;
-
-  assign s6_group_valid = s6_valid & s6_group;
-
-  asu_clock_gate u_gate_s7_pass (
-    .clk       (clk),
-    .enable    (s6_valid),
-    .scan_en   (scan_en),
-    .gated_clk (s7_pass_clk)
-  );
-
-  asu_clock_gate u_gate_s7_group (
-    .clk       (clk),
-    .enable    (s6_group_valid),
-    .scan_en   (scan_en),
-    .gated_clk (s7_group_clk)
-  );
 
   always_ff @(posedge s7_pass_clk) begin
     s7_group  <= s6_group;
@@ -276,7 +295,7 @@ module asu_selector #(
     end
   end
 
-  // Add the base with the upper bits selected by the low carry, modulo 512
+  // Add the base modulo 512, with the upper bits chosen by the carry of the lower three
   assign s7_low_sum    = {1'b0, s7_base[2:0]} + {1'b0, s7_position};
   assign s7_high_sum   = s7_base[8:3] + 6'(s7_byte_index);
   assign s7_high_carry = s7_high_sum + 6'd1;
