@@ -1,0 +1,78 @@
+# Stage checks
+
+# Stop on an endpoint that no constraint reaches
+proc check_endpoints {report} {
+  check_setup -verbose -unconstrained_endpoints > $report
+  set text [read [set file [open $report]]][close $file]
+  if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $text -> verb count]} {
+    error "constraints: $count unconstrained endpoints, listed in $report"
+  }
+  puts "constraints: every endpoint is constrained"
+}
+
+# Stop on a macro outside the core, off the grid, overlapping or loose
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set llx [$box xMin]
+    set lly [$box yMin]
+    set urx [$box xMax]
+    set ury [$box yMax]
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    if {$llx < [$core xMin] || $lly < [$core yMin] || $urx > [$core xMax] || $ury > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {$llx % $grid != 0 || $lly % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name ollx olly ourx oury
+      if {$llx < $ourx && $ollx < $urx && $lly < $oury && $olly < $ury} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $llx $lly $urx $ury]
+  }
+  if {[llength $faults] > 0} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [llength $boxes] placed legally"
+}
+
+# Stop on a supply pin without a net or, once cells sit in rows, a grid that falls apart
+proc check_supplies {{scope grid}} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr loose
+        if {$loose <= 5} {
+          puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] has no net"
+        }
+      }
+    }
+  }
+  if {$loose > 0} {
+    error "supplies: $loose supply pins have no net"
+  }
+  if {$scope ne "grid"} {
+    puts "supplies: every supply pin has a net"
+    return
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  puts "supplies: every supply pin is on the grid"
+}

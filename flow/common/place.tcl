@@ -1,0 +1,64 @@
+# Placement stages
+
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/common/checks.tcl
+
+read_physical
+read_slow_libraries
+read_db $out/$::env(FROM).odb
+read_timing
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+check_endpoints $out/$::env(STAGE)_unconstrained.rpt
+check_macros
+check_supplies nets
+
+# Pad the logic in the cones that the level names, to keep its density low
+foreach {endpoints sites} $PAD_CONES {
+  set ends [get_pins -quiet $endpoints]
+  if {[llength $ends] == 0} {
+    error "padding: no pin matches $endpoints"
+  }
+  set logic {}
+  foreach cell [get_fanin -to $ends -flat -only_cells -trace_arcs timing] {
+    if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      lappend logic $cell
+    }
+  }
+  set_placement_padding -instances $logic -left $sites -right $sites
+  puts "padding: [llength $logic] cells before $endpoints, $sites sites each side"
+}
+
+# Spread the cells with timing in view
+if {$::env(STAGE) eq "2_gplace"} {
+  global_placement -timing_driven -density $PLACE_DENSITY -random_seed 1
+  save_stage 2_gplace
+  exit
+}
+
+# Repair slew, load, fanout and setup, then legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+global_connect
+check_supplies
+save_stage 3_place
+
+# Report timing and congestion of the placed design
+set reports $out/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+  -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.rpt
+report_failing_paths -format tsv -max_count 50 -file $reports/3_place_failing.tsv
+foreach {name from to} $LOOP_PATHS {
+  puts "$name loop:"
+  report_checks -path_delay max -from [get_pins $from] -to [get_pins $to] -format end -digits 1
+}
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+check_routability -report_file $reports/3_place_congestion.rpt

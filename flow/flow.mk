@@ -1,0 +1,76 @@
+# Layout: floorplan, placement and abstracts of the three levels
+
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_LEVELS := lane pool top
+LAYOUT_DESIGN_lane := asu_lane
+LAYOUT_DESIGN_pool := asu_pool
+LAYOUT_DESIGN_top := asu
+LAYOUT_COMMON := $(wildcard flow/common/*.tcl)
+OPENROAD ?= openroad
+
+# The top reads each partition as a placed block
+LAYOUT_BLOCKS_top := lane pool
+LAYOUT_BLOCK_LEFS_top := $(foreach block,$(LAYOUT_BLOCKS_top),$(LAYOUT_DIR)/$(block)/$(LAYOUT_DESIGN_$(block)).lef)
+LAYOUT_BLOCK_LIBS_top := $(foreach block,$(LAYOUT_BLOCKS_top),$(LAYOUT_DIR)/$(block)/$(LAYOUT_DESIGN_$(block))_slow.lib)
+
+.PHONY: layout layout-ci check-floorplan check-floorplan-cases layout-images \
+  $(foreach level,$(LAYOUT_LEVELS),layout-$(level) layout-$(level)-gplace)
+
+layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
+
+# Run stage $(3) of level $(1) with script $(2), from stage $(4)
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	@echo "layout: $(1) $(3), log in $(LAYOUT_DIR)/$(1)/$(3).log"
+	@LEVEL=$(1) OUT=$(LAYOUT_DIR)/$(1) THREADS=$(THREADS) FROM=$(4) STAGE=$(3) \
+	  NETLIST=$(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).v \
+	  SDC=$(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).sdc \
+	  BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(LAYOUT_BLOCK_LIBS_$(1))" \
+	  $(LAYOUT) -exit flow/common/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
+	  || { grep -v "^read \|PSM-0039\|PPL-0070" $(LAYOUT_DIR)/$(1)/$(3).log | tail -15; \
+	       echo "layout: $(1) $(3) failed"; exit 1; }
+	@grep -h "^scan swap\|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|GRT-904[12]\|^Design area" \
+	  $(LAYOUT_DIR)/$(1)/$(3).log || true
+endef
+
+define layout_rules
+LAYOUT_INPUTS_$(1) := $(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).v \
+  $(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).sdc \
+  $(LAYOUT_COMMON) $(wildcard flow/$(1)/*.tcl) $(LAYOUT_BLOCK_LEFS_$(1)) $(LAYOUT_BLOCK_LIBS_$(1))
+
+layout-$(1): $(LAYOUT_DIR)/$(1)/3_place.odb
+layout-$(1)-gplace: $(LAYOUT_DIR)/$(1)/2_gplace.odb
+
+$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $$(LAYOUT_INPUTS_$(1))
+	$$(call layout_stage,$(1),floorplan,1_floorplan,)
+
+$(LAYOUT_DIR)/$(1)/2_gplace.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb
+	$$(call layout_stage,$(1),place,2_gplace,1_floorplan)
+
+$(LAYOUT_DIR)/$(1)/3_place.odb: $(LAYOUT_DIR)/$(1)/2_gplace.odb
+	$$(call layout_stage,$(1),place,3_place,2_gplace)
+
+$(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1)).lef $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1))_slow.lib &: $(LAYOUT_DIR)/$(1)/3_place.odb
+	$$(call layout_stage,$(1),abstract,4_abstract,3_place)
+
+doc/img/$(1)_placed.png: $(LAYOUT_DIR)/$(1)/3_place.odb
+	@echo "layout: picture of $(1)"
+	@QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(1)/3_place.def IMAGE=$$@ WIDTH=$(if $(filter top,$(1)),1200,700) \
+	  BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))" $(OPENROAD) -no_init -exit flow/common/image.tcl \
+	  > $(LAYOUT_DIR)/$(1)/image.log 2>&1 || { tail -5 $(LAYOUT_DIR)/$(1)/image.log; exit 1; }
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
+
+layout-images: $(foreach level,$(LAYOUT_LEVELS),doc/img/$(level)_placed.png)
+
+# Floorplan and scan targets of the placed lane, and the check's own failing case
+CHECK_FLOORPLAN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(LAYOUT_DIR)/lane/3_place.odb
+	@LEVEL=lane DEF=$(LAYOUT_DIR)/lane/3_place.def $(CHECK_FLOORPLAN)
+
+check-floorplan-cases: $(LAYOUT_DIR)/lane/3_place.odb
+	@scripts/check_floorplan_cases.sh $(LAYOUT_DIR)/lane/3_place.def $(LAYOUT_DIR)/cases
+
+# What CI runs: the lane through global placement, then its own checks
+layout-ci: layout-lane check-floorplan check-floorplan-cases

@@ -1,0 +1,45 @@
+# Lane settings
+
+set DESIGN asu_lane
+set BLOCK_LEFS {}
+set BLOCK_LIBS {}
+
+# Outline, derived in the flow guide
+set DIE_WIDTH 82.344
+set DIE_HEIGHT 98.280
+set CORE_MARGIN_X 0.432
+set CORE_MARGIN_Y 0.540
+set UTILIZATION_TARGET 54
+
+# Keep-outs
+set MACRO_HALO 1.0
+set CONFIG_CHANNEL 16.0
+set LOOP_MAX_DENSITY 50
+
+# Room beside the counter adder
+set PAD_CONES {u_counter.s11_sum*/D 2}
+set LOOP_PATHS {counter u_counter.s11_sum*/CLK u_counter.s11_sum*/D}
+
+# Taps
+set TAP_DISTANCE 25
+
+# Power grid
+set PDN_TOP_LAYER M5
+set PDN_STRAP_PITCH 4.32
+
+# Routing layers
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M5
+
+# Pins by edge, each list in order along the edge from west or south
+set PIN_EDGES {
+  north M5 {match_valid match_data*}
+  east  M4 {req_valid req_pointer* req_width* req_context* req_error}
+  south M5 {rst_n cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_done cfg_error cfg_rdata*
+            scan_en scan_in* scan_out* clk}
+}
+set REQUEST_PIN_BOTTOM 71.0
+set REQUEST_PIN_PITCH 0.48
+
+# Placement
+set PLACE_DENSITY 0.60
