@@ -1,0 +1,198 @@
+ASU design review
+=================
+
+The plan was checked against the requirements before any design work, by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Findings R1 to R12 come from that check. Findings
+from later work are numbered F1 onwards and get the same treatment, and so
+does any later change to the architecture.
+
+Each row gives the failing case, its severity, the fix now in the ASU plan or
+the ASU interface, and the bench run or sign-off check that covers it. A
+serious finding gives wrong data, a hang or a missed target. A minor one
+leaves a case undefined or a margin unplanned. A bench run is named by its
+argument (``test=core_reset`` runs the top-level testbench with
+``+test=core_reset``). Checks marked planned do not exist yet. Whether a run
+passes is recorded with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Lane 0 returns entry E in cycle t and has no result in t+1. With every
+       stage gated by its own valid bit, the output stages keep E and its
+       error bit while ``action_valid`` is low. After power-up they hold
+       unknown values.
+     - Serious
+     - Stages 15 to 18 are clocked when the current or the previous valid bit
+       is set, and load zeros when their valid bit is low. Their valid, error
+       and context registers have a synchronous reset.
+     - Output check of every bench run, which compares all outputs in every
+       cycle with four-state equality (``test=workload`` and the rest)
+   * - R2
+     - Under full-rate lookups every cycle uses the member port in stage 9
+       and the pair's banks in stage 13. A member write waits for a free
+       cycle forever, ``ahb_hreadyout`` stays low, and since AHB-Lite has no
+       retry the whole fabric stalls.
+     - Serious
+     - Lookups are never stalled. An access that finds no free cycle within
+       256 core cycles ends with ERROR and changes nothing. The integration
+       notes ask for idle cycles.
+     - ``test=config`` (back-to-back lookups), ``test=pool`` (busy ports)
+   * - R3
+     - Write W1 is taken by the core domain and waits for its port.
+       ``hresetn`` pulses and the fabric drops its request, while the core
+       still holds W1. The first write W2 after the reset raises the request,
+       the core completes W1 and acknowledges, and W2 ends with OKAY without
+       being written.
+     - Serious
+     - The core side copies an access when it first sees the request. The
+       synchronized fabric reset drops an access that has not reached a
+       partition, and the slave waits for the core side's ready level.
+     - ``test=fabric_reset``
+   * - R4
+     - Words 0 and 1 of group 7 are staged, ``rst_n`` pulses between
+       transfers and clears the staging register, and words 2 and 3 then
+       commit {0, 0, w2, w3} with OKAY. The group is left with no live
+       member. A snapshot cleared the same way reads back as a zero high
+       word.
+     - Serious
+     - A staging mask, cleared by reset and by every commit. A commit with an
+       incomplete mask gets ERROR and writes nothing, and so does a high-word
+       read without a valid snapshot.
+     - ``test=core_reset``
+   * - R5
+     - A counter at 0x0_FFFF_FF00 bytes is cleared one word at a time, high
+       word first, and a 1,500-byte hit lands between the two writes. The
+       cleared counter then reads 4 GiB and one packet.
+     - Serious
+     - The high word is staged, and the low-word write commits all 64 bits as
+       one operation of the update pipeline.
+     - ``test=counters``
+   * - R6
+     - A 256-bit entry at offset 1 covers three pool words, but a lookup
+       reads two single-port banks, and the third word lies in a bank that
+       is already reading another row. Six of the 32 pairs of offset and
+       width cannot be served.
+     - Serious
+     - The rule ``o + w <= 7`` (in words) is part of the specification, with
+       zeros beyond the window and ``action_error`` set. The integration
+       notes give the placement rule for the table compiler. It stays an open
+       item against the requirement of entries at any 32-bit offset.
+     - ``test=pool`` (every offset and width)
+   * - R7
+     - The pool spans the top from the north strip to the south edge, and over
+       it the top has only M7, which is vertical. About 90 configuration,
+       scan and reset nets to the pool's south edge, and the clock trunk and
+       configuration to lanes 2 and 3, had no east-west path except through
+       the port register strip.
+     - Serious
+     - A 12 um south channel under the lanes and the pool carries the top's
+       east-west routes, and the pool's configuration, scan and reset pins
+       face it.
+     - Routing check of the top's sign-off run (planned, the top is not laid
+       out yet)
+   * - R8
+     - Pointer 0x8100 names group 256 and silently reads group 0.
+     - Minor
+     - A group index is bits 7:0 with bits 14:8 zero, and a member index is
+       bits 8:0 with bits 14:9 zero. A pointer with a reserved bit set
+       returns zero data with ``action_error`` and counts no hit.
+     - ``test=selection`` and ``test=pool`` (pointer errors)
+   * - R9
+     - The overrun rule was written as ``32 * offset + width <= 256`` with
+       the width field in words less one, so an offset of 3 with a field of
+       7 passed. An entry at word 511 of a pair wrapped to word 0 of the same
+       pair with no error.
+     - Minor
+     - The rule is written in words. An entry that runs past word 511 reads
+       zero beyond it and sets ``action_error``, so at word 511 an entry
+       must keep ``o + w <= 3``.
+     - ``test=pool`` (entries at words 510 and 511)
+   * - R10
+     - Writing member 6 rewrites all 64 bits of row 3, and with them member
+       7, because the member macro has no write mask.
+     - Minor
+     - A member write is a read-modify-write of its row in two free cycles,
+       and the partner is left as it was.
+     - ``test=config`` (member write under traffic on its partner)
+   * - R11
+     - Revision B's saturation needs about three gate levels with buffering
+       inside the one-cycle counter loop, not one. Spare cells would serve
+       no function in revision A.
+     - Minor
+     - The loop keeps at least 80 ps of setup slack at sign-off in revision
+       A. The placement density beside the counter adder is kept low in
+       place of spare cells.
+     - Project script on the slack into the counter sum register in the
+       lane's sign-off timing (planned)
+   * - R12
+     - A lane sized at exactly 54% from its synthesized cell area reaches 56
+       to 60% after routing, because cell area grows by 8 to 24%.
+     - Minor
+     - The first outlines allow the full 24% of growth, and the outlines are
+       set again from the first routed layouts at RTL freeze.
+     - Utilization in each level's sign-off run, and the floorplan check in
+       CI (planned)
+   * - F1
+     - After the power-up reset, and after a core reset, ``action_data`` was
+       non-zero with every ``action_valid`` low. The data registers of stages
+       15 to 18 were not clocked while their valid and previous valid bits
+       were both low, so they kept the unknown contents of power-up.
+     - Serious
+     - Those registers are also clocked while the core reset is asserted,
+       and load zeros then.
+     - ``test=core_reset``, with the output check of every run after the
+       power-up reset and after a reset in mid-traffic
+   * - F2
+     - Two software threads stage writes to groups 5 and 9 of one lane in
+       turn. Since the staging register did not record its entry, the commit
+       of group 5 takes words of group 9 and answers OKAY. In the same way, a
+       low-word read of counter 3, then another thread's low-word read of
+       counter 8, makes the high-word read of counter 3 return counter 8's
+       half.
+     - Serious
+     - The table and entry index are stored with each staging mask and
+       snapshot. A staging write to another entry restarts the mask with
+       that word alone, and a high-word read whose index does not match the
+       snapshot gets ERROR.
+     - ``test=config`` (group staging interleaved), ``test=pool`` (pool
+       staging interleaved), ``test=counters`` (snapshots interleaved)
+   * - F3
+     - The top's static IR-drop analysis had no figure for the partitions'
+       current. The sign-off command takes each hardened block's power from
+       that block's own run, SRAMs and logic included, so M7 straps sized
+       for the top's own cells would fail.
+     - Serious
+     - The top's M7 straps are sized for four lanes, the pool and the top's
+       logic, each partition at its own run's power.
+     - IR-drop check of the top's sign-off run (planned, the top is not laid
+       out yet)
+   * - F4
+     - Write W1 waits behind back-to-back lookups, and a short core reset
+       ends it with ERROR. The fabric's request is still high when the core
+       domain leaves reset, so the core side takes it as a new access and
+       serves W1 after all. Its acknowledge then ends the next write W2 with
+       OKAY, although W2 was never written.
+     - Serious
+     - After a core reset the core side holds its ready level low until it
+       has seen the request low, through a synchronizer that the core reset
+       does not clear.
+     - ``test=core_reset`` (short core reset while a write waits)
+   * - F5
+     - Revision A closes the counter loop with 80 ps of slack, as the reserve
+       asked, while the path from the member macro through the byte addend
+       and the adder into the same sum register closes with 30 ps.
+       Saturation follows the adder on both paths, so revision B misses on
+       the second by about 50 ps.
+     - Minor
+     - The 80 ps reserve covers every path that ends at the counter sum
+       register, and the addend path is kept in SLVT.
+     - Same script as R11 (planned)
