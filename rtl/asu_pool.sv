@@ -150,6 +150,7 @@ module asu_pool (
   asu_pool_cfg u_cfg (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .cfg_valid  (cfg_valid),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),

@@ -3,6 +3,7 @@
 module asu_pool_cfg (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   input  logic              cfg_valid,
   input  logic              cfg_write,
@@ -52,6 +53,12 @@ module asu_pool_cfg (
   logic         staged_full;
   logic [127:0] bank_word;
   logic [31:0]  column_word;
+
+  logic         capture;
+  logic         tag_load;
+  logic         clk_capture;
+  logic         clk_tag;
+  logic [3:0]   clk_stage;
 
   logic         finish;
   logic         finish_error;
@@ -119,7 +126,7 @@ module asu_pool_cfg (
             finish = 1'b1;
           else
             state_next = READ;
-        end else if (timer == 8'd255) begin
+        end else if (timer == 8'd253) begin
           finish       = 1'b1;
           finish_error = 1'b1;
         end
@@ -174,27 +181,65 @@ module asu_pool_cfg (
   end
 
   // Copy the access, already decoded
-  always_ff @(posedge clk) begin
-    if (state == IDLE && cfg_valid) begin
-      write_q    <= cfg_write;
-      register_q <= cfg_addr[13];
-      allot_q    <= cfg_addr[12:0] == 13'h0000;
-      entry_q    <= cfg_addr[12:2];
-      column_q   <= 4'b0001 << cfg_addr[1:0];
-      bank_q     <= 8'h01 << {cfg_addr[12:11], cfg_addr[2]};
-      bank_row   <= cfg_addr[10:3];
-      wdata_q    <= cfg_wdata;
+  assign capture = state == IDLE && cfg_valid;
+
+  asu_clock_gate u_gate_capture (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (clk_capture)
+  );
+
+  always_ff @(posedge clk_capture) begin
+    write_q    <= cfg_write;
+    register_q <= cfg_addr[13];
+    allot_q    <= cfg_addr[12:0] == 13'h0000;
+    entry_q    <= cfg_addr[12:2];
+    column_q   <= 4'b0001 << cfg_addr[1:0];
+    bank_q     <= 8'h01 << {cfg_addr[12:11], cfg_addr[2]};
+    bank_row   <= cfg_addr[10:3];
+    wdata_q    <= cfg_wdata;
+  end
+
+  // Stage the entry word by word
+  for (genvar column = 0; column < 4; column++) begin : g_stage
+    logic [31:0] word;
+
+    asu_clock_gate u_gate_stage (
+      .clk       (clk),
+      .enable    (stage_load && column_q[column]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_stage[column])
+    );
+
+    always_ff @(posedge clk_stage[column]) begin
+      word <= wdata_q;
     end
+
+    assign stage_data[32*column +: 32] = word;
+  end
+
+  assign tag_load = stage_load && !mask_clear;
+
+  asu_clock_gate u_gate_tag (
+    .clk       (clk),
+    .enable    (tag_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_tag)
+  );
+
+  always_ff @(posedge clk_tag) begin
+    tag <= entry_q;
+  end
+
+  // Count the wait and hold the answer
+  // An access gives up 256 cycles after cfg_valid was first seen, and the
+  // first two of them pass in IDLE and DECODE, so the limit is 253.
+  always_ff @(posedge clk) begin
     if (state == DECODE)
       timer <= '0;
     else if (state == WAIT)
       timer <= timer + 8'd1;
-    for (int column = 0; column < 4; column++) begin
-      if (stage_load && column_q[column])
-        stage_data[32*column +: 32] <= wdata_q;
-    end
-    if (stage_load && !mask_clear)
-      tag <= entry_q;
     if (finish)
       cfg_rdata <= finish_data;
   end
