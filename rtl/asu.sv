@@ -233,6 +233,7 @@ module asu (
   asu_ahb_slave u_ahb (
     .hclk          (hclk),
     .hresetn       (fabric_rst_n),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -258,6 +259,7 @@ module asu (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .fabric_rst_n (fabric_rst_n),
+    .scan_en      (scan_en),
     .req          (cfg_req),
     .req_addr     (cfg_req_addr),
     .req_write    (cfg_req_write),

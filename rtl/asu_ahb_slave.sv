@@ -3,6 +3,7 @@
 module asu_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
 
   input  logic        ahb_hsel,
   input  logic [16:0] ahb_haddr,
@@ -48,6 +49,9 @@ module asu_ahb_slave (
   logic        legal;
   logic        accept;
   logic        req_next;
+  logic        data_phase;
+  logic        clk_accept;
+  logic        clk_data;
 
   // Synchronize the core side's levels
   asu_sync u_ack_sync (
@@ -135,13 +139,33 @@ module asu_ahb_slave (
   end
 
   // Hold the access stable while the request is raised
+  asu_clock_gate u_gate_accept (
+    .clk       (hclk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (clk_accept)
+  );
+
+  always_ff @(posedge clk_accept) begin
+    req_addr  <= ahb_haddr[16:2];
+    req_write <= ahb_hwrite;
+  end
+
+  assign data_phase = state == DATA;
+
+  asu_clock_gate u_gate_data (
+    .clk       (hclk),
+    .enable    (data_phase),
+    .scan_en   (scan_en),
+    .gated_clk (clk_data)
+  );
+
+  always_ff @(posedge clk_data) begin
+    req_wdata <= ahb_hwdata;
+  end
+
+  // Return the read data
   always_ff @(posedge hclk) begin
-    if (accept) begin
-      req_addr  <= ahb_haddr[16:2];
-      req_write <= ahb_hwrite;
-    end
-    if (state == DATA)
-      req_wdata <= ahb_hwdata;
     if (state == WAIT && ready_sync && ack_sync && !ack_error)
       ahb_hrdata <= ack_rdata;
   end

@@ -4,6 +4,7 @@ module asu_cfg_ctrl (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            fabric_rst_n,
+  input  logic            scan_en,
 
   input  logic            req,
   input  logic [14:0]     req_addr,
@@ -51,6 +52,9 @@ module asu_cfg_ctrl (
   logic [13:0] target_addr;
 
   logic        take;
+  logic        drive;
+  logic        clk_take;
+  logic        clk_drive;
   logic        answered;
   logic        served;
   logic [31:0] served_rdata;
@@ -168,18 +172,38 @@ module asu_cfg_ctrl (
     end
   end
 
-  // Copy the held access and drive the shared buses
+  // Copy the held access
+  asu_clock_gate u_gate_take (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (clk_take)
+  );
+
+  always_ff @(posedge clk_take) begin
+    access_addr  <= req_addr;
+    access_write <= req_write;
+    access_wdata <= req_wdata;
+  end
+
+  // Drive the shared buses
+  assign drive = state == DECODE;
+
+  asu_clock_gate u_gate_drive (
+    .clk       (clk),
+    .enable    (drive),
+    .scan_en   (scan_en),
+    .gated_clk (clk_drive)
+  );
+
+  always_ff @(posedge clk_drive) begin
+    cfg_write <= access_write;
+    cfg_addr  <= target_addr;
+    cfg_wdata <= access_wdata;
+  end
+
+  // Hold the answer for the slave
   always_ff @(posedge clk) begin
-    if (take) begin
-      access_addr  <= req_addr;
-      access_write <= req_write;
-      access_wdata <= req_wdata;
-    end
-    if (state == DECODE) begin
-      cfg_write <= access_write;
-      cfg_addr  <= target_addr;
-      cfg_wdata <= access_wdata;
-    end
     if (answered) begin
       ack_error <= top_error;
       ack_rdata <= top_error ? 32'd0 : ASU_ID;
