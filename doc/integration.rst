@@ -1,0 +1,243 @@
+ASU integration notes
+=====================
+
+The ASU sits between the match unit and the action ALUs of one pipeline
+stage. The switch carries 64 of them, one in each stage of its four pipes.
+Each takes four match results per cycle on its north edge and returns four
+action entries on the same edge, exactly 18 cycles later, in the order that
+the ALUs expect. Software programs its tables over an AHB-Lite slave on the
+west edge. These notes say what the chip and its software must provide. The
+ports, registers and observable behavior are specified in ASU interface, and
+the inside of the block in ASU plan.
+
+Connections
+-----------
+
+================================== ======= ======== ==========================================================
+Ports                              Edge    Clock    What the chip provides
+================================== ======= ======== ==========================================================
+``match_valid``, ``match_data``    North   clk      Match results, valid at most 400 ps after the clock edge
+``action_*``                       North   clk      ALU inputs that need the data at most 445 ps before the next edge
+``ahb_*``                          West    hclk     Fabric inputs valid 1.0 ns after the edge, outputs needed 1.1 ns before the next
+``clk``, ``rst_n``                 West             Core clock of 889 ps and its reset
+``hclk``, ``hresetn``              West             Fabric clock of 2.5 ns, asynchronous to ``clk``, and its reset
+``scan_*``, ``test_mode``          West             Test access, with ``scan_en`` and ``test_mode`` low in functional mode
+================================== ======= ======== ==========================================================
+
+The delays above are the specification's, with inputs driven by a BUFx2 cell
+and outputs loaded with 10 fF. The action pins run in ALU order from bit 0 at
+the west end to bit 1,023 at the east end, so the ALUs' own inputs can line up
+with them. The block's clock insertion delay, which the chip's clock tree must
+balance against the match unit and the ALUs, is to be measured on the routed
+top.
+
+The block routes up to M7, supplies included, and its supply is fed where the
+chip's grid lands on its M7 straps. The block's own static drop stays within
+2% (1% in the partitions and 1% in the top), and the chip's grid adds its own
+drop on top of that.
+
+Table maintenance
+-----------------
+
+Lookups are never stalled and never dropped, and every lookup uses table
+ports as ASU interface, Configuration against lookups lists. A configuration
+access that needs a port waits for a cycle in which no lookup uses it. If no
+such cycle comes within 256 core cycles, the access ends with ERROR and
+changes nothing. Under back-to-back lookups that use a port on every cycle,
+every access to that port therefore fails.
+
+The switch's pipeline must leave idle cycles for table maintenance. The
+simplest rule is an idle cycle (``match_valid`` low) on a lane within every
+256 core cycles for each access to that lane's tables, and two for a member
+write. An idle cycle on a lane also frees the pool banks of the pairs that it
+owns. The cycles can fall anywhere, because a waiting access takes the first
+free one.
+
+================================= ===============================================================
+Access                            Frees its port
+================================= ===============================================================
+Group table of lane ``l``         A cycle with no group lookup on lane ``l``
+Member table or counter, lane l   A cycle with no lookup on lane ``l``, or one with a pointer error
+Member write, lane ``l``          Two such cycles
+Pool word in pair ``p``           A cycle in which the lane that owns pair ``p`` reads no window in that word's bank
+Registers, staging writes         Nothing, these are served at once
+================================= ===============================================================
+
+Accesses are served one at a time. Each takes several ``hclk`` cycles to
+cross between the clock domains (to be measured), and that sets the rate at
+which software can rewrite the tables.
+
+Placing action entries
+----------------------
+
+An action pointer ``p`` addresses the pool in 32-bit words. Its bits 12:11
+give the pair, bits 10:2 the 128-bit pool word ``k`` within the pair and bits
+1:0 the offset ``o`` within that word. A lookup reads pool words ``k`` and
+``k + 1`` of the pair, so the table compiler must place every entry of
+``w + 1`` words under these rules:
+
+* The entry lies within two consecutive pool words, ``o + w <= 7``. Entries
+  of up to 160 bits meet this at any offset. A 192-bit entry needs an offset
+  of 2 at most, a 224-bit entry 1 at most and a 256-bit entry 0.
+* The entry ends within its pair. At ``k = 511`` only word 511 is read, so
+  there the entry needs ``o + w <= 3``.
+* The entry lies in a pair that the lane using it owns in ``POOL_ALLOT``.
+
+An entry that breaks a rule returns zeros beyond the part that can be read,
+sets ``action_error`` and still counts its hit. A pair holds 2,048 32-bit
+words, and placing the wide entries first on the offsets they allow, with
+the narrow ones packed into the gaps, keeps the loss small.
+
+This falls short of the requirement that entries of 32 to 256 bits start at
+any 32-bit offset. The two single-port banks of a pair cannot deliver the
+three pool words that a wider entry at a high offset would need within the
+fixed latency. It stays an open item against the requirement.
+
+Software sequences
+------------------
+
+Group entries and pool words are 128 bits and counters 64 bits, but the bus
+carries 32. The wide entries are staged in the partition and committed in
+one cycle, so a lookup sees either the old entry or the new one.
+
+============================ ========================================================== =========================================
+Operation                    Sequence                                                   After an ERROR
+============================ ========================================================== =========================================
+Write a group entry          Words 0, 1 and 2 in any order, then word 3, which commits  Nothing was written. Write all four again.
+Write a pool word            The same, with the pool word's four 32-bit words           As for a group entry
+Write a member               One write                                                  Nothing was written. Retry.
+Write a counter              High word, then low word, which commits both               Nothing was written. Start with the high word.
+Read a counter               Low word, then high word from the snapshot                 Start again with the low word.
+Read any other word          One read                                                   Retry.
+============================ ========================================================== =========================================
+
+A member write changes only its own member, and lookups see the whole old
+member or the whole new one. A group commit is atomic in the same way.
+
+A pool entry that spans two pool words needs two commits, and a lookup
+between them can see one old and one new word. To change an entry that
+lookups may use, write the new entry to a free place, then switch the
+member's pointer with one member write. Every lookup that read the old
+pointer has reached the pool by the time that write answers OKAY, so the old
+place is free for reuse from then on.
+
+Each lane has one staging register for group entries and one for counter
+high words, and the pool has one for its words. Each remembers the entry
+that it holds. A staged write to another entry restarts the staging, and the
+commit of the first entry then fails with ERROR. Two software threads that
+stage into the same partition at once will therefore make each other fail.
+Serialize staged sequences per partition, or retry the whole sequence after
+an ERROR. A counter snapshot is likewise replaced by the next low-word read
+in the same lane, and the high-word read of the first counter then gets
+ERROR.
+
+Counters
+--------
+
+Every hit adds one packet and the packet length plus the member's overhead
+(never less than zero) in bytes. In revision A both counts wrap. Poll each
+counter faster than it can wrap, and take differences modulo the count's
+width.
+
+=============== ======= =========================================================== ====================
+Count           Width   Fastest growth                                              Shortest wrap time
+=============== ======= =========================================================== ====================
+Packets         28 bits One hit per cycle at 1.125 GHz                              0.24 s
+Bytes           36 bits One hit per cycle of 16,383 bytes with an overhead of 127   3.7 ms
+=============== ======= =========================================================== ====================
+
+A counter write replaces the count, and hits presented before the write are
+lost. Clearing a live counter therefore loses the hits between your last
+read and the clear. Keep a software copy and work with differences instead.
+A revision B of the block, if it is adopted, makes both counts saturate
+instead of wrapping.
+
+Changing the allotment
+----------------------
+
+``POOL_ALLOT`` gives each pair of banks to one lane. A lookup is judged
+against the allotment in force when it reaches the pool's request stage, so a
+lookup in flight while the register changes can be judged by either value.
+Change the allotment only while the lanes concerned are idle:
+
+#. Write the entries that the new owner will use into the pair, and its
+   members, while no lookup of the new owner points there.
+#. Stop lookups on the old and the new owner, and wait at least 18 core
+   cycles.
+#. Write ``POOL_ALLOT`` and wait for its OKAY.
+#. Resume lookups.
+
+After a core reset, pair ``p`` belongs to lane ``p`` (``POOL_ALLOT`` reads
+0xE4).
+
+Resets
+------
+
+Each clock domain is reset alone, and the two resets may come in any order.
+Both are asserted asynchronously and released through synchronizers inside
+the block.
+
+=============================== ====================================================================================================================
+Event                           Behavior
+=============================== ====================================================================================================================
+``rst_n`` asserted              Every action output is zero from the second ``clk`` edge. Results in flight are lost and count no hits. The slave answers every transfer with ERROR at once, and a transfer in progress ends with ERROR, carried out or not.
+``rst_n`` released              Tables keep their contents. ``POOL_ALLOT`` reads 0xE4, and every staging register and snapshot is cleared. The first result presented after the release returns normally. Transfers get ERROR until the core side's ready level has crossed (a few ``hclk`` cycles).
+``hresetn`` asserted            The slave returns to idle with ``ahb_hreadyout`` high. An access that the core side has taken completes or ends after 256 cycles, and its response is discarded. Lookups are not affected.
+``hresetn`` released            The slave answers ERROR until the core side is ready again, then serves transfers normally.
+=============================== ====================================================================================================================
+
+The ready level is what keeps an old access from completing a new one. The
+core side holds it low in reset, after a core reset until it has seen the
+fabric's request low, and while an access cut by a fabric reset is still
+being served. If a transfer gets ERROR soon after either reset, retry it.
+
+The table memories have no reset and hold unknown contents after power-up.
+Write every group, member, counter and pool word that lookups can reach
+before you start traffic, and clear each counter.
+
+``test_mode`` holds both synchronized resets inactive, so it must stay low in
+functional mode.
+
+Scan
+----
+
+The block has 24 scan chains. In shift mode both clocks run at 10 ns,
+``scan_en`` and ``test_mode`` are high, and every chain shifts one bit per
+rising edge of its clock.
+
+============= ============= ======= ==========================================
+Chains        Level         Clock   Contents
+============= ============= ======= ==========================================
+0 to 2        Top           clk     Core-domain flops of the top
+3             Top           hclk    Fabric-domain flops of the top
+4 to 7        ``u_lane0``   clk     Lane 0
+8 to 11       ``u_lane1``   clk     Lane 1
+12 to 15      ``u_lane2``   clk     Lane 2
+16 to 19      ``u_lane3``   clk     Lane 3
+20 to 23      ``u_pool``    clk     Pool
+============= ============= ======= ==========================================
+
+Chain lengths are to be measured from the stitched netlists. The scan flops
+have inverting outputs, so each chain's polarity follows from its netlist.
+The first two stages of every synchronizer are left out of the chains.
+
+Hand-off views
+--------------
+
+Each level is delivered as the views below, for the top ``asu`` and the two
+partitions ``asu_lane`` and ``asu_pool``. The Makefile will build them. The
+places and file names are provisional until that build exists.
+
+============ =================================================== ================================================
+View         Contents                                            Place (provisional)
+============ =================================================== ================================================
+GDS          Layout, with the partitions merged into the top     ``build/<level>/<level>.gds``
+LEF          Abstract with pins and blockages                    ``build/<level>/<level>.lef``
+Liberty      Timing view, one for each corner                    ``build/<level>/<level>_<corner>.lib``
+Netlist      Routed netlist with scan                            ``build/<level>/<level>.v``
+SPEF         Extracted parasitics, one for each corner           ``build/<level>/<level>_<corner>.spef``
+SDC          Constraints, one for each mode (func, shift)        ``build/<level>/<level>_<mode>.sdc``
+============ =================================================== ================================================
+
+The SRAM figures behind these views rest on abstract macros with a typical
+view only, so their timing and power are estimates.
