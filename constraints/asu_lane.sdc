@@ -1,0 +1,49 @@
+# ASU lane constraints
+
+# Core clock
+set clk_period [expr {$sdc_mode eq "shift" ? 10000 : 889}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test inputs
+if {$sdc_test_inputs eq "held"} {
+    # Hold the shift enable at its mode's value: 0 in func, 1 in shift
+    set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] common.sdc]
+
+# Memories with a typical view only
+set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Match results from the top's stage-1 registers
+set match [get_ports {match_valid match_data*}]
+set_input_delay {*}$core -max 450 $match
+set_input_delay {*}$core -min 0 $match
+
+# Requests to the pool
+set requests [get_ports req_*]
+set_output_delay {*}$core -max 480 $requests
+set_output_delay {*}$core -min 0 $requests
+
+# Configuration, reset and shift enable from the south channel
+set south_in [get_ports {rst_n cfg_valid cfg_write cfg_addr* cfg_wdata* scan_en}]
+set_input_delay {*}$core -max 600 $south_in
+set_input_delay {*}$core -min 0 $south_in
+set south_out [get_ports {cfg_done cfg_error cfg_rdata*}]
+set_output_delay {*}$core -max 600 $south_out
+set_output_delay {*}$core -min 0 $south_out
+
+# Scan chains
+set scan_budget [expr {$sdc_mode eq "shift" ? 6000 : 600}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
