@@ -1,0 +1,94 @@
+# ASU build
+
+SHELL := /bin/bash
+BUILD := build
+BUILD_REAL = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+
+include tools/tools.mk
+-include flow/flow.mk
+
+LEVELS := asu_lane asu_pool asu
+RTL := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) constraints/flatten.tcl constraints/sta_report.tcl
+CLOCKS_asu_lane := clk
+CLOCKS_asu_pool := clk
+CLOCKS_asu := clk hclk
+STA_MODES := func shift layout
+
+# Sizing points of the lane
+MAX_GROUP_POINTS := 48 56 64 72 80
+
+.PHONY: all ci synth eqcheck max-group clean-synth FORCE
+.DELETE_ON_ERROR:
+all: synth
+
+# Continuous integration: every level synthesized, checked and proved, and the lane through placement
+ci: synth eqcheck layout-ci
+
+synth: $(addprefix synth-,$(LEVELS))
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+max-group: $(foreach point,$(MAX_GROUP_POINTS),$(BUILD)/synth/max_group/$(point)/cells.txt)
+	@for point in $(MAX_GROUP_POINTS); do \
+	  awk -v point=$$point '/^cells /{cells=$$2} /^registers /{regs=$$2} /^slvt_share /{slvt=$$2} /^cell_area_um2 /{area=$$2} \
+	    END {printf "MAX_GROUP %s: %s cells, %s registers, %s um2, SLVT share %s\n", point, cells, regs, area, slvt}' \
+	    $(BUILD)/synth/max_group/$$point/cells.txt; \
+	done
+
+# Write a hash of the inputs; the file changes only when they do, so steps follow content, not dates
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+SYNTH_INPUTS = $(RTL) $(CONSTRAINTS) $(TOOLS_FILES)
+SYNTH_SETTINGS = $(shell $(SYNTH) --version) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE) $(THREADS)
+
+# Synthesis of each level, and the flattened layout constraints beside its netlist
+define synthesis_rules
+.PHONY: synth-$(1) eqcheck-$(1)
+synth-$(1): $(BUILD)/synth/$(1)/$(1).v $(BUILD)/synth/$(1)/$(1).sdc $(foreach mode,$(STA_MODES),$(BUILD)/synth/$(1)/sta_$(mode).txt)
+
+$(BUILD)/synth/$(1)/inputs.sha256: FORCE
+	$$(call input_hash,$$(SYNTH_INPUTS),$$(SYNTH_SETTINGS))
+
+$(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/inputs.sha256
+	$$(call synthesize,$(1),$(BUILD)/synth/$(1))
+
+$(BUILD)/synth/$(1)/$(1).sdc: $(BUILD)/synth/$(1)/inputs.sha256
+	tclsh constraints/flatten.tcl constraints/$(1)_layout.sdc $$@
+
+# Read the netlist with each mode's constraints; a name that matches nothing or an unbounded crossing fails
+$(BUILD)/synth/$(1)/sta_%.txt: $(BUILD)/synth/$(1)/$(1).v $(BUILD)/synth/$(1)/inputs.sha256
+	@echo "sta: $(1), $$* mode"
+	@STA_LIBS="$$(SYNTH_LIBS)" STA_NETLIST=$$< STA_TOP=$(1) STA_SDC=constraints/$(1)_$$*.sdc \
+	  sta -no_init -exit constraints/sta_report.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@grep -v "Warning 1212\|timing group from output port" $$@.log > $$@
+	@! grep -E "\.sdc line [0-9]+|Warning 1010|^Error" $$@ || { echo "sta: $(1), $$* mode: constraint fault"; exit 1; }
+	@grep -q "worst setup slack" $$@ || { echo "sta: $(1), $$* mode: no slack reported"; exit 1; }
+	@grep "worst setup slack" $$@
+
+eqcheck-$(1): $(BUILD)/eqcheck/$(1)/result.txt
+
+$(BUILD)/eqcheck/$(1)/inputs.sha256: $(BUILD)/synth/$(1)/$(1).v FORCE
+	$$(call input_hash,$$(RTL) $(BUILD)/synth/$(1)/$(1).v $$(TOOLS_FILES),$$(shell $$(EQUIV) --version) $$(SYNTH_LIBS))
+
+$(BUILD)/eqcheck/$(1)/result.txt: $(BUILD)/eqcheck/$(1)/inputs.sha256
+	$$(call prove_equivalence,$(1),$(BUILD)/synth/$(1)/$(1).v,$$(BUILD_REAL)/eqcheck/$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# Lane synthesis at each sizing point, by a parameter override
+define max_group_rules
+$(BUILD)/synth/max_group/$(1)/inputs.sha256: FORCE
+	$$(call input_hash,$$(SYNTH_INPUTS),$$(SYNTH_SETTINGS) MAX_GROUP=$(1))
+
+$(BUILD)/synth/max_group/$(1)/cells.txt: $(BUILD)/synth/max_group/$(1)/inputs.sha256
+	$$(call synthesize,asu_lane,$(BUILD)/synth/max_group/$(1),MAX_GROUP=$(1))
+endef
+$(foreach point,$(MAX_GROUP_POINTS),$(eval $(call max_group_rules,$(point))))
+
+clean-synth:
+	rm -rf $(BUILD)/synth $(BUILD)/eqcheck
+
+FORCE:
