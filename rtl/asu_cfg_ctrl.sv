@@ -51,6 +51,11 @@ module asu_cfg_ctrl (
   logic [4:0]  target;
   logic [13:0] target_addr;
 
+  logic [4:0]  target_q;
+  logic [4:0]  done_q;
+  logic [4:0]  error_q;
+  logic [4:0][31:0] rdata_q;
+
   logic        take;
   logic        drive;
   logic        clk_take;
@@ -102,14 +107,23 @@ module asu_cfg_ctrl (
     endcase
   end
 
+  // Register the partitions' answers where they arrive
+  // Only the drop of cfg_valid uses cfg_done directly, because the partition
+  // expects cfg_valid low in the cycle after its done pulse.
+  always_ff @(posedge clk) begin
+    done_q  <= cfg_done;
+    error_q <= cfg_error;
+    rdata_q <= cfg_rdata;
+  end
+
   // Collect the answer of the partition in service
-  assign served       = |(cfg_done & cfg_valid);
-  assign served_error = |(cfg_error & cfg_valid);
+  assign served       = |(done_q & target_q);
+  assign served_error = |(error_q & target_q);
 
   always_comb begin
     served_rdata = '0;
     for (int unit = 0; unit < 5; unit++)
-      served_rdata = served_rdata | ({32{cfg_valid[unit]}} & cfg_rdata[unit]);
+      served_rdata = served_rdata | ({32{target_q[unit]}} & rdata_q[unit]);
   end
 
   // Top registers answer at once
@@ -144,8 +158,7 @@ module asu_cfg_ctrl (
           if (fabric_reset)
             orphan <= 1'b1;
           if (served) begin
-            cfg_valid <= '0;
-            orphan    <= 1'b0;
+            orphan <= 1'b0;
             if (orphan || fabric_reset) begin
               state <= IDLE;
             end else begin
@@ -164,6 +177,9 @@ module asu_cfg_ctrl (
           state <= IDLE;
         end
       endcase
+      // Release each partition as it answers
+      if (state != DECODE)
+        cfg_valid <= cfg_valid & ~cfg_done;
       // An access cut off by a fabric reset keeps the slave out until it has ended
       if (fabric_reset && (state != IDLE || req_sync))
         ready <= 1'b0;
@@ -197,6 +213,7 @@ module asu_cfg_ctrl (
   );
 
   always_ff @(posedge clk_drive) begin
+    target_q  <= target;
     cfg_write <= access_write;
     cfg_addr  <= target_addr;
     cfg_wdata <= access_wdata;
