@@ -123,13 +123,24 @@ module asu_ahb_slave (
 
   // Control state and response
   // A transfer that arrives while the synchronized reset is still held after
-  // hresetn has risen gets ERROR, because the slave can't take it yet.
+  // hresetn has risen gets the full two-cycle ERROR, because the slave can't
+  // take it yet. Masters drive IDLE while hresetn is low.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      state         <= transfer ? ERROR_FIRST : IDLE;
-      req           <= 1'b0;
-      ahb_hreadyout <= !transfer;
-      ahb_hresp     <= transfer;
+      req <= 1'b0;
+      if (state == ERROR_FIRST) begin
+        state         <= ERROR_SECOND;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp     <= 1'b1;
+      end else if (transfer) begin
+        state         <= ERROR_FIRST;
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp     <= 1'b1;
+      end else begin
+        state         <= IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp     <= 1'b0;
+      end
     end else begin
       state         <= state_next;
       req           <= req_next;
