@@ -186,6 +186,10 @@ proc pin_place {name} {
 proc pin_names {patterns} {
   set names {}
   foreach pattern $patterns {
+    if {[[ord::get_db_block] findBTerm $pattern] ne "NULL"} {
+      lappend names $pattern
+      continue
+    }
     set matched {}
     foreach bterm [[ord::get_db_block] getBTerms] {
       set name [$bterm getName]

@@ -11,9 +11,7 @@ read_timing
 # Make the die, rows and tracks
 set block [ord::get_db_block]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $DIE_WIDTH $DIE_HEIGHT] \
-  -core_area [list $CORE_MARGIN_X $CORE_MARGIN_Y \
-    [expr {$DIE_WIDTH - $CORE_MARGIN_X}] [expr {$DIE_HEIGHT - $CORE_MARGIN_Y}]]
+  -die_area [list 0 0 $DIE_WIDTH $DIE_HEIGHT] -core_area $CORE_AREA
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

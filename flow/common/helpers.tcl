@@ -27,8 +27,12 @@ proc place_fixed {inst x y orientation} {
     [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
 }
 
-# Expand a bus or port pattern into port names, lowest bit first
+# Expand a bus or port pattern into port names, lowest bit first. A name
+# that exists is taken as it is, brackets and all.
 proc port_names {pattern} {
+  if {[[ord::get_db_block] findBTerm $pattern] ne "NULL"} {
+    return [list $pattern]
+  }
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]

@@ -23,7 +23,7 @@ foreach {control value} {
   Layers/V5 false Layers/V6 false
   Instances/Physical/* false
   Misc/Instances/names true Misc/Instances/Pins false
-  Rows/* false
+  Rows/* false Nets/Power false Nets/Ground false
 } {
   lappend options -display_option [list $control $value]
 }

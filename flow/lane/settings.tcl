@@ -4,17 +4,18 @@ set DESIGN asu_lane
 set BLOCK_LEFS {}
 set BLOCK_LIBS {}
 
-# Outline, derived in the flow guide
-set DIE_WIDTH 82.344
-set DIE_HEIGHT 98.280
-set CORE_MARGIN_X 0.432
-set CORE_MARGIN_Y 0.540
-set UTILIZATION_TARGET 54
+# Outline, derived in the flow guide. The width is an odd number of half
+# M5 pitches, so that the mirrored copies keep their pins on track.
+set DIE_WIDTH 82.872
+set DIE_HEIGHT 98.820
+set CORE_AREA {0.432 0.540 82.440 98.280}
 
 # Keep-outs
 set MACRO_HALO 1.0
-set CONFIG_CHANNEL 16.0
-set LOOP_MAX_DENSITY 50
+set CONFIG_CHANNEL 15.0
+set LOOP_MAX_DENSITY 45
+
+set UNTIMED_ENDPOINTS {}
 
 # Room beside the counter adder
 set PAD_CONES {u_counter.s11_sum*/D 2}
@@ -38,8 +39,7 @@ set PIN_EDGES {
   south M5 {rst_n cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_done cfg_error cfg_rdata*
             scan_en scan_in* scan_out* clk}
 }
-set REQUEST_PIN_BOTTOM 71.0
-set REQUEST_PIN_PITCH 0.48
+source [file join [file dirname [info script]] .. common boundary.tcl]
 
 # Placement
 set PLACE_DENSITY 0.60

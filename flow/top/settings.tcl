@@ -1,0 +1,77 @@
+# Top settings
+
+set DESIGN asu
+set BLOCK_LEFS [split [string trim $::env(BLOCK_LEFS)]]
+set BLOCK_LIBS [split [string trim $::env(BLOCK_LIBS)]]
+
+# Outline: the north edge is 1.5 times the height, and 0.4 um more for the
+# core margin east of the lanes of the east column
+set DIE_WIDTH 350.946
+set DIE_HEIGHT 233.640
+set CORE_AREA {0.432 0.540 350.514 233.280}
+
+# Partitions: the channels between them are 12 um or just under, and every
+# origin sits on the M4 and M5 pitch so that the partitions' pins are on the
+# top's tracks. A mirrored lane's pins stay on track because its width is an
+# odd number of half M5 pitches.
+source [file join [file dirname [info script]] .. common boundary.tcl]
+set CHANNEL 12.0
+set PARTITIONS {
+  u_lane1 R0 12.000  12.000
+  u_lane0 R0 12.000  122.784
+  u_pool  R0 106.848 12.000
+  u_lane3 MY 267.600 12.000
+  u_lane2 MY 267.600 122.784
+}
+set MACRO_HALO 0.5
+
+# The partitions tie their scan outputs low until the chains are stitched,
+# and their timing views have no arc to them
+set UNTIMED_ENDPOINTS {{scan_out\[[4-9]\]} {scan_out\[1[0-9]\]} {scan_out\[2[0-3]\]}}
+set PAD_CONES {}
+set LOOP_PATHS {}
+
+# Taps
+set TAP_DISTANCE 25
+
+# Power grid
+set PDN_TOP_LAYER M7
+set PDN_STRAP_PITCH 4.32
+
+# Routing layers
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# Pins by edge, each list in order along the edge from west or south. Match
+# inputs stand above their lane column, those of the mirrored lanes in
+# mirrored order, and the action outputs above the pool in its own order.
+proc match_bits {lane order} {
+  set bits [list "match_valid\[$lane\]"]
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend bits "match_data\[[expr {64 * $lane + $bit}]\]"
+  }
+  return [expr {$order eq "mirrored" ? [lreverse $bits] : $bits}]
+}
+
+proc action_bits {lanes} {
+  set bits {}
+  foreach lane $lanes {
+    lappend bits "action_valid\[$lane\]" "action_error\[$lane\]"
+    for {set bit 0} {$bit < 18} {incr bit} {
+      lappend bits "action_context\[[expr {18 * $lane + $bit}]\]"
+    }
+  }
+  return $bits
+}
+
+set MATCH_WEST [concat [match_bits 0 plain] [match_bits 1 plain]]
+set ACTIONS [concat [action_bits {0 1}] action_data* [action_bits {2 3}]]
+set MATCH_EAST [concat [match_bits 3 mirrored] [match_bits 2 mirrored]]
+set PIN_EDGES [list \
+  north M5 [concat $MATCH_WEST $ACTIONS $MATCH_EAST] \
+  west M4 {clk rst_n scan_en test_mode scan_in* scan_out* hclk hresetn
+           ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*
+           ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+# Placement
+set PLACE_DENSITY 0.60
