@@ -19,7 +19,7 @@ module asu_pool_bank (
   logic [7:0] row_s13;
   logic       clk_s13;
 
-  // A lookup always wins the bank; configuration issues only into a free cycle
+  // A lookup always has the bank, and configuration issues only into a free cycle
   assign access = lookup_read | cfg_issue;
 
   // Stage 13 bank address
