@@ -101,8 +101,9 @@ module asu_counter (
 
   logic        s10_hit;
   logic        s10_write;
-  logic        s10_loop;
-  logic        s10_forward;
+  logic        s10_take_sum;
+  logic        s10_take_forward;
+  logic [3:0]  s10_take_bank;
   logic [63:0] s10_forward_value;
   logic        s10_clk;
   logic        s10_forward_clk;
@@ -130,11 +131,14 @@ module asu_counter (
   );
 
   always_ff @(posedge s10_clk) begin
-    s10_index   <= s9_index;
-    s10_hit     <= s9_hit;
-    s10_write   <= s9_write;
-    s10_loop    <= s9_match_10 & ~s9_write;
-    s10_forward <= s9_forward;
+    s10_index        <= s9_index;
+    s10_hit          <= s9_hit;
+    s10_write        <= s9_write;
+    s10_take_sum     <= s9_match_10 & ~s9_write;
+    s10_take_forward <= ~(s9_match_10 & ~s9_write) & s9_forward;
+    for (int bank = 0; bank < 4; bank++) begin
+      s10_take_bank[bank] <= ~(s9_match_10 | s9_forward) & (s9_index[8:7] == 2'(bank));
+    end
   end
 
   always_ff @(posedge s10_forward_clk) begin
@@ -143,8 +147,6 @@ module asu_counter (
 
   // Stage 11: add the hit
 
-  logic [63:0] s10_table_value;
-  logic [63:0] s10_stored;
   logic [63:0] s10_operand;
   logic [15:0] s10_total_low;
   logic [15:0] s10_total_high;
@@ -154,18 +156,13 @@ module asu_counter (
   logic [35:0] s10_byte_sum;
   logic [27:0] s10_packet_sum;
 
+  // Select the operand with one-hot selects from registers; only this select and the adders lie in the loop
   always_comb begin
-    s10_table_value = '0;
+    s10_operand = ({64{s10_take_sum}} & s11_sum) | ({64{s10_take_forward}} & s10_forward_value);
     for (int bank = 0; bank < 4; bank++) begin
-      if (s10_index[8:7] == 2'(bank)) begin
-        s10_table_value = s10_table_value | bank_data[bank];
-      end
+      s10_operand = s10_operand | ({64{s10_take_bank[bank]}} & bank_data[bank]);
     end
   end
-
-  // The loop from the sum register back to itself runs through this select and the adders only
-  assign s10_stored  = s10_forward ? s10_forward_value : s10_table_value;
-  assign s10_operand = s10_loop ? s11_sum : s10_stored;
 
   // Clamp length plus overhead at zero for both members of the row, then pick one
   assign s10_total_low  = {2'b00, s10_length} + {{8{s10_overhead_low[7]}}, s10_overhead_low};
