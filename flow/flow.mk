@@ -13,7 +13,7 @@ LAYOUT_BLOCKS_top := lane pool
 LAYOUT_BLOCK_LEFS_top := $(foreach block,$(LAYOUT_BLOCKS_top),$(LAYOUT_DIR)/$(block)/$(LAYOUT_DESIGN_$(block)).lef)
 LAYOUT_BLOCK_LIBS_top := $(foreach block,$(LAYOUT_BLOCKS_top),$(LAYOUT_DIR)/$(block)/$(LAYOUT_DESIGN_$(block))_slow.lib)
 
-.PHONY: layout layout-ci check-floorplan check-floorplan-cases layout-images \
+.PHONY: layout layout-ci check-floorplan check-floorplan-cases check-flow-cases layout-images \
   $(foreach level,$(LAYOUT_LEVELS),layout-$(level) layout-$(level)-gplace)
 
 layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
@@ -63,14 +63,19 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
 layout-images: $(foreach level,$(LAYOUT_LEVELS),doc/img/$(level)_placed.png)
 
-# Floorplan and scan targets of the placed lane, and the check's own failing case
-CHECK_FLOORPLAN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-
+# Floorplan and scan targets of the placed lane, and the failing cases of
+# that check and of the flow's own checks
 check-floorplan: $(LAYOUT_DIR)/lane/3_place.odb
-	@LEVEL=lane DEF=$(LAYOUT_DIR)/lane/3_place.def $(CHECK_FLOORPLAN)
+	@echo "check_floorplan: lane, log in $(LAYOUT_DIR)/lane/check_floorplan.log"
+	@LEVEL=lane DEF=$(LAYOUT_DIR)/lane/3_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/lane/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|  |check_floorplan|Error)" $(LAYOUT_DIR)/lane/check_floorplan.log; exit $$status
 
 check-floorplan-cases: $(LAYOUT_DIR)/lane/3_place.odb
 	@scripts/check_floorplan_cases.sh $(LAYOUT_DIR)/lane/3_place.def $(LAYOUT_DIR)/cases
 
-# What CI runs: the lane through global placement, then its own checks
-layout-ci: layout-lane check-floorplan check-floorplan-cases
+check-flow-cases: $(LAYOUT_DIR)/lane/1_floorplan.odb
+	@THREADS=$(THREADS) scripts/check_flow_cases.sh $(LAYOUT) $(LAYOUT_DIR)/cases
+
+# What CI runs: the lane through placement, then the checks and their cases
+layout-ci: layout-lane check-floorplan check-floorplan-cases check-flow-cases

@@ -355,7 +355,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict "routing layers up to $top_layer" $problems
 
-puts "check_floorplan $level: [expr {$checks - $faults}] passed, $faults failed"
+puts "check_floorplan: [expr {$checks - $faults}] passed, $faults failed"
 if {$faults > 0} {
   exit 1
 }

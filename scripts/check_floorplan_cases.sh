@@ -34,5 +34,5 @@ for case_dir in tests/cases/floorplan_*/; do
   fi
 done
 
-echo "check_floorplan cases: $passed passed, $failed failed"
+echo "check_floorplan_cases: $passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

@@ -46,7 +46,7 @@ proc read_slow_libraries {} {
 proc read_timing {} {
   global platform
   tee -variable sdc_messages [list read_sdc $::env(SDC)]
-  set unmatched [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $sdc_messages]
+  set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $sdc_messages]
   if {[llength $unmatched] > 0} {
     error "constraints: [llength $unmatched] lines match nothing: [lindex $unmatched 0]"
   }
