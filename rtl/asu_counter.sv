@@ -50,7 +50,7 @@ module asu_counter (
     .gated_clk (s9_clk)
   );
 
-  // Compare the whole counter index one cycle early, against the operations that will be one, two and three stages ahead
+  // Match the operations one, two and three stages ahead, a cycle early
   always_ff @(posedge s9_clk) begin
     s9_hit      <= op_hit;
     s9_write    <= op_write;
@@ -86,7 +86,7 @@ module asu_counter (
   logic        s9_forward;
   logic [63:0] s9_forward_value;
 
-  // A write brings its own value; otherwise take the newer in-flight sum
+  // Forward a write's own value, else the younger in-flight sum
   assign s9_forward = s9_write | s9_match_11 | s9_match_12;
 
   always_comb begin
@@ -156,7 +156,9 @@ module asu_counter (
   logic [35:0] s10_byte_sum;
   logic [27:0] s10_packet_sum;
 
-  // Select the operand with one-hot selects from registers; only this select and the adders lie in the loop
+  // Select the operand
+  // Only this select and the adders may lie in the loop from the sum register back to itself,
+  // because it must close in one cycle. Its selects therefore come straight from registers.
   always_comb begin
     s10_operand = ({64{s10_take_sum}} & s11_sum) | ({64{s10_take_forward}} & s10_forward_value);
     for (int bank = 0; bank < 4; bank++) begin

@@ -151,6 +151,7 @@ module asu_lane_config #(
     take_row         = 1'b0;
 
     case (state)
+      // Serve registers and staging at once, or ask for a port
       IDLE: begin
         if (valid_q) begin
           next_write_phase = 1'b0;
@@ -193,6 +194,7 @@ module asu_lane_config #(
         end
       end
 
+      // Finish on the grant, or give up after 256 cycles without one
       REQUEST: begin
         if (grant) begin
           if (in_group && write_q) begin
@@ -208,6 +210,7 @@ module asu_lane_config #(
         end
       end
 
+      // Collect read data
       RETURN: begin
         if (in_group && group_return[1]) begin
           finish      = 1'b1;
@@ -226,6 +229,7 @@ module asu_lane_config #(
         end
       end
 
+      // Wait for the request to drop
       default: begin
         if (!valid_q) begin
           next_state = IDLE;

@@ -146,7 +146,7 @@ module asu_selector #(
   logic [COUNT_WIDTH-1:0] s5_target;
   logic [15:0]            unused_fraction;
 
-  // The target is the integer part of hash / 65536 times the live count
+  // Take the integer part of hash * count / 65536
   assign {s5_target, unused_fraction} = {{COUNT_WIDTH{1'b0}}, s5_hash} * {16'b0, s5_count};
 
   logic [8:0]             s6_member;
@@ -169,7 +169,7 @@ module asu_selector #(
     s6_fallback <= s5_fallback;
   end
 
-  // Byte boundaries: count below, then compare with the target
+  // Byte boundaries
 
   logic [BYTES:0]        s6_reached;
   logic [BYTES-1:0][2:0] s6_offset;
