@@ -31,8 +31,9 @@ foreach override $overrides {
 }
 read_rtl {*}$read_options {*}$::env(SYNTH_RTL)
 
-# Constraints of the functional mode
+# Constraints of the functional mode, with a higher late derate on cells than sign-off's
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
 
 # Keep every instantiated clock gate, also one whose enable is constant
 set gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
@@ -42,7 +43,7 @@ if {[llength $gates]} {
 }
 
 puts "synth: building"
-synthesize -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Netlist and reports
 write_netlist $out/$level.v

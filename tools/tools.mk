@@ -21,6 +21,10 @@ SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 # reset synchronizers, which are kept out of the scan chains.
 SYNTH_DONT_USE := DFFHQx4* DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
+# Build effort, and the late cell derate of synthesis: 5% above sign-off's as room for placement and wires
+SYNTH_EFFORT := high
+SYNTH_LATE_DERATE := 1.10
+
 # Hardened blocks inside each level
 SYNTH_BLACKBOXES_asu := asu_lane asu_pool
 
@@ -36,6 +40,7 @@ define synthesize
 	@echo "synth: $(1) $(3), log in $(2)/synth.log"
 	@SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_WIRE_RC="$(ASAP7)/setRC.tcl" SYNTH_THREADS="$(THREADS)" \
+	  SYNTH_EFFORT="$(SYNTH_EFFORT)" SYNTH_LATE_DERATE="$(SYNTH_LATE_DERATE)" \
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_RTL="$(RTL)" \
 	  $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
 	  || { tail -20 $(2)/synth.log; echo "synth: $(1) failed"; exit 1; }
