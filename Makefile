@@ -42,7 +42,7 @@ define input_hash
 endef
 
 SYNTH_INPUTS = $(RTL) $(CONSTRAINTS) $(TOOLS_FILES)
-SYNTH_SETTINGS = $(shell $(SYNTH) --version) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE) $(THREADS)
+SYNTH_SETTINGS = $(shell $(SYNTH) --version) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LATE_DERATE) $(THREADS)
 
 # Synthesis of each level, and the flattened layout constraints beside its netlist
 define synthesis_rules
