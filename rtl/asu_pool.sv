@@ -32,8 +32,7 @@ module asu_pool (
   logic                reset;
   logic [7:0]          pool_allot;
 
-  logic [3:0]          lookup_read;
-  logic [3:0][1:0]     lookup_pair;
+  logic [3:0][3:0]     lookup_target;
   logic [3:0]          lookup_odd;
   logic [3:0]          lookup_last;
   logic [3:0][7:0]     lookup_row_even;
@@ -78,8 +77,7 @@ module asu_pool (
       .req_width       (req_width[3*lane +: 3]),
       .req_context     (req_context[18*lane +: 18]),
       .req_error       (req_error[lane]),
-      .lookup_read     (lookup_read[lane]),
-      .lookup_pair     (lookup_pair[lane]),
+      .lookup_target   (lookup_target[lane]),
       .lookup_odd      (lookup_odd[lane]),
       .lookup_last     (lookup_last[lane]),
       .lookup_row_even (lookup_row_even[lane]),
@@ -102,8 +100,8 @@ module asu_pool (
       .clk             (clk),
       .reset           (reset),
       .scan_en         (scan_en),
-      .lookup_read     (lookup_read),
-      .lookup_pair     (lookup_pair),
+      .owner           (pool_allot[2*pair +: 2]),
+      .lookup_target   (lookup_target),
       .lookup_odd      (lookup_odd),
       .lookup_last     (lookup_last),
       .lookup_row_even (lookup_row_even),

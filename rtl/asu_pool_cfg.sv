@@ -27,7 +27,6 @@ module asu_pool_cfg (
     IDLE,
     DECODE,
     WAIT,
-    READ,
     CAPTURE,
     DONE
   } state_t;
@@ -44,6 +43,7 @@ module asu_pool_cfg (
   logic [31:0]  wdata_q;
 
   logic [7:0]   pending;
+  logic         issued;
   logic [7:0]   timer;
   logic [2:0]   mask;
   logic [10:0]  tag;
@@ -73,6 +73,8 @@ module asu_pool_cfg (
   assign staged_full = (mask == 3'b111) && (tag == entry_q);
 
   // Issue into the bank's first cycle without a lookup
+  // The sequencer learns of the issue one cycle later, from issued and from
+  // the cleared pending bit, which keeps the busy banks off its own paths.
   assign bank_issue = pending & ~bank_busy;
   assign bank_write = write_q;
 
@@ -121,18 +123,14 @@ module asu_pool_cfg (
         end
       end
       WAIT: begin
-        if (|bank_issue) begin
-          if (write_q)
-            finish = 1'b1;
-          else
-            state_next = READ;
-        end else if (timer == 8'd253) begin
+        if (issued && write_q) begin
+          finish = 1'b1;
+        end else if (issued) begin
+          state_next = CAPTURE;
+        end else if (pending == '0) begin
           finish       = 1'b1;
           finish_error = 1'b1;
         end
-      end
-      READ: begin
-        state_next = CAPTURE;
       end
       CAPTURE: begin
         finish      = 1'b1;
@@ -156,6 +154,7 @@ module asu_pool_cfg (
     if (reset) begin
       state      <= IDLE;
       pending    <= '0;
+      issued     <= 1'b0;
       cfg_done   <= 1'b0;
       cfg_error  <= 1'b0;
       mask       <= '0;
@@ -165,10 +164,13 @@ module asu_pool_cfg (
       cfg_done <= finish;
       if (finish)
         cfg_error <= finish_error;
+      issued <= |bank_issue;
       if (to_wait)
         pending <= bank_q;
-      else if (state_next != WAIT)
+      else if (timer == 8'd252)
         pending <= '0;
+      else
+        pending <= pending & bank_busy;
       if (state == DECODE && register_q && allot_q && write_q)
         pool_allot <= wdata_q[7:0];
       if (mask_clear)
@@ -233,8 +235,8 @@ module asu_pool_cfg (
   end
 
   // Count the wait and hold the answer
-  // An access gives up 256 cycles after cfg_valid was first seen, and the
-  // first two of them pass in IDLE and DECODE, so the limit is 253.
+  // Counting from 0 in the cycle in which cfg_valid is first seen, the last
+  // try falls in cycle 254 and a timed-out access raises cfg_done in cycle 256.
   always_ff @(posedge clk) begin
     if (state == DECODE)
       timer <= '0;

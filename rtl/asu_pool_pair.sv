@@ -7,8 +7,8 @@ module asu_pool_pair #(
   input  logic              reset,
   input  logic              scan_en,
 
-  input  logic [3:0]        lookup_read,
-  input  logic [3:0][1:0]   lookup_pair,
+  input  logic [1:0]        owner,
+  input  logic [3:0][3:0]   lookup_target,
   input  logic [3:0]        lookup_odd,
   input  logic [3:0]        lookup_last,
   input  logic [3:0][7:0]   lookup_row_even,
@@ -67,7 +67,7 @@ module asu_pool_pair #(
     hit_offset   = '0;
     hit_width    = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      hit[lane]    = lookup_read[lane] && (lookup_pair[lane] == PAIR);
+      hit[lane]    = lookup_target[lane][PAIR] && (owner == 2'(lane));
       hit_odd      = hit_odd | (hit[lane] & lookup_odd[lane]);
       hit_last     = hit_last | (hit[lane] & lookup_last[lane]);
       hit_row_even = hit_row_even | ({8{hit[lane]}} & lookup_row_even[lane]);

@@ -14,8 +14,7 @@ module asu_pool_request #(
   input  logic [17:0] req_context,
   input  logic        req_error,
 
-  output logic        lookup_read,
-  output logic [1:0]  lookup_pair,
+  output logic [3:0]  lookup_target,
   output logic        lookup_odd,
   output logic        lookup_last,
   output logic [7:0]  lookup_row_even,
@@ -35,8 +34,11 @@ module asu_pool_request #(
   logic [2:0]  width_s12;
   logic [17:0] context_s12;
   logic        error_s12;
+  logic        last_s12;
   logic        clk_s12;
 
+  logic [1:0]  lookup_pair;
+  logic        lookup_read;
   logic [8:0]  word;
   logic [1:0]  owner;
   logic        owned;
@@ -53,11 +55,16 @@ module asu_pool_request #(
   logic        clk_s14;
 
   // Stage 12 request registers
+  // The target pair and word 511 are decoded on the way in, so that the bank
+  // selection behind them stays short.
   always_ff @(posedge clk) begin
-    if (reset)
-      valid_s12 <= 1'b0;
-    else
-      valid_s12 <= req_valid;
+    if (reset) begin
+      valid_s12     <= 1'b0;
+      lookup_target <= '0;
+    end else begin
+      valid_s12     <= req_valid;
+      lookup_target <= (req_valid && !req_error) ? (4'b0001 << req_pointer[12:11]) : 4'b0000;
+    end
   end
 
   asu_clock_gate u_gate_s12 (
@@ -72,6 +79,7 @@ module asu_pool_request #(
     width_s12   <= req_width;
     context_s12 <= req_context;
     error_s12   <= req_error;
+    last_s12    <= &req_pointer[10:2];
   end
 
   // Split the action pointer
@@ -80,7 +88,7 @@ module asu_pool_request #(
   assign lookup_offset = pointer_s12[1:0];
   assign lookup_width  = width_s12;
   assign lookup_odd    = word[0];
-  assign lookup_last   = &word;
+  assign lookup_last   = last_s12;
 
   // Check ownership against this cycle's allotment
   assign owner = pool_allot[2*lookup_pair +: 2];
