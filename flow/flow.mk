@@ -13,7 +13,7 @@ LAYOUT_BLOCKS_top := lane pool
 LAYOUT_BLOCK_LEFS_top := $(foreach block,$(LAYOUT_BLOCKS_top),$(LAYOUT_DIR)/$(block)/$(LAYOUT_DESIGN_$(block)).lef)
 LAYOUT_BLOCK_LIBS_top := $(foreach block,$(LAYOUT_BLOCKS_top),$(LAYOUT_DIR)/$(block)/$(LAYOUT_DESIGN_$(block))_slow.lib)
 
-.PHONY: layout layout-ci check-floorplan check-floorplan-cases check-flow-cases layout-images \
+.PHONY: layout layout-ci layout-outline check-floorplan check-floorplan-cases check-flow-cases layout-images \
   $(foreach level,$(LAYOUT_LEVELS),layout-$(level) layout-$(level)-gplace)
 
 layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
@@ -55,13 +55,19 @@ $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1)).lef $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_
 
 doc/img/$(1)_placed.png: $(LAYOUT_DIR)/$(1)/3_place.odb
 	@echo "layout: picture of $(1)"
-	@QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(1)/3_place.def IMAGE=$$@ WIDTH=$(if $(filter top,$(1)),1200,700) \
+	@mkdir -p doc/img
+	@rm -f $$@
+	@QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(1)/3_place.def IMAGE=$$@ WIDTH=$(if $(filter top,$(1)),1600,600) \
 	  BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))" $(OPENROAD) -no_init -exit flow/common/image.tcl \
-	  > $(LAYOUT_DIR)/$(1)/image.log 2>&1 || { tail -5 $(LAYOUT_DIR)/$(1)/image.log; exit 1; }
+	  > $(LAYOUT_DIR)/$(1)/image.log 2>&1 && test -s $$@ || { tail -5 $(LAYOUT_DIR)/$(1)/image.log; exit 1; }
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
 layout-images: $(foreach level,$(LAYOUT_LEVELS),doc/img/$(level)_placed.png)
+
+# Outlines from the synthesized partitions, to compare with the settings
+layout-outline: $(foreach level,lane pool,$(BUILD)/synth/$(LAYOUT_DESIGN_$(level))/$(LAYOUT_DESIGN_$(level)).v)
+	@SYNTH_DIR=$(BUILD)/synth $(OPENROAD) -no_init -exit flow/common/outline.tcl 2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|license"
 
 # Floorplan and scan targets of the placed lane, and the failing cases of
 # that check and of the flow's own checks

@@ -18,7 +18,7 @@ read_def $::env(DEF)
 # Show cells, macros, pins and the upper straps only
 set options {}
 foreach {control value} {
-  Layers/M1 false Layers/M2 false Layers/M3 false Layers/M4 false
+  Layers/M1 false Layers/M2 false Layers/M3 false
   Layers/V1 false Layers/V2 false Layers/V3 false Layers/V4 false
   Layers/V5 false Layers/V6 false
   Instances/Physical/* false
