@@ -32,7 +32,8 @@ module asu_ahb_slave (
     ERROR_SECOND,
     DATA,
     HOLD,
-    WAIT
+    WAIT,
+    RESPOND
   } state_t;
 
   state_t      state;
@@ -50,8 +51,11 @@ module asu_ahb_slave (
   logic        accept;
   logic        req_next;
   logic        data_phase;
+  logic        answer;
+  logic        answer_error;
   logic        clk_accept;
   logic        clk_data;
+  logic        clk_answer;
 
   // Synchronize the core side's levels
   asu_sync u_ack_sync (
@@ -111,9 +115,12 @@ module asu_ahb_slave (
           state_next = ERROR_FIRST;
           req_next   = 1'b0;
         end else if (ack_sync) begin
-          state_next = ack_error ? ERROR_FIRST : IDLE;
+          state_next = RESPOND;
           req_next   = 1'b0;
         end
+      end
+      RESPOND: begin
+        state_next = answer_error ? ERROR_FIRST : IDLE;
       end
       default: begin
         state_next = IDLE;
@@ -175,10 +182,21 @@ module asu_ahb_slave (
     req_wdata <= ahb_hwdata;
   end
 
-  // Return the read data
-  always_ff @(posedge hclk) begin
-    if (state == WAIT && ready_sync && ack_sync && !ack_error)
-      ahb_hrdata <= ack_rdata;
+  // Copy the core side's answer
+  // Only synchronized levels enable the copy, and the response follows one
+  // cycle later from the copy, so no core-domain signal steers the state.
+  assign answer = state == WAIT && ready_sync && ack_sync;
+
+  asu_clock_gate u_gate_answer (
+    .clk       (hclk),
+    .enable    (answer),
+    .scan_en   (scan_en),
+    .gated_clk (clk_answer)
+  );
+
+  always_ff @(posedge clk_answer) begin
+    answer_error <= ack_error;
+    ahb_hrdata   <= ack_rdata;
   end
 
 endmodule
