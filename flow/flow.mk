@@ -13,7 +13,8 @@ LAYOUT_BLOCKS_top := lane pool
 LAYOUT_BLOCK_LEFS_top := $(foreach block,$(LAYOUT_BLOCKS_top),$(LAYOUT_DIR)/$(block)/$(LAYOUT_DESIGN_$(block)).lef)
 LAYOUT_BLOCK_LIBS_top := $(foreach block,$(LAYOUT_BLOCKS_top),$(LAYOUT_DIR)/$(block)/$(LAYOUT_DESIGN_$(block))_slow.lib)
 
-.PHONY: layout layout-ci layout-outline check-floorplan check-floorplan-cases check-flow-cases layout-images \
+.PHONY: layout layout-ci layout-outline check-floorplan check-floorplan-all check-floorplan-cases \
+  $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level)) check-flow-cases layout-images \
   $(foreach level,$(LAYOUT_LEVELS),layout-$(level) layout-$(level)-gplace)
 
 layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
@@ -71,11 +72,17 @@ layout-outline: $(foreach level,lane pool,$(BUILD)/synth/$(LAYOUT_DESIGN_$(level
 
 # Floorplan and scan targets of the placed lane, and the failing cases of
 # that check and of the flow's own checks
-check-floorplan: $(LAYOUT_DIR)/lane/3_place.odb
-	@echo "check_floorplan: lane, log in $(LAYOUT_DIR)/lane/check_floorplan.log"
-	@LEVEL=lane DEF=$(LAYOUT_DIR)/lane/3_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  > $(LAYOUT_DIR)/lane/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E "^(pass|FAIL|  |check_floorplan|Error)" $(LAYOUT_DIR)/lane/check_floorplan.log; exit $$status
+check-floorplan: check-floorplan-lane
+check-floorplan-all: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level))
+
+define check_floorplan_rules
+check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/3_place.odb
+	@echo "check_floorplan: $(1), log in $(LAYOUT_DIR)/$(1)/check_floorplan.log"
+	@LEVEL=$(1) DEF=$(LAYOUT_DIR)/$(1)/3_place.def BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))" \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/$(1)/check_floorplan.log 2>&1; \
+	  status=$$$$?; grep -E "^(pass|FAIL|none|  |check_floorplan|Error)" $(LAYOUT_DIR)/$(1)/check_floorplan.log; exit $$$$status
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call check_floorplan_rules,$(level))))
 
 check-floorplan-cases: $(LAYOUT_DIR)/lane/3_place.odb
 	@scripts/check_floorplan_cases.sh $(LAYOUT_DIR)/lane/3_place.def $(LAYOUT_DIR)/cases

@@ -22,6 +22,11 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
+foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]]] {
+  if {$lef ne ""} {
+    read_lef $lef
+  }
+}
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -63,12 +68,16 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set instance_area 0.0
 set macros {}
+set blocks {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    lappend macros $inst
+    lappend blocks $inst
+    if {[string match fake* [$master getName]]} {
+      lappend macros $inst
+    }
   } elseif {[$master getType] ne "CORE_SPACER"} {
     lappend cells $inst
   }
@@ -86,7 +95,7 @@ verdict [format "utilization %.1f%% (limit %d%%)" $utilization $utilization_limi
 # Keep cells out of the halo of each macro
 set problems {}
 set halo [ord::microns_to_dbu $MACRO_HALO]
-foreach macro $macros {
+foreach macro $blocks {
   set box [$macro getBBox]
   set llx [expr {[$box xMin] - $halo + 1}]
   set lly [expr {[$box yMin] - $halo + 1}]
@@ -99,7 +108,7 @@ foreach macro $macros {
     }
   }
 }
-verdict "keep-out of $MACRO_HALO um around [llength $macros] macros" $problems
+verdict "keep-out of $MACRO_HALO um around [llength $blocks] macros and partitions" $problems
 
 # Keep the density low between the counter files, beside the counter adder
 if {[info exists LOOP_MAX_DENSITY]} {
@@ -140,6 +149,9 @@ if {[info exists LOOP_MAX_DENSITY]} {
 
 # Face each macro's pins to rows, never to the die edge or another macro
 set problems {}
+if {[llength $macros] == 0} {
+  puts "none: no memory whose pins to face"
+}
 foreach macro $macros {
   set orientation [$macro getOrient]
   if {$orientation ni {R0 MX MY R180}} {
@@ -166,7 +178,62 @@ foreach macro $macros {
     }
   }
 }
-verdict "macro pins face the logic" $problems
+verdict "memory pins face the logic" $problems
+
+# Leave room for five hold buffers on each driven input in front of each macro's pins
+set problems {}
+set buffer_area [expr {[um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]] * 0.27}]
+set depth [ord::microns_to_dbu 5.0]
+set tightest ""
+foreach macro $macros {
+  set inputs 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    incr inputs [expr {!$tied}]
+  }
+  set box [$macro getBBox]
+  set halo [ord::microns_to_dbu $MACRO_HALO]
+  if {[$macro getOrient] in {R0 MX}} {
+    set llx [expr {[$box xMin] - $halo - $depth}]
+    set urx [expr {[$box xMin] - $halo}]
+  } else {
+    set llx [expr {[$box xMax] + $halo}]
+    set urx [expr {[$box xMax] + $halo + $depth}]
+  }
+  set lly [$box yMin]
+  set ury [$box yMax]
+  set used 0.0
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    set width [expr {min([$cell_box xMax], $urx) - max([$cell_box xMin], $llx)}]
+    set height [expr {min([$cell_box yMax], $ury) - max([$cell_box yMin], $lly)}]
+    if {$width > 0 && $height > 0} {
+      set used [expr {$used + [um $width] * [um $height]}]
+    }
+  }
+  set free [expr {[um [expr {$urx - $llx}]] * [um [expr {$ury - $lly}]] - $used}]
+  set needed [expr {5 * $inputs * $buffer_area}]
+  if {$needed > 0 && ($tightest eq "" || $free / $needed < $tightest)} {
+    set tightest [expr {$free / $needed}]
+  }
+  if {$free < $needed} {
+    lappend problems [format "%s: %.0f um2 free within 5 um of its pins, %.0f needed for %d inputs" \
+      [$macro getName] $free $needed $inputs]
+  }
+}
+if {[llength $macros] > 0} {
+  verdict [format "room for five hold buffers an input at every memory (%.1f times, at the tightest)" \
+    $tightest] $problems
+}
 
 # Pin edges, layers and order along each edge
 proc pin_place {name} {

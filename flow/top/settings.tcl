@@ -1,8 +1,13 @@
 # Top settings
 
 set DESIGN asu
-set BLOCK_LEFS [split [string trim $::env(BLOCK_LEFS)]]
-set BLOCK_LIBS [split [string trim $::env(BLOCK_LIBS)]]
+set BLOCK_LEFS {}
+set BLOCK_LIBS {}
+foreach name {BLOCK_LEFS BLOCK_LIBS} {
+  if {[info exists ::env($name)]} {
+    set $name [split [string trim $::env($name)]]
+  }
+}
 
 # Outline: the north edge is 1.5 times the height, and 0.4 um more for the
 # core margin east of the lanes of the east column
