@@ -312,11 +312,13 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pin edges, layers and order ([dict size $placed_pins] pins)" $problems
 
-# Trace a net back through buffers and inverters to a port
+# Trace a net back through buffers and inverters to a port, and count them
 proc driving_port {net} {
+  global deepest
   set inverted 0
-  for {set depth 0} {$depth < 20} {incr depth} {
+  for {set depth 0} {$depth < 200} {incr depth} {
     foreach bterm [$net getBTerms] {
+      set deepest [expr {max($deepest, $depth)}]
       return [list [$bterm getName] $inverted]
     }
     set driver ""
@@ -353,6 +355,7 @@ foreach inst $cells {
 }
 set scan_flops 0
 set kept 0
+set deepest 0
 set enable_nets {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
@@ -386,7 +389,8 @@ foreach inst $cells {
 if {$scan_flops == 0} {
   lappend problems "no scan flop at all"
 }
-verdict "scan flops ($scan_flops, and $kept synchronizer stages kept)" $problems
+verdict "scan flops ($scan_flops, and $kept synchronizer stages kept;\
+ up to $deepest buffers from scan_en)" $problems
 
 # Routing layers of the settings and of every wire and pin
 set problems {}

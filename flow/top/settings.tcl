@@ -9,10 +9,11 @@ foreach name {BLOCK_LEFS BLOCK_LIBS} {
   }
 }
 
-# Outline: the north edge is 1.5 times the height, and 0.4 um more for the
-# core margin east of the lanes of the east column
+# Outline: the north edge is 1.5 times the height, and 0.5 um more for the
+# core margin east of the lanes of the east column. The north strip is 12 um
+# over the lanes.
 set DIE_WIDTH 350.946
-set DIE_HEIGHT 233.640
+set DIE_HEIGHT 233.604
 set CORE_AREA {0.432 0.540 350.514 233.280}
 
 # Partitions: the channels between them are 12 um or just under, and every
