@@ -5,7 +5,8 @@ LAYOUT_LEVELS := lane pool top
 LAYOUT_DESIGN_lane := asu_lane
 LAYOUT_DESIGN_pool := asu_pool
 LAYOUT_DESIGN_top := asu
-LAYOUT_COMMON := $(wildcard flow/common/*.tcl)
+LAYOUT_COMMON := $(addprefix flow/common/,load.tcl checks.tcl)
+LAYOUT_FLOORPLAN := $(addprefix flow/common/,floorplan.tcl helpers.tcl scan_swap.tcl boundary.tcl)
 OPENROAD ?= openroad
 
 # The top reads each partition as a placed block
@@ -42,19 +43,19 @@ LAYOUT_INPUTS_$(1) := $(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1))
 layout-$(1): $(LAYOUT_DIR)/$(1)/3_place.odb
 layout-$(1)-gplace: $(LAYOUT_DIR)/$(1)/2_gplace.odb
 
-$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $$(LAYOUT_INPUTS_$(1))
+$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $$(LAYOUT_INPUTS_$(1)) $(LAYOUT_FLOORPLAN)
 	$$(call layout_stage,$(1),floorplan,1_floorplan,)
 
-$(LAYOUT_DIR)/$(1)/2_gplace.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb
+$(LAYOUT_DIR)/$(1)/2_gplace.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb flow/common/place.tcl
 	$$(call layout_stage,$(1),place,2_gplace,1_floorplan)
 
-$(LAYOUT_DIR)/$(1)/3_place.odb: $(LAYOUT_DIR)/$(1)/2_gplace.odb
+$(LAYOUT_DIR)/$(1)/3_place.odb: $(LAYOUT_DIR)/$(1)/2_gplace.odb flow/common/place.tcl
 	$$(call layout_stage,$(1),place,3_place,2_gplace)
 
-$(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1)).lef $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1))_slow.lib &: $(LAYOUT_DIR)/$(1)/3_place.odb
+$(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1)).lef $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1))_slow.lib &: $(LAYOUT_DIR)/$(1)/3_place.odb flow/common/abstract.tcl
 	$$(call layout_stage,$(1),abstract,4_abstract,3_place)
 
-doc/img/$(1)_placed.png: $(LAYOUT_DIR)/$(1)/3_place.odb
+doc/img/$(1)_placed.png: $(LAYOUT_DIR)/$(1)/3_place.odb flow/common/image.tcl
 	@echo "layout: picture of $(1)"
 	@mkdir -p doc/img
 	@rm -f $$@
