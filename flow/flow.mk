@@ -8,6 +8,7 @@ LAYOUT_DESIGN_top := asu
 LAYOUT_COMMON := $(addprefix flow/common/,load.tcl checks.tcl)
 LAYOUT_FLOORPLAN := $(addprefix flow/common/,floorplan.tcl helpers.tcl scan_swap.tcl boundary.tcl)
 OPENROAD ?= openroad
+LAYOUT_REPORT_HOOKS := $(wildcard tools/layout_*.tcl)
 
 # The top reads each partition as a placed block
 LAYOUT_BLOCKS_top := lane pool
@@ -28,10 +29,10 @@ define layout_stage
 	  NETLIST=$(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).v \
 	  SDC=$(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).sdc \
 	  BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(LAYOUT_BLOCK_LIBS_$(1))" \
-	  $(LAYOUT) -exit flow/common/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
+	  REPORT_HOOKS="$(LAYOUT_REPORT_HOOKS)" $(LAYOUT) -exit flow/common/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
 	  || { grep -v "^read \|PSM-0039\|PPL-0070" $(LAYOUT_DIR)/$(1)/$(3).log | tail -15; \
 	       echo "layout: $(1) $(3) failed"; exit 1; }
-	@grep -h "^scan swap\|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|GRT-904[12]\|^Design area" \
+	@grep -h "^scan swap\|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|GRT-904[12]\|^congestion:\|^Design area" \
 	  $(LAYOUT_DIR)/$(1)/$(3).log || true
 endef
 

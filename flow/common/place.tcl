@@ -52,7 +52,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
   -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.rpt
-report_failing_paths -format tsv -max_count 50 -file $reports/3_place_failing.tsv
+report_checks -path_delay max -group_path_count 50 -format end -digits 1 > $reports/3_place_ends.rpt
 foreach {name from to} $LOOP_PATHS {
   puts "$name loop:"
   report_checks -path_delay max -from [get_pins $from] -to [get_pins $to] -format end -digits 1
@@ -61,4 +61,22 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
-check_routability -report_file $reports/3_place_congestion.rpt
+
+# Route globally for the congestion map only, after the database is saved
+set congestion $reports/3_place_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+set overflows 0
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  set overflows [regexp -all {violation type} [read $file]]
+  close $file
+}
+puts "congestion: $overflows places overflow after global routing"
+
+# Add the reports of the layout tool's own, where the tools give some
+foreach hook [split [string trim [expr {[info exists ::env(REPORT_HOOKS)] ? $::env(REPORT_HOOKS) : ""}]]] {
+  if {$hook ne ""} {
+    source $hook
+  }
+}
