@@ -32,7 +32,7 @@ define layout_stage
 	  REPORT_HOOKS="$(LAYOUT_REPORT_HOOKS)" $(LAYOUT) -exit flow/common/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
 	  || { grep -v "^read \|PSM-0039\|PPL-0070" $(LAYOUT_DIR)/$(1)/$(3).log | tail -15; \
 	       echo "layout: $(1) $(3) failed"; exit 1; }
-	@grep -h "^scan swap\|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|GRT-904[12]\|^congestion:\|^Design area" \
+	@grep -h "^scan swap\|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|^congestion:\|^Design area" \
 	  $(LAYOUT_DIR)/$(1)/$(3).log || true
 endef
 
