@@ -35,11 +35,21 @@ if {$::env(STAGE) eq "2_gplace"} {
   exit
 }
 
+# Give the partitions' shift enable wires of their own, and keep them through the repairs
+source $flow_dir/common/scan_enable_tree.tcl
+set tree_nets [get_nets -quiet scan_enable_tree_*]
+if {[llength $tree_nets] > 0} {
+  set_dont_touch $tree_nets
+}
+
 # Repair slew, load, fanout and setup, then legalize
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+if {[llength $tree_nets] > 0} {
+  unset_dont_touch $tree_nets
+}
 check_placement
 global_connect
 check_supplies
