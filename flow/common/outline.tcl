@@ -2,9 +2,10 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set growth 0.24
-set tap_share 0.005
 set channel 12.0
-set targets {asu_lane 0.54 asu_pool 0.47}
+
+# Utilization target and the share of the core that taps take, as placed
+set targets {asu_lane {0.54 0.005} asu_pool {0.47 0.0065}}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -21,7 +22,8 @@ proc master_area {name} {
 }
 
 # Sum cells, scan growth and macros of each partition
-foreach {design target} $targets {
+foreach {design shares} $targets {
+  lassign $shares target tap_share
   set netlist [open $::env(SYNTH_DIR)/$design/$design.v]
   set text [read $netlist]
   close $netlist

@@ -5,9 +5,9 @@ set BLOCK_LEFS {}
 set BLOCK_LIBS {}
 
 # Outline, derived in the flow guide. The height is two lanes and a channel.
-set DIE_WIDTH 148.752
+set DIE_WIDTH 149.184
 set DIE_HEIGHT 209.640
-set CORE_AREA {0.432 0.540 148.320 208.980}
+set CORE_AREA {0.432 0.540 148.716 208.980}
 
 # Keep-outs and channels between the bank columns
 set MACRO_HALO 1.0

@@ -23,9 +23,9 @@ set CORE_AREA {0.432 0.540 350.514 233.280}
 source [file join [file dirname [info script]] .. common boundary.tcl]
 set CHANNEL 12.0
 set PARTITIONS {
-  u_lane1 R0 12.000  12.000
-  u_lane0 R0 12.000  122.784
-  u_pool  R0 106.848 12.000
+  u_lane1 R0 11.568  12.000
+  u_lane0 R0 11.568  122.784
+  u_pool  R0 106.416 12.000
   u_lane3 MY 267.600 12.000
   u_lane2 MY 267.600 122.784
 }
