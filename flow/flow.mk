@@ -90,7 +90,8 @@ check-floorplan-cases: $(LAYOUT_DIR)/lane/3_place.odb
 	@scripts/check_floorplan_cases.sh $(LAYOUT_DIR)/lane/3_place.def $(LAYOUT_DIR)/cases
 
 check-flow-cases: $(LAYOUT_DIR)/lane/1_floorplan.odb
-	@THREADS=$(THREADS) scripts/check_flow_cases.sh $(LAYOUT) $(LAYOUT_DIR)/cases
+	@THREADS=$(THREADS) scripts/check_flow_cases.sh $(LAYOUT) $(LAYOUT_DIR)/lane/1_floorplan.odb \
+	  $(BUILD)/synth/asu_lane/asu_lane.sdc $(LAYOUT_DIR)/cases
 
 # What CI runs: the lane through placement, then the checks and their cases
 layout-ci: layout-lane check-floorplan check-floorplan-cases check-flow-cases

@@ -2,7 +2,9 @@
 # Failing cases of the layout flow's own checks, on the lane's floorplan
 set -u
 layout_tool=$1
-work=$2
+floorplan=$2
+constraints=$3
+work=$4
 mkdir -p "$work"
 passed=0
 failed=0
@@ -10,8 +12,7 @@ failed=0
 for case_dir in tests/cases/flow_*/; do
   name=$(basename "$case_dir")
   echo "case $name: running"
-  LEVEL=lane OUT=$work THREADS=${THREADS:-8} FLOW_DIR=flow ODB=build/layout/lane/1_floorplan.odb \
-    SDC=build/synth/asu_lane/asu_lane.sdc \
+  LEVEL=lane OUT=$work THREADS=${THREADS:-8} FLOW_DIR=flow ODB=$floorplan SDC=$constraints \
     $layout_tool -exit "$case_dir/fault.tcl" > "$work/$name.log" 2>&1
   status=$?
   missing=""
