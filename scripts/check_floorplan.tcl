@@ -389,6 +389,9 @@ foreach inst $cells {
 if {$scan_flops == 0} {
   lappend problems "no scan flop at all"
 }
+if {$kept != $SYNCHRONIZER_STAGES} {
+  lappend problems "$kept synchronizer stages kept, the settings expect $SYNCHRONIZER_STAGES"
+}
 verdict "scan flops ($scan_flops, and $kept synchronizer stages kept;\
  up to $deepest buffers from scan_en)" $problems
 

@@ -73,3 +73,6 @@ puts "scan swap: $swapped flops swapped, $kept synchronizer stages kept"
 if {[llength $plain] > 0} {
   error "scan swap: [llength $plain] flops have no scan twin: [lrange $plain 0 9]"
 }
+if {$kept != $SYNCHRONIZER_STAGES} {
+  error "scan swap: found $kept synchronizer stages, the level has $SYNCHRONIZER_STAGES"
+}

@@ -21,6 +21,9 @@ set UNTIMED_ENDPOINTS {}
 set PAD_CONES {u_counter.s11_sum*/D 2}
 set LOOP_PATHS {counter u_counter.s11_sum*/CLK u_counter.s11_sum*/D}
 
+# Scan: the two stages of each synchronizer stay plain flops
+set SYNCHRONIZER_STAGES 0
+
 # Taps
 set TAP_DISTANCE 25
 

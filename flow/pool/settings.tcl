@@ -17,6 +17,9 @@ set UNTIMED_ENDPOINTS {}
 set PAD_CONES {}
 set LOOP_PATHS {}
 
+# Scan: the two stages of each synchronizer stay plain flops
+set SYNCHRONIZER_STAGES 0
+
 # Taps
 set TAP_DISTANCE 25
 

@@ -37,6 +37,9 @@ set UNTIMED_ENDPOINTS {{scan_out\[[4-9]\]} {scan_out\[1[0-9]\]} {scan_out\[2[0-3
 set PAD_CONES {}
 set LOOP_PATHS {}
 
+# Scan: the two stages of each synchronizer stay plain flops
+set SYNCHRONIZER_STAGES 12
+
 # Taps
 set TAP_DISTANCE 25
 
