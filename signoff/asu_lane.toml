@@ -23,3 +23,38 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+# Port budgets of the partition, from the floorplan's wire lengths (ASU plan, Port budgets)
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "match_*"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "req_*"
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]

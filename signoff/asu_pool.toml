@@ -15,3 +15,38 @@ sdc = ["constraints/asu_pool_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# Port budgets of the partition, from the floorplan's wire lengths (ASU plan, Port budgets)
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "action_*"
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
