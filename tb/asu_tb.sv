@@ -1,0 +1,1891 @@
+// ASU top-level testbench
+
+`timescale 1ns / 1ps
+
+module asu_tb;
+  import asu_model_pkg::*;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
+
+  localparam real HCLK_PERIOD_NS      = 2.5;
+  localparam real HCLK_FIRST_EDGE_NS  = 0.713;
+  localparam real HCLK_SAMPLE_NS      = 1.2;
+  localparam int  RELEASE_HOLD_CYCLES = 8;
+  localparam real TIMEOUT_MARGIN_NS   = 100.0;
+  localparam real READY_BOUND_NS      = 100.0;
+  localparam real TRANSFER_LIMIT_NS   = 3000.0;
+
+  // Ports
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          hclk = 1'b0;
+  logic          hresetn = 1'b0;
+  logic [3:0]    match_valid = '0;
+  logic [255:0]  match_data = '0;
+  logic [3:0]    action_valid;
+  logic [1023:0] action_data;
+  logic [71:0]   action_context;
+  logic [3:0]    action_error;
+  logic          ahb_hsel = 1'b0;
+  logic [16:0]   ahb_haddr = '0;
+  logic [1:0]    ahb_htrans = HTRANS_IDLE;
+  logic          ahb_hwrite = 1'b0;
+  logic [2:0]    ahb_hsize = 3'b010;
+  logic [31:0]   ahb_hwdata = '0;
+  logic          ahb_hready;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic [31:0]   ahb_hrdata;
+  logic          scan_en = 1'b0;
+  logic          test_mode = 1'b0;
+  logic [23:0]   scan_in = '0;
+  logic [23:0]   scan_out;
+
+  logic hready_forced_low = 1'b0;
+
+  assign ahb_hready = hready_forced_low ? 1'b0 : ahb_hreadyout;
+
+  asu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .match_valid    (match_valid),
+    .match_data     (match_data),
+    .action_valid   (action_valid),
+    .action_data    (action_data),
+    .action_context (action_context),
+    .action_error   (action_error),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  asu_model model;
+
+  string test_name = "workload";
+  real   clk_period_ns = 0.889;
+  int    failures = 0;
+  longint cycle = 0;
+  longint output_check_from = 2;
+  longint lookup_hold_until = 0;
+
+  // Clocks
+  initial begin : core_clock
+    real period;
+    realtime high;
+    realtime low;
+    period = 0.889;
+    void'($value$plusargs("period_ns=%f", period));
+    high = $floor(period * 500.0) / 1000.0;
+    low = period - high;
+    #0.3;
+    forever begin
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(low);
+    end
+  end
+
+  initial begin : fabric_clock
+    #(HCLK_FIRST_EDGE_NS);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = 1'b0;
+      #(HCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Reporting
+  function automatic void note(string message);
+    $display("[%10.3f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL: [%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
+    if (failures >= 40) begin
+      $display("BENCH FAIL: stopping after %0d failed checks", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lookups and action outputs
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {EXPECT_EXACT, EXPECT_EXACT_OR_ZERO, EXPECT_EITHER} expect_kind_e;
+
+  typedef struct packed {
+    expect_kind_e kind;
+    action_t      first;
+    action_t      second;
+  } expectation_t;
+
+  expectation_t expected_output [longint];
+
+  // Generated traffic, per lane
+  bit          traffic_on [4] = '{default: 1'b0};
+  int          traffic_period [4] = '{default: 1};
+  int          traffic_density [4] = '{default: 100};
+  logic [15:0] traffic_pointer [4][64];
+  int          traffic_pointer_count [4] = '{default: 0};
+  logic [17:0] context_sequence [4] = '{default: '0};
+
+  // Scripted cycles take precedence over generated traffic: {valid[3:0], data[255:0]}
+  logic [259:0] script[$];
+
+  // Ports that the bench declares busy on every cycle
+  port_set_t busy_ports = '0;
+  bit        busy_check = 1'b0;
+
+  // Throughput and latency
+  bit     window_open = 1'b0;
+  longint window_outputs = 0;
+  longint window_cycles = 0;
+  longint lookups_presented = 0;
+  longint outputs_seen = 0;
+  int     latency_min = 1000;
+  int     latency_max = -1;
+  longint presented_at [int];
+
+  function automatic logic [63:0] make_match(logic [15:0] pointer, logic [13:0] length,
+                                             logic [17:0] context_value, logic [15:0] hash);
+    return {hash, context_value, length, pointer};
+  endfunction
+
+  function automatic action_t lane_output(int lane);
+    action_t actual;
+    actual.valid = action_valid[lane];
+    actual.error = action_error[lane];
+    actual.match_context = action_context[18*lane +: 18];
+    for (int word = 0; word < 8; word++)
+      actual.data[32*word +: 32] = action_data[32*(4*word + lane) +: 32];
+    return actual;
+  endfunction
+
+  function automatic string show_action(action_t value);
+    return $sformatf("valid %b error %b context %h data %h", value.valid, value.error,
+                     value.match_context, value.data);
+  endfunction
+
+  function automatic void check_outputs();
+    for (int lane = 0; lane < 4; lane++) begin
+      action_t actual;
+      expectation_t expectation;
+      longint key;
+      bit good;
+      actual = lane_output(lane);
+      key = cycle * 4 + lane;
+      expectation = '{kind: EXPECT_EXACT, first: '0, second: '0};
+      if (expected_output.exists(key)) begin
+        expectation = expected_output[key];
+        expected_output.delete(key);
+      end
+      if (cycle < output_check_from)
+        continue;
+      good = (actual === expectation.first);
+      if (expectation.kind == EXPECT_EXACT_OR_ZERO && actual === '0)
+        good = 1'b1;
+      if (expectation.kind == EXPECT_EITHER && actual === expectation.second)
+        good = 1'b1;
+      if (!good) begin
+        fail($sformatf("lane %0d output\n    got      %s\n    expected %s%s", lane, show_action(actual),
+                       show_action(expectation.first),
+                       expectation.kind == EXPECT_EXACT ? "" :
+                       expectation.kind == EXPECT_EXACT_OR_ZERO ? " (or all zero)" :
+                       $sformatf("\n    or       %s", show_action(expectation.second))));
+      end
+      if (actual.valid === 1'b1) begin
+        int tag;
+        outputs_seen++;
+        if (window_open)
+          window_outputs++;
+        tag = lane * 262144 + int'(actual.match_context);
+        if (presented_at.exists(tag)) begin
+          int latency;
+          latency = int'(cycle - presented_at[tag]);
+          presented_at.delete(tag);
+          if (latency < latency_min)
+            latency_min = latency;
+          if (latency > latency_max)
+            latency_max = latency;
+        end
+      end
+    end
+    if (window_open)
+      window_cycles++;
+  endfunction
+
+  function automatic logic [63:0] generated_match(int lane);
+    logic [15:0] pointer;
+    pointer = traffic_pointer[lane][$urandom_range(traffic_pointer_count[lane] - 1)];
+    context_sequence[lane] = context_sequence[lane] + 18'd1;
+    return make_match(pointer, 14'($urandom), context_sequence[lane], 16'($urandom));
+  endfunction
+
+  function automatic void drive_lookups();
+    logic [3:0] valid;
+    logic [255:0] data;
+    port_set_t used;
+    valid = '0;
+    data = {8{$urandom}};
+    if (cycle < lookup_hold_until) begin
+      valid = '0;
+    end else if (script.size() > 0) begin
+      {valid, data} = script.pop_front();
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (traffic_on[lane] && traffic_pointer_count[lane] > 0
+            && (cycle % traffic_period[lane]) == 0
+            && (traffic_density[lane] >= 100 || $urandom_range(99) < traffic_density[lane])) begin
+          valid[lane] = 1'b1;
+          data[64*lane +: 64] = generated_match(lane);
+        end
+      end
+    end
+    match_valid = valid;
+    match_data = data;
+
+    used = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (valid[lane] && rst_n === 1'b1) begin
+        action_t result;
+        bit usable;
+        logic [63:0] match;
+        match = data[64*lane +: 64];
+        result = model.present(lane, match, cycle, usable);
+        if (!usable)
+          fail($sformatf("bench: lane %0d lookup %h reads a table entry that was never written", lane, match));
+        expected_output[(cycle + LATENCY) * 4 + lane] = '{kind: EXPECT_EXACT, first: result, second: '0};
+        presented_at[lane * 262144 + int'(match[47:30])] = cycle;
+        lookups_presented++;
+        if (!model.last_pointer_error) begin
+          used[PORT_MEMBER + lane] = 1'b1;
+          used[PORT_COUNTER + lane] = 1'b1;
+          if (model.last_group)
+            used[PORT_GROUP + lane] = 1'b1;
+          if (model.last_bank_first >= 0)
+            used[PORT_BANK + model.last_bank_first] = 1'b1;
+          if (model.last_bank_second >= 0)
+            used[PORT_BANK + model.last_bank_second] = 1'b1;
+        end
+      end
+    end
+    if (busy_check && rst_n === 1'b1 && (busy_ports & ~used) != '0)
+      fail($sformatf("bench: ports %h declared busy but unused in this cycle", busy_ports & ~used));
+  endfunction
+
+  always @(negedge clk) begin
+    check_outputs();
+    drive_lookups();
+  end
+
+  // Traffic set-up
+  function automatic void traffic_set(int lane, bit on, int period, int density);
+    traffic_on[lane] = on;
+    traffic_period[lane] = period;
+    traffic_density[lane] = density;
+  endfunction
+
+  function automatic void traffic_pointers(int lane, logic [15:0] pointers[$]);
+    traffic_pointer_count[lane] = pointers.size();
+    foreach (pointers[index])
+      traffic_pointer[lane][index] = pointers[index];
+  endfunction
+
+  function automatic void traffic_stop();
+    for (int lane = 0; lane < 4; lane++)
+      traffic_on[lane] = 1'b0;
+  endfunction
+
+  function automatic void script_lookup(int lane, logic [15:0] pointer, logic [13:0] length,
+                                        logic [15:0] hash);
+    logic [259:0] entry;
+    entry = {4'b0000, {8{$urandom}}};
+    context_sequence[lane] = context_sequence[lane] + 18'd1;
+    entry[256 + lane] = 1'b1;
+    entry[64*lane +: 64] = make_match(pointer, length, context_sequence[lane], hash);
+    script.push_back(entry);
+  endfunction
+
+  function automatic void script_idle(int count);
+    for (int index = 0; index < count; index++)
+      script.push_back({4'b0000, {8{$urandom}}});
+  endfunction
+
+  task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until the script has run and every result has left
+  task automatic drain();
+      wait (script.size() == 0);
+    wait_cycles(LATENCY + 6);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master and monitor
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [16:0] address;
+    logic        write;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    logic        select;
+    logic        hready_low;
+    logic        error;
+    logic [31:0] rdata;
+    logic        done;
+    logic        abandoned;
+    logic [63:0] start_ps;
+    logic [63:0] end_ps;
+    logic [63:0] start_cycle;
+    logic [63:0] end_cycle;
+  } transfer_t;
+
+  transfer_t transfers[$];
+  event address_accepted;
+  bit ahb_busy = 1'b0;
+
+  function automatic transfer_t make_transfer(logic [16:0] address, logic write, logic [31:0] wdata,
+                                              logic [2:0] size, logic [1:0] trans, logic select);
+    transfer_t item;
+    item = '0;
+    item.address = address;
+    item.write = write;
+    item.wdata = wdata;
+    item.size = size;
+    item.trans = trans;
+    item.select = select;
+    return item;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // Run every queued transfer, pipelined as an AHB-Lite master does
+  task automatic run_transfers();
+      int address_slot;
+    int data_slot;
+    int next;
+    longint started;
+    address_slot = -1;
+    data_slot = -1;
+    next = 0;
+    started = now_ps();
+    ahb_busy = 1'b1;
+    while (next < transfers.size() || address_slot >= 0 || data_slot >= 0) begin
+      @(negedge hclk);
+      if (hresetn !== 1'b1) begin
+        for (int index = 0; index < transfers.size(); index++)
+          if (!transfers[index].done) begin
+            transfers[index].done = 1'b1;
+            transfers[index].abandoned = 1'b1;
+          end
+        address_slot = -1;
+        data_slot = -1;
+        next = transfers.size();
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+        break;
+      end
+      if (address_slot < 0 && next < transfers.size()) begin
+        address_slot = next;
+        next++;
+      end
+      if (address_slot >= 0) begin
+        ahb_hsel = transfers[address_slot].select;
+        ahb_haddr = transfers[address_slot].address;
+        ahb_htrans = transfers[address_slot].trans;
+        ahb_hwrite = transfers[address_slot].write;
+        ahb_hsize = transfers[address_slot].size;
+        hready_forced_low = transfers[address_slot].hready_low;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+        ahb_haddr = 17'($urandom);
+        ahb_hwrite = 1'($urandom);
+        hready_forced_low = 1'b0;
+      end
+      ahb_hwdata = (data_slot >= 0) ? transfers[data_slot].wdata : $urandom;
+
+      #(HCLK_SAMPLE_NS);
+      if (hresetn !== 1'b1)
+        continue;
+      if (data_slot >= 0 && ahb_hready === 1'b1) begin
+        transfers[data_slot].error = ahb_hresp;
+        transfers[data_slot].rdata = ahb_hrdata;
+        transfers[data_slot].end_ps = 64'(now_ps());
+        transfers[data_slot].end_cycle = 64'(cycle);
+        transfers[data_slot].done = 1'b1;
+        data_slot = -1;
+      end
+      if (address_slot >= 0) begin
+        if (transfers[address_slot].hready_low) begin
+          transfers[address_slot].done = 1'b1;
+          transfers[address_slot].abandoned = 1'b1;
+          address_slot = -1;
+        end else if (ahb_hready === 1'b1) begin
+          transfers[address_slot].start_ps = 64'(now_ps());
+          transfers[address_slot].start_cycle = 64'(cycle);
+          -> address_accepted;
+          data_slot = address_slot;
+          address_slot = -1;
+        end
+      end
+      if (now_ps() - started > longint'(TRANSFER_LIMIT_NS * 1000.0) * longint'(transfers.size())) begin
+        fail($sformatf("AHB transfer to %h hung", transfers[next > 0 ? next - 1 : 0].address));
+        break;
+      end
+    end
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    hready_forced_low = 1'b0;
+    ahb_busy = 1'b0;
+    if (batch_checked)
+      check_batch();
+  endtask
+
+  // One master process serves every caller, which keeps the simulation build small
+  int batch_requested = 0;
+  int batch_finished = 0;
+  bit batch_checked = 1'b0;
+
+  always begin : ahb_master
+    wait (batch_requested != batch_finished);
+    run_transfers();
+    batch_finished = batch_requested;
+  end
+
+  task automatic ahb_execute(bit checked);
+    batch_checked = checked;
+    batch_requested++;
+    wait (batch_finished == batch_requested);
+  endtask
+
+  task automatic ahb_single(input logic [16:0] address, input logic write, input logic [31:0] wdata,
+                            input logic [2:0] size, input logic [1:0] trans, input logic select,
+                            output transfer_t result);
+      transfers.delete();
+    transfers.push_back(make_transfer(address, write, wdata, size, trans, select));
+    ahb_execute(1'b0);
+    result = transfers[0];
+  endtask
+
+  function automatic real transfer_ns(transfer_t item);
+    return real'(longint'(item.end_ps) - longint'(item.start_ps)) / 1000.0;
+  endfunction
+
+  // Protocol monitor: zero-wait OKAY outside transfers, two-cycle ERROR
+  int  hreset_low_samples = 0;
+  bit  monitor_data_active = 1'b0;
+  bit  monitor_error_first = 1'b0;
+
+  always @(negedge hclk) begin
+    #(HCLK_SAMPLE_NS);
+    if (hresetn !== 1'b1) begin
+      hreset_low_samples++;
+      monitor_data_active = 1'b0;
+      monitor_error_first = 1'b0;
+      if (hreset_low_samples >= 3 && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0))
+        fail($sformatf("slave not idle in fabric reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end else begin
+      hreset_low_samples = 0;
+      if (monitor_data_active) begin
+        if (monitor_error_first) begin
+          if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))
+            fail($sformatf("ERROR response broken in its second cycle: hreadyout %b hresp %b",
+                           ahb_hreadyout, ahb_hresp));
+          monitor_error_first = 1'b0;
+        end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+          monitor_error_first = 1'b1;
+        end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1) begin
+          fail("ERROR response without its first cycle");
+        end else if (!(ahb_hresp === 1'b0 && (ahb_hreadyout === 1'b0 || ahb_hreadyout === 1'b1))) begin
+          fail($sformatf("unknown response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+        end
+      end else if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)) begin
+        fail($sformatf("no zero-wait OKAY outside a transfer: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+      if (ahb_hready === 1'b1 && !monitor_error_first)
+        monitor_data_active = (ahb_hsel === 1'b1) && (ahb_htrans[1] === 1'b1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration accesses checked against the model
+  // ---------------------------------------------------------------------------
+
+  function automatic string describe(logic [16:0] address, logic write);
+    string kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    return $sformatf("%s %05h", kind, address);
+  endfunction
+
+  function automatic void check_response(transfer_t item, response_t expected);
+    string what;
+    real duration;
+    what = describe(item.address, item.write);
+    duration = transfer_ns(item);
+    if (item.abandoned) begin
+      fail($sformatf("%s was cut by a fabric reset", what));
+      return;
+    end
+    if (expected.error_known && item.error !== expected.error)
+      fail($sformatf("%s answered %s, expected %s", what, item.error ? "ERROR" : "OKAY",
+                     expected.error ? "ERROR" : "OKAY"));
+    if (!item.write && item.error === 1'b0 && expected.rdata_known && item.rdata !== expected.rdata)
+      fail($sformatf("%s returned %h, expected %h", what, item.rdata, expected.rdata));
+    if (expected.timeout && item.error === 1'b1) begin
+      if (duration < ACCESS_TIMEOUT * clk_period_ns)
+        fail($sformatf("%s ended with ERROR after %0.1f ns, before the access timeout", what, duration));
+      if (duration > ACCESS_TIMEOUT * clk_period_ns + TIMEOUT_MARGIN_NS)
+        fail($sformatf("%s ended with ERROR after %0.1f ns, long after the access timeout", what, duration));
+    end
+  endfunction
+
+  task automatic cfg_access(input logic [16:0] address, input logic write, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic error, output logic [31:0] rdata);
+    transfers.delete();
+    transfers.push_back(make_transfer(address, write, wdata, size, HTRANS_NONSEQ, 1'b1));
+    ahb_execute(1'b1);
+    error = transfers[0].error;
+    rdata = transfers[0].rdata;
+  endtask
+
+  task automatic cfg_write(logic [16:0] address, logic [31:0] wdata);
+      logic error;
+    logic [31:0] rdata;
+    cfg_access(address, 1'b1, wdata, 3'b010, error, rdata);
+  endtask
+
+  task automatic cfg_read(input logic [16:0] address, output logic [31:0] rdata);
+      logic error;
+    cfg_access(address, 1'b0, '0, 3'b010, error, rdata);
+  endtask
+
+  task automatic cfg_check(logic [16:0] address);
+      logic [31:0] rdata;
+    cfg_read(address, rdata);
+  endtask
+
+  // Check each response of a finished batch against the model, in bus order
+  function automatic void check_batch();
+    foreach (transfers[index]) begin
+      if (transfers[index].trans[1] && transfers[index].select)
+        check_response(transfers[index], model.access(transfers[index].address, transfers[index].write,
+                                                       transfers[index].wdata, transfers[index].size,
+                                                       busy_ports));
+      else if (transfers[index].error !== 1'b0)
+        fail("IDLE, BUSY or unselected transfer answered ERROR");
+    end
+  endfunction
+
+  task automatic cfg_sequence(transfer_t items[$]);
+    transfers = items;
+    ahb_execute(1'b1);
+  endtask
+
+  // Table helpers
+  task automatic write_group(int lane, int group, logic [127:0] entry);
+      for (int word = 0; word < 4; word++)
+      cfg_write(group_address(lane, group, word), entry[32*word +: 32]);
+  endtask
+
+  task automatic read_group(int lane, int group);
+      for (int word = 0; word < 4; word++)
+      cfg_check(group_address(lane, group, word));
+  endtask
+
+  task automatic write_pool(int index, logic [127:0] value);
+      for (int word = 0; word < 4; word++)
+      cfg_write(pool_address(index, word), value[32*word +: 32]);
+  endtask
+
+  task automatic read_pool(int index);
+      for (int word = 0; word < 4; word++)
+      cfg_check(pool_address(index, word));
+  endtask
+
+  task automatic write_member(int lane, int member, logic [31:0] entry);
+      cfg_write(member_address(lane, member), entry);
+  endtask
+
+  task automatic write_counter(int lane, int member, logic [63:0] value);
+      cfg_write(counter_address(lane, member, 1), value[63:32]);
+    cfg_write(counter_address(lane, member, 0), value[31:0]);
+  endtask
+
+  task automatic read_counter(input int lane, input int member, output logic [63:0] value);
+      logic [31:0] low;
+    logic [31:0] high;
+    cfg_read(counter_address(lane, member, 0), low);
+    cfg_read(counter_address(lane, member, 1), high);
+    value = {high, low};
+    if (!model.settle_counter(lane, member, value))
+      fail($sformatf("lane %0d counter %0d reads %h (packets %0d, bytes %0d), which no order of its hits gives",
+                     lane, member, value, value[63:36], value[35:0]));
+  endtask
+
+  task automatic check_counter(int lane, int member);
+      logic [63:0] value;
+    read_counter(lane, member, value);
+  endtask
+
+  function automatic logic [127:0] random_128();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic core_reset_assert();
+      longint fall;
+    longint keys[$];
+    rst_n = 1'b0;
+    fall = cycle;
+    model.core_reset(fall);
+    foreach (expected_output[key])
+      keys.push_back(key);
+    foreach (keys[index]) begin
+      longint out_cycle;
+      out_cycle = keys[index] / 4;
+      if (out_cycle >= fall + 2)
+        expected_output.delete(keys[index]);
+      else if (out_cycle >= fall)
+        expected_output[keys[index]].kind = EXPECT_EXACT_OR_ZERO;
+    end
+  endtask
+
+  task automatic core_reset_release();
+      rst_n = 1'b1;
+    lookup_hold_until = cycle + RELEASE_HOLD_CYCLES;
+  endtask
+
+  // Power-up: both resets, then wait for the ready level to cross
+  task automatic power_up();
+      logic [31:0] rdata;
+    transfer_t item;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #23.1;
+    hresetn = 1'b1;
+    #4.2;
+    core_reset_release();
+    note("resets released");
+    #READY_BOUND_NS;
+    ahb_single(17'h18000, 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1, item);
+    check(item.error === 1'b0 && item.rdata === ASU_ID_VALUE,
+          $sformatf("ASU_ID read after power-up: error %b data %h", item.error, item.rdata));
+    ahb_single(lane_info_address(0), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1, item);
+    check(item.error === 1'b0, "LANE_INFO read failed");
+    check(item.rdata[31:8] === '0, $sformatf("LANE_INFO upper bits %h", item.rdata));
+    check(item.rdata[7:0] >= 8'd1 && item.rdata[7:0] <= 8'(BITMAP_BITS),
+          $sformatf("LANE_INFO MAX_GROUP %0d outside the bitmap", item.rdata[7:0]));
+    model.max_group = (item.error === 1'b0 && item.rdata[7:0] >= 1 && item.rdata[7:0] <= BITMAP_BITS)
+                      ? int'(item.rdata[7:0]) : 64;
+    note($sformatf("MAX_GROUP is %0d", model.max_group));
+  endtask
+
+  // Watchdog
+  initial begin : watchdog
+    real limit_us;
+    limit_us = 200.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shared set-up
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [12:0] action_pointer(int pair, int word, int offset);
+    return {2'(pair), 9'(word), 2'(offset)};
+  endfunction
+
+  function automatic logic [79:0] bits_above_limit();
+    logic [79:0] bitmap;
+    bitmap = {$urandom, $urandom, $urandom};
+    for (int index = 0; index < int'(model.max_group); index++)
+      bitmap[index] = 1'b0;
+    return bitmap;
+  endfunction
+
+  function automatic logic [79:0] random_bitmap(int width, int density);
+    logic [79:0] bitmap;
+    bitmap = '0;
+    for (int index = 0; index < width; index++)
+      bitmap[index] = ($urandom_range(99) < density);
+    return bitmap;
+  endfunction
+
+  // Pool words 0 to words-1 of the lane's own pair, and members that point into them
+  task automatic load_lane(int lane, int members, int words);
+      for (int word = 0; word < words; word++)
+      write_pool(lane * 512 + word, random_128());
+    for (int member = 0; member < members; member++) begin
+      int offset;
+      offset = $urandom_range(3);
+      write_member(lane, member, member_entry(action_pointer(lane, $urandom_range(words - 2), offset),
+                                              3'($urandom_range(7 - offset)), 8'($urandom), 8'($urandom)));
+    end
+  endtask
+
+  task automatic ahb_raw(input logic [16:0] address, input logic write, input logic [31:0] wdata,
+                         output transfer_t item);
+      ahb_single(address, write, wdata, 3'b010, HTRANS_NONSEQ, 1'b1, item);
+  endtask
+
+  // Retry a write until it is served; returns the served transfer
+  task automatic write_until_served(input logic [16:0] address, input real limit_ns,
+                                    output transfer_t served, output logic [31:0] value);
+      longint started;
+    started = now_ps();
+    served = '0;
+    value = '0;
+    forever begin
+      transfer_t item;
+      value = $urandom;
+      ahb_raw(address, 1'b1, value, item);
+      if (item.error === 1'b0) begin
+        served = item;
+        break;
+      end
+      if (now_ps() - started > longint'(limit_ns * 1000.0)) begin
+        fail($sformatf("write %05h still answered ERROR %0.1f ns later", address, limit_ns));
+        break;
+      end
+    end
+  endtask
+
+  // Read a member without the model and accept only the listed values
+  task automatic member_one_of(int lane, int member, logic [31:0] choices[$]);
+      transfer_t item;
+    bit found;
+    ahb_raw(member_address(lane, member), 1'b0, '0, item);
+    found = 1'b0;
+    foreach (choices[index])
+      if (item.rdata === choices[index])
+        found = 1'b1;
+    if (item.error !== 1'b0 || !found)
+      fail($sformatf("lane %0d member %0d reads %h (error %b), allowed values %p", lane, member,
+                     item.rdata, item.error, choices));
+    model.set_member(lane, member, item.rdata);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+      int window;
+    real rate;
+    realtime window_start;
+    window = 2000;
+    void'($value$plusargs("window=%d", window));
+
+    note("loading the tables of all four lanes");
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] pointers[$];
+      load_lane(lane, 24, 6);
+      write_group(lane, 0, group_entry(random_bitmap(16, 60), 9'd0, 9'($urandom_range(23)), random_128()));
+      write_group(lane, 1, group_entry(random_bitmap(16, 40), 9'd8, 9'($urandom_range(23)), random_128()));
+      write_group(lane, 2, group_entry(bits_above_limit(), 9'd3, 9'($urandom_range(23)), random_128()));
+      write_group(lane, 3, group_entry(80'd1 << $urandom_range(15), 9'd0, 9'd0, random_128()));
+      for (int member = 0; member < 4; member++)
+        write_counter(lane, member, '0);
+      for (int group = 0; group < 4; group++) begin
+        pointers.push_back(group_pointer(group));
+        pointers.push_back(group_pointer(group));
+      end
+      for (int member = 0; member < 24; member++)
+        pointers.push_back(16'(member));
+      traffic_pointers(lane, pointers);
+    end
+
+    note("full rate on all four lanes");
+    for (int lane = 0; lane < 4; lane++)
+      traffic_set(lane, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    window_start = $realtime;
+    latency_min = 1000;
+    latency_max = -1;
+    window_outputs = 0;
+    window_cycles = 0;
+    @(posedge clk);
+    window_open = 1'b1;
+    wait_cycles(window);
+    window_open = 1'b0;
+    traffic_stop();
+    $display("FIGURE workload_start_ns %0.1f", window_start);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    drain();
+
+    rate = real'(window_outputs) / real'(window_cycles);
+    note($sformatf("%0d results in %0d cycles, latency %0d to %0d cycles", window_outputs, window_cycles,
+                   latency_min, latency_max));
+    check(latency_min == LATENCY && latency_max == LATENCY,
+          $sformatf("latency from %0d to %0d cycles", latency_min, latency_max));
+    check(window_outputs == 4 * window_cycles, $sformatf("throughput %0.3f lookups per cycle", rate));
+    $display("FIGURE lookups_per_cycle %0.2f", rate);
+    $display("FIGURE latency_cycles %0d", latency_max);
+
+    note("counters after the workload");
+    for (int lane = 0; lane < 4; lane++)
+      for (int member = 0; member < 4; member++)
+        check_counter(lane, member);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Selection
+  // ---------------------------------------------------------------------------
+
+  task automatic test_selection();
+      int limit;
+    logic [15:0] hashes[$];
+    logic [31:0] rdata;
+    limit = int'(model.max_group);
+
+    note("LANE_INFO of every lane");
+    for (int lane = 0; lane < 4; lane++)
+      cfg_check(lane_info_address(lane));
+
+    note("loading members 0 to MAX_GROUP-1 and 500 to 511 of lane 0");
+    for (int word = 0; word < 9; word++)
+      write_pool(word, random_128());
+    for (int member = 0; member < MEMBERS; member++) begin
+      int code;
+      if (member >= limit && member < 500)
+        continue;
+      code = (member >= 500) ? member - 416 : member;
+      write_member(0, member, member_entry(action_pointer(0, code % 8, (code / 8) % 4), 3'(code / 32),
+                                            8'($urandom), 8'($urandom)));
+    end
+
+    note("loading groups");
+    write_group(0, 0, group_entry('0, 9'd0, 9'd3, random_128()));
+    write_group(0, 1, group_entry(bits_above_limit(), 9'd0, 9'd5, random_128()));
+    write_group(0, 2, group_entry((80'd1 << 0) | bits_above_limit(), 9'd0, 9'd7, random_128()));
+    write_group(0, 3, group_entry(80'd1 << (limit - 1), 9'd0, 9'd7, random_128()));
+    write_group(0, 4, group_entry({80{1'b1}}, 9'd0, 9'd9, random_128()));
+    write_group(0, 5, group_entry(random_bitmap(BITMAP_BITS, 50), 9'd500, 9'd2, random_128()));
+    write_group(0, 6, group_entry(random_bitmap(BITMAP_BITS, 10), 9'd0, 9'd4, random_128()));
+    write_group(0, 7, group_entry(random_bitmap(BITMAP_BITS, 90), 9'd500, 9'd6, random_128()));
+    write_group(0, 8, group_entry((80'd1 << $urandom_range(limit - 1)) | bits_above_limit(), 9'd500, 9'd1,
+                                  random_128()));
+    write_group(0, 9, group_entry({40{2'b01}}, 9'd0, 9'd8, random_128()));
+    write_group(0, 10, group_entry((80'd1 << (limit - 1)) | bits_above_limit(), 9'd500, 9'd8, random_128()));
+    for (int member = 0; member < 2; member++)
+      write_counter(0, member, '0);
+    write_counter(0, limit - 1, '0);
+
+    note("group entries read back with their reserved bits");
+    read_group(0, 5);
+    read_group(0, 10);
+
+    note("lookups: live counts 0, 1 and MAX_GROUP, hashes 0 and 0xFFFF");
+    hashes = '{16'h0000, 16'h0001, 16'h7FFF, 16'h8000, 16'hFFFE, 16'hFFFF};
+    for (int round = 0; round < 2; round++) begin
+      for (int group = 0; group <= 10; group++) begin
+        foreach (hashes[index])
+          script_lookup(0, group_pointer(group), 14'($urandom), hashes[index]);
+        for (int index = 0; index < 6; index++)
+          script_lookup(0, group_pointer(group), 14'($urandom), 16'($urandom));
+      end
+    end
+    for (int member = 0; member < limit; member += 7)
+      script_lookup(0, 16'(member), 14'($urandom), 16'($urandom));
+    drain();
+
+    note("pointer errors: reserved bits of group and member pointers");
+    for (int position = 8; position <= 14; position++) begin
+      script_lookup(0, group_pointer(2) | (16'd1 << position), 14'($urandom), 16'($urandom));
+      script_idle(position % 3);
+    end
+    for (int position = 9; position <= 14; position++) begin
+      script_lookup(0, 16'd1 | (16'd1 << position), 14'($urandom), 16'($urandom));
+      script_lookup(0, 16'h7E01, 14'($urandom), 16'($urandom));
+    end
+    drain();
+
+    note("counters of the members that pointer errors name");
+    check_counter(0, 0);
+    check_counter(0, 1);
+    check_counter(0, limit - 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  // Value of a counter after its hits from log position first on, with the write
+  // of value placed after the first cut hits; -1 cuts are not allowed
+  function automatic logic [63:0] counter_after_cut(int lane, int member, int first, int cut,
+                                                    logic [63:0] value);
+    int seen;
+    seen = 0;
+    for (int position = first; position < model.hit_log.size(); position++) begin
+      if (int'(model.hit_log[position].lane) != lane || int'(model.hit_log[position].member) != member)
+        continue;
+      if (seen >= cut)
+        value = counter_add(value, model.hit_log[position].bytes);
+      seen++;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [63:0] counter_before_cut(int lane, int member, int first, int cut,
+                                                     logic [63:0] value);
+    int seen;
+    seen = 0;
+    for (int position = first; position < model.hit_log.size(); position++) begin
+      if (int'(model.hit_log[position].lane) != lane || int'(model.hit_log[position].member) != member)
+        continue;
+      if (seen < cut)
+        value = counter_add(value, model.hit_log[position].bytes);
+      seen++;
+    end
+    return value;
+  endfunction
+
+  // Cuts at which a counter operation can enter between the lane's hits: before the
+  // first, after the last, or where a cycle between two hits is free. Hits presented
+  // more than LATENCY+6 cycles before the transfer started come before it, and hits
+  // presented after it ended come after it.
+  function automatic void allowed_cuts(int lane, int member, int first, longint start_cycle,
+                                       longint end_cycle, output int lowest, output int highest,
+                                       output bit gap_after [$]);
+    longint stamps[$];
+    for (int position = first; position < model.hit_log.size(); position++)
+      if (int'(model.hit_log[position].lane) == lane && int'(model.hit_log[position].member) == member)
+        stamps.push_back(longint'(model.hit_log[position].cycle));
+    lowest = 0;
+    highest = 0;
+    foreach (stamps[index]) begin
+      if (stamps[index] < start_cycle - LATENCY - 6)
+        lowest = index + 1;
+      if (stamps[index] <= end_cycle)
+        highest = index + 1;
+    end
+    gap_after.delete();
+    gap_after.push_back(1'b1);
+    for (int index = 0; index < stamps.size(); index++)
+      gap_after.push_back(index == stamps.size() - 1 || stamps[index + 1] > stamps[index] + 1);
+  endfunction
+
+  task automatic test_counters();
+      int members[$];
+    logic [63:0] value;
+    logic [31:0] rdata;
+    transfer_t item;
+
+    note("a high-word read with no snapshot");
+    cfg_check(counter_address(1, 5, 1));
+
+    note("loading lane 1 and lane 2");
+    for (int word = 0; word < 3; word++)
+      write_pool(512 + word, random_128());
+    write_pool(1024, random_128());
+    write_pool(1025, random_128());
+    members = '{5, 4, 7, 1, 13, 21, 37, 69, 133, 261, 9, 300, 301};
+    foreach (members[index]) begin
+      logic signed [7:0] overhead;
+      overhead = 8'($urandom);
+      if (members[index] == 5)
+        overhead = -8'sd20;
+      if (members[index] == 7)
+        overhead = 8'sd127;
+      if (members[index] == 13)
+        overhead = -8'sd128;
+      write_member(1, members[index], member_entry(action_pointer(1, $urandom_range(1), $urandom_range(3)),
+                                                   3'($urandom_range(4)), overhead, 8'($urandom)));
+      write_counter(1, members[index], '0);
+    end
+    write_member(2, 5, member_entry(action_pointer(2, 0, 1), 3'd6, 8'sd3, 8'd0));
+    write_counter(2, 5, '0);
+
+    note("hits on one member 1, 2, 3 and 4 cycles apart");
+    for (int gap = 1; gap <= 4; gap++) begin
+      for (int hit = 0; hit < 6; hit++) begin
+        logic [13:0] length;
+        length = (hit == 0) ? 14'd19 : (hit == 1) ? 14'd20 : (hit == 2) ? 14'd16383 : 14'($urandom);
+        script_lookup(1, 16'd5, length, 16'($urandom));
+        script_idle(gap - 1);
+      end
+      drain();
+      check_counter(1, 5);
+    end
+    for (int hit = 0; hit < 24; hit++) begin
+      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_idle($urandom_range(3));
+    end
+    drain();
+    check_counter(1, 5);
+
+    note("hits on members that differ in one index bit");
+    foreach (members[index]) begin
+      int other;
+      other = members[index];
+      if (other == 5 || other >= 300 || other == 9)
+        continue;
+      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_lookup(1, 16'(other), 14'($urandom), 16'($urandom));
+      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_lookup(1, 16'(other), 14'($urandom), 16'($urandom));
+      script_idle(1);
+      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_idle(1);
+      script_lookup(1, 16'(other), 14'($urandom), 16'($urandom));
+      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_idle(2);
+      script_lookup(1, 16'(other), 14'($urandom), 16'($urandom));
+      script_idle(3);
+      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+    end
+    drain();
+    foreach (members[index])
+      if (members[index] < 300)
+        check_counter(1, members[index]);
+
+    note("hits from two lanes on the same member index in one cycle");
+    for (int hit = 0; hit < 12; hit++) begin
+      logic [259:0] entry;
+      entry = {4'b0110, {8{$urandom}}};
+      for (int lane = 1; lane <= 2; lane++) begin
+        context_sequence[lane] = context_sequence[lane] + 18'd1;
+        entry[64*lane +: 64] = make_match(16'd5, 14'($urandom), context_sequence[lane], 16'($urandom));
+      end
+      script.push_back(entry);
+      if (hit % 4 == 3)
+        script_idle(hit % 3);
+    end
+    drain();
+    check_counter(1, 5);
+    check_counter(2, 5);
+
+    note("wrap of the packet and byte counts");
+    write_counter(1, 7, {28'hFFF_FFFF, 36'hF_FFFF_FF00});
+    for (int hit = 0; hit < 4; hit++)
+      script_lookup(1, 16'd7, 14'd100, 16'($urandom));
+    drain();
+    check_counter(1, 7);
+    write_counter(1, 7, {28'h000_0123, 36'h0_FFFF_FF80});
+    for (int hit = 0; hit < 3; hit++)
+      script_lookup(1, 16'd7, 14'd50, 16'($urandom));
+    drain();
+    check_counter(1, 7);
+    write_counter(1, 7, {28'h7FF_FFFF, 36'h7_FFFF_FFF0});
+    script_lookup(1, 16'd7, 14'd0, 16'($urandom));
+    script_idle(1);
+    script_lookup(1, 16'd7, 14'd16383, 16'($urandom));
+    drain();
+    check_counter(1, 7);
+
+    note("byte addend clamped at zero");
+    foreach (members[index]) begin
+      logic [13:0] lengths[$];
+      if (members[index] != 13)
+        continue;
+      lengths = '{14'd0, 14'd50, 14'd127, 14'd128, 14'd129, 14'd16383, 14'd1, 14'd200};
+      foreach (lengths[hit])
+        script_lookup(1, 16'd13, lengths[hit], 16'($urandom));
+    end
+    drain();
+    check_counter(1, 13);
+
+    note("counter write staging");
+    cfg_write(counter_address(1, 5, 0), 32'h1234_5678);
+    cfg_write(counter_address(1, 5, 1), 32'hAAAA_0001);
+    cfg_write(counter_address(1, 9, 0), 32'h1234_5678);
+    cfg_write(counter_address(1, 5, 0), 32'h1234_5678);
+    cfg_write(counter_address(1, 5, 1), 32'hAAAA_0002);
+    cfg_write(counter_address(1, 9, 1), 32'hBBBB_0003);
+    cfg_write(counter_address(1, 5, 0), 32'h1234_5678);
+    check_counter(1, 5);
+    check_counter(1, 9);
+    write_counter(1, 9, {32'h0000_0777, 32'h8765_4321});
+    check_counter(1, 9);
+
+    note("counter snapshots of two indexes interleaved");
+    cfg_check(counter_address(1, 5, 0));
+    cfg_check(counter_address(1, 9, 0));
+    cfg_check(counter_address(1, 5, 1));
+    cfg_check(counter_address(1, 9, 1));
+    cfg_check(counter_address(1, 9, 1));
+
+    note("a snapshot holds while hits change the count");
+    write_counter(1, 21, {28'h000_00FF, 36'hF_FFFF_FFF0});
+    cfg_check(counter_address(1, 21, 0));
+    for (int hit = 0; hit < 3; hit++)
+      script_lookup(1, 16'd21, 14'd1000, 16'($urandom));
+    drain();
+    cfg_check(counter_address(1, 21, 1));
+    check_counter(1, 21);
+
+    note("counter clear, high word then low word, under same-member traffic");
+    write_counter(1, 300, {28'h000_1000, 36'h0_0010_0000});
+    begin
+      int first;
+      int lowest;
+      int highest;
+      bit gap_after[$];
+      bit found;
+      transfer_t high_item;
+      transfer_t low_item;
+      first = model.hit_log.size();
+      for (int slot = 0; slot < 500; slot++) begin
+        if ($urandom_range(99) < 55)
+          script_lookup(1, 16'd300, 14'($urandom), 16'($urandom));
+        else
+          script_idle(1);
+      end
+      wait_cycles(40);
+      ahb_raw(counter_address(1, 300, 1), 1'b1, 32'h0, high_item);
+      ahb_raw(counter_address(1, 300, 0), 1'b1, 32'h0, low_item);
+      check(high_item.error === 1'b0 && low_item.error === 1'b0,
+            $sformatf("counter clear under traffic answered %b %b", high_item.error, low_item.error));
+      check(script.size() > 0, "bench: the traffic ended before the counter clear");
+      drain();
+      ahb_raw(counter_address(1, 300, 0), 1'b0, '0, item);
+      value[31:0] = item.rdata;
+      ahb_raw(counter_address(1, 300, 1), 1'b0, '0, item);
+      value[63:32] = item.rdata;
+      allowed_cuts(1, 300, first, longint'(low_item.start_cycle), longint'(low_item.end_cycle),
+                   lowest, highest, gap_after);
+      found = 1'b0;
+      for (int cut = lowest; cut <= highest; cut++)
+        if (gap_after[cut] && counter_after_cut(1, 300, first, cut, '0) == value)
+          found = 1'b1;
+      check(found, $sformatf("counter after a clear under traffic reads %h (packets %0d, bytes %0d), not the sum of any run of last hits",
+                             value, value[63:36], value[35:0]));
+      note($sformatf("cleared counter holds %0d packets", value[63:36]));
+      model.set_counter(1, 300, value);
+    end
+
+    note("counter read under same-member traffic");
+    write_counter(1, 301, {28'h0AB_CDEF, 36'h1_2345_6789});
+    begin
+      int first;
+      int lowest;
+      int highest;
+      bit gap_after[$];
+      bit found;
+      transfer_t low_item;
+      transfer_t high_item;
+      logic [63:0] start_value;
+      start_value = {28'h0AB_CDEF, 36'h1_2345_6789};
+      first = model.hit_log.size();
+      for (int slot = 0; slot < 400; slot++) begin
+        if ($urandom_range(99) < 60)
+          script_lookup(1, 16'd301, 14'($urandom), 16'($urandom));
+        else
+          script_idle(1);
+      end
+      wait_cycles(40);
+      ahb_raw(counter_address(1, 301, 0), 1'b0, '0, low_item);
+      wait_cycles(30);
+      ahb_raw(counter_address(1, 301, 1), 1'b0, '0, high_item);
+      check(low_item.error === 1'b0 && high_item.error === 1'b0, "counter read under traffic answered ERROR");
+      check(script.size() > 0, "bench: the traffic ended before the counter read");
+      value = {high_item.rdata, low_item.rdata};
+      drain();
+      allowed_cuts(1, 301, first, longint'(low_item.start_cycle), longint'(low_item.end_cycle),
+                   lowest, highest, gap_after);
+      found = 1'b0;
+      for (int cut = lowest; cut <= highest; cut++)
+        if (gap_after[cut] && counter_before_cut(1, 301, first, cut, start_value) == value)
+          found = 1'b1;
+      check(found, $sformatf("counter read under traffic returns %h, not the count after any run of first hits",
+                             value));
+      check_counter(1, 301);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pool
+  // ---------------------------------------------------------------------------
+
+  task automatic pool_lookups(int lane, int first, int last);
+      for (int member = first; member <= last; member++)
+      script_lookup(lane, 16'(member), 14'($urandom), 16'($urandom));
+  endtask
+
+  task automatic set_allotment(logic [7:0] allotment);
+      drain();
+    cfg_write(17'h18004, {24'd0, allotment});
+    cfg_check(17'h18004);
+  endtask
+
+  task automatic ownership_round();
+      pool_lookups(0, 0, 0);
+    pool_lookups(0, 110, 112);
+    for (int lane = 1; lane < 4; lane++)
+      pool_lookups(lane, 0, 1);
+    script_idle(2);
+    for (int member = 110; member <= 112; member++)
+      script_lookup(0, 16'(member), 14'($urandom), 16'($urandom));
+    drain();
+  endtask
+
+  task automatic test_pool();
+      int words[$];
+    int pairs[$];
+    note("loading pool words and lane 0 members at every offset and width");
+    words = '{100, 101, 102, 103, 510, 511, 5, 9};
+    foreach (words[index])
+      write_pool(words[index], random_128());
+    for (int member = 0; member < 32; member++) begin
+      write_member(0, member, member_entry(action_pointer(0, 100, member / 8), 3'(member % 8), 8'($urandom), 8'd0));
+      write_member(0, 32 + member, member_entry(action_pointer(0, 101, member / 8), 3'(member % 8), 8'($urandom),
+                                                8'($urandom)));
+      write_member(0, 64 + member, member_entry(action_pointer(0, 511, member / 8), 3'(member % 8), 8'($urandom),
+                                                8'd0));
+    end
+    pairs = '{0, 4, 0, 7, 1, 3, 1, 6, 2, 5, 3, 4, 3, 1, 2, 2};
+    for (int index = 0; index < 8; index++)
+      write_member(0, 96 + index, member_entry(action_pointer(0, 510, pairs[2*index]), 3'(pairs[2*index + 1]),
+                                               8'($urandom), 8'd0));
+    for (int member = 0; member < 104; member += 9)
+      write_counter(0, member, '0);
+
+    note("pool words read back");
+    read_pool(100);
+    read_pool(511);
+
+    note("entries at every offset and width, at words 100, 101, 510 and 511");
+    pool_lookups(0, 0, 103);
+    script_idle(3);
+    for (int member = 103; member >= 0; member -= 5)
+      script_lookup(0, 16'(member), 14'($urandom), 16'($urandom));
+    drain();
+    for (int member = 0; member < 104; member += 9)
+      check_counter(0, member);
+
+    note("pointer errors: reserved pointer bits count no hit");
+    write_counter(0, 5, '0);
+    for (int position = 9; position <= 14; position++)
+      script_lookup(0, 16'd5 | (16'd1 << position), 14'($urandom), 16'($urandom));
+    for (int position = 8; position <= 14; position++)
+      script_lookup(0, 16'h8005 | (16'd1 << position), 14'($urandom), 16'($urandom));
+    script_lookup(0, 16'hFFFF, 14'($urandom), 16'($urandom));
+    drain();
+    check_counter(0, 5);
+
+    note("loading the other pairs for allotment changes");
+    write_pool(512, random_128());
+    write_pool(513, random_128());
+    write_pool(1024, random_128());
+    write_pool(1025, random_128());
+    write_pool(1536, random_128());
+    write_pool(1537, random_128());
+    write_member(0, 110, member_entry(action_pointer(1, 0, 2), 3'd5, 8'sd4, 8'd0));
+    write_member(0, 111, member_entry(action_pointer(2, 0, 0), 3'd7, 8'sd0, 8'd0));
+    write_member(0, 112, member_entry(action_pointer(3, 0, 3), 3'd2, -8'sd4, 8'd0));
+    write_counter(0, 110, '0);
+    write_member(1, 0, member_entry(action_pointer(1, 0, 1), 3'd6, 8'sd0, 8'd0));
+    write_member(1, 1, member_entry(action_pointer(0, 100, 0), 3'd7, 8'sd0, 8'd0));
+    write_member(2, 0, member_entry(action_pointer(2, 0, 3), 3'd4, 8'sd0, 8'd0));
+    write_member(2, 1, member_entry(action_pointer(3, 0, 0), 3'd3, 8'sd0, 8'd0));
+    write_member(3, 0, member_entry(action_pointer(3, 0, 2), 3'd1, 8'sd0, 8'd0));
+    write_member(3, 1, member_entry(action_pointer(2, 0, 0), 3'd0, 8'sd0, 8'd0));
+
+    note("allotment after reset: pair p to lane p");
+    ownership_round();
+    note("allotment 0x00: lane 0 owns every pair, the others none");
+    set_allotment(8'h00);
+    ownership_round();
+    note("allotment 0x81: lane 0 owns pairs 1 and 2, lane 3 none");
+    set_allotment(8'h81);
+    ownership_round();
+    set_allotment(8'hE4);
+    ownership_round();
+    check_counter(0, 110);
+
+    note("pool staging with two words interleaved");
+    cfg_write(pool_address(5, 0), $urandom);
+    cfg_write(pool_address(9, 0), $urandom);
+    cfg_write(pool_address(5, 1), $urandom);
+    cfg_write(pool_address(5, 2), $urandom);
+    cfg_write(pool_address(5, 3), $urandom);
+    read_pool(5);
+    read_pool(9);
+    cfg_write(pool_address(9, 1), $urandom);
+    cfg_write(pool_address(9, 2), $urandom);
+    cfg_write(pool_address(9, 3), $urandom);
+    read_pool(9);
+    cfg_write(pool_address(5, 2), $urandom);
+    cfg_write(pool_address(5, 1), $urandom);
+    cfg_write(pool_address(5, 0), $urandom);
+    cfg_write(pool_address(5, 3), $urandom);
+    read_pool(5);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration against lookups, address map and transfers
+  // ---------------------------------------------------------------------------
+
+  task automatic cfg_bad_write(logic [16:0] address, logic [2:0] size);
+      logic error;
+    logic [31:0] rdata;
+    cfg_access(address, 1'b1, $urandom, size, error, rdata);
+  endtask
+
+  task automatic cfg_bad_read(logic [16:0] address, logic [2:0] size);
+      logic error;
+    logic [31:0] rdata;
+    cfg_access(address, 1'b0, '0, size, error, rdata);
+  endtask
+
+  task automatic busy_accesses();
+      note("accesses to busy ports end with ERROR after the timeout");
+    cfg_check(group_address(0, 0, 0));
+    cfg_write(group_address(0, 1, 0), $urandom);
+    cfg_write(group_address(0, 1, 1), $urandom);
+    cfg_write(group_address(0, 1, 2), $urandom);
+    cfg_write(group_address(0, 1, 3), $urandom);
+    cfg_write(member_address(0, 100), $urandom);
+    cfg_check(member_address(0, 0));
+    cfg_write(counter_address(0, 300, 1), $urandom);
+    cfg_write(counter_address(0, 300, 0), $urandom);
+    cfg_check(counter_address(0, 200, 1));
+    cfg_check(counter_address(0, 200, 0));
+    cfg_check(pool_address(1, 2));
+    cfg_write(pool_address(8, 0), $urandom);
+    cfg_write(pool_address(8, 1), $urandom);
+    cfg_write(pool_address(8, 2), $urandom);
+    cfg_write(pool_address(8, 3), $urandom);
+    note("accesses that need no busy port are served");
+    cfg_check(17'h18000);
+    cfg_check(lane_info_address(0));
+    cfg_write(17'h18004, 32'hE4);
+    cfg_check(17'h18004);
+    cfg_check(member_address(1, 0));
+    cfg_write(member_address(1, 0), member_entry(action_pointer(1, 0, 0), 3'd3, 8'sd0, 8'($urandom)));
+    cfg_check(pool_address(512, 1));
+  endtask
+
+  task automatic idle_cycle_accesses();
+      write_group(0, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd1, random_128()));
+    read_group(0, 1);
+    cfg_write(member_address(0, 100), member_entry(action_pointer(0, 1, 1), 3'd5, 8'($urandom), 8'($urandom)));
+    cfg_check(member_address(0, 100));
+    write_counter(0, 300, {$urandom, $urandom});
+    check_counter(0, 300);
+    write_pool(8, random_128());
+    read_pool(8);
+  endtask
+
+  task automatic test_config();
+      transfer_t items[$];
+    logic [15:0] pointers[$];
+
+    note("loading lane 0");
+    for (int word = 0; word < 4; word++)
+      write_pool(word, random_128());
+    write_pool(8, random_128());
+    write_pool(512, random_128());
+    for (int member = 0; member < 8; member++)
+      write_member(0, member, member_entry(action_pointer(0, $urandom_range(2), $urandom_range(3)),
+                                           3'($urandom_range(4)), 8'($urandom), 8'($urandom)));
+    write_member(0, 100, member_entry(action_pointer(0, 2, 3), 3'd4, 8'sd0, 8'd0));
+    write_member(0, 101, member_entry(action_pointer(0, 0, 0), 3'd7, 8'sd0, 8'd0));
+    write_member(1, 0, member_entry(action_pointer(1, 0, 0), 3'd3, 8'sd0, 8'd0));
+    write_group(0, 0, group_entry(random_bitmap(8, 70) | 80'd1, 9'd0, 9'd0, random_128()));
+    write_group(0, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd1, random_128()));
+    write_group(0, 5, random_128());
+    write_group(0, 9, random_128());
+    write_counter(0, 200, {$urandom, $urandom});
+    write_counter(0, 300, {$urandom, $urandom});
+
+    note("registers");
+    cfg_check(17'h18000);
+    cfg_check(17'h18004);
+    for (int lane = 0; lane < 4; lane++)
+      cfg_check(lane_info_address(lane));
+    cfg_write(17'h18000, 32'h0);
+    cfg_write(lane_info_address(2), 32'h0);
+    cfg_check(17'h18000);
+    cfg_check(lane_info_address(2));
+    cfg_write(17'h18004, 32'hFFFF_FFE4);
+    cfg_check(17'h18004);
+
+    note("unmapped addresses");
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_bad_write(17'(lane * 'h4000 + 'h1800), 3'b010);
+      cfg_bad_read(17'(lane * 'h4000 + 'h1FFC), 3'b010);
+      cfg_bad_write(17'(lane * 'h4000 + 'h3004), 3'b010);
+      cfg_bad_read(17'(lane * 'h4000 + 'h3FFC), 3'b010);
+    end
+    cfg_bad_write(17'h18008, 3'b010);
+    cfg_bad_write(17'h1800C, 3'b010);
+    cfg_bad_read(17'h1800C, 3'b010);
+    cfg_bad_write(17'h1FFFC, 3'b010);
+    cfg_check(member_address(0, 0));
+    cfg_check(17'h18004);
+
+    note("sizes other than 32 bits and unaligned addresses");
+    cfg_bad_write(member_address(0, 0), 3'b000);
+    cfg_bad_write(member_address(0, 0), 3'b001);
+    cfg_bad_write(member_address(0, 0), 3'b011);
+    cfg_bad_read(member_address(0, 0), 3'b001);
+    cfg_bad_write(member_address(0, 0) + 17'd1, 3'b010);
+    cfg_bad_write(member_address(0, 0) + 17'd2, 3'b010);
+    cfg_bad_read(member_address(0, 0) + 17'd3, 3'b010);
+    cfg_bad_write(17'h18004 + 17'd2, 3'b010);
+    cfg_check(member_address(0, 0));
+    cfg_check(17'h18004);
+
+    note("IDLE, BUSY, unselected and not-ready address phases");
+    items.delete();
+    items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_IDLE, 1'b1));
+    items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_BUSY, 1'b1));
+    items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b0));
+    items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_IDLE, 1'b1));
+    cfg_sequence(items);
+    items.delete();
+    items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+    items[0].hready_low = 1'b1;
+    transfers = items;
+    ahb_execute(1'b0);
+    cfg_check(member_address(0, 0));
+
+    note("back-to-back transfers in bus order");
+    items.delete();
+    items.push_back(make_transfer(member_address(0, 2), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+    items.push_back(make_transfer(member_address(0, 2), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+    items.push_back(make_transfer(member_address(0, 3), 1'b1, $urandom, 3'b010, HTRANS_SEQ, 1'b1));
+    items.push_back(make_transfer(17'h18000, 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+    items.push_back(make_transfer(member_address(0, 3), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+    items.push_back(make_transfer(17'h18008, 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+    items.push_back(make_transfer(member_address(0, 2), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+    cfg_sequence(items);
+    write_member(0, 2, member_entry(action_pointer(0, 1, 2), 3'd2, 8'sd0, 8'd0));
+    write_member(0, 3, member_entry(action_pointer(0, 0, 1), 3'd6, 8'sd0, 8'd0));
+
+    note("group staging with two entries interleaved");
+    cfg_write(group_address(0, 5, 0), $urandom);
+    cfg_write(group_address(0, 9, 0), $urandom);
+    cfg_write(group_address(0, 5, 1), $urandom);
+    cfg_write(group_address(0, 5, 2), $urandom);
+    cfg_write(group_address(0, 5, 3), $urandom);
+    read_group(0, 5);
+    read_group(0, 9);
+    cfg_write(group_address(0, 9, 1), $urandom);
+    cfg_write(group_address(0, 9, 2), $urandom);
+    cfg_write(group_address(0, 9, 3), $urandom);
+    cfg_write(group_address(0, 5, 0), $urandom);
+    cfg_write(group_address(0, 5, 2), $urandom);
+    cfg_write(group_address(0, 5, 3), $urandom);
+    cfg_write(group_address(0, 9, 3), $urandom);
+    read_group(0, 9);
+    cfg_write(group_address(0, 5, 2), $urandom);
+    cfg_write(group_address(0, 5, 0), $urandom);
+    cfg_write(group_address(0, 5, 0), $urandom);
+    cfg_write(group_address(0, 5, 1), $urandom);
+    cfg_write(group_address(0, 5, 3), $urandom);
+    read_group(0, 5);
+
+    note("snapshot of counter 200 before the traffic");
+    cfg_check(counter_address(0, 200, 0));
+
+    note("back-to-back group lookups on lane 0");
+    pointers = '{group_pointer(0)};
+    traffic_pointers(0, pointers);
+    traffic_set(0, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    busy_ports = '0;
+    busy_ports[PORT_GROUP + 0] = 1'b1;
+    busy_ports[PORT_MEMBER + 0] = 1'b1;
+    busy_ports[PORT_COUNTER + 0] = 1'b1;
+    busy_ports[PORT_BANK + 0] = 1'b1;
+    busy_ports[PORT_BANK + 1] = 1'b1;
+    busy_check = 1'b1;
+    busy_accesses();
+    busy_check = 1'b0;
+    busy_ports = '0;
+    traffic_stop();
+    drain();
+    note("entries after the refused accesses");
+    read_group(0, 1);
+    cfg_check(member_address(0, 100));
+    check_counter(0, 300);
+    read_pool(8);
+
+    note("back-to-back member lookups leave the group port free");
+    pointers.delete();
+    for (int member = 0; member < 8; member++)
+      pointers.push_back(16'(member));
+    traffic_pointers(0, pointers);
+    traffic_set(0, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    busy_ports[PORT_MEMBER + 0] = 1'b1;
+    busy_ports[PORT_COUNTER + 0] = 1'b1;
+    busy_check = 1'b1;
+    read_group(0, 1);
+    write_group(0, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd2, random_128()));
+    read_group(0, 1);
+    cfg_write(member_address(0, 100), $urandom);
+    busy_check = 1'b0;
+    busy_ports = '0;
+    traffic_stop();
+    drain();
+
+    note("back-to-back pointer errors use no port");
+    pointers = '{16'h0200, 16'h8100, 16'h4005, 16'hC001};
+    traffic_pointers(0, pointers);
+    traffic_set(0, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    idle_cycle_accesses();
+    traffic_stop();
+    drain();
+
+    note("group lookups on every other cycle leave idle cycles");
+    pointers = '{group_pointer(0)};
+    traffic_pointers(0, pointers);
+    traffic_set(0, 1'b1, 2, 100);
+    wait_cycles(LATENCY + 12);
+    idle_cycle_accesses();
+    traffic_stop();
+    drain();
+
+    note("member write beside its row partner under traffic on the partner");
+    pointers = '{16'd101};
+    traffic_pointers(0, pointers);
+    traffic_set(0, 1'b1, 2, 100);
+    wait_cycles(LATENCY + 12);
+    cfg_write(member_address(0, 100), member_entry(action_pointer(0, 3, 0), 3'd3, 8'sd1, 8'h5A));
+    cfg_check(member_address(0, 101));
+    cfg_check(member_address(0, 100));
+    traffic_stop();
+    drain();
+    pointers = '{16'd100};
+    traffic_pointers(0, pointers);
+    traffic_set(0, 1'b1, 2, 100);
+    wait_cycles(LATENCY + 12);
+    cfg_write(member_address(0, 101), member_entry(action_pointer(0, 2, 2), 3'd5, -8'sd1, 8'hA5));
+    cfg_check(member_address(0, 100));
+    cfg_check(member_address(0, 101));
+    traffic_stop();
+    drain();
+    pool_lookups(0, 100, 101);
+    pool_lookups(0, 100, 101);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset
+  // ---------------------------------------------------------------------------
+
+  task automatic load_reset_lanes(int lanes);
+      for (int lane = 0; lane < lanes; lane++) begin
+      logic [15:0] pointers[$];
+      load_lane(lane, 4, 3);
+      write_group(lane, 0, group_entry(random_bitmap(4, 70) | 80'd1, 9'd0, 9'd0, random_128()));
+      for (int member = 0; member < 4; member++)
+        write_counter(lane, member, '0);
+      pointers = '{group_pointer(0), 16'd0, 16'd1, 16'd2, 16'd3};
+      traffic_pointers(lane, pointers);
+    end
+  endtask
+
+  // Read ASU_ID until it is served; every read after the first served one must be served too
+  task automatic wait_until_ready(realtime released);
+      transfer_t item;
+    int served;
+    served = 0;
+    while (served < 3) begin
+      ahb_raw(17'h18000, 1'b0, '0, item);
+      if (item.error === 1'b0) begin
+        check(item.rdata === ASU_ID_VALUE, $sformatf("ASU_ID reads %h", item.rdata));
+        if (served == 0)
+          note($sformatf("first transfer served %0.1f ns after the release", $realtime - released));
+        served++;
+      end else begin
+        check(served == 0, "a transfer answered ERROR after an earlier one was served");
+        if ($realtime - released > READY_BOUND_NS + ACCESS_TIMEOUT * clk_period_ns) begin
+          fail("transfers still answered ERROR long after the reset");
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
+      logic [31:0] old_value;
+    logic [31:0] new_value;
+    transfer_t cut_item;
+    transfer_t item;
+    realtime released;
+
+    note("loading lanes 0 and 1, and entries of lane 2");
+    load_reset_lanes(2);
+    write_group(2, 7, random_128());
+    write_counter(2, 9, {$urandom, $urandom});
+    write_pool(1030, random_128());
+    write_pool(1024, random_128());
+    write_member(0, 30, member_entry(action_pointer(0, 0, 0), 3'd1, 8'sd0, 8'd0));
+    write_member(1, 31, member_entry(action_pointer(1, 0, 0), 3'd1, 8'sd0, 8'd0));
+    write_member(0, 40, member_entry(action_pointer(0, 0, 1), 3'd1, 8'sd0, 8'd0));
+    write_member(0, 41, member_entry(action_pointer(0, 0, 2), 3'd1, 8'sd0, 8'd0));
+
+    note("staging, a snapshot and an allotment before the reset");
+    cfg_write(group_address(2, 7, 0), $urandom);
+    cfg_write(group_address(2, 7, 1), $urandom);
+    cfg_write(group_address(2, 7, 2), $urandom);
+    cfg_write(counter_address(2, 9, 1), $urandom);
+    cfg_check(counter_address(2, 9, 0));
+    cfg_write(pool_address(1030, 0), $urandom);
+    cfg_write(pool_address(1030, 1), $urandom);
+    cfg_write(pool_address(1030, 2), $urandom);
+    cfg_write(17'h18004, 32'hB4);
+
+    note("full rate on lanes 0 and 1, a member write waiting behind lane 0");
+    traffic_set(0, 1'b1, 1, 100);
+    traffic_set(1, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    old_value = model.member_table[0][30];
+    new_value = member_entry(action_pointer(0, 1, 0), 3'd2, 8'sd0, 8'h77);
+    fork
+      ahb_raw(member_address(0, 30), 1'b1, new_value, cut_item);
+      begin
+        #120.0;
+        @(posedge clk);
+        #0.1;
+        note("rst_n falls");
+        core_reset_assert();
+      end
+    join
+    check(cut_item.error === 1'b1, "a transfer in progress at a core reset did not end with ERROR");
+
+    note("a transfer during the core reset gets ERROR at once");
+    ahb_raw(17'h18000, 1'b0, '0, item);
+    check(item.error === 1'b1, "ASU_ID read served while the core domain is in reset");
+    check(transfer_ns(item) < 1.5 * HCLK_PERIOD_NS + 0.01 + HCLK_PERIOD_NS,
+          $sformatf("ERROR during the core reset took %0.1f ns", transfer_ns(item)));
+    wait_cycles(6);
+
+    note("rst_n rises; a write in the first hclk cycle after it");
+    @(posedge hclk);
+    #0.3;
+    core_reset_release();
+    traffic_stop();
+    released = $realtime;
+    ahb_raw(member_address(1, 31), 1'b1, $urandom, item);
+    check(item.error === 1'b1, "a write in the first cycle after the core reset was answered OKAY");
+    wait_until_ready(released);
+    cfg_check(member_address(1, 31));
+
+    note("the reset cleared the allotment, staging and snapshot");
+    cfg_check(17'h18004);
+    cfg_write(group_address(2, 7, 3), $urandom);
+    read_group(2, 7);
+    cfg_check(counter_address(2, 9, 1));
+    cfg_write(counter_address(2, 9, 0), $urandom);
+    check_counter(2, 9);
+    cfg_write(pool_address(1030, 3), $urandom);
+    read_pool(1030);
+
+    note("the cut write either happened or not");
+    member_one_of(0, 30, '{old_value, new_value});
+
+    note("counters keep the hits of a run of first results");
+    for (int lane = 0; lane < 2; lane++)
+      for (int member = 0; member < 4; member++)
+        check_counter(lane, member);
+
+    note("traffic after the reset");
+    traffic_set(0, 1'b1, 1, 100);
+    traffic_set(1, 1'b1, 1, 100);
+    wait_cycles(200);
+    traffic_stop();
+    drain();
+    for (int lane = 0; lane < 2; lane++)
+      for (int member = 0; member < 4; member++)
+        check_counter(lane, member);
+
+    note("a short core reset while a write waits behind back-to-back lookups");
+    traffic_set(0, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    old_value = model.member_table[0][40];
+    new_value = member_entry(action_pointer(0, 1, 1), 3'd2, 8'sd0, 8'h3C);
+    fork
+      ahb_raw(member_address(0, 40), 1'b1, new_value, cut_item);
+      begin
+        @(address_accepted);
+        #1.05;
+        core_reset_assert();
+        traffic_stop();
+        #1.0;
+        core_reset_release();
+        released = $realtime;
+      end
+    join
+    check(cut_item.error === 1'b1, "W1 did not end with ERROR after the short core reset");
+    begin
+      transfer_t served;
+      logic [31:0] value;
+      write_until_served(member_address(0, 41), READY_BOUND_NS + 200.0, served, value);
+      drain();
+      member_one_of(0, 41, '{value});
+    end
+    member_one_of(0, 40, '{old_value, new_value});
+    for (int member = 0; member < 4; member++)
+      check_counter(0, member);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset
+  // ---------------------------------------------------------------------------
+
+  task automatic fabric_reset_pulse(realtime low_ns);
+      hresetn = 1'b0;
+    note("hresetn falls");
+    #(low_ns);
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    note("hresetn rises");
+  endtask
+
+  task automatic test_fabric_reset();
+      transfer_t first_item;
+    transfer_t cut_item;
+    transfer_t served;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    realtime released;
+
+    note("loading all four lanes");
+    load_reset_lanes(4);
+    write_member(0, 10, member_entry(action_pointer(0, 0, 0), 3'd1, 8'sd0, 8'd0));
+    for (int member = 11; member <= 13; member++)
+      write_member(3, member, member_entry(action_pointer(3, 0, 0), 3'd1, 8'sd0, 8'd0));
+
+    note("full rate on lanes 0 to 2; a member write waiting behind lane 0");
+    for (int lane = 0; lane < 3; lane++)
+      traffic_set(lane, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    fork
+      ahb_raw(member_address(0, 10), 1'b1, $urandom, cut_item);
+      begin
+        #60.3;
+        fabric_reset_pulse(10.0);
+      end
+    join
+    check(cut_item.abandoned == 1'b1, "bench: the write was not cut by the fabric reset");
+    released = $realtime;
+
+    note("a write in the first hclk cycle after hresetn rises, while the cut access still waits");
+    ahb_raw(member_address(3, 11), 1'b1, $urandom, first_item);
+    check(first_item.error === 1'b1, "a write after the fabric reset was served before the cut access ended");
+    write_until_served(member_address(3, 12), ACCESS_TIMEOUT * clk_period_ns + 200.0, served, value);
+    check(longint'(served.start_ps) >= longint'(cut_item.start_ps) + longint'(ACCESS_TIMEOUT * clk_period_ns * 1000.0),
+          $sformatf("a transfer was served %0.1f ns after the cut access started, before its timeout",
+                    real'(longint'(served.start_ps) - longint'(cut_item.start_ps)) / 1000.0));
+    member_one_of(3, 12, '{value});
+    cfg_check(member_address(3, 11));
+
+    note("a fabric reset with no transfer, and a write in the first cycle after it");
+    wait_cycles(20);
+    fabric_reset_pulse(7.5);
+    released = $realtime;
+    old_value = model.member_table[3][11];
+    new_value = $urandom;
+    ahb_raw(member_address(3, 11), 1'b1, new_value, first_item);
+    note($sformatf("the first write after the fabric reset answered %s", first_item.error ? "ERROR" : "OKAY"));
+    write_until_served(member_address(3, 13), READY_BOUND_NS, served, value);
+    member_one_of(3, 11, first_item.error === 1'b1 ? '{old_value} : '{new_value});
+    member_one_of(3, 13, '{value});
+
+    note("a fabric reset while an access to an idle port crosses");
+    old_value = model.member_table[3][12];
+    new_value = $urandom;
+    fork
+      ahb_raw(member_address(3, 12), 1'b1, new_value, cut_item);
+      begin
+        @(address_accepted);
+        #3.1;
+        fabric_reset_pulse(5.0);
+      end
+    join
+    released = $realtime;
+    wait_until_ready(released);
+    member_one_of(3, 12, '{old_value, new_value});
+
+    note("lookups ran through every fabric reset");
+    traffic_stop();
+    drain();
+    cfg_check(member_address(0, 10));
+    for (int lane = 0; lane < 4; lane++)
+      for (int member = 0; member < 4; member++)
+        check_counter(lane, member);
+  endtask
+
+  initial begin : main
+    int seed;
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    note($sformatf("clk period %0.3f ns, hclk period %0.1f ns", clk_period_ns, HCLK_PERIOD_NS));
+    power_up();
+    case (test_name)
+      "workload":     test_workload();
+      "selection":    test_selection();
+      "counters":     test_counters();
+      "pool":         test_pool();
+      "config":       test_config();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    traffic_stop();
+    drain();
+    check(expected_output.size() == 0, $sformatf("%0d expected results never checked", expected_output.size()));
+    note($sformatf("%0d lookups presented, %0d results seen, %0d clk cycles", lookups_presented,
+                   outputs_seen, cycle));
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
