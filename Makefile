@@ -6,6 +6,7 @@ BUILD_REAL = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 LEVELS := asu_lane asu_pool asu
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -23,7 +24,31 @@ MAX_GROUP_POINTS := 48 56 64 72 80
 all: synth
 
 # Continuous integration: every level synthesized, checked and proved, and the lane through placement
-ci: synth eqcheck layout-ci
+ci: synth eqcheck layout-ci ci-early ci-function
+
+# Sign-off command on every level: constraints and taps before routing, the lane on its placed layout
+SIGNOFF_JOBS := 4
+SIGNOFF_EARLY_asu_lane := $(BUILD)/layout/lane/3_place.def
+SIGNOFF_EARLY_asu_pool := $(BUILD)/synth/asu_pool/asu_pool.v
+SIGNOFF_EARLY_asu := $(BUILD)/synth/asu/asu.v
+
+# Lock, design description, bench and mutants; coverage joins at RTL freeze
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci-early ci-function $(addprefix early-,$(LEVELS)) $(addprefix function-,$(LEVELS))
+ci-early: $(addprefix early-,$(LEVELS))
+ci-function: $(addprefix function-,$(LEVELS))
+
+early-asu_lane: layout-lane-place
+early-asu_pool: synth-asu_pool
+early-asu: synth-asu
+$(addprefix early-,$(LEVELS)): early-%:
+	@echo "signoff: $* early, on $(SIGNOFF_EARLY_$*)"
+	signoff run signoff/$*.toml --early $(SIGNOFF_EARLY_$*) -j $(SIGNOFF_JOBS)
+
+$(addprefix function-,$(LEVELS)): function-%:
+	@echo "signoff: $* $(SIGNOFF_FUNCTION)"
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$*.function -j $(SIGNOFF_JOBS)
 
 synth: $(addprefix synth-,$(LEVELS))
 eqcheck: $(addprefix eqcheck-,$(LEVELS))

@@ -67,7 +67,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "asu_lane",
+    "asu_pool"
   ],
   "platform": "asap7",
   "flow": {
