@@ -753,27 +753,46 @@ module asu_tb;
     return bitmap;
   endfunction
 
+  // One scripted cycle with the same pointer and hash on every lane in lanes
+  function automatic void script_lanes(logic [3:0] lanes, logic [15:0] pointer, logic [15:0] hash);
+    logic [259:0] entry;
+    entry = {lanes, {8{$urandom}}};
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane])
+        continue;
+      context_sequence[lane] = context_sequence[lane] + 18'd1;
+      entry[64*lane +: 64] = make_match(pointer, 14'($urandom), context_sequence[lane], hash);
+    end
+    script.push_back(entry);
+  endfunction
+
   // Pool words 0 to words-1 of the lane's own pair, and members that point into them
-  task automatic load_lane(int lane, int members, int words);
-      for (int word = 0; word < words; word++)
+  task automatic load_members(int lane, int members[$], int words);
+    for (int word = 0; word < words; word++)
       write_pool(lane * 512 + word, random_128());
-    for (int member = 0; member < members; member++) begin
+    foreach (members[index]) begin
       int offset;
       offset = $urandom_range(3);
-      write_member(lane, member, member_entry(action_pointer(lane, $urandom_range(words - 2), offset),
-                                              3'($urandom_range(7 - offset)), 8'($urandom), 8'($urandom)));
+      write_member(lane, members[index],
+                   member_entry(action_pointer(lane, $urandom_range(words - 2), offset),
+                                3'($urandom_range(7 - offset)), 8'($urandom), 8'($urandom)));
     end
   endtask
 
+  function automatic void add_range(ref int members[$], input int first, input int last);
+    for (int member = first; member <= last; member++)
+      members.push_back(member);
+  endfunction
+
   task automatic ahb_raw(input logic [16:0] address, input logic write, input logic [31:0] wdata,
                          output transfer_t item);
-      ahb_single(address, write, wdata, 3'b010, HTRANS_NONSEQ, 1'b1, item);
+    ahb_single(address, write, wdata, 3'b010, HTRANS_NONSEQ, 1'b1, item);
   endtask
 
   // Retry a write until it is served; returns the served transfer
   task automatic write_until_served(input logic [16:0] address, input real limit_ns,
                                     output transfer_t served, output logic [31:0] value);
-      longint started;
+    longint started;
     started = now_ps();
     served = '0;
     value = '0;
@@ -794,7 +813,7 @@ module asu_tb;
 
   // Read a member without the model and accept only the listed values
   task automatic member_one_of(int lane, int member, logic [31:0] choices[$]);
-      transfer_t item;
+    transfer_t item;
     bit found;
     ahb_raw(member_address(lane, member), 1'b0, '0, item);
     found = 1'b0;
@@ -807,33 +826,56 @@ module asu_tb;
     model.set_member(lane, member, item.rdata);
   endtask
 
+  function automatic port_set_t lane_ports(int lane);
+    port_set_t ports;
+    ports = '0;
+    ports[PORT_GROUP + lane] = 1'b1;
+    ports[PORT_MEMBER + lane] = 1'b1;
+    ports[PORT_COUNTER + lane] = 1'b1;
+    ports[PORT_BANK + 2 * lane] = 1'b1;
+    ports[PORT_BANK + 2 * lane + 1] = 1'b1;
+    return ports;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Sustained workload
   // ---------------------------------------------------------------------------
 
   task automatic test_workload();
-      int window;
+    int window;
+    int members[$];
+    int counted[$];
     real rate;
     realtime window_start;
     window = 2000;
     void'($value$plusargs("window=%d", window));
+    add_range(members, 0, 8);
+    add_range(members, 120, 135);
+    add_range(members, 250, 265);
+    add_range(members, 380, 395);
+    add_range(members, 505, 511);
+    counted = '{0, 127, 128, 255, 256, 383, 384, 511};
 
     note("loading the tables of all four lanes");
     for (int lane = 0; lane < 4; lane++) begin
       logic [15:0] pointers[$];
-      load_lane(lane, 24, 6);
-      write_group(lane, 0, group_entry(random_bitmap(16, 60), 9'd0, 9'($urandom_range(23)), random_128()));
-      write_group(lane, 1, group_entry(random_bitmap(16, 40), 9'd8, 9'($urandom_range(23)), random_128()));
-      write_group(lane, 2, group_entry(bits_above_limit(), 9'd3, 9'($urandom_range(23)), random_128()));
-      write_group(lane, 3, group_entry(80'd1 << $urandom_range(15), 9'd0, 9'd0, random_128()));
-      for (int member = 0; member < 4; member++)
-        write_counter(lane, member, '0);
-      for (int group = 0; group < 4; group++) begin
+      load_members(lane, members, 6);
+      write_group(lane, 0, group_entry(random_bitmap(16, 60), 9'd120, 9'd0, random_128()));
+      write_group(lane, 1, group_entry(random_bitmap(16, 40), 9'd250, 9'd8, random_128()));
+      write_group(lane, 2, group_entry(random_bitmap(16, 80), 9'd380, 9'd511, random_128()));
+      write_group(lane, 3, group_entry(random_bitmap(13, 50), 9'd505, 9'd130, random_128()));
+      write_group(lane, 4, group_entry(bits_above_limit(), 9'd3, 9'($urandom_range(8)), random_128()));
+      write_group(lane, 5, group_entry(80'd1 << $urandom_range(8), 9'd0, 9'd0, random_128()));
+      foreach (counted[index])
+        write_counter(lane, counted[index], '0);
+      for (int group = 0; group < 6; group++) begin
         pointers.push_back(group_pointer(group));
         pointers.push_back(group_pointer(group));
       end
-      for (int member = 0; member < 24; member++)
-        pointers.push_back(16'(member));
+      foreach (counted[index])
+        pointers.push_back(16'(counted[index]));
+      pointers.push_back(16'd5);
+      pointers.push_back(16'd260);
       traffic_pointers(lane, pointers);
     end
 
@@ -864,10 +906,13 @@ module asu_tb;
     $display("FIGURE lookups_per_cycle %0.2f", rate);
     $display("FIGURE latency_cycles %0d", latency_max);
 
-    note("counters after the workload");
-    for (int lane = 0; lane < 4; lane++)
-      for (int member = 0; member < 4; member++)
-        check_counter(lane, member);
+    note("counters and group entries after the workload");
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (counted[index])
+        check_counter(lane, counted[index]);
+      read_group(lane, 0);
+      read_group(lane, 3);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -875,85 +920,89 @@ module asu_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_selection();
-      int limit;
+    int limit;
     logic [15:0] hashes[$];
-    logic [31:0] rdata;
     limit = int'(model.max_group);
 
     note("LANE_INFO of every lane");
     for (int lane = 0; lane < 4; lane++)
       cfg_check(lane_info_address(lane));
 
-    note("loading members 0 to MAX_GROUP-1 and 500 to 511 of lane 0");
-    for (int word = 0; word < 9; word++)
-      write_pool(word, random_128());
-    for (int member = 0; member < MEMBERS; member++) begin
-      int code;
-      if (member >= limit && member < 500)
-        continue;
-      code = (member >= 500) ? member - 416 : member;
-      write_member(0, member, member_entry(action_pointer(0, code % 8, (code / 8) % 4), 3'(code / 32),
-                                            8'($urandom), 8'($urandom)));
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("loading lane %0d: members 0 to MAX_GROUP-1 and 500 to 511, eleven groups", lane));
+      for (int word = 0; word < 9; word++)
+        write_pool(lane * 512 + word, random_128());
+      for (int member = 0; member < MEMBERS; member++) begin
+        int code;
+        if (member >= limit && member < 500)
+          continue;
+        code = (member >= 500) ? member - 416 : member;
+        write_member(lane, member, member_entry(action_pointer(lane, code % 8, (code / 8) % 4), 3'(code / 32),
+                                                8'($urandom), 8'($urandom)));
+      end
+      write_group(lane, 0, group_entry('0, 9'd0, 9'd3, random_128()));
+      write_group(lane, 1, group_entry(bits_above_limit(), 9'd0, 9'd5, random_128()));
+      write_group(lane, 2, group_entry(80'd1 | bits_above_limit(), 9'd0, 9'd7, random_128()));
+      write_group(lane, 3, group_entry(80'd1 << (limit - 1), 9'd0, 9'd7, random_128()));
+      write_group(lane, 4, group_entry({80{1'b1}}, 9'd0, 9'd9, random_128()));
+      write_group(lane, 5, group_entry(random_bitmap(BITMAP_BITS, 50), 9'd500, 9'd2, random_128()));
+      write_group(lane, 6, group_entry(random_bitmap(BITMAP_BITS, 10), 9'd0, 9'd4, random_128()));
+      write_group(lane, 7, group_entry(random_bitmap(BITMAP_BITS, 90), 9'd500, 9'd6, random_128()));
+      write_group(lane, 8, group_entry((80'd1 << $urandom_range(limit - 1)) | bits_above_limit(), 9'd500, 9'd1,
+                                       random_128()));
+      write_group(lane, 9, group_entry({40{2'b01}}, 9'd0, 9'd8, random_128()));
+      write_group(lane, 10, group_entry((80'd1 << (limit - 1)) | bits_above_limit(), 9'd500, 9'd8,
+                                        random_128()));
+      write_counter(lane, 0, '0);
+      write_counter(lane, 1, '0);
+      write_counter(lane, limit - 1, '0);
     end
 
-    note("loading groups");
-    write_group(0, 0, group_entry('0, 9'd0, 9'd3, random_128()));
-    write_group(0, 1, group_entry(bits_above_limit(), 9'd0, 9'd5, random_128()));
-    write_group(0, 2, group_entry((80'd1 << 0) | bits_above_limit(), 9'd0, 9'd7, random_128()));
-    write_group(0, 3, group_entry(80'd1 << (limit - 1), 9'd0, 9'd7, random_128()));
-    write_group(0, 4, group_entry({80{1'b1}}, 9'd0, 9'd9, random_128()));
-    write_group(0, 5, group_entry(random_bitmap(BITMAP_BITS, 50), 9'd500, 9'd2, random_128()));
-    write_group(0, 6, group_entry(random_bitmap(BITMAP_BITS, 10), 9'd0, 9'd4, random_128()));
-    write_group(0, 7, group_entry(random_bitmap(BITMAP_BITS, 90), 9'd500, 9'd6, random_128()));
-    write_group(0, 8, group_entry((80'd1 << $urandom_range(limit - 1)) | bits_above_limit(), 9'd500, 9'd1,
-                                  random_128()));
-    write_group(0, 9, group_entry({40{2'b01}}, 9'd0, 9'd8, random_128()));
-    write_group(0, 10, group_entry((80'd1 << (limit - 1)) | bits_above_limit(), 9'd500, 9'd8, random_128()));
-    for (int member = 0; member < 2; member++)
-      write_counter(0, member, '0);
-    write_counter(0, limit - 1, '0);
-
     note("group entries read back with their reserved bits");
-    read_group(0, 5);
-    read_group(0, 10);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_group(lane, 5);
+      read_group(lane, 10);
+    end
 
-    note("lookups: live counts 0, 1 and MAX_GROUP, hashes 0 and 0xFFFF");
+    note("lookups on all lanes: live counts 0, 1 and MAX_GROUP, hashes 0 and 0xFFFF");
     hashes = '{16'h0000, 16'h0001, 16'h7FFF, 16'h8000, 16'hFFFE, 16'hFFFF};
     for (int round = 0; round < 2; round++) begin
       for (int group = 0; group <= 10; group++) begin
         foreach (hashes[index])
-          script_lookup(0, group_pointer(group), 14'($urandom), hashes[index]);
+          script_lanes(4'b1111, group_pointer(group), hashes[index]);
         for (int index = 0; index < 6; index++)
-          script_lookup(0, group_pointer(group), 14'($urandom), 16'($urandom));
+          script_lanes(4'b1111, group_pointer(group), 16'($urandom));
       end
     end
     for (int member = 0; member < limit; member += 7)
-      script_lookup(0, 16'(member), 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, 16'(member), 16'($urandom));
     drain();
 
     note("pointer errors: reserved bits of group and member pointers");
     for (int position = 8; position <= 14; position++) begin
-      script_lookup(0, group_pointer(2) | (16'd1 << position), 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, group_pointer(2) | (16'd1 << position), 16'($urandom));
       script_idle(position % 3);
     end
     for (int position = 9; position <= 14; position++) begin
-      script_lookup(0, 16'd1 | (16'd1 << position), 14'($urandom), 16'($urandom));
-      script_lookup(0, 16'h7E01, 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, 16'd1 | (16'd1 << position), 16'($urandom));
+      script_lanes(4'b1010, 16'h7E01, 16'($urandom));
     end
     drain();
 
     note("counters of the members that pointer errors name");
-    check_counter(0, 0);
-    check_counter(0, 1);
-    check_counter(0, limit - 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_counter(lane, 0);
+      check_counter(lane, 1);
+      check_counter(lane, limit - 1);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
 
-  // Value of a counter after its hits from log position first on, with the write
-  // of value placed after the first cut hits; -1 cuts are not allowed
+  // Counter value after the hits of log position first on, where an operation that
+  // wrote value came after the first cut of them
   function automatic logic [63:0] counter_after_cut(int lane, int member, int first, int cut,
                                                     logic [63:0] value);
     int seen;
@@ -968,6 +1017,7 @@ module asu_tb;
     return value;
   endfunction
 
+  // Counter value that a read placed after the first cut hits returns
   function automatic logic [63:0] counter_before_cut(int lane, int member, int first, int cut,
                                                      logic [63:0] value);
     int seen;
@@ -1007,231 +1057,228 @@ module asu_tb;
       gap_after.push_back(index == stamps.size() - 1 || stamps[index + 1] > stamps[index] + 1);
   endfunction
 
-  task automatic test_counters();
-      int members[$];
+  task automatic clear_under_traffic(int lane, int member);
+    int first;
+    int lowest;
+    int highest;
+    bit gap_after[$];
+    bit found;
     logic [63:0] value;
-    logic [31:0] rdata;
+    transfer_t high_item;
+    transfer_t low_item;
     transfer_t item;
+    write_counter(lane, member, {28'h000_1000, 36'h0_0010_0000});
+    first = model.hit_log.size();
+    for (int slot = 0; slot < 400; slot++) begin
+      if ($urandom_range(99) < 55)
+        script_lanes(4'b0001 << lane, 16'(member), 16'($urandom));
+      else
+        script_idle(1);
+    end
+    wait_cycles(40);
+    ahb_raw(counter_address(lane, member, 1), 1'b1, 32'h0, high_item);
+    ahb_raw(counter_address(lane, member, 0), 1'b1, 32'h0, low_item);
+    check(high_item.error === 1'b0 && low_item.error === 1'b0,
+          $sformatf("counter clear under traffic answered %b %b", high_item.error, low_item.error));
+    check(script.size() > 0, "bench: the traffic ended before the counter clear");
+    drain();
+    ahb_raw(counter_address(lane, member, 0), 1'b0, '0, item);
+    value[31:0] = item.rdata;
+    ahb_raw(counter_address(lane, member, 1), 1'b0, '0, item);
+    value[63:32] = item.rdata;
+    allowed_cuts(lane, member, first, longint'(low_item.start_cycle), longint'(low_item.end_cycle),
+                 lowest, highest, gap_after);
+    found = 1'b0;
+    for (int cut = lowest; cut <= highest; cut++)
+      if (gap_after[cut] && counter_after_cut(lane, member, first, cut, '0) == value)
+        found = 1'b1;
+    check(found, $sformatf("lane %0d counter %0d after a clear under traffic reads %h (packets %0d, bytes %0d), not the sum of any run of last hits",
+                           lane, member, value, value[63:36], value[35:0]));
+    model.set_counter(lane, member, value);
+  endtask
+
+  task automatic read_under_traffic(int lane, int member);
+    int first;
+    int lowest;
+    int highest;
+    bit gap_after[$];
+    bit found;
+    logic [63:0] value;
+    logic [63:0] start_value;
+    transfer_t low_item;
+    transfer_t high_item;
+    start_value = {28'h0AB_CDEF, 36'h1_2345_6789};
+    write_counter(lane, member, start_value);
+    first = model.hit_log.size();
+    for (int slot = 0; slot < 300; slot++) begin
+      if ($urandom_range(99) < 60)
+        script_lanes(4'b0001 << lane, 16'(member), 16'($urandom));
+      else
+        script_idle(1);
+    end
+    wait_cycles(40);
+    ahb_raw(counter_address(lane, member, 0), 1'b0, '0, low_item);
+    wait_cycles(30);
+    ahb_raw(counter_address(lane, member, 1), 1'b0, '0, high_item);
+    check(low_item.error === 1'b0 && high_item.error === 1'b0, "counter read under traffic answered ERROR");
+    check(script.size() > 0, "bench: the traffic ended before the counter read");
+    value = {high_item.rdata, low_item.rdata};
+    drain();
+    allowed_cuts(lane, member, first, longint'(low_item.start_cycle), longint'(low_item.end_cycle),
+                 lowest, highest, gap_after);
+    found = 1'b0;
+    for (int cut = lowest; cut <= highest; cut++)
+      if (gap_after[cut] && counter_before_cut(lane, member, first, cut, start_value) == value)
+        found = 1'b1;
+    check(found, $sformatf("lane %0d counter %0d read under traffic returns %h, not the count after any run of first hits",
+                           lane, member, value));
+    check_counter(lane, member);
+  endtask
+
+  task automatic test_counters();
+    int members[$];
+    logic [13:0] lengths[$];
 
     note("a high-word read with no snapshot");
-    cfg_check(counter_address(1, 5, 1));
+    for (int lane = 0; lane < 4; lane++)
+      cfg_check(counter_address(lane, 5, 1));
 
-    note("loading lane 1 and lane 2");
-    for (int word = 0; word < 3; word++)
-      write_pool(512 + word, random_128());
-    write_pool(1024, random_128());
-    write_pool(1025, random_128());
-    members = '{5, 4, 7, 1, 13, 21, 37, 69, 133, 261, 9, 300, 301};
-    foreach (members[index]) begin
-      logic signed [7:0] overhead;
-      overhead = 8'($urandom);
-      if (members[index] == 5)
-        overhead = -8'sd20;
-      if (members[index] == 7)
-        overhead = 8'sd127;
-      if (members[index] == 13)
-        overhead = -8'sd128;
-      write_member(1, members[index], member_entry(action_pointer(1, $urandom_range(1), $urandom_range(3)),
-                                                   3'($urandom_range(4)), overhead, 8'($urandom)));
-      write_counter(1, members[index], '0);
+    note("loading members and counters of all four lanes");
+    members = '{5, 4, 7, 1, 13, 21, 37, 69, 133, 261, 389, 9, 300, 301};
+    for (int lane = 0; lane < 4; lane++) begin
+      write_pool(lane * 512, random_128());
+      write_pool(lane * 512 + 1, random_128());
+      write_pool(lane * 512 + 2, random_128());
+      foreach (members[index]) begin
+        logic signed [7:0] overhead;
+        overhead = 8'($urandom);
+        if (members[index] == 5)
+          overhead = -8'sd20;
+        if (members[index] == 7)
+          overhead = 8'sd127;
+        if (members[index] == 13)
+          overhead = -8'sd128;
+        write_member(lane, members[index],
+                     member_entry(action_pointer(lane, $urandom_range(1), $urandom_range(3)),
+                                  3'($urandom_range(4)), overhead, 8'($urandom)));
+        if (members[index] < 300)
+          write_counter(lane, members[index], '0);
+      end
     end
-    write_member(2, 5, member_entry(action_pointer(2, 0, 1), 3'd6, 8'sd3, 8'd0));
-    write_counter(2, 5, '0);
 
-    note("hits on one member 1, 2, 3 and 4 cycles apart");
+    note("hits on one member 1, 2, 3 and 4 cycles apart, all lanes in the same cycles");
     for (int gap = 1; gap <= 4; gap++) begin
       for (int hit = 0; hit < 6; hit++) begin
-        logic [13:0] length;
-        length = (hit == 0) ? 14'd19 : (hit == 1) ? 14'd20 : (hit == 2) ? 14'd16383 : 14'($urandom);
-        script_lookup(1, 16'd5, length, 16'($urandom));
+        script_lanes(4'b1111, 16'd5, 16'($urandom));
         script_idle(gap - 1);
       end
       drain();
-      check_counter(1, 5);
+      for (int lane = 0; lane < 4; lane++)
+        check_counter(lane, 5);
     end
     for (int hit = 0; hit < 24; hit++) begin
-      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_lanes(4'($urandom) | 4'b0001, 16'd5, 16'($urandom));
       script_idle($urandom_range(3));
     end
     drain();
-    check_counter(1, 5);
+    for (int lane = 0; lane < 4; lane++)
+      check_counter(lane, 5);
 
     note("hits on members that differ in one index bit");
     foreach (members[index]) begin
-      int other;
-      other = members[index];
+      logic [15:0] other;
+      other = 16'(members[index]);
       if (other == 5 || other >= 300 || other == 9)
         continue;
-      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
-      script_lookup(1, 16'(other), 14'($urandom), 16'($urandom));
-      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
-      script_lookup(1, 16'(other), 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, 16'd5, 16'($urandom));
+      script_lanes(4'b1111, other, 16'($urandom));
+      script_lanes(4'b1111, 16'd5, 16'($urandom));
+      script_lanes(4'b1111, other, 16'($urandom));
       script_idle(1);
-      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, 16'd5, 16'($urandom));
       script_idle(1);
-      script_lookup(1, 16'(other), 14'($urandom), 16'($urandom));
-      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, other, 16'($urandom));
+      script_lanes(4'b1111, 16'd5, 16'($urandom));
       script_idle(2);
-      script_lookup(1, 16'(other), 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, other, 16'($urandom));
       script_idle(3);
-      script_lookup(1, 16'd5, 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, 16'd5, 16'($urandom));
     end
     drain();
-    foreach (members[index])
-      if (members[index] < 300)
-        check_counter(1, members[index]);
-
-    note("hits from two lanes on the same member index in one cycle");
-    for (int hit = 0; hit < 12; hit++) begin
-      logic [259:0] entry;
-      entry = {4'b0110, {8{$urandom}}};
-      for (int lane = 1; lane <= 2; lane++) begin
-        context_sequence[lane] = context_sequence[lane] + 18'd1;
-        entry[64*lane +: 64] = make_match(16'd5, 14'($urandom), context_sequence[lane], 16'($urandom));
-      end
-      script.push_back(entry);
-      if (hit % 4 == 3)
-        script_idle(hit % 3);
-    end
-    drain();
-    check_counter(1, 5);
-    check_counter(2, 5);
+    for (int lane = 0; lane < 4; lane++)
+      foreach (members[index])
+        if (members[index] < 300)
+          check_counter(lane, members[index]);
 
     note("wrap of the packet and byte counts");
-    write_counter(1, 7, {28'hFFF_FFFF, 36'hF_FFFF_FF00});
+    for (int lane = 0; lane < 4; lane++)
+      write_counter(lane, 7, {28'hFFF_FFFF, 36'hF_FFFF_FF00});
     for (int hit = 0; hit < 4; hit++)
-      script_lookup(1, 16'd7, 14'd100, 16'($urandom));
+      script_lanes(4'b1111, 16'd7, 16'($urandom));
     drain();
-    check_counter(1, 7);
-    write_counter(1, 7, {28'h000_0123, 36'h0_FFFF_FF80});
-    for (int hit = 0; hit < 3; hit++)
-      script_lookup(1, 16'd7, 14'd50, 16'($urandom));
+    for (int lane = 0; lane < 4; lane++) begin
+      check_counter(lane, 7);
+      write_counter(lane, 7, {28'h000_0123, 36'h0_FFFF_C000 + 36'(lane * 'h1000)});
+    end
+    for (int hit = 0; hit < 5; hit++)
+      script_lanes(4'b1111, 16'd7, 16'($urandom));
     drain();
-    check_counter(1, 7);
-    write_counter(1, 7, {28'h7FF_FFFF, 36'h7_FFFF_FFF0});
-    script_lookup(1, 16'd7, 14'd0, 16'($urandom));
+    for (int lane = 0; lane < 4; lane++) begin
+      check_counter(lane, 7);
+      write_counter(lane, 7, {28'h7FF_FFFF, 36'h7_FFFF_FFF0});
+    end
+    script_lanes(4'b1111, 16'd7, 16'($urandom));
     script_idle(1);
-    script_lookup(1, 16'd7, 14'd16383, 16'($urandom));
+    script_lanes(4'b1111, 16'd7, 16'($urandom));
     drain();
-    check_counter(1, 7);
+    for (int lane = 0; lane < 4; lane++)
+      check_counter(lane, 7);
 
     note("byte addend clamped at zero");
-    foreach (members[index]) begin
-      logic [13:0] lengths[$];
-      if (members[index] != 13)
-        continue;
-      lengths = '{14'd0, 14'd50, 14'd127, 14'd128, 14'd129, 14'd16383, 14'd1, 14'd200};
-      foreach (lengths[hit])
-        script_lookup(1, 16'd13, lengths[hit], 16'($urandom));
-    end
+    lengths = '{14'd0, 14'd50, 14'd127, 14'd128, 14'd129, 14'd16383, 14'd1, 14'd200};
+    foreach (lengths[hit])
+      for (int lane = 0; lane < 4; lane++)
+        script_lookup(lane, 16'd13, lengths[hit], 16'($urandom));
     drain();
-    check_counter(1, 13);
+    for (int lane = 0; lane < 4; lane++)
+      check_counter(lane, 13);
 
-    note("counter write staging");
-    cfg_write(counter_address(1, 5, 0), 32'h1234_5678);
-    cfg_write(counter_address(1, 5, 1), 32'hAAAA_0001);
-    cfg_write(counter_address(1, 9, 0), 32'h1234_5678);
-    cfg_write(counter_address(1, 5, 0), 32'h1234_5678);
-    cfg_write(counter_address(1, 5, 1), 32'hAAAA_0002);
-    cfg_write(counter_address(1, 9, 1), 32'hBBBB_0003);
-    cfg_write(counter_address(1, 5, 0), 32'h1234_5678);
-    check_counter(1, 5);
-    check_counter(1, 9);
-    write_counter(1, 9, {32'h0000_0777, 32'h8765_4321});
-    check_counter(1, 9);
-
-    note("counter snapshots of two indexes interleaved");
-    cfg_check(counter_address(1, 5, 0));
-    cfg_check(counter_address(1, 9, 0));
-    cfg_check(counter_address(1, 5, 1));
-    cfg_check(counter_address(1, 9, 1));
-    cfg_check(counter_address(1, 9, 1));
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("lane %0d: counter write staging and snapshots of two indexes interleaved", lane));
+      cfg_write(counter_address(lane, 5, 0), 32'h1234_5678);
+      cfg_write(counter_address(lane, 5, 1), 32'hAAAA_0001);
+      cfg_write(counter_address(lane, 9, 0), 32'h1234_5678);
+      cfg_write(counter_address(lane, 5, 0), 32'h1234_5678);
+      cfg_write(counter_address(lane, 5, 1), 32'hAAAA_0002);
+      cfg_write(counter_address(lane, 9, 1), 32'hBBBB_0003);
+      cfg_write(counter_address(lane, 5, 0), 32'h1234_5678);
+      check_counter(lane, 5);
+      check_counter(lane, 9);
+      write_counter(lane, 9, {$urandom, $urandom});
+      cfg_check(counter_address(lane, 5, 0));
+      cfg_check(counter_address(lane, 9, 0));
+      cfg_check(counter_address(lane, 5, 1));
+      cfg_check(counter_address(lane, 9, 1));
+      cfg_check(counter_address(lane, 9, 1));
+    end
 
     note("a snapshot holds while hits change the count");
-    write_counter(1, 21, {28'h000_00FF, 36'hF_FFFF_FFF0});
-    cfg_check(counter_address(1, 21, 0));
+    for (int lane = 0; lane < 4; lane++) begin
+      write_counter(lane, 21, {28'h000_00FF, 36'hF_FFFF_FFF0});
+      cfg_check(counter_address(lane, 21, 0));
+    end
     for (int hit = 0; hit < 3; hit++)
-      script_lookup(1, 16'd21, 14'd1000, 16'($urandom));
+      script_lanes(4'b1111, 16'd21, 16'($urandom));
     drain();
-    cfg_check(counter_address(1, 21, 1));
-    check_counter(1, 21);
-
-    note("counter clear, high word then low word, under same-member traffic");
-    write_counter(1, 300, {28'h000_1000, 36'h0_0010_0000});
-    begin
-      int first;
-      int lowest;
-      int highest;
-      bit gap_after[$];
-      bit found;
-      transfer_t high_item;
-      transfer_t low_item;
-      first = model.hit_log.size();
-      for (int slot = 0; slot < 500; slot++) begin
-        if ($urandom_range(99) < 55)
-          script_lookup(1, 16'd300, 14'($urandom), 16'($urandom));
-        else
-          script_idle(1);
-      end
-      wait_cycles(40);
-      ahb_raw(counter_address(1, 300, 1), 1'b1, 32'h0, high_item);
-      ahb_raw(counter_address(1, 300, 0), 1'b1, 32'h0, low_item);
-      check(high_item.error === 1'b0 && low_item.error === 1'b0,
-            $sformatf("counter clear under traffic answered %b %b", high_item.error, low_item.error));
-      check(script.size() > 0, "bench: the traffic ended before the counter clear");
-      drain();
-      ahb_raw(counter_address(1, 300, 0), 1'b0, '0, item);
-      value[31:0] = item.rdata;
-      ahb_raw(counter_address(1, 300, 1), 1'b0, '0, item);
-      value[63:32] = item.rdata;
-      allowed_cuts(1, 300, first, longint'(low_item.start_cycle), longint'(low_item.end_cycle),
-                   lowest, highest, gap_after);
-      found = 1'b0;
-      for (int cut = lowest; cut <= highest; cut++)
-        if (gap_after[cut] && counter_after_cut(1, 300, first, cut, '0) == value)
-          found = 1'b1;
-      check(found, $sformatf("counter after a clear under traffic reads %h (packets %0d, bytes %0d), not the sum of any run of last hits",
-                             value, value[63:36], value[35:0]));
-      note($sformatf("cleared counter holds %0d packets", value[63:36]));
-      model.set_counter(1, 300, value);
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_check(counter_address(lane, 21, 1));
+      check_counter(lane, 21);
     end
 
-    note("counter read under same-member traffic");
-    write_counter(1, 301, {28'h0AB_CDEF, 36'h1_2345_6789});
-    begin
-      int first;
-      int lowest;
-      int highest;
-      bit gap_after[$];
-      bit found;
-      transfer_t low_item;
-      transfer_t high_item;
-      logic [63:0] start_value;
-      start_value = {28'h0AB_CDEF, 36'h1_2345_6789};
-      first = model.hit_log.size();
-      for (int slot = 0; slot < 400; slot++) begin
-        if ($urandom_range(99) < 60)
-          script_lookup(1, 16'd301, 14'($urandom), 16'($urandom));
-        else
-          script_idle(1);
-      end
-      wait_cycles(40);
-      ahb_raw(counter_address(1, 301, 0), 1'b0, '0, low_item);
-      wait_cycles(30);
-      ahb_raw(counter_address(1, 301, 1), 1'b0, '0, high_item);
-      check(low_item.error === 1'b0 && high_item.error === 1'b0, "counter read under traffic answered ERROR");
-      check(script.size() > 0, "bench: the traffic ended before the counter read");
-      value = {high_item.rdata, low_item.rdata};
-      drain();
-      allowed_cuts(1, 301, first, longint'(low_item.start_cycle), longint'(low_item.end_cycle),
-                   lowest, highest, gap_after);
-      found = 1'b0;
-      for (int cut = lowest; cut <= highest; cut++)
-        if (gap_after[cut] && counter_before_cut(1, 301, first, cut, start_value) == value)
-          found = 1'b1;
-      check(found, $sformatf("counter read under traffic returns %h, not the count after any run of first hits",
-                             value));
-      check_counter(1, 301);
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("lane %0d: counter clear and counter read under same-member traffic", lane));
+      clear_under_traffic(lane, 300);
+      read_under_traffic(lane, 301);
     end
   endtask
 
@@ -1239,103 +1286,100 @@ module asu_tb;
   // Pool
   // ---------------------------------------------------------------------------
 
-  task automatic pool_lookups(int lane, int first, int last);
-      for (int member = first; member <= last; member++)
-      script_lookup(lane, 16'(member), 14'($urandom), 16'($urandom));
+  task automatic ownership_round();
+    for (int member = 110; member <= 113; member++)
+      script_lanes(4'b1111, 16'(member), 16'($urandom));
+    script_idle(2);
+    for (int member = 113; member >= 110; member--)
+      script_lanes(4'b1111, 16'(member), 16'($urandom));
+    drain();
   endtask
 
   task automatic set_allotment(logic [7:0] allotment);
-      drain();
+    drain();
+    note($sformatf("allotment %02h", allotment));
     cfg_write(17'h18004, {24'd0, allotment});
     cfg_check(17'h18004);
-  endtask
-
-  task automatic ownership_round();
-      pool_lookups(0, 0, 0);
-    pool_lookups(0, 110, 112);
-    for (int lane = 1; lane < 4; lane++)
-      pool_lookups(lane, 0, 1);
-    script_idle(2);
-    for (int member = 110; member <= 112; member++)
-      script_lookup(0, 16'(member), 14'($urandom), 16'($urandom));
-    drain();
+    ownership_round();
   endtask
 
   task automatic test_pool();
-      int words[$];
+    int words[$];
     int pairs[$];
-    note("loading pool words and lane 0 members at every offset and width");
-    words = '{100, 101, 102, 103, 510, 511, 5, 9};
-    foreach (words[index])
-      write_pool(words[index], random_128());
-    for (int member = 0; member < 32; member++) begin
-      write_member(0, member, member_entry(action_pointer(0, 100, member / 8), 3'(member % 8), 8'($urandom), 8'd0));
-      write_member(0, 32 + member, member_entry(action_pointer(0, 101, member / 8), 3'(member % 8), 8'($urandom),
-                                                8'($urandom)));
-      write_member(0, 64 + member, member_entry(action_pointer(0, 511, member / 8), 3'(member % 8), 8'($urandom),
-                                                8'd0));
-    end
     pairs = '{0, 4, 0, 7, 1, 3, 1, 6, 2, 5, 3, 4, 3, 1, 2, 2};
-    for (int index = 0; index < 8; index++)
-      write_member(0, 96 + index, member_entry(action_pointer(0, 510, pairs[2*index]), 3'(pairs[2*index + 1]),
-                                               8'($urandom), 8'd0));
-    for (int member = 0; member < 104; member += 9)
-      write_counter(0, member, '0);
+    words = '{100, 101, 102, 103, 510, 511, 0, 1};
+
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("loading pair %0d and lane %0d members at every offset and width", lane, lane));
+      foreach (words[index])
+        write_pool(lane * 512 + words[index], random_128());
+      for (int member = 0; member < 32; member++) begin
+        write_member(lane, member, member_entry(action_pointer(lane, 100, member / 8), 3'(member % 8),
+                                                8'($urandom), 8'd0));
+        write_member(lane, 32 + member, member_entry(action_pointer(lane, 101, member / 8), 3'(member % 8),
+                                                     8'($urandom), 8'($urandom)));
+        write_member(lane, 64 + member, member_entry(action_pointer(lane, 511, member / 8), 3'(member % 8),
+                                                     8'($urandom), 8'd0));
+      end
+      for (int index = 0; index < 8; index++)
+        write_member(lane, 96 + index, member_entry(action_pointer(lane, 510, pairs[2*index]),
+                                                    3'(pairs[2*index + 1]), 8'($urandom), 8'd0));
+      for (int pair = 0; pair < 4; pair++) begin
+        int offset;
+        offset = $urandom_range(3);
+        write_member(lane, 110 + pair, member_entry(action_pointer(pair, 0, offset), 3'($urandom_range(7 - offset)),
+                                                    8'($urandom), 8'd0));
+        write_counter(lane, 110 + pair, '0);
+      end
+      for (int member = 0; member < 104; member += 9)
+        write_counter(lane, member, '0);
+    end
 
     note("pool words read back");
     read_pool(100);
-    read_pool(511);
+    read_pool(512 + 511);
+    read_pool(1024 + 101);
+    read_pool(1536 + 510);
 
     note("entries at every offset and width, at words 100, 101, 510 and 511");
-    pool_lookups(0, 0, 103);
+    for (int member = 0; member < 104; member++)
+      script_lanes(4'b1111, 16'(member), 16'($urandom));
     script_idle(3);
     for (int member = 103; member >= 0; member -= 5)
-      script_lookup(0, 16'(member), 14'($urandom), 16'($urandom));
+      script_lanes(4'($urandom), 16'(member), 16'($urandom));
     drain();
-    for (int member = 0; member < 104; member += 9)
-      check_counter(0, member);
+    for (int lane = 0; lane < 4; lane++)
+      for (int member = 0; member < 104; member += 9)
+        check_counter(lane, member);
 
     note("pointer errors: reserved pointer bits count no hit");
-    write_counter(0, 5, '0);
+    for (int lane = 0; lane < 4; lane++)
+      write_counter(lane, 5, '0);
     for (int position = 9; position <= 14; position++)
-      script_lookup(0, 16'd5 | (16'd1 << position), 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, 16'd5 | (16'd1 << position), 16'($urandom));
     for (int position = 8; position <= 14; position++)
-      script_lookup(0, 16'h8005 | (16'd1 << position), 14'($urandom), 16'($urandom));
-    script_lookup(0, 16'hFFFF, 14'($urandom), 16'($urandom));
+      script_lanes(4'b1111, 16'h8005 | (16'd1 << position), 16'($urandom));
+    script_lanes(4'b1111, 16'hFFFF, 16'($urandom));
     drain();
-    check_counter(0, 5);
+    for (int lane = 0; lane < 4; lane++)
+      check_counter(lane, 5);
 
-    note("loading the other pairs for allotment changes");
-    write_pool(512, random_128());
-    write_pool(513, random_128());
-    write_pool(1024, random_128());
-    write_pool(1025, random_128());
-    write_pool(1536, random_128());
-    write_pool(1537, random_128());
-    write_member(0, 110, member_entry(action_pointer(1, 0, 2), 3'd5, 8'sd4, 8'd0));
-    write_member(0, 111, member_entry(action_pointer(2, 0, 0), 3'd7, 8'sd0, 8'd0));
-    write_member(0, 112, member_entry(action_pointer(3, 0, 3), 3'd2, -8'sd4, 8'd0));
-    write_counter(0, 110, '0);
-    write_member(1, 0, member_entry(action_pointer(1, 0, 1), 3'd6, 8'sd0, 8'd0));
-    write_member(1, 1, member_entry(action_pointer(0, 100, 0), 3'd7, 8'sd0, 8'd0));
-    write_member(2, 0, member_entry(action_pointer(2, 0, 3), 3'd4, 8'sd0, 8'd0));
-    write_member(2, 1, member_entry(action_pointer(3, 0, 0), 3'd3, 8'sd0, 8'd0));
-    write_member(3, 0, member_entry(action_pointer(3, 0, 2), 3'd1, 8'sd0, 8'd0));
-    write_member(3, 1, member_entry(action_pointer(2, 0, 0), 3'd0, 8'sd0, 8'd0));
-
-    note("allotment after reset: pair p to lane p");
+    note("ownership: every lane reads every pair under several allotments");
     ownership_round();
-    note("allotment 0x00: lane 0 owns every pair, the others none");
+    set_allotment(8'h39);
+    set_allotment(8'h4E);
+    set_allotment(8'h93);
     set_allotment(8'h00);
-    ownership_round();
-    note("allotment 0x81: lane 0 owns pairs 1 and 2, lane 3 none");
+    set_allotment(8'hFF);
     set_allotment(8'h81);
-    ownership_round();
     set_allotment(8'hE4);
-    ownership_round();
-    check_counter(0, 110);
+    for (int lane = 0; lane < 4; lane++)
+      for (int member = 110; member <= 113; member++)
+        check_counter(lane, member);
 
     note("pool staging with two words interleaved");
+    write_pool(5, random_128());
+    write_pool(9, random_128());
     cfg_write(pool_address(5, 0), $urandom);
     cfg_write(pool_address(9, 0), $urandom);
     cfg_write(pool_address(5, 1), $urandom);
@@ -1347,8 +1391,13 @@ module asu_tb;
     cfg_write(pool_address(9, 2), $urandom);
     cfg_write(pool_address(9, 3), $urandom);
     read_pool(9);
+    cfg_write(pool_address(5, 0), $urandom);
+    cfg_write(pool_address(5, 2), $urandom);
+    cfg_write(pool_address(5, 3), $urandom);
+    read_pool(5);
     cfg_write(pool_address(5, 2), $urandom);
     cfg_write(pool_address(5, 1), $urandom);
+    cfg_write(pool_address(5, 0), $urandom);
     cfg_write(pool_address(5, 0), $urandom);
     cfg_write(pool_address(5, 3), $urandom);
     read_pool(5);
@@ -1359,77 +1408,119 @@ module asu_tb;
   // ---------------------------------------------------------------------------
 
   task automatic cfg_bad_write(logic [16:0] address, logic [2:0] size);
-      logic error;
+    logic error;
     logic [31:0] rdata;
     cfg_access(address, 1'b1, $urandom, size, error, rdata);
   endtask
 
   task automatic cfg_bad_read(logic [16:0] address, logic [2:0] size);
-      logic error;
+    logic error;
     logic [31:0] rdata;
     cfg_access(address, 1'b0, '0, size, error, rdata);
   endtask
 
-  task automatic busy_accesses();
-      note("accesses to busy ports end with ERROR after the timeout");
-    cfg_check(group_address(0, 0, 0));
-    cfg_write(group_address(0, 1, 0), $urandom);
-    cfg_write(group_address(0, 1, 1), $urandom);
-    cfg_write(group_address(0, 1, 2), $urandom);
-    cfg_write(group_address(0, 1, 3), $urandom);
-    cfg_write(member_address(0, 100), $urandom);
-    cfg_check(member_address(0, 0));
-    cfg_write(counter_address(0, 300, 1), $urandom);
-    cfg_write(counter_address(0, 300, 0), $urandom);
-    cfg_check(counter_address(0, 200, 1));
-    cfg_check(counter_address(0, 200, 0));
-    cfg_check(pool_address(1, 2));
-    cfg_write(pool_address(8, 0), $urandom);
-    cfg_write(pool_address(8, 1), $urandom);
-    cfg_write(pool_address(8, 2), $urandom);
-    cfg_write(pool_address(8, 3), $urandom);
-    note("accesses that need no busy port are served");
-    cfg_check(17'h18000);
-    cfg_check(lane_info_address(0));
-    cfg_write(17'h18004, 32'hE4);
-    cfg_check(17'h18004);
-    cfg_check(member_address(1, 0));
-    cfg_write(member_address(1, 0), member_entry(action_pointer(1, 0, 0), 3'd3, 8'sd0, 8'($urandom)));
-    cfg_check(pool_address(512, 1));
+  task automatic busy_accesses(int lane);
+    note($sformatf("lane %0d: accesses to busy ports end with ERROR after the timeout", lane));
+    cfg_check(group_address(lane, 0, 0));
+    cfg_write(group_address(lane, 1, 0), $urandom);
+    cfg_write(group_address(lane, 1, 1), $urandom);
+    cfg_write(group_address(lane, 1, 2), $urandom);
+    cfg_write(group_address(lane, 1, 3), $urandom);
+    cfg_write(member_address(lane, 100), $urandom);
+    cfg_check(member_address(lane, 0));
+    cfg_write(counter_address(lane, 300, 1), $urandom);
+    cfg_write(counter_address(lane, 300, 0), $urandom);
+    cfg_check(counter_address(lane, 200, 1));
+    cfg_check(counter_address(lane, 200, 0));
+    cfg_check(pool_address(lane * 512 + 1, 2));
+    cfg_write(pool_address(lane * 512 + 8, 0), $urandom);
+    cfg_write(pool_address(lane * 512 + 8, 1), $urandom);
+    cfg_write(pool_address(lane * 512 + 8, 2), $urandom);
+    cfg_write(pool_address(lane * 512 + 8, 3), $urandom);
   endtask
 
-  task automatic idle_cycle_accesses();
-      write_group(0, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd1, random_128()));
-    read_group(0, 1);
-    cfg_write(member_address(0, 100), member_entry(action_pointer(0, 1, 1), 3'd5, 8'($urandom), 8'($urandom)));
-    cfg_check(member_address(0, 100));
-    write_counter(0, 300, {$urandom, $urandom});
-    check_counter(0, 300);
-    write_pool(8, random_128());
-    read_pool(8);
+  task automatic free_accesses(int lane);
+    note($sformatf("lane %0d: idle, so its ports serve accesses", lane));
+    cfg_check(17'h18000);
+    cfg_check(lane_info_address(lane));
+    cfg_write(17'h18004, 32'hE4);
+    cfg_check(17'h18004);
+    cfg_check(group_address(lane, 1, 2));
+    cfg_check(member_address(lane, 3));
+    cfg_write(member_address(lane, 4), member_entry(action_pointer(lane, 0, 0), 3'd3, 8'sd0, 8'($urandom)));
+    cfg_check(counter_address(lane, 200, 0));
+    cfg_check(counter_address(lane, 200, 1));
+    cfg_check(pool_address(lane * 512 + 2, 1));
+  endtask
+
+  task automatic idle_cycle_accesses(int lane);
+    write_group(lane, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd1, random_128()));
+    read_group(lane, 1);
+    cfg_write(member_address(lane, 100), member_entry(action_pointer(lane, 1, 1), 3'd5, 8'($urandom), 8'($urandom)));
+    cfg_check(member_address(lane, 100));
+    write_counter(lane, 300, {$urandom, $urandom});
+    check_counter(lane, 300);
+    write_pool(lane * 512 + 8, random_128());
+    read_pool(lane * 512 + 8);
+  endtask
+
+  task automatic busy_round(logic [3:0] busy_lanes);
+    logic [15:0] pointers[$];
+    pointers = '{group_pointer(0)};
+    busy_ports = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_pointers(lane, pointers);
+      traffic_set(lane, busy_lanes[lane], 1, 100);
+      if (busy_lanes[lane])
+        busy_ports |= lane_ports(lane);
+    end
+    cfg_check(counter_address(0, 200, 0));
+    cfg_check(counter_address(1, 200, 0));
+    cfg_check(counter_address(2, 200, 0));
+    cfg_check(counter_address(3, 200, 0));
+    wait_cycles(LATENCY + 12);
+    busy_check = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      if (busy_lanes[lane])
+        busy_accesses(lane);
+      else
+        free_accesses(lane);
+    busy_check = 1'b0;
+    busy_ports = '0;
+    traffic_stop();
+    drain();
+    note("entries after the refused accesses");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!busy_lanes[lane])
+        continue;
+      read_group(lane, 1);
+      cfg_check(member_address(lane, 100));
+      check_counter(lane, 300);
+      read_pool(lane * 512 + 8);
+    end
   endtask
 
   task automatic test_config();
-      transfer_t items[$];
+    transfer_t items[$];
     logic [15:0] pointers[$];
 
-    note("loading lane 0");
-    for (int word = 0; word < 4; word++)
-      write_pool(word, random_128());
-    write_pool(8, random_128());
-    write_pool(512, random_128());
-    for (int member = 0; member < 8; member++)
-      write_member(0, member, member_entry(action_pointer(0, $urandom_range(2), $urandom_range(3)),
-                                           3'($urandom_range(4)), 8'($urandom), 8'($urandom)));
-    write_member(0, 100, member_entry(action_pointer(0, 2, 3), 3'd4, 8'sd0, 8'd0));
-    write_member(0, 101, member_entry(action_pointer(0, 0, 0), 3'd7, 8'sd0, 8'd0));
-    write_member(1, 0, member_entry(action_pointer(1, 0, 0), 3'd3, 8'sd0, 8'd0));
-    write_group(0, 0, group_entry(random_bitmap(8, 70) | 80'd1, 9'd0, 9'd0, random_128()));
-    write_group(0, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd1, random_128()));
-    write_group(0, 5, random_128());
-    write_group(0, 9, random_128());
-    write_counter(0, 200, {$urandom, $urandom});
-    write_counter(0, 300, {$urandom, $urandom});
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("loading lane %0d", lane));
+      for (int word = 0; word < 4; word++)
+        write_pool(lane * 512 + word, random_128());
+      write_pool(lane * 512 + 8, random_128());
+      for (int member = 0; member < 8; member++)
+        write_member(lane, member, member_entry(action_pointer(lane, $urandom_range(2), $urandom_range(3)),
+                                                3'($urandom_range(4)), 8'($urandom), 8'($urandom)));
+      write_member(lane, 100, member_entry(action_pointer(lane, 2, 3), 3'd4, 8'sd0, 8'd0));
+      write_member(lane, 101, member_entry(action_pointer(lane, 0, 0), 3'd7, 8'sd0, 8'd0));
+      write_group(lane, 0, group_entry(random_bitmap(8, 70) | 80'd1, 9'd0, 9'd0, random_128()));
+      write_group(lane, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd1, random_128()));
+      write_group(lane, 5, random_128());
+      write_group(lane, 9, random_128());
+      write_counter(lane, 200, {$urandom, $urandom});
+      write_counter(lane, 300, {$urandom, $urandom});
+    end
 
     note("registers");
     cfg_check(17'h18000);
@@ -1437,10 +1528,13 @@ module asu_tb;
     for (int lane = 0; lane < 4; lane++)
       cfg_check(lane_info_address(lane));
     cfg_write(17'h18000, 32'h0);
-    cfg_write(lane_info_address(2), 32'h0);
+    for (int lane = 0; lane < 4; lane++)
+      cfg_write(lane_info_address(lane), 32'h0);
     cfg_check(17'h18000);
     cfg_check(lane_info_address(2));
-    cfg_write(17'h18004, 32'hFFFF_FFE4);
+    cfg_write(17'h18004, 32'hFFFF_FF1B);
+    cfg_check(17'h18004);
+    cfg_write(17'h18004, 32'h0000_00E4);
     cfg_check(17'h18004);
 
     note("unmapped addresses");
@@ -1449,116 +1543,106 @@ module asu_tb;
       cfg_bad_read(17'(lane * 'h4000 + 'h1FFC), 3'b010);
       cfg_bad_write(17'(lane * 'h4000 + 'h3004), 3'b010);
       cfg_bad_read(17'(lane * 'h4000 + 'h3FFC), 3'b010);
+      cfg_check(member_address(lane, 0));
     end
     cfg_bad_write(17'h18008, 3'b010);
     cfg_bad_write(17'h1800C, 3'b010);
     cfg_bad_read(17'h1800C, 3'b010);
     cfg_bad_write(17'h1FFFC, 3'b010);
-    cfg_check(member_address(0, 0));
     cfg_check(17'h18004);
 
     note("sizes other than 32 bits and unaligned addresses");
     cfg_bad_write(member_address(0, 0), 3'b000);
-    cfg_bad_write(member_address(0, 0), 3'b001);
-    cfg_bad_write(member_address(0, 0), 3'b011);
-    cfg_bad_read(member_address(0, 0), 3'b001);
+    cfg_bad_write(member_address(1, 0), 3'b001);
+    cfg_bad_write(member_address(2, 0), 3'b011);
+    cfg_bad_read(member_address(3, 0), 3'b001);
     cfg_bad_write(member_address(0, 0) + 17'd1, 3'b010);
-    cfg_bad_write(member_address(0, 0) + 17'd2, 3'b010);
-    cfg_bad_read(member_address(0, 0) + 17'd3, 3'b010);
+    cfg_bad_write(member_address(1, 0) + 17'd2, 3'b010);
+    cfg_bad_read(member_address(2, 0) + 17'd3, 3'b010);
     cfg_bad_write(17'h18004 + 17'd2, 3'b010);
-    cfg_check(member_address(0, 0));
+    cfg_bad_write(pool_address(3, 3), 3'b100);
+    for (int lane = 0; lane < 4; lane++)
+      cfg_check(member_address(lane, 0));
     cfg_check(17'h18004);
 
     note("IDLE, BUSY, unselected and not-ready address phases");
     items.delete();
     items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_IDLE, 1'b1));
-    items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_BUSY, 1'b1));
-    items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b0));
-    items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_IDLE, 1'b1));
+    items.push_back(make_transfer(member_address(1, 0), 1'b1, $urandom, 3'b010, HTRANS_BUSY, 1'b1));
+    items.push_back(make_transfer(member_address(2, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b0));
+    items.push_back(make_transfer(member_address(3, 0), 1'b1, $urandom, 3'b010, HTRANS_IDLE, 1'b1));
     cfg_sequence(items);
     items.delete();
     items.push_back(make_transfer(member_address(0, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
     items[0].hready_low = 1'b1;
     transfers = items;
     ahb_execute(1'b0);
-    cfg_check(member_address(0, 0));
+    for (int lane = 0; lane < 4; lane++)
+      cfg_check(member_address(lane, 0));
 
     note("back-to-back transfers in bus order");
     items.delete();
     items.push_back(make_transfer(member_address(0, 2), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
     items.push_back(make_transfer(member_address(0, 2), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
-    items.push_back(make_transfer(member_address(0, 3), 1'b1, $urandom, 3'b010, HTRANS_SEQ, 1'b1));
+    items.push_back(make_transfer(member_address(3, 3), 1'b1, $urandom, 3'b010, HTRANS_SEQ, 1'b1));
     items.push_back(make_transfer(17'h18000, 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
-    items.push_back(make_transfer(member_address(0, 3), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+    items.push_back(make_transfer(member_address(3, 3), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
     items.push_back(make_transfer(17'h18008, 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
     items.push_back(make_transfer(member_address(0, 2), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
     cfg_sequence(items);
     write_member(0, 2, member_entry(action_pointer(0, 1, 2), 3'd2, 8'sd0, 8'd0));
-    write_member(0, 3, member_entry(action_pointer(0, 0, 1), 3'd6, 8'sd0, 8'd0));
+    write_member(3, 3, member_entry(action_pointer(3, 0, 1), 3'd6, 8'sd0, 8'd0));
 
-    note("group staging with two entries interleaved");
-    cfg_write(group_address(0, 5, 0), $urandom);
-    cfg_write(group_address(0, 9, 0), $urandom);
-    cfg_write(group_address(0, 5, 1), $urandom);
-    cfg_write(group_address(0, 5, 2), $urandom);
-    cfg_write(group_address(0, 5, 3), $urandom);
-    read_group(0, 5);
-    read_group(0, 9);
-    cfg_write(group_address(0, 9, 1), $urandom);
-    cfg_write(group_address(0, 9, 2), $urandom);
-    cfg_write(group_address(0, 9, 3), $urandom);
-    cfg_write(group_address(0, 5, 0), $urandom);
-    cfg_write(group_address(0, 5, 2), $urandom);
-    cfg_write(group_address(0, 5, 3), $urandom);
-    cfg_write(group_address(0, 9, 3), $urandom);
-    read_group(0, 9);
-    cfg_write(group_address(0, 5, 2), $urandom);
-    cfg_write(group_address(0, 5, 0), $urandom);
-    cfg_write(group_address(0, 5, 0), $urandom);
-    cfg_write(group_address(0, 5, 1), $urandom);
-    cfg_write(group_address(0, 5, 3), $urandom);
-    read_group(0, 5);
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("lane %0d: group staging with two entries interleaved", lane));
+      cfg_write(group_address(lane, 5, 0), $urandom);
+      cfg_write(group_address(lane, 9, 0), $urandom);
+      cfg_write(group_address(lane, 5, 1), $urandom);
+      cfg_write(group_address(lane, 5, 2), $urandom);
+      cfg_write(group_address(lane, 5, 3), $urandom);
+      read_group(lane, 5);
+      read_group(lane, 9);
+      cfg_write(group_address(lane, 9, 1), $urandom);
+      cfg_write(group_address(lane, 9, 2), $urandom);
+      cfg_write(group_address(lane, 9, 3), $urandom);
+      cfg_write(group_address(lane, 5, 0), $urandom);
+      cfg_write(group_address(lane, 5, 2), $urandom);
+      cfg_write(group_address(lane, 5, 3), $urandom);
+      cfg_write(group_address(lane, 9, 3), $urandom);
+      read_group(lane, 9);
+      cfg_write(group_address(lane, 5, 2), $urandom);
+      cfg_write(group_address(lane, 5, 0), $urandom);
+      cfg_write(group_address(lane, 5, 0), $urandom);
+      cfg_write(group_address(lane, 5, 1), $urandom);
+      cfg_write(group_address(lane, 5, 3), $urandom);
+      read_group(lane, 5);
+    end
 
-    note("snapshot of counter 200 before the traffic");
-    cfg_check(counter_address(0, 200, 0));
-
-    note("back-to-back group lookups on lane 0");
-    pointers = '{group_pointer(0)};
-    traffic_pointers(0, pointers);
-    traffic_set(0, 1'b1, 1, 100);
-    wait_cycles(LATENCY + 12);
-    busy_ports = '0;
-    busy_ports[PORT_GROUP + 0] = 1'b1;
-    busy_ports[PORT_MEMBER + 0] = 1'b1;
-    busy_ports[PORT_COUNTER + 0] = 1'b1;
-    busy_ports[PORT_BANK + 0] = 1'b1;
-    busy_ports[PORT_BANK + 1] = 1'b1;
-    busy_check = 1'b1;
-    busy_accesses();
-    busy_check = 1'b0;
-    busy_ports = '0;
-    traffic_stop();
-    drain();
-    note("entries after the refused accesses");
-    read_group(0, 1);
-    cfg_check(member_address(0, 100));
-    check_counter(0, 300);
-    read_pool(8);
+    note("back-to-back group lookups on lanes 0 and 1");
+    busy_round(4'b0011);
+    note("back-to-back group lookups on lanes 2 and 3");
+    busy_round(4'b1100);
 
     note("back-to-back member lookups leave the group port free");
     pointers.delete();
     for (int member = 0; member < 8; member++)
       pointers.push_back(16'(member));
-    traffic_pointers(0, pointers);
-    traffic_set(0, 1'b1, 1, 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_pointers(lane, pointers);
+      traffic_set(lane, 1'b1, 1, 100);
+    end
     wait_cycles(LATENCY + 12);
-    busy_ports[PORT_MEMBER + 0] = 1'b1;
-    busy_ports[PORT_COUNTER + 0] = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      busy_ports[PORT_MEMBER + lane] = 1'b1;
+      busy_ports[PORT_COUNTER + lane] = 1'b1;
+    end
     busy_check = 1'b1;
-    read_group(0, 1);
-    write_group(0, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd2, random_128()));
-    read_group(0, 1);
-    cfg_write(member_address(0, 100), $urandom);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_group(lane, 1);
+      write_group(lane, 1, group_entry(random_bitmap(8, 50), 9'd0, 9'd2, random_128()));
+      read_group(lane, 1);
+    end
+    cfg_write(member_address(2, 100), $urandom);
     busy_check = 1'b0;
     busy_ports = '0;
     traffic_stop();
@@ -1566,43 +1650,59 @@ module asu_tb;
 
     note("back-to-back pointer errors use no port");
     pointers = '{16'h0200, 16'h8100, 16'h4005, 16'hC001};
-    traffic_pointers(0, pointers);
-    traffic_set(0, 1'b1, 1, 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_pointers(lane, pointers);
+      traffic_set(lane, 1'b1, 1, 100);
+    end
     wait_cycles(LATENCY + 12);
-    idle_cycle_accesses();
+    for (int lane = 0; lane < 4; lane++)
+      idle_cycle_accesses(lane);
     traffic_stop();
     drain();
 
     note("group lookups on every other cycle leave idle cycles");
     pointers = '{group_pointer(0)};
-    traffic_pointers(0, pointers);
-    traffic_set(0, 1'b1, 2, 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_pointers(lane, pointers);
+      traffic_set(lane, 1'b1, 2, 100);
+    end
     wait_cycles(LATENCY + 12);
-    idle_cycle_accesses();
+    for (int lane = 0; lane < 4; lane++)
+      idle_cycle_accesses(lane);
     traffic_stop();
     drain();
 
-    note("member write beside its row partner under traffic on the partner");
+    note("member writes beside their row partners under traffic on the partners");
     pointers = '{16'd101};
-    traffic_pointers(0, pointers);
-    traffic_set(0, 1'b1, 2, 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_pointers(lane, pointers);
+      traffic_set(lane, 1'b1, 2, 100);
+    end
     wait_cycles(LATENCY + 12);
-    cfg_write(member_address(0, 100), member_entry(action_pointer(0, 3, 0), 3'd3, 8'sd1, 8'h5A));
-    cfg_check(member_address(0, 101));
-    cfg_check(member_address(0, 100));
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_write(member_address(lane, 100), member_entry(action_pointer(lane, 3, 0), 3'd3, 8'sd1, 8'h5A));
+      cfg_check(member_address(lane, 101));
+      cfg_check(member_address(lane, 100));
+    end
     traffic_stop();
     drain();
     pointers = '{16'd100};
-    traffic_pointers(0, pointers);
-    traffic_set(0, 1'b1, 2, 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_pointers(lane, pointers);
+      traffic_set(lane, 1'b1, 2, 100);
+    end
     wait_cycles(LATENCY + 12);
-    cfg_write(member_address(0, 101), member_entry(action_pointer(0, 2, 2), 3'd5, -8'sd1, 8'hA5));
-    cfg_check(member_address(0, 100));
-    cfg_check(member_address(0, 101));
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_write(member_address(lane, 101), member_entry(action_pointer(lane, 2, 2), 3'd5, -8'sd1, 8'hA5));
+      cfg_check(member_address(lane, 100));
+      cfg_check(member_address(lane, 101));
+    end
     traffic_stop();
     drain();
-    pool_lookups(0, 100, 101);
-    pool_lookups(0, 100, 101);
+    for (int round = 0; round < 2; round++) begin
+      script_lanes(4'b1111, 16'd100, 16'($urandom));
+      script_lanes(4'b1111, 16'd101, 16'($urandom));
+    end
     drain();
   endtask
 
@@ -1610,10 +1710,12 @@ module asu_tb;
   // Core reset
   // ---------------------------------------------------------------------------
 
-  task automatic load_reset_lanes(int lanes);
-      for (int lane = 0; lane < lanes; lane++) begin
+  task automatic load_reset_lanes();
+    int members[$];
+    members = '{0, 1, 2, 3, 10, 11, 12, 13, 30, 31, 40, 41};
+    for (int lane = 0; lane < 4; lane++) begin
       logic [15:0] pointers[$];
-      load_lane(lane, 4, 3);
+      load_members(lane, members, 3);
       write_group(lane, 0, group_entry(random_bitmap(4, 70) | 80'd1, 9'd0, 9'd0, random_128()));
       for (int member = 0; member < 4; member++)
         write_counter(lane, member, '0);
@@ -1624,7 +1726,7 @@ module asu_tb;
 
   // Read ASU_ID until it is served; every read after the first served one must be served too
   task automatic wait_until_ready(realtime released);
-      transfer_t item;
+    transfer_t item;
     int served;
     served = 0;
     while (served < 3) begin
@@ -1636,8 +1738,8 @@ module asu_tb;
         served++;
       end else begin
         check(served == 0, "a transfer answered ERROR after an earlier one was served");
-        if ($realtime - released > READY_BOUND_NS + ACCESS_TIMEOUT * clk_period_ns) begin
-          fail("transfers still answered ERROR long after the reset");
+        if ($realtime - released > READY_BOUND_NS) begin
+          fail($sformatf("transfers still answered ERROR %0.1f ns after the reset", $realtime - released));
           break;
         end
       end
@@ -1645,37 +1747,36 @@ module asu_tb;
   endtask
 
   task automatic test_core_reset();
-      logic [31:0] old_value;
+    logic [31:0] old_value;
     logic [31:0] new_value;
     transfer_t cut_item;
     transfer_t item;
     realtime released;
 
-    note("loading lanes 0 and 1, and entries of lane 2");
-    load_reset_lanes(2);
-    write_group(2, 7, random_128());
-    write_counter(2, 9, {$urandom, $urandom});
+    note("loading all four lanes");
+    load_reset_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      write_group(lane, 7, random_128());
+      write_counter(lane, 9, {$urandom, $urandom});
+    end
     write_pool(1030, random_128());
-    write_pool(1024, random_128());
-    write_member(0, 30, member_entry(action_pointer(0, 0, 0), 3'd1, 8'sd0, 8'd0));
-    write_member(1, 31, member_entry(action_pointer(1, 0, 0), 3'd1, 8'sd0, 8'd0));
-    write_member(0, 40, member_entry(action_pointer(0, 0, 1), 3'd1, 8'sd0, 8'd0));
-    write_member(0, 41, member_entry(action_pointer(0, 0, 2), 3'd1, 8'sd0, 8'd0));
 
-    note("staging, a snapshot and an allotment before the reset");
-    cfg_write(group_address(2, 7, 0), $urandom);
-    cfg_write(group_address(2, 7, 1), $urandom);
-    cfg_write(group_address(2, 7, 2), $urandom);
-    cfg_write(counter_address(2, 9, 1), $urandom);
-    cfg_check(counter_address(2, 9, 0));
+    note("staging, snapshots and an allotment before the reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_write(group_address(lane, 7, 0), $urandom);
+      cfg_write(group_address(lane, 7, 1), $urandom);
+      cfg_write(group_address(lane, 7, 2), $urandom);
+      cfg_write(counter_address(lane, 9, 1), $urandom);
+      cfg_check(counter_address(lane, 9, 0));
+    end
     cfg_write(pool_address(1030, 0), $urandom);
     cfg_write(pool_address(1030, 1), $urandom);
     cfg_write(pool_address(1030, 2), $urandom);
-    cfg_write(17'h18004, 32'hB4);
+    cfg_write(17'h18004, 32'hE1);
 
-    note("full rate on lanes 0 and 1, a member write waiting behind lane 0");
-    traffic_set(0, 1'b1, 1, 100);
-    traffic_set(1, 1'b1, 1, 100);
+    note("full rate on all lanes, a member write waiting behind lane 0");
+    for (int lane = 0; lane < 4; lane++)
+      traffic_set(lane, 1'b1, 1, 100);
     wait_cycles(LATENCY + 12);
     old_value = model.member_table[0][30];
     new_value = member_entry(action_pointer(0, 1, 0), 3'd2, 8'sd0, 8'h77);
@@ -1694,7 +1795,7 @@ module asu_tb;
     note("a transfer during the core reset gets ERROR at once");
     ahb_raw(17'h18000, 1'b0, '0, item);
     check(item.error === 1'b1, "ASU_ID read served while the core domain is in reset");
-    check(transfer_ns(item) < 1.5 * HCLK_PERIOD_NS + 0.01 + HCLK_PERIOD_NS,
+    check(transfer_ns(item) < 2.0 * HCLK_PERIOD_NS + 0.01,
           $sformatf("ERROR during the core reset took %0.1f ns", transfer_ns(item)));
     wait_cycles(6);
 
@@ -1709,13 +1810,15 @@ module asu_tb;
     wait_until_ready(released);
     cfg_check(member_address(1, 31));
 
-    note("the reset cleared the allotment, staging and snapshot");
+    note("the reset cleared the allotment, staging and snapshots");
     cfg_check(17'h18004);
-    cfg_write(group_address(2, 7, 3), $urandom);
-    read_group(2, 7);
-    cfg_check(counter_address(2, 9, 1));
-    cfg_write(counter_address(2, 9, 0), $urandom);
-    check_counter(2, 9);
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_write(group_address(lane, 7, 3), $urandom);
+      read_group(lane, 7);
+      cfg_check(counter_address(lane, 9, 1));
+      cfg_write(counter_address(lane, 9, 0), $urandom);
+      check_counter(lane, 9);
+    end
     cfg_write(pool_address(1030, 3), $urandom);
     read_pool(1030);
 
@@ -1723,22 +1826,23 @@ module asu_tb;
     member_one_of(0, 30, '{old_value, new_value});
 
     note("counters keep the hits of a run of first results");
-    for (int lane = 0; lane < 2; lane++)
+    for (int lane = 0; lane < 4; lane++)
       for (int member = 0; member < 4; member++)
         check_counter(lane, member);
 
     note("traffic after the reset");
-    traffic_set(0, 1'b1, 1, 100);
-    traffic_set(1, 1'b1, 1, 100);
+    for (int lane = 0; lane < 4; lane++)
+      traffic_set(lane, 1'b1, 1, 100);
     wait_cycles(200);
     traffic_stop();
     drain();
-    for (int lane = 0; lane < 2; lane++)
+    for (int lane = 0; lane < 4; lane++)
       for (int member = 0; member < 4; member++)
         check_counter(lane, member);
 
     note("a short core reset while a write waits behind back-to-back lookups");
-    traffic_set(0, 1'b1, 1, 100);
+    for (int lane = 0; lane < 4; lane++)
+      traffic_set(lane, 1'b1, 1, 100);
     wait_cycles(LATENCY + 12);
     old_value = model.member_table[0][40];
     new_value = member_entry(action_pointer(0, 1, 1), 3'd2, 8'sd0, 8'h3C);
@@ -1763,8 +1867,9 @@ module asu_tb;
       member_one_of(0, 41, '{value});
     end
     member_one_of(0, 40, '{old_value, new_value});
-    for (int member = 0; member < 4; member++)
-      check_counter(0, member);
+    for (int lane = 0; lane < 4; lane++)
+      for (int member = 0; member < 4; member++)
+        check_counter(lane, member);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1772,7 +1877,7 @@ module asu_tb;
   // ---------------------------------------------------------------------------
 
   task automatic fabric_reset_pulse(realtime low_ns);
-      hresetn = 1'b0;
+    hresetn = 1'b0;
     note("hresetn falls");
     #(low_ns);
     @(posedge hclk);
@@ -1782,7 +1887,7 @@ module asu_tb;
   endtask
 
   task automatic test_fabric_reset();
-      transfer_t first_item;
+    transfer_t first_item;
     transfer_t cut_item;
     transfer_t served;
     logic [31:0] value;
@@ -1791,10 +1896,7 @@ module asu_tb;
     realtime released;
 
     note("loading all four lanes");
-    load_reset_lanes(4);
-    write_member(0, 10, member_entry(action_pointer(0, 0, 0), 3'd1, 8'sd0, 8'd0));
-    for (int member = 11; member <= 13; member++)
-      write_member(3, member, member_entry(action_pointer(3, 0, 0), 3'd1, 8'sd0, 8'd0));
+    load_reset_lanes();
 
     note("full rate on lanes 0 to 2; a member write waiting behind lane 0");
     for (int lane = 0; lane < 3; lane++)
@@ -1808,7 +1910,6 @@ module asu_tb;
       end
     join
     check(cut_item.abandoned == 1'b1, "bench: the write was not cut by the fabric reset");
-    released = $realtime;
 
     note("a write in the first hclk cycle after hresetn rises, while the cut access still waits");
     ahb_raw(member_address(3, 11), 1'b1, $urandom, first_item);
