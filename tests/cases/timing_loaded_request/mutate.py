@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Lane request net loaded two hundred times over"""
+
+import re
+import sys
+from pathlib import Path
+
+NET = "req_pointer[0]"
+FACTOR = 200.0
+
+
+def main():
+    source, target = sys.argv[1:3]
+    lines = Path(source).read_text().splitlines()
+
+    # Find the net's name, directly or through the name map
+    names = {NET}
+    for line in lines:
+        match = re.match(r"^(\*\d+)\s+(\S+)$", line)
+        if match and match.group(2).replace("\\", "") == NET:
+            names.add(match.group(1))
+
+    # Scale the net's capacitance and resistance
+    inside = section = None
+    scaled = 0
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["*D_NET"]:
+            inside = words[1].replace("\\", "") in names
+            if inside:
+                lines[number] = f"*D_NET {words[1]} {float(words[2]) * FACTOR:g}"
+            continue
+        if not inside:
+            continue
+        if words[:1] == ["*END"]:
+            inside = False
+        elif words and words[0] in ("*CAP", "*RES", "*CONN"):
+            section = words[0]
+        elif section in ("*CAP", "*RES") and len(words) >= 3:
+            words[-1] = f"{float(words[-1]) * FACTOR:g}"
+            lines[number] = " ".join(words)
+            scaled += 1
+    if scaled == 0:
+        sys.exit(f"mutate: no parasitics of {NET} in {source}")
+    Path(target).write_text("\n".join(lines) + "\n")
+    print(f"mutate: {scaled} values of {NET} scaled by {FACTOR:g} into {target}")
+
+
+if __name__ == "__main__":
+    main()
