@@ -1,0 +1,55 @@
+#!/bin/bash
+# Scan shift check of one level
+set -u
+if [ $# -lt 5 ]; then
+  echo "usage: check_scan.sh DESIGN NETLIST CHAIN_FILE OUT CELL_MODELS [BLOCK_NETLIST...]" >&2
+  exit 2
+fi
+design=$1
+netlist=$2
+chains=$3
+out=$4
+cells=$5
+shift 5
+: "${SIM_RUN:?}" "${SEED:=1}"
+mkdir -p "$out"
+echo "scan check: $design, $netlist, chains from $chains"
+
+# Trace the chains and compare them with the chain file
+for file in "$netlist" "$cells" "$@"; do
+  if [ ! -f "$file" ]; then
+    echo "scan check: $design: FAIL, $file is missing"
+    exit 1
+  fi
+done
+models=(tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v)
+arguments=(--netlist "$netlist" --top "$design" --chains "$chains" --bench "$out/scan_bench.sv" --seed "$SEED"
+           --library "$cells")
+for model in "${models[@]}"; do
+  arguments+=(--library "$model")
+done
+for block in "$@"; do
+  arguments+=(--block "$block")
+done
+rm -f "$out/scan_bench.sv"
+python3 scripts/scan_check.py "${arguments[@]}" > "$out/trace.log" 2>&1
+trace=$?
+cat "$out/trace.log"
+
+# Shift a pattern through every chain, even when the trace failed
+if [ ! -f "$out/scan_bench.sv" ]; then
+  echo "scan check: $design: FAIL, no bench was written"
+  exit 1
+fi
+printf '%s\n' "$cells" "${models[@]}" "$@" "$netlist" "$out/scan_bench.sv" > "$out/files.f"
+echo "scan check: shifting, log in $out/shift.log"
+"$SIM_RUN" "$out/files.f" scan_bench "$SEED" > "$out/shift.log" 2>&1
+shift_status=$?
+grep "^scan bench:\|ERROR\|Error" "$out/shift.log"
+
+if [ $trace -eq 0 ] && [ $shift_status -eq 0 ] && grep -qx "scan bench: PASS" "$out/shift.log"; then
+  echo "scan check: $design: PASS"
+  exit 0
+fi
+echo "scan check: $design: FAIL, trace status $trace, shift status $shift_status"
+exit 1
