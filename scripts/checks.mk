@@ -1,0 +1,222 @@
+# Own sign-off checks and the whole sign-off run
+
+include tools/sim.mk
+
+CHECKS := $(BUILD)/checks
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CONFIGS := asu_lane asu_pool asu
+CHECK_LEVELS := lane pool top
+CHECK_DESIGN_lane := asu_lane
+CHECK_DESIGN_pool := asu_pool
+CHECK_DESIGN_top := asu
+CHECK_BLOCK_LEFS := $(LAYOUT_DIR)/lane/asu_lane.lef $(LAYOUT_DIR)/pool/asu_pool.lef
+CHECK_BLOCK_LIBS := $(LAYOUT_DIR)/lane/asu_lane_slow.lib $(LAYOUT_DIR)/pool/asu_pool_slow.lib
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+MEMORY_MODELS := $(addprefix tb/models/,fakeram_256x128.v fakeram_256x64.v fakeregfile_128x64.v)
+FLAT_TIMER ?= $(LAYOUT)
+SEED ?= 1
+export SIM_RUN SEED
+
+# What make signoff rebuilds before the sign-off runs
+SIGNOFF_BUILD ?= synth layout
+
+# The checks read the sign-off runs' views by default. CHECK_SOURCE=layout gives them the
+# layout's own hand-off views, and CHECK_SOURCE=placed the placed layouts with estimated
+# wires and stitched copies of the placed netlists, which show the checks working before
+# the routed layouts exist; those runs cannot pass.
+CHECK_SOURCE ?= signoff
+ifeq ($(CHECK_SOURCE),placed)
+check_netlist = $(CHECKS)/placed/$(1)/$(CHECK_DESIGN_$(1)).v
+check_spef = $(CHECKS)/placed/$(1)/$(CHECK_DESIGN_$(1)).spef
+check_def = $(LAYOUT_DIR)/$(1)/3_place.def
+scan_netlist = $(CHECKS)/scan/example/$(CHECK_DESIGN_$(1)).v
+scan_chains = $(CHECKS)/scan/example/$(CHECK_DESIGN_$(1))_chains.txt
+FLAT_CLOCKS := ideal
+CHECK_VIEWS = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+SCAN_VIEWS = $(foreach level,$(CHECK_LEVELS),$(call scan_netlist,$(level)))
+else ifeq ($(CHECK_SOURCE),layout)
+check_netlist = $(LAYOUT_DIR)/$(1)/$(CHECK_DESIGN_$(1)).v
+check_spef = $(LAYOUT_DIR)/$(1)/$(CHECK_DESIGN_$(1)).spef
+check_def = $(LAYOUT_DIR)/$(1)/$(CHECK_DESIGN_$(1)).def
+scan_netlist = $(call check_netlist,$(1))
+scan_chains = $(LAYOUT_DIR)/$(1)/scan_chains.txt
+FLAT_CLOCKS := propagated
+else
+check_netlist = $(SIGNOFF_OUT)/$(CHECK_DESIGN_$(1))/layout/final.v
+check_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/$(CHECK_DESIGN_$(1))/parasitics/*$(2)*.spef) \
+  $(SIGNOFF_OUT)/$(CHECK_DESIGN_$(1))/parasitics/$(2).spef)
+check_def = $(SIGNOFF_OUT)/$(CHECK_DESIGN_$(1))/layout/final.def
+scan_netlist = $(call check_netlist,$(1))
+scan_chains = $(LAYOUT_DIR)/$(1)/scan_chains.txt
+FLAT_CLOCKS := propagated
+endif
+
+.PHONY: signoff check-timing check-reset check-scan check-targets check-cases \
+  check-reset-rtl check-reset-netlist $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+
+# The checks never remake what synthesis and layout build: they read it, and fail when it is missing.
+
+# Cell models of every threshold voltage, made from the kit's RVT models
+$(CELL_MODELS): scripts/cell_models.py
+	@python3 scripts/cell_models.py $(ASAP7)/verilog/stdcell $@
+
+# Netlists and estimated wires of the placed layouts
+define placed_view_rules
+$(CHECKS)/placed/$(1)/$(CHECK_DESIGN_$(1)).v $(CHECKS)/placed/$(1)/$(CHECK_DESIGN_$(1)).spef &: \
+    $(wildcard $(LAYOUT_DIR)/$(1)/3_place.def) scripts/placed_views.tcl
+	@mkdir -p $(CHECKS)/placed
+	@echo "placed views: $(1), log in $(CHECKS)/placed/$(1).log"
+	@DEF=$(LAYOUT_DIR)/$(1)/3_place.def OUT=$(CHECKS)/placed/$(1) DESIGN=$(CHECK_DESIGN_$(1)) \
+	  BLOCK_LEFS="$(if $(filter top,$(1)),$(CHECK_BLOCK_LEFS))" BLOCK_LIBS="$(if $(filter top,$(1)),$(CHECK_BLOCK_LIBS))" \
+	  $(OPENROAD) -no_init -exit scripts/placed_views.tcl > $(CHECKS)/placed/$(1).log 2>&1 \
+	  || { tail -5 $(CHECKS)/placed/$(1).log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call placed_view_rules,$(level))))
+
+# Flat timing, each mode and corner in a session of its own
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+FLAT_LOGS ?= $(CHECKS)/timing
+check-timing:
+	@$(MAKE) --no-print-directory -k $(addprefix check-timing-,$(FLAT_SESSIONS))
+
+define flat_timing_rules
+.PHONY: check-timing-$(1)-$(2)
+check-timing-$(1)-$(2): $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))
+	@mkdir -p $$(FLAT_LOGS)
+	@echo "flat timing: $(1) mode, $(2) corner, log in $$(FLAT_LOGS)/$(1)_$(2).log"
+	@CORNER=$(2) MODE=$(1) CLOCKS=$(FLAT_CLOCKS) \
+	  TOP_NETLIST=$(call check_netlist,top) TOP_SPEF=$(call check_spef,top,$(3)) \
+	  LANE_NETLIST=$(call check_netlist,lane) LANE_SPEF=$$(or $$(LANE_SPEF),$(call check_spef,lane,$(3))) \
+	  POOL_NETLIST=$(call check_netlist,pool) POOL_SPEF=$(call check_spef,pool,$(3)) \
+	  $(FLAT_TIMER) -exit scripts/flat_timing.tcl > $$(FLAT_LOGS)/$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep -E "^(flat timing|FAIL|  (setup|hold) through|all levels)" $$(FLAT_LOGS)/$(1)_$(2).log \
+	  | head -40; exit $$$$status
+endef
+$(eval $(call flat_timing_rules,func,slow,SS))
+$(eval $(call flat_timing_rules,func,fast,FF))
+$(eval $(call flat_timing_rules,shift,slow,SS))
+$(eval $(call flat_timing_rules,shift,fast,FF))
+
+# Four-state simulation through both resets, on the RTL and on the synthesized netlists
+RESET_NETLISTS := $(foreach design,asu_lane asu_pool asu,$(BUILD)/synth/$(design)/$(design).v)
+check-reset:
+	@$(MAKE) --no-print-directory -k check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	@scripts/check_reset.sh rtl $(CHECKS)/reset $(sort $(wildcard rtl/*.sv)) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_R.v
+
+check-reset-netlist: $(CELL_MODELS)
+	@scripts/check_reset.sh netlist $(CHECKS)/reset $(CELL_MODELS) $(MEMORY_MODELS) $(RESET_NETLISTS)
+
+# Stitched copies of the placed netlists, the scan check's known good input until the layouts stitch their own
+$(CHECKS)/scan/example/asu_lane.v $(CHECKS)/scan/example/asu_lane_chains.txt &: \
+    $(CHECKS)/placed/lane/asu_lane.v tests/cases/scan_stitched_example/stitch.py
+	@python3 tests/cases/scan_stitched_example/stitch.py $< $(CHECKS)/scan/example/asu_lane.v \
+	  $(CHECKS)/scan/example/asu_lane_chains.txt
+
+$(CHECKS)/scan/example/asu_pool.v $(CHECKS)/scan/example/asu_pool_chains.txt &: \
+    $(CHECKS)/placed/pool/asu_pool.v tests/cases/scan_stitched_example/stitch.py
+	@python3 tests/cases/scan_stitched_example/stitch.py $< $(CHECKS)/scan/example/asu_pool.v \
+	  $(CHECKS)/scan/example/asu_pool_chains.txt
+
+$(CHECKS)/scan/example/asu.v $(CHECKS)/scan/example/asu_chains.txt &: $(CHECKS)/placed/top/asu.v \
+    $(CHECKS)/scan/example/asu_lane_chains.txt $(CHECKS)/scan/example/asu_pool_chains.txt \
+    tests/cases/scan_stitched_example/stitch.py
+	@python3 tests/cases/scan_stitched_example/stitch.py $< $(CHECKS)/scan/example/asu.v \
+	  $(CHECKS)/scan/example/asu_chains.txt \
+	  $(foreach lane,0 1 2 3,u_lane$(lane)=$(CHECKS)/scan/example/asu_lane_chains.txt) \
+	  u_pool=$(CHECKS)/scan/example/asu_pool_chains.txt
+
+# Scan shift through every chain of each level
+check-scan:
+	@$(MAKE) --no-print-directory -k $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+
+check-scan-lane check-scan-pool: check-scan-%: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEWS))
+	@scripts/check_scan.sh $(CHECK_DESIGN_$*) $(call scan_netlist,$*) $(call scan_chains,$*) $(CHECKS)/scan/$* $(CELL_MODELS)
+
+check-scan-top: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEWS))
+	@scripts/check_scan.sh asu $(call scan_netlist,top) $(call scan_chains,top) $(CHECKS)/scan/top $(CELL_MODELS) \
+	  $(call scan_netlist,lane) $(call scan_netlist,pool)
+
+# Layout targets of the specification that the sign-off command does not judge
+FIGURES_COMMAND = $(OPENROAD) -no_init -exit scripts/layout_figures.tcl
+TARGET_FIGURES := $(foreach level,$(CHECK_LEVELS),$(CHECKS)/targets/$(level).txt)
+TARGET_REPORTS := $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config)/report.json)
+TARGET_TIMING := $(CHECKS)/timing/func_slow.log $(CHECKS)/timing/func_fast.log
+
+define figure_rules
+.PHONY: figures-$(1)
+figures-$(1):
+	@mkdir -p $(CHECKS)/targets
+	@rm -f $(CHECKS)/targets/$(1).txt
+	@DEF=$(call check_def,$(1)) FIGURES=$(CHECKS)/targets/$(1).txt BLOCK_LEFS="$(if $(filter top,$(1)),$(CHECK_BLOCK_LEFS))" \
+	  $$(FIGURES_COMMAND) > $(CHECKS)/targets/$(1).log 2>&1 && grep "^layout figures: .*cells" $(CHECKS)/targets/$(1).log \
+	  || { tail -3 $(CHECKS)/targets/$(1).log; rm -f $(CHECKS)/targets/$(1).txt; echo "layout figures: $(1) unread"; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call figure_rules,$(level))))
+
+check-targets:
+	@$(MAKE) --no-print-directory -k $(addprefix figures-,$(CHECK_LEVELS)) || true
+	@echo "targets: flat timing of the functional mode, for the clock arrival at the port registers"
+	@$(MAKE) --no-print-directory -k check-timing-func-slow check-timing-func-fast > $(CHECKS)/targets/timing.log 2>&1 || true
+	@python3 scripts/check_targets.py --figures $(TARGET_FIGURES) --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING)
+
+# Bad inputs, on which each check must fail
+CASES := timing_loaded_request reset_floating_valid scan_broken_chain scan_wrong_parity \
+  targets_swapped_action_pins targets_ir_over_split
+check-cases:
+	@mkdir -p $(CHECKS)
+	@$(MAKE) --no-print-directory -k $(addprefix check-case-,$(CASES)) 2>&1 | tee $(CHECKS)/cases.log; \
+	  passed=$$(grep -c "^case .*: pass" $(CHECKS)/cases.log); failed=$$(grep -c "^case .*: FAIL" $(CHECKS)/cases.log); \
+	  echo "check cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CASES)) ]
+
+CASE_DIR := $(CHECKS)/cases
+.PHONY: $(addprefix check-case-,$(CASES))
+check-case-timing_loaded_request: $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/timing_loaded_request/mutate.py $(call check_spef,lane,SS) $(CASE_DIR)/loaded_lane.spef
+	@scripts/expect_failure.sh tests/cases/timing_loaded_request $(CASE_DIR)/timing_loaded_request.log \
+	  $(MAKE) --no-print-directory check-timing-func-slow LANE_SPEF=$(CASE_DIR)/loaded_lane.spef FLAT_LOGS=$(CASE_DIR)/loaded
+
+check-case-reset_floating_valid: $(CELL_MODELS)
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/reset_floating_valid/mutate.py $(BUILD)/synth/asu/asu.v $(CASE_DIR)/floating_valid.v
+	@scripts/expect_failure.sh tests/cases/reset_floating_valid $(CASE_DIR)/reset_floating_valid.log \
+	  scripts/check_reset.sh floating_valid $(CASE_DIR)/reset $(CELL_MODELS) $(MEMORY_MODELS) \
+	  $(filter-out %/asu.v,$(RESET_NETLISTS)) $(CASE_DIR)/floating_valid.v
+
+check-case-scan_broken_chain: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEWS))
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/scan_broken_chain/mutate.py $(call scan_netlist,lane) $(call scan_chains,lane) \
+	  $(CASE_DIR)/broken_chain.v
+	@scripts/expect_failure.sh tests/cases/scan_broken_chain $(CASE_DIR)/scan_broken_chain.log \
+	  scripts/check_scan.sh asu_lane $(CASE_DIR)/broken_chain.v $(call scan_chains,lane) $(CASE_DIR)/broken_chain \
+	  $(CELL_MODELS)
+
+check-case-scan_wrong_parity: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEWS))
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/scan_wrong_parity/mutate.py $(call scan_chains,lane) $(CASE_DIR)/wrong_parity.txt
+	@scripts/expect_failure.sh tests/cases/scan_wrong_parity $(CASE_DIR)/scan_wrong_parity.log \
+	  scripts/check_scan.sh asu_lane $(call scan_netlist,lane) $(CASE_DIR)/wrong_parity.txt $(CASE_DIR)/wrong_parity \
+	  $(CELL_MODELS)
+
+check-case-targets_swapped_action_pins: $(addprefix figures-,$(CHECK_LEVELS))
+	@mkdir -p $(CASE_DIR)
+	@DEF=$(call check_def,top) BAD_DEF=$(CASE_DIR)/swapped_pins.def BLOCK_LEFS="$(CHECK_BLOCK_LEFS)" \
+	  $(OPENROAD) -no_init -exit tests/cases/targets_swapped_action_pins/mutate.tcl > $(CASE_DIR)/swapped_pins.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/swapped_pins.log; exit 1; }
+	@DEF=$(CASE_DIR)/swapped_pins.def FIGURES=$(CASE_DIR)/swapped_pins.txt BLOCK_LEFS="$(CHECK_BLOCK_LEFS)" \
+	  $(FIGURES_COMMAND) > $(CASE_DIR)/swapped_pins_figures.log 2>&1 || { tail -5 $(CASE_DIR)/swapped_pins_figures.log; exit 1; }
+	@scripts/expect_failure.sh tests/cases/targets_swapped_action_pins $(CASE_DIR)/targets_swapped_action_pins.log \
+	  python3 scripts/check_targets.py --figures $(filter-out %/top.txt,$(TARGET_FIGURES)) $(CASE_DIR)/swapped_pins.txt \
+	  --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING)
+
+check-case-targets_ir_over_split: $(addprefix figures-,$(CHECK_LEVELS))
+	@scripts/expect_failure.sh tests/cases/targets_ir_over_split $(CASE_DIR)/targets_ir_over_split.log \
+	  python3 scripts/check_targets.py --figures $(TARGET_FIGURES) \
+	  --reports $(foreach level,lane pool top,tests/cases/targets_ir_over_split/$(level).json) --timing $(TARGET_TIMING)
+
+# Every level from its sources to GDS, the sign-off command on each, then the checks above
+signoff:
+	@MAKE="$(MAKE) --no-print-directory" SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" \
+	  LOGS=$(CHECKS)/signoff scripts/run_signoff.sh

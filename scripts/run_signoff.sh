@@ -1,0 +1,59 @@
+#!/bin/bash
+# Whole sign-off: rebuild, the sign-off command on each level, then the project's own checks
+set -u
+: "${MAKE:=make --no-print-directory}" "${SIGNOFF_BUILD:?}" "${SIGNOFF_CONFIGS:?}" "${LOGS:?}"
+mkdir -p "$LOGS"
+summary=()
+failed=0
+
+note() {
+  summary+=("$(printf '%-34s %s' "$1" "$2")")
+  echo "signoff: $1: $2"
+}
+
+# Rebuild every level to its final layout
+echo "signoff: building $SIGNOFF_BUILD, log in $LOGS/build.log"
+if $MAKE $SIGNOFF_BUILD > "$LOGS/build.log" 2>&1; then
+  note build pass
+else
+  tail -20 "$LOGS/build.log"
+  note build FAIL
+  failed=1
+fi
+
+# Run the sign-off command on each level in turn, partitions first
+for config in $SIGNOFF_CONFIGS; do
+  log=$LOGS/$config.log
+  echo "signoff: signoff/$config.toml, log in $log"
+  signoff run "signoff/$config.toml" > "$log" 2>&1
+  status=$?
+  verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -1)
+  if [ $status -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+    note "$config" pass
+  else
+    note "$config" "FAIL (${verdict:-no verdict}, exit status $status)"
+    failed=1
+  fi
+done
+
+# Run the project's own checks, every one whatever the others gave
+for check in check-timing check-reset check-scan check-targets check-cases; do
+  log=$LOGS/$check.log
+  echo "signoff: $check, log in $log"
+  if $MAKE "$check" > "$log" 2>&1; then
+    note "$check" pass
+  else
+    grep -E "FAIL" "$log" | head -20
+    note "$check" FAIL
+    failed=1
+  fi
+done
+
+echo
+echo "signoff summary"
+printf '%s\n' "${summary[@]}"
+if [ $failed -ne 0 ]; then
+  echo "signoff: FAIL"
+  exit 1
+fi
+echo "signoff: PASS"
