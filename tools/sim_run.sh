@@ -7,4 +7,4 @@ if [ $# -ne 3 ]; then
 fi
 
 # Run the cell models without their timing checks, in four states from the start
-exec poppy sim -f "$1" --top "$2" --seed "$3" -nospecify
+exec poppy sim -f "$1" --top "$2" --seed "$3" -nospecify --threads 4 --build-threads 4
