@@ -219,4 +219,4 @@ check-case-targets_ir_over_split: $(addprefix figures-,$(CHECK_LEVELS))
 # Every level from its sources to GDS, the sign-off command on each, then the checks above
 signoff:
 	@MAKE="$(MAKE) --no-print-directory" SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" \
-	  LOGS=$(CHECKS)/signoff scripts/run_signoff.sh
+	  JOBS=$(or $(SIGNOFF_JOBS),4) LOGS=$(CHECKS)/signoff scripts/run_signoff.sh

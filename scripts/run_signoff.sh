@@ -1,7 +1,7 @@
 #!/bin/bash
 # Whole sign-off: rebuild, the sign-off command on each level, then the project's own checks
 set -u
-: "${MAKE:=make --no-print-directory}" "${SIGNOFF_BUILD:?}" "${SIGNOFF_CONFIGS:?}" "${LOGS:?}"
+: "${MAKE:=make --no-print-directory}" "${SIGNOFF_BUILD:?}" "${SIGNOFF_CONFIGS:?}" "${LOGS:?}" "${JOBS:=4}"
 mkdir -p "$LOGS"
 summary=()
 failed=0
@@ -25,7 +25,7 @@ fi
 for config in $SIGNOFF_CONFIGS; do
   log=$LOGS/$config.log
   echo "signoff: signoff/$config.toml, log in $log"
-  signoff run "signoff/$config.toml" > "$log" 2>&1
+  signoff run "signoff/$config.toml" -j "$JOBS" > "$log" 2>&1
   status=$?
   verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -1)
   if [ $status -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
