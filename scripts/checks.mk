@@ -52,7 +52,7 @@ FLAT_CLOCKS := propagated
 endif
 
 .PHONY: signoff check-timing check-reset check-scan check-targets check-cases \
-  check-reset-rtl check-reset-netlist $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+  check-reset-rtl check-reset-netlist check-reset-final $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
 # The checks never remake what synthesis and layout build: they read it, and fail when it is missing.
 
@@ -97,16 +97,20 @@ $(eval $(call flat_timing_rules,func,fast,FF))
 $(eval $(call flat_timing_rules,shift,slow,SS))
 $(eval $(call flat_timing_rules,shift,fast,FF))
 
-# Four-state simulation through both resets, on the RTL and on the synthesized netlists
+# Four-state simulation through both resets, on the RTL, the synthesized netlists and the final ones
 RESET_NETLISTS := $(foreach design,asu_lane asu_pool asu,$(BUILD)/synth/$(design)/$(design).v)
 check-reset:
-	@$(MAKE) --no-print-directory -k check-reset-rtl check-reset-netlist
+	@$(MAKE) --no-print-directory -k check-reset-rtl check-reset-netlist check-reset-final
 
 check-reset-rtl:
 	@scripts/check_reset.sh rtl $(CHECKS)/reset $(sort $(wildcard rtl/*.sv)) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_R.v
 
 check-reset-netlist: $(CELL_MODELS)
 	@scripts/check_reset.sh netlist $(CHECKS)/reset $(CELL_MODELS) $(MEMORY_MODELS) $(RESET_NETLISTS)
+
+check-reset-final: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))
+	@scripts/check_reset.sh final $(CHECKS)/reset $(CELL_MODELS) $(MEMORY_MODELS) \
+	  $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
 
 # Stitched copies of the placed netlists, the scan check's known good input until the layouts stitch their own
 $(CHECKS)/scan/example/asu_lane.v $(CHECKS)/scan/example/asu_lane_chains.txt &: \
