@@ -6,7 +6,7 @@ proc check_endpoints {report} {
   global UNTIMED_ENDPOINTS
   check_setup -verbose -unconstrained_endpoints > $report
   set file [open $report]
-  set text [string trim [read $file]]
+  set text [string trim [join [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^\[(WARNING|INFO) }] "\n"]]
   close $file
   set names {}
   if {$text ne ""} {

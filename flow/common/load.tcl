@@ -41,6 +41,30 @@ proc read_slow_libraries {} {
   }
 }
 
+# Read every corner's libraries into a timing corner of its own. A
+# partition's views follow its corner by name.
+proc read_corner_libraries {corners} {
+  global platform BLOCK_LIBS
+  set lib_dir $platform/lib/NLDM
+  define_corners {*}$corners
+  set ::timing_corners $corners
+  foreach corner $corners {
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach lib $BLOCK_LIBS {
+      read_liberty -corner $corner [regsub {_slow\.lib$} $lib _$corner.lib]
+    }
+  }
+}
+
 # Apply constraints, derates and wire values.
 # Stop on a constraint that matches nothing, because the tools only warn.
 proc read_timing {} {
@@ -60,4 +84,37 @@ proc save_stage {name} {
   write_db $out/$name.odb
   write_def $out/$name.def
   puts "saved $out/$name.odb and $name.def"
+}
+
+# Report setup and hold of every corner, and write the worst paths
+proc report_stage_timing {stage} {
+  global out
+  set reports $out/reports
+  file mkdir $reports
+  foreach corner $::timing_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "timing %s: setup wns %.1f tns %.1f, hold worst %.1f tns %.1f (ps)" $corner \
+      [expr {1e12 * min(0, [sta::worst_slack_scene $scene max])}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew capacitance fanout} \
+      -digits 1 > $reports/${stage}_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $reports/${stage}_hold_$corner.rpt
+    report_checks -path_delay max -corner $corner -group_path_count 50 -format end -digits 1 > $reports/${stage}_ends_$corner.rpt
+  }
+
+  # Repeat the figures with the test inputs held low, as the functional mode has them
+  set test_inputs [get_ports -quiet {scan_en test_mode}]
+  set_case_analysis 0 $test_inputs
+  foreach corner $::timing_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "timing %s, test inputs low: setup wns %.1f tns %.1f, hold worst %.1f (ps)" $corner \
+      [expr {1e12 * min(0, [sta::worst_slack_scene $scene max])}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew capacitance fanout} \
+      -digits 1 > $reports/${stage}_setup_${corner}_functional.rpt
+  }
+  unset_case_analysis $test_inputs
 }

@@ -35,6 +35,9 @@ if {$::env(STAGE) eq "2_gplace"} {
   exit
 }
 
+# Stitch the scan chains by where the flops stand
+source $flow_dir/common/scan_stitch.tcl
+
 # Give the partitions' shift enable wires of their own, and keep them through the repairs
 source $flow_dir/common/scan_enable_tree.tcl
 set tree_nets [get_nets -quiet scan_enable_tree_*]

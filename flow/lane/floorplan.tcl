@@ -25,7 +25,12 @@ place_fixed [lindex $counters 3] $column_b $bottom_row MX
 # Member table back to back with the west column, pins west into the channel
 # that it shares with the group table, read data at the north end
 set member_x [expr {$group_east + $CONFIG_CHANNEL}]
-set column_a [expr {$member_x + 16.72}]
+
+# The west column's pins lie on its east edge. Put that edge 16 nm past an
+# M5 track, as the east column's pins are from theirs, because the router
+# can reach these pins only through a via on such a track. The gap to the
+# member table must stay at least 36 nm, since both are obstructed on M1 to M3.
+set column_a [expr {[snap_up [expr {$member_x + 16.72 + 0.036 + 8.36 - 0.028}] 0.048] - 8.36 + 0.028}]
 place_fixed $member $member_x [macro_row_y [expr {$counter_top - 42.0}] MX down] MX
 place_fixed [lindex $counters 0] $column_a $top_row MY
 place_fixed [lindex $counters 1] $column_a $bottom_row R180

@@ -21,7 +21,9 @@ set UNTIMED_ENDPOINTS {}
 set PAD_CONES {u_counter.s11_sum*/D 2}
 set LOOP_PATHS {counter u_counter.s11_sum*/CLK u_counter.s11_sum*/D}
 
-# Scan: the two stages of each synchronizer stay plain flops
+# Scan: the two stages of each synchronizer stay plain flops, and each
+# clock port has its own chains
+set SCAN_CHAINS {clk {0 1 2 3}}
 set SYNCHRONIZER_STAGES 0
 
 # Taps
@@ -46,3 +48,18 @@ source [file join [file dirname [info script]] .. common boundary.tcl]
 
 # Placement
 set PLACE_DENSITY 0.60
+
+# Clock tree
+set MIN_CLOCK_LAYER M4
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_R
+set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set MEMORY_CLOCK_LEAD 50
+set CLOCK_PAD_BUFFER BUFx2_ASAP7_75t_R
+
+# Repair margins. Hold keeps 10 ps in hand, because flat timing reads hold
+# inside a block 4 to 6 ps worse than the block's own run.
+set SETUP_MARGIN 0
+set HOLD_MARGIN 10
+
+# Routing
+set ROUTING_ADJUSTMENT 0.25

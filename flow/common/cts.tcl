@@ -1,0 +1,56 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/clock_taps.tcl
+
+read_physical
+read_corner_libraries {slow fast}
+read_db $out/3_place.odb
+read_timing
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+check_endpoints $out/4_cts_unconstrained.rpt
+check_macros
+
+# Ask for the memories' clock early, and build the tree on the registers,
+# clock gates, memories and partition pins. The tree builder of the tools
+# makes the early clock part of the tree.
+set memory_pins [memory_clock_pins]
+if {[llength $memory_pins] > 0} {
+  set_clock_latency -$MEMORY_CLOCK_LEAD [get_pins $memory_pins]
+}
+source $::env(CTS_HOOK)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_memory_lead $MEMORY_CLOCK_LEAD 15
+
+# Pad the root up to the insertion delay that the partitions share
+if {$CLOCK_PAD_BUFFER ne ""} {
+  pad_clock_root clk $CLOCK_INSERTION_TARGET $CLOCK_PAD_BUFFER
+}
+detailed_placement
+
+# Read the constraints again, so that the port budgets follow the tree
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at both, with a margin for flat timing
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement
+global_connect
+check_supplies
+save_stage 4_cts
+
+# Report the tree and the timing at both corners
+set reports $out/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_stage_timing 4_cts
+source $flow_dir/common/clock_report.tcl
+report_design_area

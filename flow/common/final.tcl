@@ -1,0 +1,84 @@
+# Routed stages: repair on extracted wires, then fill and hand-off files
+
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/common/checks.tcl
+
+read_physical
+read_corner_libraries {slow fast}
+read_db $out/$::env(FROM).odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+check_endpoints $out/$::env(STAGE)_unconstrained.rpt
+set reports $out/reports
+file mkdir $reports
+
+# Extract the routed wires and read them at each corner
+proc read_extracted {name} {
+  global out
+  extract_parasitics
+  write_spef $out/$name.spef
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+# Repair what the route left, by a change on the routed database: new and
+# resized cells are legalized and only their nets are routed again
+if {$::env(STAGE) eq "7_eco"} {
+  read_extracted 7_eco_before
+  report_stage_timing 7_eco_before
+  set before [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $SETUP_MARGIN
+  repair_timing -hold -hold_margin $HOLD_MARGIN
+  detailed_placement
+  global_route -end_incremental
+  puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"
+  detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+
+  # Route the nets at the router's last violations again from scratch, up to three times
+  for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
+    set file [open $reports/7_eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+    close $file
+    foreach name $names {
+      set net [[ord::get_db_block] findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: round $round routes [llength $names] nets again"
+    detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+      -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  }
+  puts "route: [detailed_route_num_drvs] violations left by the router"
+  save_stage 7_eco
+  read_extracted 7_eco
+  report_stage_timing 7_eco
+  exit
+}
+
+# Fill the rows and check the supplies
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+save_stage 8_final
+
+# Write the netlist, constraints, parasitics and the timing at each corner
+write_verilog -remove_cells $fill_cells $out/$DESIGN.v
+write_sdc $out/$DESIGN.sdc
+read_extracted $DESIGN
+report_stage_timing 8_final
+source $flow_dir/common/clock_report.tcl
+source $flow_dir/common/scan_chains.tcl
+report_design_area

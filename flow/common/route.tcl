@@ -1,0 +1,46 @@
+# Routing stages
+
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/common/checks.tcl
+
+read_physical
+read_corner_libraries {slow fast}
+read_db $out/$::env(FROM).odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
+check_endpoints $out/$::env(STAGE)_unconstrained.rpt
+set reports $out/reports
+file mkdir $reports
+
+# Route globally, stopping on overflow, and repair on the routes
+if {$::env(STAGE) eq "5_groute"} {
+  set congestion $reports/5_groute_congestion.rpt
+  global_route -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  report_stage_timing 5_groute_before_repair
+  repair_design
+  repair_timing -setup -setup_margin $SETUP_MARGIN
+  repair_timing -hold -hold_margin $HOLD_MARGIN
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  check_placement
+  global_connect
+  check_supplies
+  save_stage 5_groute
+  estimate_parasitics -global_routing
+  report_stage_timing 5_groute
+  report_design_area
+  exit
+}
+
+# Route in detail and count what the router leaves
+detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations left by the router"
+save_stage 6_route
