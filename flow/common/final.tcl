@@ -38,25 +38,7 @@ if {$::env(STAGE) eq "7_eco"} {
   detailed_placement
   global_route -end_incremental
   puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"
-  detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-
-  # Route the nets at the router's last violations again from scratch, up to three times
-  for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
-    set file [open $reports/7_eco_drc.rpt]
-    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
-    close $file
-    foreach name $names {
-      set net [[ord::get_db_block] findNet [string range $name 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: round $round routes [llength $names] nets again"
-    detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-      -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-  }
-  puts "route: [detailed_route_num_drvs] violations left by the router"
+  route_in_detail $reports/7_eco_drc.rpt
   save_stage 7_eco
   read_extracted 7_eco
   report_stage_timing 7_eco

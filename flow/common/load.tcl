@@ -118,3 +118,28 @@ proc report_stage_timing {stage} {
   }
   unset_case_analysis $test_inputs
 }
+
+# Route in detail, then route the nets at the router's last violations
+# again from scratch, up to three times
+proc route_in_detail {report} {
+  global MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  detailed_route -output_drc $report -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
+    set file [open $report]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+    close $file
+    set count 0
+    foreach name $names {
+      set net [[ord::get_db_block] findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "route: round $round routes $count nets again"
+    detailed_route -output_drc $report -bottom_routing_layer $MIN_ROUTING_LAYER \
+      -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  }
+  puts "route: [detailed_route_num_drvs] violations left by the router"
+}

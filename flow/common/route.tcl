@@ -38,9 +38,6 @@ if {$::env(STAGE) eq "5_groute"} {
   exit
 }
 
-# Route in detail and count what the router leaves
-detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations left by the router"
+# Route in detail
+route_in_detail $reports/6_route_drc.rpt
 save_stage 6_route

@@ -16,7 +16,9 @@ if {[dict size $banks] != 8} {
 # 0 and 2 on top beside lanes 0 and 2. Every bank's pins face the center, and
 # its read data the crossbar band along the north edge.
 set bottom_row [macro_row_y $core_lly R180 up]
-set top_row [expr {$bottom_row + 84.0}]
+# Keep a halo between the two rows, because pins that face each other at
+# abutting ends cannot both be reached
+set top_row [macro_row_y [expr {$bottom_row + 84.0 + $MACRO_HALO}] R180 up]
 set west_outer [expr {$core_llx + $MACRO_HALO + $EDGE_CHANNEL + $MACRO_HALO}]
 set west_inner [expr {$west_outer + 16.72 + 2 * $MACRO_HALO + $PAIR_CHANNEL}]
 set east_outer [expr {$core_urx - $MACRO_HALO - $EDGE_CHANNEL - $MACRO_HALO - 16.72}]

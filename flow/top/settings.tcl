@@ -31,9 +31,7 @@ set PARTITIONS {
 }
 set MACRO_HALO 0.5
 
-# The partitions tie their scan outputs low until the chains are stitched,
-# and their timing views have no arc to them
-set UNTIMED_ENDPOINTS {{scan_out\[[4-9]\]} {scan_out\[1[0-9]\]} {scan_out\[2[0-3]\]}}
+set UNTIMED_ENDPOINTS {}
 set PAD_CONES {}
 set LOOP_PATHS {}
 
