@@ -151,10 +151,15 @@ def read_drops(path):
         raise ValueError(f"{path}: no ir_drop_pct figure")
     rails = {}
     for item in check.get("items", []):
-        match = re.search(r"([0-9.]+)\s*%", item.get("text", ""))
         name = item.get("name", "")
-        if match and re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name):
-            rails[name] = float(match.group(1))
+        if not name.startswith("drop/"):
+            continue
+        match = re.match(r"\s*([0-9.]+)\s*%", item.get("text", ""))
+        if not match:
+            raise ValueError(f"{path}: unread drop of {name}: '{item.get('text', '')}'")
+        rails[name.split("/", 1)[1]] = float(match.group(1))
+    if not rails:
+        raise ValueError(f"{path}: no drop of any rail")
     return float(worst), rails
 
 

@@ -204,7 +204,7 @@ check-case-scan_wrong_parity: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE
 	  scripts/check_scan.sh asu_lane $(call scan_netlist,lane) $(CASE_DIR)/wrong_parity.txt $(CASE_DIR)/wrong_parity \
 	  $(CELL_MODELS)
 
-check-case-targets_swapped_action_pins: $(addprefix figures-,$(CHECK_LEVELS))
+check-case-targets_swapped_action_pins:
 	@mkdir -p $(CASE_DIR)
 	@DEF=$(call check_def,top) BAD_DEF=$(CASE_DIR)/swapped_pins.def BLOCK_LEFS="$(CHECK_BLOCK_LEFS)" \
 	  $(OPENROAD) -no_init -exit tests/cases/targets_swapped_action_pins/mutate.tcl > $(CASE_DIR)/swapped_pins.log 2>&1 \
@@ -215,7 +215,7 @@ check-case-targets_swapped_action_pins: $(addprefix figures-,$(CHECK_LEVELS))
 	  python3 scripts/check_targets.py --figures $(filter-out %/top.txt,$(TARGET_FIGURES)) $(CASE_DIR)/swapped_pins.txt \
 	  --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING)
 
-check-case-targets_ir_over_split: $(addprefix figures-,$(CHECK_LEVELS))
+check-case-targets_ir_over_split:
 	@scripts/expect_failure.sh tests/cases/targets_ir_over_split $(CASE_DIR)/targets_ir_over_split.log \
 	  python3 scripts/check_targets.py --figures $(TARGET_FIGURES) \
 	  --reports $(foreach level,lane pool top,tests/cases/targets_ir_over_split/$(level).json) --timing $(TARGET_TIMING)
