@@ -28,8 +28,10 @@ The lane is hardened once and placed four times. Its parameter ``MAX_GROUP``
 ``asu_lane``, because the top instantiates the hardened block without
 overrides.
 
-``MAX_GROUP`` is 64. You may set it anywhere from 48 to 80 once the first
-synthesis has shown the lane's area, and ``LANE_INFO`` reads the value back.
+``MAX_GROUP`` is 80, the top of its allowed range of 48 to 80. The first
+synthesis set it: every width in that range leaves the lane far below its
+planned 19,000 placed cells, and 80 comes nearest (see the run record
+"Lane size against MAX_GROUP"). ``LANE_INFO`` reads the value back.
 The group entry always stores an 80-bit bitmap, and bits from ``MAX_GROUP``
 up are kept but never selected.
 

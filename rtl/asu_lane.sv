@@ -1,7 +1,7 @@
 // ASU lane partition
 
 module asu_lane #(
-  parameter int MAX_GROUP = 64
+  parameter int MAX_GROUP = 80
 ) (
   input  logic        clk,
   input  logic        rst_n,
