@@ -629,6 +629,10 @@ package asu_model_pkg;
         end
 
         REGION_GROUP: begin
+          // A lane's group and counter staging may be one register, so a group write
+          // may drop a staged counter high word
+          if (write)
+            counter_write[lane].valid_sure = 1'b0;
           if (!write) begin
             if (blocked) begin
               response.error = 1'b1;
@@ -686,6 +690,8 @@ package asu_model_pkg;
         end
 
         REGION_COUNTER: begin
+          if (write)
+            group_staging[lane].mask_sure = '0;
           if (write && word == 1) begin
             counter_write[lane].index = index;
             counter_write[lane].high = wdata;
