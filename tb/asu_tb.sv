@@ -17,6 +17,7 @@ module asu_tb;
   localparam real TIMEOUT_MARGIN_NS   = 100.0;
   localparam real READY_BOUND_NS      = 100.0;
   localparam real TRANSFER_LIMIT_NS   = 3000.0;
+  localparam real ACK_CROSSING_HCLK   = 4.0;
 
   // Ports
   logic          clk = 1'b0;
@@ -1757,6 +1758,59 @@ module asu_tb;
     end
   endtask
 
+  // Reset falls at a different phase of a write each time. The fabric side learns of a
+  // core reset only through the ready synchronizer, so an acknowledge that was already
+  // crossing can still end the write with OKAY for ACK_CROSSING_HCLK cycles after the
+  // fall; such a write must have been carried out. Any later end is an ERROR, after
+  // which the write either happened or not.
+  task automatic core_reset_sweep();
+    int outcomes[4];
+    outcomes = '{default: 0};
+    for (int step = 0; step < 24; step++) begin
+      transfer_t item;
+      int member;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      longint fall_ps;
+      longint late_ps;
+      realtime released;
+      member = 10 + step % 4;
+      old_value = model.member_table[2][member];
+      new_value = $urandom;
+      fall_ps = 0;
+      fork
+        ahb_raw(member_address(2, member), 1'b1, new_value, item);
+        begin
+          @(address_accepted);
+          #(0.35 + 1.3 * step);
+          fall_ps = now_ps();
+          core_reset_assert();
+          #6.0;
+          core_reset_release();
+        end
+      join
+      released = $realtime;
+      late_ps = longint'(item.end_ps) - fall_ps;
+      wait_until_ready(released);
+      if (late_ps <= 0) begin
+        check(item.error === 1'b0, $sformatf("write that ended before the core reset answered ERROR (step %0d)", step));
+        member_one_of(2, member, '{new_value});
+        outcomes[0]++;
+      end else if (item.error === 1'b0) begin
+        check(late_ps <= longint'(ACK_CROSSING_HCLK * HCLK_PERIOD_NS * 1000.0),
+              $sformatf("write in progress %0.1f ns into a core reset answered OKAY (step %0d)",
+                        real'(late_ps) / 1000.0, step));
+        member_one_of(2, member, '{new_value});
+        outcomes[1]++;
+      end else begin
+        member_one_of(2, member, '{old_value, new_value});
+        outcomes[model.member_table[2][member] == new_value ? 2 : 3]++;
+      end
+    end
+    note($sformatf("%0d writes ended before the reset, %0d with OKAY while it crossed, %0d with ERROR and written, %0d with ERROR and not written",
+                   outcomes[0], outcomes[1], outcomes[2], outcomes[3]));
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -1772,13 +1826,18 @@ module asu_tb;
     end
     write_pool(1030, random_128());
 
+    // Stage group words on lanes 0 and 2 and counter high words on lanes 1 and 3, because
+    // the group and counter staging of a lane may be one register
     note("staging, snapshots and an allotment before the reset");
     for (int lane = 0; lane < 4; lane++) begin
-      cfg_write(group_address(lane, 7, 0), $urandom);
-      cfg_write(group_address(lane, 7, 1), $urandom);
-      cfg_write(group_address(lane, 7, 2), $urandom);
-      cfg_write(counter_address(lane, 9, 1), $urandom);
       cfg_check(counter_address(lane, 9, 0));
+      if (lane % 2 == 0) begin
+        cfg_write(group_address(lane, 7, 0), $urandom);
+        cfg_write(group_address(lane, 7, 1), $urandom);
+        cfg_write(group_address(lane, 7, 2), $urandom);
+      end else begin
+        cfg_write(counter_address(lane, 9, 1), $urandom);
+      end
     end
     cfg_write(pool_address(1030, 0), $urandom);
     cfg_write(pool_address(1030, 1), $urandom);
@@ -1824,11 +1883,14 @@ module asu_tb;
     note("the reset cleared the allotment, staging and snapshots");
     cfg_check(17'h18004);
     for (int lane = 0; lane < 4; lane++) begin
-      cfg_write(group_address(lane, 7, 3), $urandom);
-      read_group(lane, 7);
       cfg_check(counter_address(lane, 9, 1));
-      cfg_write(counter_address(lane, 9, 0), $urandom);
-      check_counter(lane, 9);
+      if (lane % 2 == 0) begin
+        cfg_write(group_address(lane, 7, 3), $urandom);
+        read_group(lane, 7);
+      end else begin
+        cfg_write(counter_address(lane, 9, 0), $urandom);
+        check_counter(lane, 9);
+      end
     end
     cfg_write(pool_address(1030, 3), $urandom);
     read_pool(1030);
@@ -1881,6 +1943,9 @@ module asu_tb;
     for (int lane = 0; lane < 4; lane++)
       for (int member = 0; member < 4; member++)
         check_counter(lane, member);
+
+    note("a core reset at each phase of a write");
+    core_reset_sweep();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1895,6 +1960,50 @@ module asu_tb;
     #0.3;
     hresetn = 1'b1;
     note("hresetn rises");
+  endtask
+
+  // Fabric reset at a different phase of a write each time; the write either happened
+  // or not, and the next transfer is answered for itself
+  task automatic fabric_reset_sweep();
+    int outcomes[3];
+    outcomes = '{default: 0};
+    for (int step = 0; step < 24; step++) begin
+      transfer_t item;
+      transfer_t served;
+      int member;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] value;
+      member = 11 + step % 3;
+      old_value = model.member_table[3][member];
+      new_value = $urandom;
+      fork
+        ahb_raw(member_address(3, member), 1'b1, new_value, item);
+        begin
+          @(address_accepted);
+          #(0.35 + 0.9 * step);
+          hresetn = 1'b0;
+          #(2.6 + 1.1 * (step % 4));
+          @(posedge hclk);
+          #0.3;
+          hresetn = 1'b1;
+        end
+      join
+      write_until_served(member_address(3, 10), READY_BOUND_NS, served, value);
+      member_one_of(3, 10, '{value});
+      if (item.abandoned)
+        member_one_of(3, member, '{old_value, new_value});
+      else if (item.error === 1'b0)
+        member_one_of(3, member, '{new_value});
+      else
+        member_one_of(3, member, '{old_value});
+      if (item.abandoned)
+        outcomes[model.member_table[3][member] == new_value ? 0 : 1]++;
+      else
+        outcomes[2]++;
+    end
+    note($sformatf("%0d cut writes happened, %0d did not, %0d ended before the reset",
+                   outcomes[0], outcomes[1], outcomes[2]));
   endtask
 
   task automatic test_fabric_reset();
@@ -1958,6 +2067,9 @@ module asu_tb;
     released = $realtime;
     wait_until_ready(released);
     member_one_of(3, 12, '{old_value, new_value});
+
+    note("a fabric reset at each phase of a write");
+    fabric_reset_sweep();
 
     note("lookups ran through every fabric reset");
     traffic_stop();
