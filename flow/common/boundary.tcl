@@ -10,4 +10,4 @@ set UPPER_LANE_OFFSET 110.784
 
 # Clock insertion delay of both partitions, mean at the registers at the
 # slow corner with the late derate, in ps
-set CLOCK_INSERTION_TARGET 338
+set CLOCK_INSERTION_TARGET 345

@@ -13,11 +13,11 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Mean slow-corner arrival at the clock pins of registers and clock gates' registers
-proc mean_register_arrival {} {
+# Mean slow-corner arrival at the clock pins of a clock's registers, late derate included
+proc mean_register_arrival {{clock clk}} {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       continue
@@ -81,15 +81,77 @@ proc pad_clock_root {port target cell} {
   set before $mean
   set step 15.0
   set count 0
+  set pad ""
   while {$target - $mean > $step / 2 && $count < 40} {
-    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location $location \
-      -buffer_name clock_pad -net_name clock_pad_net
+    set pad [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location $location \
+      -buffer_name clock_pad -net_name clock_pad_net]
     estimate_parasitics -placement
     set last $mean
     set mean [mean_register_arrival]
     set step [expr {$mean - $last}]
     incr count
   }
+
+  # Size the last pad buffer to come nearest the target
+  if {$pad ne ""} {
+    set inst [$block findInst [get_full_name $pad]]
+    set best [[$inst getMaster] getName]
+    set best_error [expr {abs($mean - $target)}]
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10} {
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+      estimate_parasitics -placement
+      set trial [mean_register_arrival]
+      if {abs($trial - $target) < $best_error} {
+        set best ${size}_ASAP7_75t_R
+        set best_error [expr {abs($trial - $target)}]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    set mean [mean_register_arrival]
+  }
   puts [format "clock: %d pad buffers take the mean arrival from %.1f to %.1f ps, target %.1f" \
     $count $before $mean $target]
+}
+
+# Build the tree, with the memories lead ps early. The tree builder takes
+# each pin's set latency as the skew to build.
+proc build_clock_tree {hook lead} {
+  set names [memory_clock_pins]
+  if {[llength $names] > 0} {
+    set_clock_latency [expr {-$lead}] [get_pins $names]
+  }
+  uplevel #0 [list source $hook]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# Keep every net of the clock trees as built, so that no repair moves a
+# register's clock away from the latency that the port budgets were read at
+proc hold_clock_tree {} {
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set queue [list [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $source]]]]
+      while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+          continue
+        }
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+            foreach output [[$iterm getInst] getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  set_dont_touch [get_nets [dict keys $nets]]
+  puts "clock: [dict size $nets] clock nets kept as built"
 }

@@ -13,16 +13,10 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLO
 check_endpoints $out/4_cts_unconstrained.rpt
 check_macros
 
-# Ask for the memories' clock early, and build the tree on the registers,
-# clock gates, memories and partition pins. The tree builder of the tools
-# makes the early clock part of the tree.
-set memory_pins [memory_clock_pins]
-if {[llength $memory_pins] > 0} {
-  set_clock_latency -$MEMORY_CLOCK_LEAD [get_pins $memory_pins]
-}
-source $::env(CTS_HOOK)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Build the tree on the registers, clock gates, memories and partition
+# pins, with the memories early. In the top, the tree builder balances each
+# partition pin by the latency of the partition's view.
+build_clock_tree $::env(CTS_HOOK) $MEMORY_CLOCK_LEAD
 check_memory_lead $MEMORY_CLOCK_LEAD 15
 
 # Pad the root up to the insertion delay that the partitions share
@@ -30,6 +24,7 @@ if {$CLOCK_PAD_BUFFER ne ""} {
   pad_clock_root clk $CLOCK_INSERTION_TARGET $CLOCK_PAD_BUFFER
 }
 detailed_placement
+hold_clock_tree
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1

@@ -125,7 +125,8 @@ foreach bterm [$block getBTerms] {
 set file [open $out/scan_chains.txt w]
 puts $file [join $lines "\n"]
 close $file
+set counts {}
 foreach {index length} [lsort -integer -stride 2 -index 0 $lengths] {
-  lappend summary "$index:$length"
+  lappend counts "$index:$length"
 }
-puts "scan chains: [dict size $lengths] chains traced, flops by chain [join $summary {, }], record in $out/scan_chains.txt"
+puts "scan chains: [dict size $lengths] chains traced, flops by chain [join $counts {, }], record in $out/scan_chains.txt"

@@ -15,7 +15,7 @@ tech = pya.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
 options.lefdef_config.lef_files = lefs
-options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(design_def, options)
 top = layout.top_cell()
