@@ -343,7 +343,7 @@ module asu_tb;
       repeat (count) @(posedge clk);
   endtask
 
-  // Wait until the script has run and every result has left
+  // Wait for the script to run out and every result to leave
   task automatic drain();
       wait (script.size() == 0);
     wait_cycles(LATENCY + 6);
@@ -790,7 +790,7 @@ module asu_tb;
     ahb_single(address, write, wdata, 3'b010, HTRANS_NONSEQ, 1'b1, item);
   endtask
 
-  // Retry a write until it is served; returns the served transfer
+  // Retry a write until it is served, and return the served transfer
   task automatic write_until_served(input logic [16:0] address, input real limit_ns,
                                     output transfer_t served, output logic [31:0] value);
     longint started;
@@ -1736,7 +1736,7 @@ module asu_tb;
     end
   endtask
 
-  // Read ASU_ID until it is served; every read after the first served one must be served too
+  // Read ASU_ID until it is served. Every read after the first served one must be served too.
   task automatic wait_until_ready(realtime released);
     transfer_t item;
     int served;
@@ -1758,10 +1758,10 @@ module asu_tb;
     end
   endtask
 
-  // Reset falls at a different phase of a write each time. The fabric side learns of a
+  // Drop rst_n at a different phase of a write each time. The fabric side learns of a
   // core reset only through the ready synchronizer, so an acknowledge that was already
   // crossing can still end the write with OKAY for ACK_CROSSING_HCLK cycles after the
-  // fall; such a write must have been carried out. Any later end is an ERROR, after
+  // fall, and such a write must have been carried out. Any later end is an ERROR, after
   // which the write either happened or not.
   task automatic core_reset_sweep();
     int outcomes[4];
@@ -1962,8 +1962,8 @@ module asu_tb;
     note("hresetn rises");
   endtask
 
-  // Fabric reset at a different phase of a write each time; the write either happened
-  // or not, and the next transfer is answered for itself
+  // Drop hresetn at a different phase of a write each time. The write either happened
+  // or not, and the next transfer is answered for itself.
   task automatic fabric_reset_sweep();
     int outcomes[3];
     outcomes = '{default: 0};
