@@ -146,7 +146,7 @@ check-scan-top: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEW
 FIGURES_COMMAND = $(OPENROAD) -no_init -exit scripts/layout_figures.tcl
 TARGET_FIGURES := $(foreach level,$(CHECK_LEVELS),$(CHECKS)/targets/$(level).txt)
 TARGET_REPORTS := $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config)/report.json)
-TARGET_TIMING := $(CHECKS)/timing/func_slow.log $(CHECKS)/timing/func_fast.log
+TARGET_TIMING = $(FLAT_LOGS)/func_slow.log $(FLAT_LOGS)/func_fast.log
 
 define figure_rules
 .PHONY: figures-$(1)
