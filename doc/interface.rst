@@ -96,7 +96,7 @@ Selection
 
 A group pointer reads the group entry. The live count ``c`` is the number of
 set bits in the low ``MAX_GROUP`` bits of the bitmap (``MAX_GROUP`` is a
-parameter of the lane, see the plan for its value). With the 16-bit hash
+parameter of the lane, 80 in this design, which ``LANE_INFO`` reads back). With the 16-bit hash
 ``h``, the selector computes ``n = (h * c) >> 16``, so ``n < c``, and finds the
 bit position ``i`` of the set bit that has exactly ``n`` set bits below it.
 The member is ``(base + i) mod 512``. A group with ``c = 0`` resolves to its
@@ -184,14 +184,14 @@ at ``+ 4j``. ``W[10:9]`` is the pair and ``W[8:0]`` the word ``k`` within it.
 
 Registers:
 
-============== =========== ==== ========= =================================================
-Name           Address     Type Reset     Contents
-============== =========== ==== ========= =================================================
-``LANE_INFO``  lane 0x3000 RO   MAX_GROUP Bits 7:0 hold ``MAX_GROUP``, the rest read zero
+============== =========== ==== ========== ==============================================
+Name           Address     Type Reset      Contents
+============== =========== ==== ========== ==============================================
+``LANE_INFO``  lane 0x3000 RO   MAX_GROUP  Bits 7:0 hold ``MAX_GROUP``, the rest read zero
 ``ASU_ID``     0x18000     RO   0x41535501 Block identifier and revision
 ``POOL_ALLOT`` 0x18004     RW   0x000000E4 Bits ``2p+1:2p`` hold the lane that owns pair
                                            ``p``, bits 31:8 read zero
-============== =========== ==== ========= =================================================
+============== =========== ==== ========== ==============================================
 
 A write to a read-only register gets ERROR and changes nothing.
 
@@ -213,10 +213,10 @@ Reads return the addressed word. Writes behave by region:
   it was.
 - Group table and pool: words 0, 1 and 2 of an entry are written into a
   staging register, and each sets its bit of a mask. The staging register
-  remembers the table and entry index of the words that it holds. A write to
-  another entry, or another table of the same partition, restarts the mask
-  with that word alone. The write of word 3 commits all 128 bits in one cycle
-  if the mask, with word 3, is full, and answers OKAY. Otherwise it answers
+  remembers the entry index of the words that it holds. A write to another
+  entry restarts the mask with that word alone. Writing a word that is
+  already staged replaces it. The write of word 3 commits all 128 bits in
+  one cycle if the mask, with word 3, is full, and answers OKAY. Otherwise it answers
   ERROR and writes nothing. Either way the mask is cleared.
 - Counter table: the high word is written first, into a staging register
   tagged with the counter's index. The low-word write commits both words at
@@ -228,9 +228,11 @@ Reads return the addressed word. Writes behave by region:
   returns the snapshot if its index matches, and otherwise answers ERROR.
   The snapshot stays valid until the next low-word read or a core reset.
 
-Each partition holds its own staging registers (one per lane for the group
-table and the counters, one in the pool). A core reset clears every mask,
-staging register and snapshot.
+Each lane holds two separate staging registers, one for its group table and
+one for its counter high word, and the pool holds one. A write to one of them
+never disturbs another. A commit that ends with ERROR after 256 cycles
+writes nothing to the table and still clears its mask or staging. A core
+reset clears every mask, staging register and snapshot.
 
 Configuration against lookups
 -----------------------------
@@ -312,17 +314,28 @@ synchronizer in their own domain.
 Core reset
    From the second ``clk`` edge after ``rst_n`` falls, every action output is
    zero, and it stays zero until the first result presented after the
-   release. Results in flight are lost and count no hits. Tables keep their
-   contents. ``POOL_ALLOT`` returns to 0xE4, and every staging mask and
-   snapshot is cleared. While the core domain is in reset, the slave answers
-   every transfer with ERROR at once. A transfer in progress when the core
-   reset arrives ends with ERROR. Whether it was carried out is not defined,
-   because the reset is asynchronous to the fabric. After the release the
-   core domain accepts no access until it has seen the fabric's request low
-   and has signalled that it is ready, so an abandoned request can never
-   acknowledge a later one. The first transfer that starts after the core
-   reset has ended and the ready level has crossed (a few ``hclk`` cycles)
-   is served normally.
+   release. Before that edge each lane shows either its result due or zeros.
+   Results in flight are lost. A hit presented more than 18 cycles before
+   ``rst_n`` falls is counted; of the later hits, an unbroken run in
+   presentation order may be counted, and a hit presented in the cycle of
+   the fall is not. Results presented while ``rst_n`` is low never appear,
+   and every result presented from the eighth ``clk`` cycle after ``rst_n``
+   rises is served. Tables keep their contents. ``POOL_ALLOT`` returns to
+   0xE4, and every staging mask and snapshot is cleared.
+
+   While the core domain is in reset, the slave answers every transfer with
+   the two-cycle ERROR at once, with no wait state before it. A transfer in
+   progress when the core reset arrives ends with ERROR, except that one
+   whose answer is already crossing into the fabric domain may still end
+   with OKAY within four ``hclk`` cycles of the fall, and was then carried
+   out. Whether a transfer that ends with ERROR was carried out is not
+   defined, because the reset is asynchronous to the fabric. After the
+   release the core domain accepts no access until it has seen the fabric's
+   request low and has signalled that it is ready, so an abandoned request
+   can never acknowledge a later one. A transfer that starts in the first
+   ``hclk`` cycle after ``rst_n`` rises gets ERROR. Once the ready level has
+   crossed, within 40 ``hclk`` cycles of the release with both clocks
+   running, transfers are served normally.
 
 Fabric reset
    The slave returns to idle with ``ahb_hreadyout`` high, and its request to
@@ -330,7 +343,9 @@ Fabric reset
    dropped. One that it has taken completes (or ends after 256 cycles), and
    its response is discarded. The core domain is not ready until that
    access has ended and it has seen the request low, and the slave answers
-   ERROR to any transfer while the core domain is not ready. Lookups are not
+   ERROR to any transfer while the core domain is not ready. A transfer that
+   starts in the first ``hclk`` cycle after ``hresetn`` rises is served (OKAY,
+   and carried out) or refused (ERROR, and not carried out). Lookups are not
    affected by a fabric reset.
 
 Scan
