@@ -145,7 +145,7 @@ check-scan-top: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEW
 # Layout targets of the specification that the sign-off command does not judge
 FIGURES_COMMAND = $(OPENROAD) -no_init -exit scripts/layout_figures.tcl
 TARGET_FIGURES := $(foreach level,$(CHECK_LEVELS),$(CHECKS)/targets/$(level).txt)
-TARGET_REPORTS := $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config)/report.json)
+TARGET_REPORTS := $(foreach level,$(CHECK_LEVELS),$(SIGNOFF_OUT)/$(CHECK_DESIGN_$(level))/report.json)
 TARGET_TIMING = $(FLAT_LOGS)/func_slow.log $(FLAT_LOGS)/func_fast.log
 
 define figure_rules
