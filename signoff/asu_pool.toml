@@ -50,3 +50,12 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# Memories of the lanes, which the top's testbench simulates around the pool
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
