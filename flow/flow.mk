@@ -38,15 +38,16 @@ layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/$(1)
 	@echo "layout: $(1) $(3), log in $(LAYOUT_DIR)/$(1)/$(3).log"
-	@LEVEL=$(1) OUT=$(LAYOUT_DIR)/$(1) THREADS=$(THREADS) FROM=$(4) STAGE=$(3) CORNER=$(5) \
+	@start=$$(date +%s); LEVEL=$(1) OUT=$(LAYOUT_DIR)/$(1) THREADS=$(THREADS) FROM=$(4) STAGE=$(3) CORNER=$(5) \
 	  NETLIST=$(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).v \
 	  SDC=$(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).sdc \
 	  BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(LAYOUT_BLOCK_LIBS_$(1))" \
 	  REPORT_HOOKS="$(LAYOUT_REPORT_HOOKS)" CTS_HOOK=$(LAYOUT_CTS_HOOK) \
 	  $(LAYOUT) -exit flow/common/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
 	  || { grep -v "^read \|PSM-0039\|PPL-0070" $(LAYOUT_DIR)/$(1)/$(3).log | tail -15; \
-	       echo "layout: $(1) $(3) failed"; exit 1; }
-	@grep -h "^scan \|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|^congestion:\|^Design area\|^timing \|^clock\|^route:\|^eco:\|^abstract:" \
+	       echo "layout: $(1) $(3) failed"; exit 1; }; \
+	  echo "layout: $(1) $(3) took $$(($$(date +%s) - start)) s" | tee -a $(LAYOUT_DIR)/$(1)/$(3).log
+	@grep -h "^scan \|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|^congestion:\|^Design area\|^timing \|^clock\|^route:\|^eco:\|^abstract:\|^area:" \
 	  $(LAYOUT_DIR)/$(1)/$(3).log || true
 endef
 

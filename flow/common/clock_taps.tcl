@@ -1,4 +1,4 @@
-# Memory clock taps and root padding
+# Clock tree building, taps and pads
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]
@@ -69,51 +69,6 @@ proc check_memory_lead {lead tolerance} {
   }
 }
 
-# Add buffers behind the clock port until the registers' mean arrival
-# reaches the target, stopping short where one more would overshoot further
-proc pad_clock_root {port target cell} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set mean [mean_register_arrival]
-  set before $mean
-  set step 15.0
-  set count 0
-  set pad ""
-  while {$target - $mean > $step / 2 && $count < 40} {
-    set pad [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location $location \
-      -buffer_name clock_pad -net_name clock_pad_net]
-    estimate_parasitics -placement
-    set last $mean
-    set mean [mean_register_arrival]
-    set step [expr {$mean - $last}]
-    incr count
-  }
-
-  # Size the last pad buffer to come nearest the target
-  if {$pad ne ""} {
-    set inst [$block findInst [get_full_name $pad]]
-    set best [[$inst getMaster] getName]
-    set best_error [expr {abs($mean - $target)}]
-    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10} {
-      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
-      estimate_parasitics -placement
-      set trial [mean_register_arrival]
-      if {abs($trial - $target) < $best_error} {
-        set best ${size}_ASAP7_75t_R
-        set best_error [expr {abs($trial - $target)}]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    estimate_parasitics -placement
-    set mean [mean_register_arrival]
-  }
-  puts [format "clock: %d pad buffers take the mean arrival from %.1f to %.1f ps, target %.1f" \
-    $count $before $mean $target]
-}
-
 # Build the tree, with the memories lead ps early. The tree builder takes
 # each pin's set latency as the skew to build.
 proc build_clock_tree {hook lead} {
@@ -154,4 +109,169 @@ proc hold_clock_tree {} {
   }
   set_dont_touch [get_nets [dict keys $nets]]
   puts "clock: [dict size $nets] clock nets kept as built"
+}
+
+# Disconnect the clock pins of the partitions and return them
+proc detach_partition_clocks {} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      set iterm [$inst findITerm clk]
+      lappend iterms $iterm
+      $iterm disconnect
+    }
+  }
+  return $iterms
+}
+
+# Return the mean slow-corner latency of a partition's registers, from the
+# summary that the partition's own run left beside its views
+proc partition_latency {master} {
+  global BLOCK_LEFS
+  foreach lef $BLOCK_LEFS {
+    if {[file rootname [file tail $lef]] eq $master} {
+      set summary [file join [file dirname $lef] clock_latency.tcl]
+      if {[file exists $summary]} {
+        source $summary
+        return $PARTITION_LATENCY(slow)
+      }
+    }
+  }
+  error "clock: no latency summary for $master"
+}
+
+# Arrival at a partition's registers: its clock pin plus its own latency
+proc partition_arrival {iterm} {
+  return [expr {[pin_arrival [iterm_name $iterm]] + [partition_latency [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Return the place of a net's driver in microns
+proc driver_location {net} {
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
+    }
+  }
+  error "clock: nothing drives [$net getName]"
+}
+
+# Put buffers beside the driver in front of the given load pins, all on one
+# net, until the value of the script measure comes within half a buffer of
+# the target, and size the last one to come nearest. Each buffer is
+# legalized before it is measured, so that the wire it ends on counts.
+proc pad_loads {pins target measure name {cell BUFx4_ASAP7_75t_R}} {
+  set value [uplevel #0 $measure]
+  set step 15.0
+  set count 0
+  set buffer ""
+  while {$target - $value > $step / 2 && $count < 60} {
+    set location [driver_location [[lindex $pins 0] getNet]]
+    set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [lmap pin $pins {iterm_name $pin}] \
+      -location $location -buffer_name $name -net_name ${name}_net]]
+    set pins [list [[[ord::get_db_block] findInst $buffer] findITerm A]]
+    detailed_placement
+    estimate_parasitics -placement
+    set last $value
+    set value [uplevel #0 $measure]
+    set step [expr {max(1.0, $value - $last)}]
+    incr count
+  }
+  if {$buffer ne ""} {
+    set inst [[ord::get_db_block] findInst $buffer]
+    set best [[$inst getMaster] getName]
+    set best_error [expr {abs($value - $target)}]
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10} {
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+      detailed_placement
+      estimate_parasitics -placement
+      set trial [uplevel #0 $measure]
+      if {abs($trial - $target) < $best_error} {
+        set best ${size}_ASAP7_75t_R
+        set best_error [expr {abs($trial - $target)}]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    detailed_placement
+    estimate_parasitics -placement
+    set value [uplevel #0 $measure]
+  }
+  return [list $count $value]
+}
+
+# Pad the clock port's loads until the registers' mean arrival reaches the target
+proc pad_clock_root {port target cell} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set before [mean_register_arrival]
+  lassign [pad_loads [$net getITerms] $target mean_register_arrival clock_pad $cell] count mean
+  puts [format "clock: %d pad buffers take the mean arrival from %.1f to %.1f ps, target %.1f" \
+    $count $before $mean $target]
+}
+
+# Drive the partitions' clock pins from a tree of their own that starts at
+# the clock port, balance the partitions against each other with buffers in
+# front of the earlier pins, and then delay the registers' tree, or the
+# partitions' trunk, until the level's registers and the partitions' meet
+proc build_partition_trunk {iterms} {
+  global CTS_ROOT_BUFFER CTS_BUFFERS
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set register_roots [$port_net getITerms]
+
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $CTS_ROOT_BUFFER] clock_partition_root]
+  set trunk [odb::dbNet_create $block clock_partition_trunk]
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $trunk
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $root setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm connect $trunk
+  }
+  clock_tree_synthesis -clk_nets clock_partition_trunk -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Even the partitions out
+  set latest 0.0
+  foreach iterm $iterms {
+    set latest [expr {max($latest, [partition_arrival $iterm])}]
+  }
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    lassign [pad_loads [list $iterm] $latest [list partition_arrival $iterm] clock_partition_pad] count value
+    puts [format "clock: %s takes %d pad buffers, registers at %.1f ps" $name $count $value]
+  }
+
+  # Meet the level's registers with the partitions
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [partition_arrival $iterm]}]
+  }
+  set partitions [expr {$sum / [llength $iterms]}]
+  set registers [mean_register_arrival]
+  if {$registers < $partitions} {
+    lassign [pad_loads $register_roots $partitions mean_register_arrival clock_register_pad] count value
+    puts [format "clock: the registers' tree takes %d pad buffers, mean %.1f ps against the partitions' %.1f ps" \
+      $count $value $partitions]
+  } else {
+    lassign [pad_loads [list [$root findITerm A]] 0.0 [list partition_lead $iterms] clock_partition_root_pad] count value
+    puts [format "clock: the partitions' trunk takes %d pad buffers, partitions %+.1f ps from the registers' mean" \
+      $count $value]
+  }
+}
+
+# Partitions' mean arrival less the registers' mean
+proc partition_lead {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [partition_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms] - [mean_register_arrival]}]
 }

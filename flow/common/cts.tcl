@@ -13,11 +13,16 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLO
 check_endpoints $out/4_cts_unconstrained.rpt
 check_macros
 
-# Build the tree on the registers, clock gates, memories and partition
-# pins, with the memories early. In the top, the tree builder balances each
-# partition pin by the latency of the partition's view.
+# Build the tree on the registers, clock gates and memories, with the
+# memories early
+set partition_clocks [detach_partition_clocks]
 build_clock_tree $::env(CTS_HOOK) $MEMORY_CLOCK_LEAD
 check_memory_lead $MEMORY_CLOCK_LEAD 15
+
+# Feed the partitions from a trunk of their own, level with the registers
+if {[llength $partition_clocks] > 0} {
+  build_partition_trunk $partition_clocks
+}
 
 # Pad the root up to the insertion delay that the partitions share
 if {$CLOCK_PAD_BUFFER ne ""} {

@@ -63,4 +63,26 @@ read_extracted $DESIGN
 report_stage_timing 8_final
 source $flow_dir/common/clock_report.tcl
 source $flow_dir/common/scan_chains.tcl
-report_design_area
+
+# Report the outline and the share of the core that cells, taps and macros take
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set areas {cells 0.0 taps 0.0 macros 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_cells} {
+    continue
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set kind [expr {[$master isBlock] ? "macros" : ([string match TAPCELL* [$master getName]] ? "taps" : "cells")}]
+  dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+}
+set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts [format "area: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um (%.0f um2)" \
+  [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $die_area \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] $core_area]
+puts [format "area: cells %.0f um2, taps %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] \
+  [expr {100 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]]

@@ -19,6 +19,7 @@ file mkdir $reports
 # Route globally, stopping on overflow, and repair on the routes
 if {$::env(STAGE) eq "5_groute"} {
   set congestion $reports/5_groute_congestion.rpt
+  file delete $congestion
   global_route -congestion_report_file $congestion
   estimate_parasitics -global_routing
   report_stage_timing 5_groute_before_repair
@@ -28,6 +29,13 @@ if {$::env(STAGE) eq "5_groute"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
+  set overflows 0
+  if {[file exists $congestion]} {
+    set file [open $congestion]
+    set overflows [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  puts "congestion: $overflows gcell edges over their adjusted capacity after global routing"
   check_placement
   global_connect
   check_supplies
