@@ -3,6 +3,8 @@ design = "designs/asu.json"
 
 [files]
 synth = "build/synth/asu/asu.v"
+def = "build/layout/top/asu.def"
+gds = "build/layout/top/asu.gds"
 
 [[mode]]
 name = "func"
@@ -74,9 +76,22 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Hardened partitions; their views join once each partition is routed
+# Hardened partitions, with the views of their routed layouts
 [[macro]]
 name = "asu_lane"
+lef = "build/layout/lane/asu_lane.lef"
+gds = "build/layout/lane/asu_lane.gds"
+lib = { slow = "build/layout/lane/asu_lane_slow.lib", typical = "build/layout/lane/asu_lane_typical.lib", fast = "build/layout/lane/asu_lane_fast.lib" }
 
 [[macro]]
 name = "asu_pool"
+lef = "build/layout/pool/asu_pool.lef"
+gds = "build/layout/pool/asu_pool.gds"
+lib = { slow = "build/layout/pool/asu_pool_slow.lib", typical = "build/layout/pool/asu_pool_typical.lib", fast = "build/layout/pool/asu_pool_fast.lib" }
+
+# Scan flops, chains and the scan enable tree are added by the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

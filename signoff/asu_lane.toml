@@ -3,6 +3,8 @@ design = "designs/asu_lane.json"
 
 [files]
 synth = "build/synth/asu_lane/asu_lane.v"
+def = "build/layout/lane/asu_lane.def"
+gds = "build/layout/lane/asu_lane.gds"
 
 [[mode]]
 name = "func"
@@ -58,3 +60,10 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# Scan flops, chains and the scan enable tree are added by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

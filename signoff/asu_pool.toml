@@ -3,6 +3,8 @@ design = "designs/asu_pool.json"
 
 [files]
 synth = "build/synth/asu_pool/asu_pool.v"
+def = "build/layout/pool/asu_pool.def"
+gds = "build/layout/pool/asu_pool.gds"
 
 [[mode]]
 name = "func"
@@ -59,3 +61,10 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+# Scan flops, chains and the scan enable tree are added by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
