@@ -13,6 +13,7 @@ KLAYOUT ?= klayout
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_REPORT_HOOKS := $(wildcard tools/layout_reports.tcl)
 LAYOUT_CTS_HOOK := tools/layout_cts.tcl
+LAYOUT_EFFORT_HOOKS := $(wildcard tools/layout_effort.tcl)
 
 # The top reads each partition as a routed block, from its views
 LAYOUT_BLOCKS_top := lane pool
@@ -42,7 +43,7 @@ define layout_stage
 	  NETLIST=$(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).v \
 	  SDC=$(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).sdc \
 	  BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(LAYOUT_BLOCK_LIBS_$(1))" \
-	  REPORT_HOOKS="$(LAYOUT_REPORT_HOOKS)" CTS_HOOK=$(LAYOUT_CTS_HOOK) \
+	  REPORT_HOOKS="$(LAYOUT_REPORT_HOOKS)" CTS_HOOK=$(LAYOUT_CTS_HOOK) EFFORT_HOOKS="$(LAYOUT_EFFORT_HOOKS)" \
 	  $(LAYOUT) -exit flow/common/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
 	  || { grep -v "^read \|PSM-0039\|PPL-0070" $(LAYOUT_DIR)/$(1)/$(3).log | tail -15; \
 	       echo "layout: $(1) $(3) failed"; exit 1; }; \
@@ -72,7 +73,7 @@ $(LAYOUT_DIR)/$(1)/3_place.odb: $(LAYOUT_DIR)/$(1)/2_gplace.odb flow/common/plac
 	$$(call layout_stage,$(1),place,3_place,2_gplace)
 
 $(LAYOUT_DIR)/$(1)/4_cts.odb: $(LAYOUT_DIR)/$(1)/3_place.odb flow/common/cts.tcl flow/common/clock_taps.tcl \
-  flow/common/clock_report.tcl $(LAYOUT_CTS_HOOK)
+  flow/common/clock_report.tcl $(LAYOUT_CTS_HOOK) $(LAYOUT_EFFORT_HOOKS)
 	$$(call layout_stage,$(1),cts,4_cts,3_place)
 
 $(LAYOUT_DIR)/$(1)/5_groute.odb: $(LAYOUT_DIR)/$(1)/4_cts.odb flow/common/route.tcl

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/clock_taps.tcl
 
+source_hooks EFFORT_HOOKS
 read_physical
 read_corner_libraries {slow fast}
 read_db $out/3_place.odb

@@ -8,6 +8,15 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set_thread_count $::env(THREADS)
 source $flow_dir/$level/settings.tcl
 
+# Source the tools' own settings of a stage, where the make file names them
+proc source_hooks {name} {
+  if {[info exists ::env($name)]} {
+    foreach hook [split [string trim $::env($name)]] {
+      uplevel #0 [list source $hook]
+    }
+  }
+}
+
 # Read the technology, cells and macros
 proc read_physical {} {
   global platform BLOCK_LEFS

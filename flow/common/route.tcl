@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/common/checks.tcl
 
+source_hooks EFFORT_HOOKS
 read_physical
 read_corner_libraries {slow fast}
 read_db $out/$::env(FROM).odb

@@ -131,6 +131,28 @@ proc drive_port {port_net source_net} {
   error "scan stitch: nothing drives [$port_net getName]"
 }
 
+proc port_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {point inst} {
+  lassign $point x y
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+}
+
+# Run each chain in the direction that keeps its wires to the ports shorter
+dict for {index members} $chains {
+  set chain_start [port_center "scan_in\[$index\]"]
+  set chain_end [port_center "scan_out\[$index\]"]
+  set first [lindex $members 0]
+  set last [lindex $members end]
+  if {[distance $chain_start $last] + [distance $chain_end $first] < [distance $chain_start $first] + [distance $chain_end $last]} {
+    dict set chains $index [lreverse $members]
+  }
+}
+
 # Link every chain from its scan_in port to its scan_out port
 dict for {index members} $chains {
   set in_port [$block findBTerm "scan_in\[$index\]"]
