@@ -129,7 +129,8 @@ proc report_stage_timing {stage} {
 }
 
 # Route in detail, then route the nets at the router's last violations
-# again from scratch, up to three times
+# again from scratch, up to three times, each time with another seed so
+# that a net does not take the same way again
 proc route_in_detail {report} {
   global MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   detailed_route -output_drc $report -bottom_routing_layer $MIN_ROUTING_LAYER \
@@ -148,7 +149,7 @@ proc route_in_detail {report} {
     }
     puts "route: round $round routes $count nets again"
     detailed_route -output_drc $report -bottom_routing_layer $MIN_ROUTING_LAYER \
-      -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+      -top_routing_layer $MAX_ROUTING_LAYER -verbose 1 -or_seed $round
   }
   puts "route: [detailed_route_num_drvs] violations left by the router"
 }

@@ -26,11 +26,24 @@ place_fixed [lindex $counters 3] $column_b $bottom_row MX
 # that it shares with the group table, read data at the north end
 set member_x [expr {$group_east + $CONFIG_CHANNEL}]
 
-# The west column's pins lie on its east edge. Put that edge 16 nm past an
-# M5 track, as the east column's pins are from theirs, because the router
-# can reach these pins only through a via on such a track. The gap to the
-# member table must stay at least 36 nm, since both are obstructed on M1 to M3.
-set column_a [expr {[snap_up [expr {$member_x + 16.72 + 0.036 + 8.36 - 0.028}] 0.048] - 8.36 + 0.028}]
+# The west column's pins lie on its east edge. Each pin must take an M3
+# track where the east column's pins take one on its west edge, and no M5
+# track, because the router reaches no pin otherwise. The column keeps at
+# least 36 nm from the member table, since both are obstructed on M1 to M3.
+# Distances are in nm, to the first track inside the pins, which are 24 nm wide.
+proc track_inside {edge pitch offset side} {
+  if {$side eq "west"} {
+    return [expr {$offset + int(ceil(double($edge - $offset) / $pitch)) * $pitch - $edge}]
+  }
+  return [expr {$edge - $offset - int(floor(double($edge - $offset) / $pitch)) * $pitch}]
+}
+set east_edge [expr {round($column_b * 1000)}]
+set east_m3 [track_inside $east_edge 36 9 west]
+set edge [expr {round(($member_x + 16.72 + 8.36) * 1000) + 36}]
+while {[track_inside $edge 36 9 east] != $east_m3 || [track_inside $edge 48 12 east] < 24} {
+  incr edge
+}
+set column_a [expr {$edge / 1000.0 - 8.36}]
 place_fixed $member $member_x [macro_row_y [expr {$counter_top - 42.0}] MX down] MX
 place_fixed [lindex $counters 0] $column_a $top_row MY
 place_fixed [lindex $counters 1] $column_a $bottom_row R180

@@ -50,7 +50,7 @@ source [file join [file dirname [info script]] .. common boundary.tcl]
 set PLACE_DENSITY 0.60
 
 # Clock tree
-set MIN_CLOCK_LAYER M4
+set MIN_CLOCK_LAYER M3
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_R
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set MEMORY_CLOCK_LEAD 50
