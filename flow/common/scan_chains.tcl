@@ -73,7 +73,7 @@ foreach lef $BLOCK_LEFS {
   dict set records $master [read_chain_record $path]
 }
 
-set lines {}
+set records_by_chain {}
 set lengths {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
@@ -114,12 +114,17 @@ foreach bterm [$block getBTerms] {
     error "scan chains: chain $index ends at $end"
   }
   dict set lengths $index [llength $flops]
-  lappend lines "chain $index scan_in\[$index\] $end flops [llength $flops] parity $parity"
+  set lines [list "chain $index scan_in\[$index\] $end flops [llength $flops] parity $parity"]
   set position 0
   foreach flop $flops {
     lappend lines "  $position [join $flop { }]"
     incr position
   }
+  dict set records_by_chain $index $lines
+}
+set lines {}
+foreach index [lsort -integer [dict keys $records_by_chain]] {
+  set lines [concat $lines [dict get $records_by_chain $index]]
 }
 
 set file [open $out/scan_chains.txt w]
