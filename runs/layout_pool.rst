@@ -1,0 +1,77 @@
+Pool to routed GDS
+==================
+
+``make layout-pool`` took the pool (``asu_pool``) from its netlist to a
+routed, filled GDS with its LEF abstract and a Liberty view at each corner.
+
+A short between the bank rows
+-----------------------------
+
+The first detailed route left 6 violations, all at y = 84.5 um, where the
+lower bank of each column ended and the upper one began:
+
+::
+
+    violation type: Short
+        srcs: net:_04880_ net:VSS
+        bbox = (84.2880, 84.4800) - (84.3130, 84.5040) on Layer M4
+    route: round 3 routes 4 nets again
+    route: 6 violations left by the router
+
+The two rows of banks abutted, so the pins at the end of each lower bank lay
+a few tens of nm from the supply stripes at the end of the bank above, and
+the router found no clean way in. Routing the four nets again from scratch did not
+help, and the short then stopped the extraction of the ECO stage
+(``RCX-0577 1 faults of the layout``). The upper row now stands one halo
+(1 um) above the lower one, which the crossbar band gives up. The next route
+had no violation.
+
+Results
+-------
+
+Slow corner for setup, fast corner for hold, on extracted wires. The
+functional figures hold ``scan_en`` low, the layout figures leave it free.
+
+=================================== ============ ============
+Figure                              Rows abut    Halo between
+=================================== ============ ============
+Router violations after 6_route     6 (1 short)  0
+Setup WNS, functional (ps)          not reached  0
+Worst hold, fast, functional (ps)   not reached  15.5
+Setup WNS, layout constraints (ps)  not reached  0
+Worst hold, fast, layout (ps)       not reached  15.5
+Register skew, slow (ps)            not reached  14.8
+Utilization                         not reached  46.6%
+=================================== ============ ============
+
+The final pool, from ``make layout-pool`` at flow commit 56264eb:
+
+::
+
+    clock clk registers: 4111, slow 339.2 to 354.0 ps (mean 346.3, skew 14.8), fast 158.4 to 177.7 ps (mean 169.9, skew 19.3)
+    clock clk port registers: 1370, slow mean 346.1 ps, farthest 7.9 ps from it, fast mean 169.8 ps, farthest 11.4 ps from it
+    congestion: 300 gcell edges over their adjusted capacity after global routing
+    route: 0 violations left by the router
+    area: die 149.184 x 209.640 um (31275 um2), core 148.284 x 208.440 um (30908 um2)
+    area: cells 2962 um2, taps 202 um2, macros 11236 um2, utilization 46.6%
+
+The pool's own tree set the insertion delay that both partitions share
+(345 ps at the clock tree stage, before the constraints are read again), so
+its root takes no pad buffer. The banks are clocked 49 to 54 ps before the
+registers' mean at the slow corner and 25 to 29 ps at the fast corner. Global routing overflowed no edge. The
+300 edges over their adjusted capacity, all in the crossbar band and all
+with free tracks, confirm that the band is set by its wires. The stages took
+121 s on 8 threads, with the GDS and the three views about 25 s more.
+
+Scan chains
+-----------
+
+Four chains of 1,028, 1,028, 1,028 and 1,027 flops, recorded in
+``build/layout/pool/scan_chains.txt``.
+
+Not checked
+-----------
+
+No sign-off run, flat timing or scan shift simulation has been made on this
+layout. The bank views are typical only, so every path into or out of a bank
+is an estimate.

@@ -1,0 +1,108 @@
+Top to routed GDS
+=================
+
+``make layout-top`` took the top (``asu``) from its netlist to a routed,
+filled GDS with the partitions' GDS merged in. It places the four lanes and
+the pool from their routed views (LEF abstract and Liberty at each corner).
+
+Balancing the partitions against the top's registers
+----------------------------------------------------
+
+The partitions build their trees to one insertion delay, so the top must
+clock its own registers that much later than the partitions' clock pins.
+Built in one go, with the partition pins as sinks, the tree builder balanced
+each pin by its view's clock tree paths, and spent the 400 ps of delay that
+the top's registers need in its branches. On the lane netlist with
+``MAX_GROUP`` at 64 that put the partitions' registers between 8 ps before
+and 34 ps after the top's registers (mean against mean), and on the netlist
+with ``MAX_GROUP`` at 80 between 51 and 24 ps before them, with 112 ps of
+skew among the top's own registers.
+
+A second try rebuilt the tree with a latency set on each partition pin,
+until the offsets were within 10 ps. The rounds swung from +39 to -44 ps
+before they met, and the repairs then saw hold misses of 102 ps at the
+input ports, because the pad buffers, all put at the port, moved when they
+were legalized and the register clock moved with them. That try was dropped.
+
+The tree is now built on the top's registers alone. The partitions' clock
+pins hang on a trunk of their own from the clock port, which the tree
+builder balances, and buffers in front of the earlier pins even the
+partitions out. Buffers in front of the registers' tree then delay it until
+the registers' mean meets the partitions'. Every pad buffer is legalized
+before it is measured, and the last one is sized to come nearest.
+
+========================================= =========== =========== ===========
+Figure, slow corner, routed               One tree    One tree    Trunk and
+                                          (64)        (80)        pads (80)
+========================================= =========== =========== ===========
+Partitions against the top's mean (ps)    -8 to +34   -51 to -24  -18 to -8
+Top register skew (ps)                    39          112         38
+Port registers, farthest from mean (ps)   22          57          20
+========================================= =========== =========== ===========
+
+At the fast corner the partitions are within 1 ps of the top's registers.
+Because the partitions' latency (346 to 372 ps) is carried by the top's
+registers, those are clocked 628 ps after the port at the slow corner.
+
+Results
+-------
+
+Slow corner for setup, fast corner for hold, on extracted wires, with the
+partitions by their routed views. The functional figures hold ``scan_en``
+and ``test_mode`` low, the layout figures leave them free.
+
+::
+
+    timing slow: setup wns -29.8 tns -261.1, hold worst 22.6 tns 0.0 (ps)
+    timing fast: setup wns 0.0 tns 0.0, hold worst 11.7 tns 0.0 (ps)
+    timing slow, test inputs low: setup wns 0.0 tns 0.0, hold worst 22.6 (ps)
+    timing fast, test inputs low: setup wns 0.0 tns 0.0, hold worst 11.7 (ps)
+    clock clk registers: 1683, slow 609.3 to 647.5 ps (mean 627.9, skew 38.3), fast 288.3 to 327.2 ps (mean 301.2, skew 38.8)
+    clock hclk registers: 93, slow 112.5 to 116.3 ps (mean 114.6, skew 3.8), fast 47.1 to 53.5 ps (mean 51.1, skew 6.4)
+    clock partition u_pool/clk: pin 263.8 + own 346.3 = 610.1 ps at slow (-17.8 from the top's mean), 300.2 ps at fast (-0.9)
+    route: 0 violations left by the router
+    area: die 350.946 x 233.604 um (81982 um2), core 350.082 x 232.740 um (81478 um2)
+    area: cells 2058 um2, taps 161 um2, macros 64033 um2, utilization 81.3%
+
+=================================== ======
+Figure                              Final
+=================================== ======
+Setup WNS, functional (ps)          0
+Setup TNS, functional (ps)          0
+Worst hold, fast, functional (ps)   11.7
+Setup WNS, layout constraints (ps)  -29.8
+Worst hold, fast, layout (ps)       11.7
+Global routing overflow             0
+Router violations                   0
+Utilization (partitions as macros)  81.3%
+=================================== ======
+
+The layout constraints miss by 29.8 ps into the fabric domain, on the
+``set_max_delay`` of 889 ps that bounds ``scan_en`` and ``test_mode`` there
+(``u_ahb.ahb_hreadyout``). Both are constant in the sign-off modes. The
+stages took 77 s on 8 threads, with the GDS merge about 20 s more.
+
+After the tree, and again after global routing, the top's repairs read hold
+misses of up to 99 ps at the match inputs, which the routed ECO stage
+settles. The clock arrivals that the stage reads in the same session as the
+tree and its pads run about 60 ps later than a fresh session reads from the
+saved database, and the ports' reference register is chosen before that.
+This is not yet understood, and the hold buffers it costs have not been
+counted.
+
+Scan chains
+-----------
+
+The top's own chains hold 559, 559 and 559 core-domain flops and 87
+fabric-domain flops (chain 3). The plan asks the four chains of a level to
+differ by one flop at most, which chain 3 cannot do while it holds the
+fabric domain alone. Chains 4 to 23 run through the partitions, and the
+record in ``build/layout/top/scan_chains.txt`` lists their flops under the
+partition's instance name.
+
+Not checked
+-----------
+
+No sign-off run, flat timing or scan shift simulation has been made on this
+layout. The partitions are timed by their views, so paths inside them are
+left out, and every memory path rests on typical-only views.

@@ -1,0 +1,36 @@
+Runs
+====
+
+Each layout run that decided something, oldest first. Setup is the worst
+slack at the slow corner and hold the worst at the fast corner, both in
+ps on extracted wires with ``scan_en`` and ``test_mode`` held low, as the
+sign-off modes hold them. Overflow is global routing's, and DRC the
+violations that the router left. Area is the routed utilization (cells,
+taps and macros over the core). The commit is the flow's, and the RTL is
+that of its day. The records give the causes and fixes.
+
+===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
+Level Run                       Stage      WNS    TNS    Hold  Overflow DRC   Area   Commit   Record
+===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
+Lane  First route               6_route                        0        961          dcfd330  ``layout_lane.rst``
+Lane  Column on M5 tracks       6_route                        0        6            dcfd330  ``layout_lane.rst``
+Lane  MAX_GROUP 64              GDS        0      0      11.8  0        0     53.1%  dcfd330  ``layout_lane.rst``
+Pool  Bank rows abut            7_eco                          0        6            dcfd330  ``layout_pool.rst``
+Pool  Halo between rows         GDS        0      0      15.9  0        0     46.6%  728127a  ``layout_pool.rst``
+Top   One tree, lane 64         GDS        0      0      12.1  0        0     80.8%  728127a  ``layout_top.rst``
+Top   Latency on partition pins GDS        0      0      13.2  0        0     81.3%  none     ``layout_top.rst``
+Top   One tree, lane 80         GDS        0      0      12.4  0        0     81.5%  c24c084  ``layout_top.rst``
+Lane  MAX_GROUP 80              GDS        -29.1  -69.4  15.2  0        0     53.9%  3f5376d  ``layout_lane.rst``
+Top   Trunk and pads            GDS        0      0      12.3  0        0     81.2%  3f5376d  ``layout_top.rst``
+Lane  High effort               GDS        0      0      14.5  0        0     53.9%  de1eb83  ``layout_lane.rst``
+Lane  Clock on M3 to M5         GDS        0      0      12.0  0        3            none     ``layout_lane.rst``
+Lane  Column on M3 tracks       GDS        0      0      11.8  0        0     53.6%  56264eb  ``layout_lane.rst``
+Pool  Final                     GDS        0      0      15.5  0        0     46.6%  56264eb  ``layout_pool.rst``
+Top   Final                     GDS        0      0      11.7  0        0     81.3%  56264eb  ``layout_top.rst``
+===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
+
+The lane's ``MAX_GROUP`` went from 64 to 80 (RTL commit 5dd6988) between
+the runs at c24c084 and 3f5376d. Each run was made on the working tree that
+its commit then recorded. The two runs marked none tried changes that were
+not kept.
+The top's utilization counts the partitions as macros.
