@@ -64,6 +64,18 @@ Router violations                   0           0           0           0
 Utilization                         53.1%       53.9%       53.9%       53.6%
 =================================== =========== =========== =========== ===========
 
+At each corner, final layout:
+
+=============================== ============ ============ ============ ============
+Constraints                     Setup WNS    Setup TNS    Worst hold   Worst hold
+                                slow (ps)    slow (ps)    slow (ps)    fast (ps)
+=============================== ============ ============ ============ ============
+Functional (test inputs low)    0            0            27.5         11.8
+Layout (test inputs free)       -13.6        -585.7       9.9          6.7
+=============================== ============ ============ ============ ============
+
+Setup at the fast corner is met (WNS and TNS 0).
+
 The final lane, from ``make layout-lane``:
 
 ::

@@ -44,6 +44,18 @@ Register skew, slow (ps)            not reached  14.8
 Utilization                         not reached  46.6%
 =================================== ============ ============
 
+At each corner, final layout:
+
+=============================== ============ ============ ============ ============
+Constraints                     Setup WNS    Setup TNS    Worst hold   Worst hold
+                                slow (ps)    slow (ps)    slow (ps)    fast (ps)
+=============================== ============ ============ ============ ============
+Functional (test inputs low)    0            0            39.3         15.5
+Layout (test inputs free)       0            0            39.3         15.5
+=============================== ============ ============ ============ ============
+
+Setup at the fast corner is met (WNS and TNS 0).
+
 The final pool, from ``make layout-pool`` at flow commit 56264eb:
 
 ::

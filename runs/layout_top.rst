@@ -64,6 +64,18 @@ and ``test_mode`` low, the layout figures leave them free.
     area: die 350.946 x 233.604 um (81982 um2), core 350.082 x 232.740 um (81478 um2)
     area: cells 2058 um2, taps 161 um2, macros 64033 um2, utilization 81.3%
 
+At each corner, final layout:
+
+=============================== ============ ============ ============ ============
+Constraints                     Setup WNS    Setup TNS    Worst hold   Worst hold
+                                slow (ps)    slow (ps)    slow (ps)    fast (ps)
+=============================== ============ ============ ============ ============
+Functional (test inputs low)    0            0            22.6         11.7
+Layout (test inputs free)       -29.8        -261.1       22.6         11.7
+=============================== ============ ============ ============ ============
+
+Setup at the fast corner is met (WNS and TNS 0).
+
 =================================== ======
 Figure                              Final
 =================================== ======
