@@ -95,3 +95,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings between the fabric and core domains (ASU plan, Configuration path)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_cfg.ack", "u_cfg.ready"]
+reason = "four-phase handshake levels, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_reset.held"]
+reason = "the synchronized fabric reset, carried into the core domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_fabric_reset.held", "u_fabric_reset.meta"]
+reason = "fabric reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata"]
+to = ["u_cfg.access_write", "u_cfg.access_addr", "u_cfg.access_wdata"]
+reason = "held stable while the request is high, and copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.ack_error", "u_cfg.ack_rdata"]
+to = ["u_ahb.answer_error", "u_ahb.ahb_hrdata"]
+reason = "held stable while the acknowledge is high, and copied on the synchronized acknowledge"
