@@ -132,3 +132,14 @@ scheme = "qualified"
 from = ["u_cfg.ack_error", "u_cfg.ack_rdata"]
 to = ["u_ahb.answer_error", "u_ahb.ahb_hrdata"]
 reason = "held stable while the acknowledge is high, and copied on the synchronized acknowledge"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "ahb_htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which are both answered with a zero-wait OKAY"
+
+# Partition power for the top's drop: each partition's total from its own sign-off run
+# (lane 50.6 mW and pool 60.4 mW on the workload, memories and logic together)
+[power]
+macro_mw = { asu_lane = 50.6, asu_pool = 60.4 }
