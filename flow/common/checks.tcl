@@ -100,3 +100,49 @@ proc check_supplies {{scope grid}} {
   }
   puts "supplies: every supply pin is on the grid"
 }
+
+# Ports of the level that switch: signal ports but the clocks' sources and
+# those that a tie cell drives
+proc switching_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# Stop on a switching port whose net meets anything but buffers
+proc check_port_buffers {} {
+  set bare {}
+  set ports [switching_ports]
+  foreach bterm $ports {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "ports: [llength $bare] ports meet logic with no buffer between, such as [join [lrange $bare 0 4] {, }]"
+  }
+  puts "ports: each of [llength $ports] switching ports meets buffers only"
+}

@@ -275,3 +275,51 @@ proc partition_lead {iterms} {
   }
   return [expr {$sum / [llength $iterms] - [mean_register_arrival]}]
 }
+
+# Move a register that its leaf buffer reaches from far off to the nearest
+# leaf buffer of the same clock. The tree builder puts a lone register in a
+# cluster across a memory now and then, and the router then takes its leaf
+# wire around the memory, which breaks the clock pin's slew limit.
+proc rehome_far_registers {clock reach} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match "clkbuf_leaf_*_$clock" [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set moved 0
+  foreach inst $leaves {
+    set driver [pin_center [$inst findITerm Y]]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+          || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [pin_center $iterm] x y
+      set distance [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]
+      if {$distance <= [ord::microns_to_dbu $reach]} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other $leaves {
+        lassign [pin_center [$other findITerm Y]] other_x other_y
+        set trial [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$trial < $best_distance} {
+          set best $other
+          set best_distance $trial
+        }
+      }
+      if {$best ne "" && $best_distance <= [ord::microns_to_dbu $reach]} {
+        puts [format "clock: %s moves from %s (%.1f um) to %s (%.1f um)" [iterm_name $iterm] [$inst getName] \
+          [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        incr moved
+      }
+    }
+  }
+  puts "clock: $moved registers moved to a nearer leaf buffer"
+  estimate_parasitics -placement
+}

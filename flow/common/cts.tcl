@@ -17,7 +17,15 @@ check_macros
 # Build the tree on the registers, clock gates and memories, with the
 # memories early
 set partition_clocks [detach_partition_clocks]
+
+# Hold the slew at register clock pins to sign-off's limit at the typical
+# corner, in ps. The tree is timed at the slow corner, where slews run higher,
+# so the limit keeps a margin.
+set CLOCK_PIN_SLEW 60
 build_clock_tree $::env(CTS_HOOK) $MEMORY_CLOCK_LEAD
+
+# Hang registers more than 25 um from their leaf buffer on a nearer one
+rehome_far_registers clk 25
 check_memory_lead $MEMORY_CLOCK_LEAD 15
 
 # Feed the partitions from a trunk of their own, level with the registers
@@ -44,6 +52,7 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement
+check_port_buffers
 global_connect
 check_supplies
 save_stage 4_cts

@@ -40,6 +40,7 @@ if {$::env(STAGE) eq "7_eco"} {
   global_route -end_incremental
   puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"
   route_in_detail $reports/7_eco_drc.rpt
+  check_port_buffers
   save_stage 7_eco
   read_extracted 7_eco
   report_stage_timing 7_eco
@@ -54,6 +55,7 @@ foreach vt {R L SL} {
 filler_placement $fill_cells
 global_connect
 check_placement
+check_port_buffers
 check_supplies
 save_stage 8_final
 

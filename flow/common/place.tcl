@@ -45,6 +45,15 @@ if {[llength $tree_nets] > 0} {
   set_dont_touch $tree_nets
 }
 
+# Buffer every port that switches, and hold each port's own net as it is
+# from here to the end. The repairs would otherwise remove a port's buffer or
+# hang logic on the port beside it.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach bterm [switching_ports] {
+  [$bterm getNet] setDoNotTouch 1
+}
+check_port_buffers
+
 # Repair slew, load, fanout and setup, then legalize
 estimate_parasitics -placement
 repair_design
@@ -54,6 +63,7 @@ if {[llength $tree_nets] > 0} {
   unset_dont_touch $tree_nets
 }
 check_placement
+check_port_buffers
 global_connect
 check_supplies
 save_stage 3_place

@@ -38,6 +38,7 @@ if {$::env(STAGE) eq "5_groute"} {
   }
   puts "congestion: $overflows gcell edges over their adjusted capacity after global routing"
   check_placement
+  check_port_buffers
   global_connect
   check_supplies
   save_stage 5_groute

@@ -55,10 +55,13 @@ set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_R
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set MEMORY_CLOCK_LEAD 50
 set CLOCK_PAD_BUFFER BUFx2_ASAP7_75t_R
+# Only the root's nets take the clock's wider rule. With it on the lower
+# levels too, the router took some of them 150 um round the south pins.
+set CLOCK_NDR root_only
 
-# Repair margins. Hold keeps 10 ps in hand, because flat timing reads hold
-# inside a block 4 to 6 ps worse than the block's own run.
-set SETUP_MARGIN 0
+# Repair margins. Both keep 10 ps in hand, because sign-off's flat timing
+# reads the lane 4 to 6 ps worse than its own run, on setup as on hold.
+set SETUP_MARGIN 10
 set HOLD_MARGIN 10
 
 # Routing
