@@ -1,4 +1,7 @@
 # Clock tree build
 
-# Build the latency set on each memory clock pin into the tree as skew
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -latency_as_skew
+# Build the latency set on each memory clock pin into the tree as skew, and
+# take the level's rule for wide clock nets where it sets one
+set rule [expr {[info exists CLOCK_NDR] ? [list -apply_ndr $CLOCK_NDR] : {}}]
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -latency_as_skew \
+  -max_sink_slew $CLOCK_PIN_SLEW {*}$rule
