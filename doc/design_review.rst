@@ -167,14 +167,15 @@ passes is recorded with the runs, not here.
        staging interleaved), ``test=counters`` (snapshots interleaved)
    * - F3
      - The top's static IR-drop analysis had no figure for the partitions'
-       current. The sign-off command takes each hardened block's power from
-       that block's own run, SRAMs and logic included, so M7 straps sized
-       for the top's own cells would fail.
+       current. The first whole sign-off run of the top noted that the
+       partitions' power was only what their Liberty views state, so the
+       top's M7 straps were judged with the top's own cells alone.
      - Serious
-     - The top's M7 straps are sized for four lanes, the pool and the top's
-       logic, each partition at its own run's power.
-     - IR-drop check of the top's sign-off run (planned, the top is not laid
-       out yet)
+     - The top's sign-off configuration gives each partition's power from
+       its own sign-off run (lane 50.6 mW, pool 60.4 mW, memories and logic
+       together), and the top's M7 straps are judged with that load.
+     - IR-drop check of the top's sign-off run, with the figures given in
+       the top's configuration
    * - F4
      - Write W1 waits behind back-to-back lookups, and a short core reset
        ends it with ERROR. The fabric's request is still high when the core
