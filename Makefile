@@ -32,8 +32,8 @@ SIGNOFF_EARLY_asu_lane := $(BUILD)/layout/lane/3_place.def
 SIGNOFF_EARLY_asu_pool := $(BUILD)/synth/asu_pool/asu_pool.v
 SIGNOFF_EARLY_asu := $(BUILD)/synth/asu/asu.v
 
-# Lock, design description, bench and mutants; coverage joins at RTL freeze
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+# Lock, design description, bench, coverage and mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci-early ci-function $(addprefix early-,$(LEVELS)) $(addprefix function-,$(LEVELS))
 ci-early: $(addprefix early-,$(LEVELS))
