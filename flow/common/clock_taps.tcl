@@ -277,19 +277,29 @@ proc partition_lead {iterms} {
 }
 
 # Move a register that its leaf buffer reaches from far off to the nearest
-# leaf buffer of the same clock. The tree builder puts a lone register in a
-# cluster across a memory now and then, and the router then takes its leaf
-# wire around the memory, which breaks the clock pin's slew limit.
+# leaf buffer of the same clock that is clocked within 5 ps of its own and
+# drives no memory. The tree builder puts a lone register in a cluster
+# across a memory now and then, and the router then takes its leaf wire
+# round the memory, which breaks the clock pin's slew limit.
 proc rehome_far_registers {clock reach} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {[string match "clkbuf_leaf_*_$clock" [$inst getName]]} {
-      lappend leaves $inst
+    if {![string match "clkbuf_leaf_*_$clock" [$inst getName]]} {
+      continue
+    }
+    set memory 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set memory 1
+      }
+    }
+    if {!$memory} {
+      dict set leaves $inst [pin_arrival "[$inst getName]/Y"]
     }
   }
   set moved 0
-  foreach inst $leaves {
+  dict for {inst arrival} $leaves {
     set driver [pin_center [$inst findITerm Y]]
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
@@ -303,7 +313,10 @@ proc rehome_far_registers {clock reach} {
       }
       set best ""
       set best_distance $distance
-      foreach other $leaves {
+      dict for {other other_arrival} $leaves {
+        if {abs($other_arrival - $arrival) > 5.0} {
+          continue
+        }
         lassign [pin_center [$other findITerm Y]] other_x other_y
         set trial [expr {abs($x - $other_x) + abs($y - $other_y)}]
         if {$trial < $best_distance} {

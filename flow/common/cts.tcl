@@ -44,6 +44,12 @@ hold_clock_tree
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
+
+# Take the extraction rules again for the estimates. The platform's wire
+# values, which the constraints' reading sets, replace them, and put the
+# clock wires at 51 ohm/um: the repairs below then read the registers' clock
+# up to 70 ps later than the saved tree gives it, and padded hold for that.
+set_extraction_rules_file $platform/rcx_patterns.rules
 estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at both, with a margin for flat timing
