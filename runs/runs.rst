@@ -27,10 +27,17 @@ Lane  Clock on M3 to M5         GDS        0      0      12.0  0        3       
 Lane  Column on M3 tracks       GDS        0      0      11.8  0        0     53.6%  56264eb  ``layout_lane.rst``
 Pool  Final                     GDS        0      0      15.5  0        0     46.6%  56264eb  ``layout_pool.rst``
 Top   Final                     GDS        0      0      11.7  0        0     81.3%  56264eb  ``layout_top.rst``
+Lane  Port buffers              GDS        0      0      9.6   0        0     53.5%  none     ``layout_signoff_ports.rst``
+Lane  Far register moved        GDS        0      0      11.4  0        0     53.4%  none     ``layout_signoff_ports.rst``
+Lane  Wide rule on root only    GDS        0      0      12.0  0        0     53.7%  e3060f6  ``layout_signoff_ports.rst``
+Pool  Any leaf for a register   GDS        0      0      16.1  0        0     46.8%  e3060f6  ``layout_signoff_ports.rst``
+Lane  Rules after the tree      GDS        0      0      11.9  0        0     53.4%  9d280a6  ``layout_signoff_ports.rst``
+Pool  Rules after the tree      GDS        0      0      14.1  0        0     46.9%  9d280a6  ``layout_signoff_ports.rst``
+Top   Rules after the tree      GDS        0      0      13.1  0        0     81.0%  9d280a6  ``layout_signoff_ports.rst``
 ===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
 
 The lane's ``MAX_GROUP`` went from 64 to 80 (RTL commit 5dd6988) between
 the runs at c24c084 and 3f5376d. Each run was made on the working tree that
-its commit then recorded. The two runs marked none tried changes that were
-not kept.
+its commit then recorded. The runs marked none were made on working trees
+that no commit recorded as they stood.
 The top's utilization counts the partitions as macros.
