@@ -327,8 +327,11 @@ Core reset
    the two-cycle ERROR at once, with no wait state before it. A transfer in
    progress when the core reset arrives ends with ERROR, except that one
    whose answer is already crossing into the fabric domain may still end
-   with OKAY within four ``hclk`` cycles of the fall, and was then carried
-   out. Whether a transfer that ends with ERROR was carried out is not
+   with OKAY within five ``hclk`` cycles of the fall, and was then carried
+   out. The bound follows from the crossing: the ready level falls at the
+   first ``clk`` edge of the reset, takes up to three ``hclk`` edges to
+   pass its synchronizer, and an answer seen just before that ends the
+   transfer within two more cycles. Whether a transfer that ends with ERROR was carried out is not
    defined, because the reset is asynchronous to the fabric. After the
    release the core domain accepts no access until it has seen the fabric's
    request low and has signalled that it is ready, so an abandoned request
