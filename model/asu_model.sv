@@ -43,7 +43,6 @@ package asu_model_pkg;
   // Expected response of one NONSEQ transfer
   typedef struct packed {
     logic        error;
-    logic        error_known;
     logic        rdata_known;
     logic [31:0] rdata;
     logic        timeout;
@@ -121,8 +120,7 @@ package asu_model_pkg;
   class entry_staging;
     int           index;
     logic [127:0] data;
-    logic [3:0]   mask_sure;
-    logic [3:0]   mask_maybe;
+    logic [3:0]   mask;
 
     function new();
       clear();
@@ -131,45 +129,34 @@ package asu_model_pkg;
     function void clear();
       index = -1;
       data = '0;
-      mask_sure = '0;
-      mask_maybe = '0;
+      mask = '0;
     endfunction
 
     function void stage(int entry_index, int word, logic [31:0] value);
-      if (mask_maybe == 0 || entry_index != index) begin
+      if (mask == 0 || entry_index != index) begin
         index = entry_index;
-        mask_sure = '0;
-        mask_maybe = '0;
+        mask = '0;
       end
       data[32*word +: 32] = value;
-      mask_sure[word] = 1'b1;
-      mask_maybe[word] = 1'b1;
+      mask[word] = 1'b1;
     endfunction
 
-    // Word 3; returns the entry to write when the commit succeeds
+    // Word 3; returns the entry to write when the commit succeeds. Every commit clears
+    // the mask, also one that times out.
     function void commit(int entry_index, logic [31:0] value, bit blocked,
                          output response_t response, output bit write, output logic [127:0] entry);
-      bit full_sure;
-      bit full_maybe;
-      full_sure = (entry_index == index) && ((mask_sure | 4'b1000) == 4'b1111);
-      full_maybe = (entry_index == index) && ((mask_maybe | 4'b1000) == 4'b1111);
-      response = '{error: 1'b1, error_known: 1'b1, rdata_known: 1'b0, rdata: '0, timeout: 1'b0};
+      bit full;
+      full = (entry_index == index) && ((mask | 4'b1000) == 4'b1111);
+      response = '{error: 1'b1, rdata_known: 1'b0, rdata: '0, timeout: 1'b0};
       write = 1'b0;
       entry = {value, data[95:0]};
       if (blocked) begin
-        // A timed-out commit may or may not clear the mask
-        response.timeout = full_sure;
-        mask_sure = '0;
-      end else if (full_sure) begin
+        response.timeout = full;
+      end else if (full) begin
         response.error = 1'b0;
         write = 1'b1;
-        clear();
-      end else if (!full_maybe) begin
-        clear();
-      end else begin
-        response.error_known = 1'b0;
-        clear();
       end
+      clear();
     endfunction
   endclass
 
@@ -177,8 +164,7 @@ package asu_model_pkg;
   class counter_staging;
     int          index;
     logic [31:0] high;
-    bit          valid_sure;
-    bit          valid_maybe;
+    bit          valid;
 
     function new();
       clear();
@@ -187,8 +173,7 @@ package asu_model_pkg;
     function void clear();
       index = -1;
       high = '0;
-      valid_sure = 1'b0;
-      valid_maybe = 1'b0;
+      valid = 1'b0;
     endfunction
   endclass
 
@@ -197,8 +182,7 @@ package asu_model_pkg;
     int          index;
     logic [31:0] high;
     bit          high_known;
-    bit          valid_sure;
-    bit          valid_maybe;
+    bit          valid;
 
     function new();
       clear();
@@ -208,8 +192,7 @@ package asu_model_pkg;
       index = -1;
       high = '0;
       high_known = 1'b0;
-      valid_sure = 1'b0;
-      valid_maybe = 1'b0;
+      valid = 1'b0;
     endfunction
   endclass
 
@@ -392,6 +375,12 @@ package asu_model_pkg;
       choices.delete(lane * MEMBERS + member);
       counter_table[lane][member] = value;
       counter_known[lane][member] = 1'b1;
+    endfunction
+
+    // A hit that may or may not have been counted leaves its counter open until it is read
+    function void forget_counter(int lane, int member);
+      choices.delete(lane * MEMBERS + member);
+      counter_known[lane][member] = 1'b0;
     endfunction
 
     function void set_member(int lane, int member, logic [31:0] value);
@@ -595,7 +584,7 @@ package asu_model_pkg;
       bit commit;
       logic [127:0] entry;
 
-      response = '{error: 1'b0, error_known: 1'b1, rdata_known: 1'b0, rdata: '0, timeout: 1'b0};
+      response = '{error: 1'b0, rdata_known: 1'b0, rdata: '0, timeout: 1'b0};
       if (size != 3'b010 || address[1:0] != 2'b00) begin
         response.error = 1'b1;
         return response;
@@ -629,10 +618,6 @@ package asu_model_pkg;
         end
 
         REGION_GROUP: begin
-          // A lane's group and counter staging may be one register, so a group write
-          // may drop a staged counter high word
-          if (write)
-            counter_write[lane].valid_sure = 1'b0;
           if (!write) begin
             if (blocked) begin
               response.error = 1'b1;
@@ -648,8 +633,6 @@ package asu_model_pkg;
             if (commit) begin
               group_table[lane][index] = entry;
               group_known[lane][index] = 1'b1;
-            end else if (!response.error_known) begin
-              group_known[lane][index] = 1'b0;
             end
           end
         end
@@ -670,8 +653,6 @@ package asu_model_pkg;
             if (commit) begin
               pool_table[index] = entry;
               pool_known[index] = 1'b1;
-            end else if (!response.error_known) begin
-              pool_known[index] = 1'b0;
             end
           end
         end
@@ -690,13 +671,10 @@ package asu_model_pkg;
         end
 
         REGION_COUNTER: begin
-          if (write)
-            group_staging[lane].mask_sure = '0;
           if (write && word == 1) begin
             counter_write[lane].index = index;
             counter_write[lane].high = wdata;
-            counter_write[lane].valid_sure = 1'b1;
-            counter_write[lane].valid_maybe = 1'b1;
+            counter_write[lane].valid = 1'b1;
           end else if (write) begin
             counter_low_write(lane, index, wdata, blocked, response);
           end else if (word == 1) begin
@@ -713,44 +691,35 @@ package asu_model_pkg;
       return response;
     endfunction
 
+    // The low word commits the staged high word; every commit clears the staging,
+    // also one that times out
     function void counter_low_write(int lane, int index, logic [31:0] wdata, bit blocked,
                                     inout response_t response);
       counter_staging staging;
-      bit sure;
-      bit maybe;
+      bit staged;
       staging = counter_write[lane];
-      sure = staging.valid_sure && staging.index == index;
-      maybe = staging.valid_maybe && staging.index == index;
+      staged = staging.valid && staging.index == index;
       response.error = 1'b1;
       if (blocked) begin
-        response.timeout = sure;
-        staging.valid_sure = 1'b0;
-      end else if (sure) begin
+        response.timeout = staged;
+      end else if (staged) begin
         response.error = 1'b0;
         set_counter(lane, index, {staging.high, wdata});
-        staging.clear();
-      end else if (!maybe) begin
-        staging.clear();
-      end else begin
-        response.error_known = 1'b0;
-        counter_known[lane][index] = 1'b0;
-        choices.delete(lane * MEMBERS + index);
-        staging.clear();
       end
+      staging.clear();
     endfunction
 
     function void counter_low_read(int lane, int index, bit blocked, inout response_t response);
       counter_snapshot held;
       held = snapshot[lane];
+      // A low-word read that times out changes nothing, so the earlier snapshot stays
       if (blocked) begin
         response.error = 1'b1;
         response.timeout = 1'b1;
-        held.valid_sure = 1'b0;
         return;
       end
       held.index = index;
-      held.valid_sure = 1'b1;
-      held.valid_maybe = 1'b1;
+      held.valid = 1'b1;
       held.high_known = counter_known[lane][index];
       held.high = counter_table[lane][index][63:32];
       response.rdata_known = counter_known[lane][index];
@@ -760,13 +729,11 @@ package asu_model_pkg;
     function void counter_high_read(int lane, int index, inout response_t response);
       counter_snapshot held;
       held = snapshot[lane];
-      if (held.valid_sure && held.index == index) begin
+      if (held.valid && held.index == index) begin
         response.rdata_known = held.high_known;
         response.rdata = held.high;
-      end else if (!(held.valid_maybe && held.index == index)) begin
-        response.error = 1'b1;
       end else begin
-        response.error_known = 1'b0;
+        response.error = 1'b1;
       end
     endfunction
   endclass

@@ -17,7 +17,7 @@ module asu_tb;
   localparam real TIMEOUT_MARGIN_NS   = 100.0;
   localparam real READY_BOUND_NS      = 100.0;
   localparam real TRANSFER_LIMIT_NS   = 3000.0;
-  localparam real ACK_CROSSING_HCLK   = 4.0;
+  localparam real ACK_CROSSING_HCLK   = 5.0;
 
   // Ports
   logic          clk = 1'b0;
@@ -84,6 +84,10 @@ module asu_tb;
   longint cycle = 0;
   longint output_check_from = 2;
   longint lookup_hold_until = 0;
+
+  // Lookups in the first cycles after a core reset, which may or may not be served
+  bit          release_probe = 1'b0;
+  logic [15:0] release_pointer [4] = '{default: 16'd0};
 
   // Clocks
   initial begin : core_clock
@@ -257,6 +261,12 @@ module asu_tb;
     data = {8{$urandom}};
     if (cycle < lookup_hold_until) begin
       valid = '0;
+      for (int lane = 0; lane < 4 && release_probe; lane++) begin
+        valid[lane] = 1'b1;
+        context_sequence[lane] = context_sequence[lane] + 18'd1;
+        data[64*lane +: 64] = make_match(release_pointer[lane], 14'($urandom), context_sequence[lane],
+                                         16'($urandom));
+      end
     end else if (script.size() > 0) begin
       {valid, data} = script.pop_front();
     end else begin
@@ -279,10 +289,20 @@ module asu_tb;
         bit usable;
         logic [63:0] match;
         match = data[64*lane +: 64];
-        result = model.present(lane, match, cycle, usable);
+        if (cycle < lookup_hold_until) begin
+          bit counted;
+          logic [8:0] member;
+          logic [35:0] bytes;
+          result = model.lookup(lane, match, counted, member, bytes, usable);
+          if (counted)
+            model.forget_counter(lane, member);
+          expected_output[(cycle + LATENCY) * 4 + lane] = '{kind: EXPECT_EXACT_OR_ZERO, first: result, second: '0};
+        end else begin
+          result = model.present(lane, match, cycle, usable);
+          expected_output[(cycle + LATENCY) * 4 + lane] = '{kind: EXPECT_EXACT, first: result, second: '0};
+        end
         if (!usable)
           fail($sformatf("bench: lane %0d lookup %h reads a table entry that was never written", lane, match));
-        expected_output[(cycle + LATENCY) * 4 + lane] = '{kind: EXPECT_EXACT, first: result, second: '0};
         presented_at[lane * 262144 + int'(match[47:30])] = cycle;
         lookups_presented++;
         if (!model.last_pointer_error) begin
@@ -388,8 +408,12 @@ module asu_tb;
     return item;
   endfunction
 
+  // Take the time into a variable first. Verilator truncates $realtime to whole ns when it
+  // is scaled inside the cast.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   // Run every queued transfer, pipelined as an AHB-Lite master does
@@ -563,7 +587,7 @@ module asu_tb;
       fail($sformatf("%s was cut by a fabric reset", what));
       return;
     end
-    if (expected.error_known && item.error !== expected.error)
+    if (item.error !== expected.error)
       fail($sformatf("%s answered %s, expected %s", what, item.error ? "ERROR" : "OKAY",
                      expected.error ? "ERROR" : "OKAY"));
     if (!item.write && item.error === 1'b0 && expected.rdata_known && item.rdata !== expected.rdata)
@@ -763,6 +787,17 @@ module asu_tb;
         continue;
       context_sequence[lane] = context_sequence[lane] + 18'd1;
       entry[64*lane +: 64] = make_match(pointer, 14'($urandom), context_sequence[lane], hash);
+    end
+    script.push_back(entry);
+  endfunction
+
+  // One scripted cycle with one lookup on every lane, each with its own length
+  function automatic void script_lengths(logic [15:0] pointer, logic [13:0] lengths[4]);
+    logic [259:0] entry;
+    entry = {4'b1111, {8{$urandom}}};
+    for (int lane = 0; lane < 4; lane++) begin
+      context_sequence[lane] = context_sequence[lane] + 18'd1;
+      entry[64*lane +: 64] = make_match(pointer, lengths[lane], context_sequence[lane], 16'($urandom));
     end
     script.push_back(entry);
   endfunction
@@ -1235,6 +1270,35 @@ module asu_tb;
     for (int lane = 0; lane < 4; lane++)
       check_counter(lane, 7);
 
+    // Every bit of the byte count is set but one odd bit, and the hit adds a single bit
+    // below it, so the carry must stop at the cleared bit. Stepping the added bit through
+    // all 15 addend bits reaches every node of the prefix adder that an addend can reach.
+    // Member 7's overhead of 127 allows the addend 2**14.
+    note("carries that start at every addend bit and stop at every odd bit of the counts");
+    for (int step = 0; step < 19; step++) begin
+      logic [63:0] value;
+      int stop;
+      int start;
+      int member;
+      value = '1;
+      start = 10;
+      if (step < 18) begin
+        stop = 2 * step + 1;
+        start = (step + 13) % 15;
+        if (start >= stop)
+          start = 0;
+        value[stop] = 1'b0;
+        value[36 + stop % 28] = 1'b0;
+      end
+      member = (start == 14) ? 7 : 5;
+      for (int lane = 0; lane < 4; lane++)
+        write_counter(lane, member, value);
+      script_lengths(16'(member), '{default: (start == 14) ? 14'(16384 - 127) : 14'(20 + (1 << start))});
+      wait (script.size() == 0);
+      for (int lane = 0; lane < 4; lane++)
+        check_counter(lane, member);
+    end
+
     note("byte addend clamped at zero");
     lengths = '{14'd0, 14'd50, 14'd127, 14'd128, 14'd129, 14'd16383, 14'd1, 14'd200};
     foreach (lengths[hit])
@@ -1265,6 +1329,29 @@ module asu_tb;
       cfg_check(counter_address(lane, 9, 1));
     end
 
+    note("counter staging and snapshots in back-to-back transfers");
+    for (int lane = 0; lane < 4; lane++) begin
+      transfer_t items[$];
+      items.push_back(make_transfer(counter_address(lane, 5, 1), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 5, 1), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 5, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 5, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 1), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 5, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 5, 0), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 1), 1'b1, $urandom, 3'b010, HTRANS_SEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 5, 1), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 1), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 0), 1'b0, '0, 3'b010, HTRANS_SEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 1), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 9, 1), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+      cfg_sequence(items);
+      check_counter(lane, 9);
+    end
+
     note("a snapshot holds while hits change the count");
     for (int lane = 0; lane < 4; lane++) begin
       write_counter(lane, 21, {28'h000_00FF, 36'hF_FFFF_FFF0});
@@ -1278,6 +1365,25 @@ module asu_tb;
       check_counter(lane, 21);
     end
 
+    // Member 9's counter is known on every lane, so its low-word read checks data
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("lane %0d: counter indexes that differ from the staged or read one in one bit", lane));
+      for (int position = 0; position < 9; position++) begin
+        int member;
+        member = $urandom_range(511);
+        cfg_write(counter_address(lane, member, 1), $urandom);
+        cfg_write(counter_address(lane, member ^ (1 << position), 0), $urandom);
+        cfg_check(counter_address(lane, 9, 0));
+        cfg_check(counter_address(lane, 9 ^ (1 << position), 1));
+      end
+    end
+
+    note("each lane keeps its own snapshot");
+    for (int lane = 0; lane < 4; lane++)
+      cfg_check(counter_address(lane, 9, 0));
+    for (int lane = 3; lane >= 0; lane--)
+      cfg_check(counter_address(lane, 9, 1));
+
     for (int lane = 0; lane < 4; lane++) begin
       note($sformatf("lane %0d: counter clear and counter read under same-member traffic", lane));
       clear_under_traffic(lane, 300);
@@ -1290,10 +1396,10 @@ module asu_tb;
   // ---------------------------------------------------------------------------
 
   task automatic ownership_round();
-    for (int member = 110; member <= 113; member++)
+    for (int member = 110; member <= 117; member++)
       script_lanes(4'b1111, 16'(member), 16'($urandom));
     script_idle(2);
-    for (int member = 113; member >= 110; member--)
+    for (int member = 117; member >= 110; member--)
       script_lanes(4'b1111, 16'(member), 16'($urandom));
     drain();
   endtask
@@ -1304,6 +1410,45 @@ module asu_tb;
     cfg_write(17'h18004, {24'd0, allotment});
     cfg_check(17'h18004);
     ownership_round();
+  endtask
+
+  // One lane owns every pair and reads its own pair on every cycle, which must leave the
+  // banks of the other three pairs free for accesses
+  task automatic pair_isolation(int lane);
+    logic [15:0] pointers[$];
+    note($sformatf("lane %0d owns every pair and reads pair %0d back to back", lane, lane));
+    cfg_write(17'h18004, {24'd0, {4{2'(lane)}}});
+    pointers = '{16'(110 + lane)};
+    traffic_pointers(lane, pointers);
+    traffic_set(lane, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    busy_ports = '0;
+    busy_ports[PORT_BANK + 2 * lane] = 1'b1;
+    busy_ports[PORT_BANK + 2 * lane + 1] = 1'b1;
+    busy_check = 1'b1;
+    for (int pair = 0; pair < 4; pair++) begin
+      if (pair == lane)
+        continue;
+      cfg_check(pool_address(pair * 512 + 511, pair));
+      write_pool(pair * 512 + 2 + pair % 2, random_128());
+    end
+    busy_check = 1'b0;
+    busy_ports = '0;
+    traffic_stop();
+    drain();
+    cfg_write(17'h18004, 32'hE4);
+  endtask
+
+  // A commit whose pool word differs from the staged one in a single bit must fail
+  task automatic pool_tags();
+    note("pool commits to words that differ from the staged one in one bit");
+    for (int position = 0; position < 11; position++) begin
+      int index;
+      index = $urandom_range(POOL_WORDS - 1);
+      for (int word = 0; word < 3; word++)
+        cfg_write(pool_address(index, word), $urandom);
+      cfg_write(pool_address(index ^ (1 << position), 3), $urandom);
+    end
   endtask
 
   task automatic test_pool();
@@ -1332,7 +1477,9 @@ module asu_tb;
         offset = $urandom_range(3);
         write_member(lane, 110 + pair, member_entry(action_pointer(pair, 0, offset), 3'($urandom_range(7 - offset)),
                                                     8'($urandom), 8'd0));
+        write_member(lane, 114 + pair, member_entry(action_pointer(pair, 511, pair), 3'(4 - pair), 8'($urandom), 8'd0));
         write_counter(lane, 110 + pair, '0);
+        write_counter(lane, 114 + pair, '0);
       end
       for (int member = 0; member < 104; member += 9)
         write_counter(lane, member, '0);
@@ -1375,10 +1522,15 @@ module asu_tb;
     set_allotment(8'h00);
     set_allotment(8'hFF);
     set_allotment(8'h81);
+    set_allotment(8'h55);
+    set_allotment(8'hAA);
     set_allotment(8'hE4);
     for (int lane = 0; lane < 4; lane++)
-      for (int member = 110; member <= 113; member++)
+      for (int member = 110; member <= 117; member++)
         check_counter(lane, member);
+
+    for (int lane = 0; lane < 4; lane++)
+      pair_isolation(lane);
 
     note("pool staging with two words interleaved");
     write_pool(5, random_128());
@@ -1408,6 +1560,8 @@ module asu_tb;
     read_pool(5);
     cfg_write(pool_address(5, 3), $urandom);
     read_pool(5);
+
+    pool_tags();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1437,13 +1591,18 @@ module asu_tb;
     cfg_check(member_address(lane, 0));
     cfg_write(counter_address(lane, 300, 1), $urandom);
     cfg_write(counter_address(lane, 300, 0), $urandom);
+    cfg_write(counter_address(lane, 301, 1), $urandom);
+    cfg_write(counter_address(lane, 300, 0), $urandom);
     cfg_check(counter_address(lane, 200, 1));
     cfg_check(counter_address(lane, 200, 0));
+    cfg_check(counter_address(lane, 200, 1));
     cfg_check(pool_address(lane * 512 + 1, 2));
     cfg_write(pool_address(lane * 512 + 8, 0), $urandom);
     cfg_write(pool_address(lane * 512 + 8, 1), $urandom);
     cfg_write(pool_address(lane * 512 + 8, 2), $urandom);
     cfg_write(pool_address(lane * 512 + 8, 3), $urandom);
+    cfg_write(pool_address(lane * 512 + 8, 3), $urandom);
+    cfg_write(group_address(lane, 1, 3), $urandom);
   endtask
 
   task automatic free_accesses(int lane);
@@ -1469,6 +1628,87 @@ module asu_tb;
     check_counter(lane, 300);
     write_pool(lane * 512 + 8, random_128());
     read_pool(lane * 512 + 8);
+    cfg_check(pool_address(lane * 512 + 1, 2));
+  endtask
+
+  // Every lane's group and counter staging and the pool staging hold their words
+  // through each other's writes and through other accesses
+  task automatic staging_interleave();
+    for (int word = 0; word < 3; word++)
+      for (int lane = 0; lane < 4; lane++)
+        cfg_write(group_address(lane, 9, word), $urandom);
+    for (int lane = 0; lane < 4; lane++)
+      cfg_write(counter_address(lane, 200, 1), $urandom);
+    cfg_write(pool_address(3, 0), $urandom);
+    cfg_write(pool_address(3, 1), $urandom);
+    cfg_check(counter_address(1, 300, 0));
+    cfg_check(lane_info_address(2));
+    cfg_write(member_address(3, 6), member_entry(action_pointer(3, 1, 1), 3'd2, 8'sd3, 8'($urandom)));
+    cfg_write(pool_address(3, 2), $urandom);
+    cfg_check(group_address(0, 5, 1));
+    cfg_check(counter_address(1, 300, 1));
+    cfg_check(17'h18004);
+    cfg_write(17'h18004, 32'hE4);
+    for (int word = 0; word < 4; word++)
+      cfg_check(pool_address(2, word));
+    cfg_write(counter_address(0, 200, 0), $urandom);
+    cfg_write(group_address(1, 9, 3), $urandom);
+    cfg_write(pool_address(3, 3), $urandom);
+    cfg_write(group_address(0, 9, 3), $urandom);
+    cfg_write(counter_address(1, 200, 0), $urandom);
+    cfg_write(counter_address(3, 200, 0), $urandom);
+    cfg_write(group_address(2, 9, 3), $urandom);
+    cfg_write(group_address(3, 9, 3), $urandom);
+    cfg_write(counter_address(2, 200, 0), $urandom);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_group(lane, 9);
+      check_counter(lane, 200);
+    end
+    read_pool(3);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_write(counter_address(lane, 201, 1), $urandom);
+      cfg_write(group_address(lane, 5, 1), $urandom);
+      cfg_write(group_address(lane, 5, 0), $urandom);
+      cfg_write(counter_address(lane, 300, 1), $urandom);
+      cfg_write(group_address(lane, 5, 2), $urandom);
+      cfg_write(counter_address(lane, 300, 0), $urandom);
+      cfg_write(group_address(lane, 5, 3), $urandom);
+      cfg_write(counter_address(lane, 201, 0), $urandom);
+      read_group(lane, 5);
+      check_counter(lane, 300);
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      transfer_t items[$];
+      items.push_back(make_transfer(group_address(lane, 9, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(group_address(lane, 9, 1), 1'b1, $urandom, 3'b010, HTRANS_SEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 200, 1), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(group_address(lane, 9, 2), 1'b1, $urandom, 3'b010, HTRANS_SEQ, 1'b1));
+      items.push_back(make_transfer(group_address(lane, 9, 3), 1'b1, $urandom, 3'b010, HTRANS_SEQ, 1'b1));
+      items.push_back(make_transfer(group_address(lane, 9, 3), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 200, 0), 1'b1, $urandom, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(group_address(lane, 9, 2), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 200, 0), 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1));
+      items.push_back(make_transfer(counter_address(lane, 200, 1), 1'b0, '0, 3'b010, HTRANS_SEQ, 1'b1));
+      cfg_sequence(items);
+    end
+  endtask
+
+  // A commit whose entry differs from the staged one in a single bit must fail
+  task automatic group_tags();
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("lane %0d: group commits to entries that differ from the staged one in one bit", lane));
+      write_group(lane, 255, random_128());
+      read_group(lane, 255);
+      for (int position = 0; position < 8; position++) begin
+        int group;
+        group = $urandom_range(255);
+        for (int word = 0; word < 3; word++)
+          cfg_write(group_address(lane, group, word), $urandom);
+        cfg_write(group_address(lane, group ^ (1 << position), 3), $urandom);
+      end
+    end
   endtask
 
   task automatic busy_round(logic [3:0] busy_lanes);
@@ -1496,13 +1736,17 @@ module asu_tb;
     busy_ports = '0;
     traffic_stop();
     drain();
-    note("entries after the refused accesses");
+    note("entries after the refused accesses, whose commits cleared their staging");
     for (int lane = 0; lane < 4; lane++) begin
       if (!busy_lanes[lane])
         continue;
+      cfg_write(group_address(lane, 1, 3), $urandom);
       read_group(lane, 1);
       cfg_check(member_address(lane, 100));
+      cfg_write(counter_address(lane, 300, 0), $urandom);
+      cfg_write(counter_address(lane, 301, 0), $urandom);
       check_counter(lane, 300);
+      cfg_write(pool_address(lane * 512 + 8, 3), $urandom);
       read_pool(lane * 512 + 8);
     end
   endtask
@@ -1556,6 +1800,13 @@ module asu_tb;
     cfg_bad_write(17'h1800C, 3'b010);
     cfg_bad_read(17'h1800C, 3'b010);
     cfg_bad_write(17'h1FFFC, 3'b010);
+    cfg_bad_write(17'h18010, 3'b010);
+    cfg_bad_read(17'h18104, 3'b010);
+    cfg_bad_write(17'h19004, 3'b010);
+    cfg_bad_write(17'h1A004, 3'b010);
+    cfg_bad_read(17'h1A004, 3'b010);
+    cfg_bad_write(17'h1C004, 3'b010);
+    cfg_bad_read(17'h1E000, 3'b010);
     cfg_check(17'h18004);
 
     note("sizes other than 32 bits and unaligned addresses");
@@ -1630,6 +1881,10 @@ module asu_tb;
       read_group(lane, 5);
     end
 
+    note("staging registers of every lane and of the pool interleaved");
+    staging_interleave();
+    group_tags();
+
     note("back-to-back group lookups on lanes 0 and 1");
     busy_round(4'b0011);
     note("back-to-back group lookups on lanes 2 and 3");
@@ -1660,17 +1915,24 @@ module asu_tb;
     traffic_stop();
     drain();
 
-    note("back-to-back pointer errors use no port");
-    pointers = '{16'h0200, 16'h8100, 16'h4005, 16'hC001};
-    for (int lane = 0; lane < 4; lane++) begin
-      traffic_pointers(lane, pointers);
-      traffic_set(lane, 1'b1, 1, 100);
+    // Group pointers with reserved bits on lanes 0 and 2 and member pointers with reserved
+    // bits on lanes 1 and 3, then the other way round
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] group_errors[$];
+      logic [15:0] member_errors[$];
+      note($sformatf("back-to-back pointer errors use no port, round %0d", round));
+      group_errors = '{16'h8100, 16'hC001, 16'hFF00, 16'h8805};
+      member_errors = '{16'h0200, 16'h4005, 16'h7E01, 16'h0601};
+      for (int lane = 0; lane < 4; lane++) begin
+        traffic_pointers(lane, (lane % 2 == round) ? group_errors : member_errors);
+        traffic_set(lane, 1'b1, 1, 100);
+      end
+      wait_cycles(LATENCY + 12);
+      for (int lane = 0; lane < 4; lane++)
+        idle_cycle_accesses(lane);
+      traffic_stop();
+      drain();
     end
-    wait_cycles(LATENCY + 12);
-    for (int lane = 0; lane < 4; lane++)
-      idle_cycle_accesses(lane);
-    traffic_stop();
-    drain();
 
     note("group lookups on every other cycle leave idle cycles");
     pointers = '{group_pointer(0)};
@@ -1762,11 +2024,12 @@ module asu_tb;
   // core reset only through the ready synchronizer, so an acknowledge that was already
   // crossing can still end the write with OKAY for ACK_CROSSING_HCLK cycles after the
   // fall, and such a write must have been carried out. Any later end is an ERROR, after
-  // which the write either happened or not.
+  // which the write either happened or not. The first six steps drop rst_n up to 7.8 ns
+  // before the write starts, so that the write begins before the fall has crossed.
   task automatic core_reset_sweep();
     int outcomes[4];
     outcomes = '{default: 0};
-    for (int step = 0; step < 24; step++) begin
+    for (int step = -6; step < 24; step++) begin
       transfer_t item;
       int member;
       logic [31:0] old_value;
@@ -1774,15 +2037,21 @@ module asu_tb;
       longint fall_ps;
       longint late_ps;
       realtime released;
-      member = 10 + step % 4;
+      member = 10 + (step + 8) % 4;
       old_value = model.member_table[2][member];
       new_value = $urandom;
       fall_ps = 0;
       fork
-        ahb_raw(member_address(2, member), 1'b1, new_value, item);
         begin
-          @(address_accepted);
-          #(0.35 + 1.3 * step);
+          if (step < 0)
+            #(-1.3 * step);
+          ahb_raw(member_address(2, member), 1'b1, new_value, item);
+        end
+        begin
+          if (step >= 0) begin
+            @(address_accepted);
+            #(0.35 + 1.3 * step);
+          end
           fall_ps = now_ps();
           core_reset_assert();
           #6.0;
@@ -1826,23 +2095,18 @@ module asu_tb;
     end
     write_pool(1030, random_128());
 
-    // Stage group words on lanes 0 and 2 and counter high words on lanes 1 and 3, because
-    // the group and counter staging of a lane may be one register
     note("staging, snapshots and an allotment before the reset");
     for (int lane = 0; lane < 4; lane++) begin
       cfg_check(counter_address(lane, 9, 0));
-      if (lane % 2 == 0) begin
-        cfg_write(group_address(lane, 7, 0), $urandom);
-        cfg_write(group_address(lane, 7, 1), $urandom);
-        cfg_write(group_address(lane, 7, 2), $urandom);
-      end else begin
-        cfg_write(counter_address(lane, 9, 1), $urandom);
-      end
+      cfg_write(group_address(lane, 7, 0), $urandom);
+      cfg_write(group_address(lane, 7, 1), $urandom);
+      cfg_write(group_address(lane, 7, 2), $urandom);
+      cfg_write(counter_address(lane, 9, 1), $urandom);
     end
+    cfg_write(17'h18004, 32'hE1);
     cfg_write(pool_address(1030, 0), $urandom);
     cfg_write(pool_address(1030, 1), $urandom);
     cfg_write(pool_address(1030, 2), $urandom);
-    cfg_write(17'h18004, 32'hE1);
 
     note("full rate on all lanes, a member write waiting behind lane 0");
     for (int lane = 0; lane < 4; lane++)
@@ -1869,14 +2133,22 @@ module asu_tb;
           $sformatf("ERROR during the core reset took %0.1f ns", transfer_ns(item)));
     wait_cycles(6);
 
-    note("rst_n rises; a write in the first hclk cycle after it");
+    // Lookups go on through the release. Those of the first seven cycles after it may be
+    // served or not, and every later one must be served.
+    note("rst_n rises under full-rate lookups; a write in the first hclk cycle after it");
+    for (int lane = 0; lane < 4; lane++)
+      release_pointer[lane] = 16'd13;
+    release_probe = 1'b1;
     @(posedge hclk);
     #0.3;
     core_reset_release();
-    traffic_stop();
     released = $realtime;
+    @(posedge hclk);
     ahb_raw(member_address(1, 31), 1'b1, $urandom, item);
     check(item.error === 1'b1, "a write in the first cycle after the core reset was answered OKAY");
+    wait_cycles(40);
+    traffic_stop();
+    release_probe = 1'b0;
     wait_until_ready(released);
     cfg_check(member_address(1, 31));
 
@@ -1884,14 +2156,13 @@ module asu_tb;
     cfg_check(17'h18004);
     for (int lane = 0; lane < 4; lane++) begin
       cfg_check(counter_address(lane, 9, 1));
-      if (lane % 2 == 0) begin
-        cfg_write(group_address(lane, 7, 3), $urandom);
-        read_group(lane, 7);
-      end else begin
-        cfg_write(counter_address(lane, 9, 0), $urandom);
-        check_counter(lane, 9);
-      end
+      cfg_write(group_address(lane, 7, 3), $urandom);
+      read_group(lane, 7);
+      cfg_write(counter_address(lane, 9, 0), $urandom);
+      check_counter(lane, 9);
     end
+    cfg_write(pool_address(1030, 0), $urandom);
+    cfg_write(pool_address(1030, 1), $urandom);
     cfg_write(pool_address(1030, 3), $urandom);
     read_pool(1030);
 
@@ -1912,6 +2183,18 @@ module asu_tb;
     for (int lane = 0; lane < 4; lane++)
       for (int member = 0; member < 4; member++)
         check_counter(lane, member);
+
+    note("a transfer in the hclk cycle in which rst_n rises");
+    core_reset_assert();
+    #10.0;
+    @(posedge hclk);
+    #0.3;
+    core_reset_release();
+    released = $realtime;
+    ahb_raw(member_address(1, 31), 1'b1, $urandom, item);
+    check(item.error === 1'b1, "a write in the cycle of the core reset's release was answered OKAY");
+    wait_until_ready(released);
+    cfg_check(member_address(1, 31));
 
     note("a short core reset while a write waits behind back-to-back lookups");
     for (int lane = 0; lane < 4; lane++)
@@ -1944,7 +2227,7 @@ module asu_tb;
       for (int member = 0; member < 4; member++)
         check_counter(lane, member);
 
-    note("a core reset at each phase of a write");
+    note("a core reset at each of 30 phases around a write");
     core_reset_sweep();
   endtask
 
@@ -2006,6 +2289,57 @@ module asu_tb;
                    outcomes[0], outcomes[1], outcomes[2]));
   endtask
 
+  // Stage an entry of lane 0, start its commit while lookups hold the port and reset the
+  // fabric under it. The core has taken the commit, so it ends with the timeout and clears
+  // the staging, and the same commit later fails.
+  task automatic staged_commit_cut(logic [16:0] commit_address);
+    transfer_t cut_item;
+    transfer_t served;
+    logic [31:0] value;
+    region_e region;
+    int lane;
+    int index;
+    int word;
+    logic [15:0] pointers[$];
+    model.decode(commit_address, region, lane, index, word);
+    traffic_set(0, 1'b0, 1, 100);
+    drain();
+    if (region == REGION_GROUP) begin
+      write_group(0, index, random_128());
+      for (int staged = 0; staged < 3; staged++)
+        cfg_write(group_address(0, index, staged), $urandom);
+    end else begin
+      write_counter(0, index, {$urandom, $urandom});
+      cfg_write(counter_address(0, index, 1), $urandom);
+    end
+    pointers = '{group_pointer(0)};
+    traffic_pointers(0, pointers);
+    traffic_set(0, 1'b1, 1, 100);
+    wait_cycles(LATENCY + 12);
+    fork
+      ahb_raw(commit_address, 1'b1, $urandom, cut_item);
+      begin
+        #60.3;
+        fabric_reset_pulse(10.0);
+      end
+    join
+    check(cut_item.abandoned == 1'b1, "bench: the commit was not cut by the fabric reset");
+    write_until_served(member_address(3, 12), ACCESS_TIMEOUT * clk_period_ns + 200.0, served, value);
+    member_one_of(3, 12, '{value});
+    traffic_set(0, 1'b0, 1, 100);
+    drain();
+    model.group_staging[0].clear();
+    model.counter_write[0].clear();
+    cfg_write(commit_address, $urandom);
+    if (region == REGION_GROUP)
+      read_group(0, index);
+    else
+      check_counter(0, index);
+    pointers = '{group_pointer(0), 16'd0, 16'd1, 16'd2, 16'd3};
+    traffic_pointers(0, pointers);
+    traffic_set(0, 1'b1, 1, 100);
+  endtask
+
   task automatic test_fabric_reset();
     transfer_t first_item;
     transfer_t cut_item;
@@ -2041,6 +2375,10 @@ module asu_tb;
     member_one_of(3, 12, '{value});
     cfg_check(member_address(3, 11));
 
+    note("commits waiting behind lane 0 when hresetn falls still clear their staging");
+    staged_commit_cut(group_address(0, 6, 3));
+    staged_commit_cut(counter_address(0, 41, 0));
+
     note("a fabric reset with no transfer, and a write in the first cycle after it");
     wait_cycles(20);
     fabric_reset_pulse(7.5);
@@ -2049,6 +2387,18 @@ module asu_tb;
     new_value = $urandom;
     ahb_raw(member_address(3, 11), 1'b1, new_value, first_item);
     note($sformatf("the first write after the fabric reset answered %s", first_item.error ? "ERROR" : "OKAY"));
+    write_until_served(member_address(3, 13), READY_BOUND_NS, served, value);
+    member_one_of(3, 11, first_item.error === 1'b1 ? '{old_value} : '{new_value});
+    member_one_of(3, 13, '{value});
+
+    note("a write whose address phase is the whole first hclk cycle after hresetn rises");
+    wait_cycles(20);
+    fabric_reset_pulse(7.5);
+    @(posedge hclk);
+    old_value = model.member_table[3][11];
+    new_value = $urandom;
+    ahb_raw(member_address(3, 11), 1'b1, new_value, first_item);
+    note($sformatf("that write answered %s", first_item.error ? "ERROR" : "OKAY"));
     write_until_served(member_address(3, 13), READY_BOUND_NS, served, value);
     member_one_of(3, 11, first_item.error === 1'b1 ? '{old_value} : '{new_value});
     member_one_of(3, 13, '{value});
