@@ -29,10 +29,8 @@ message.
 Figures come from the whole sign-off runs of the layouts built at commit
 9d280a6 (flow) on RTL 5dd6988: the lane's and the pool's runs on commit
 7075d08, with a working copy of the testbench that commit 9eee87b later
-completed, and the top's run on the same layouts, whose only other failures
-came from that working copy's testbench (fixed in 9eee87b). A second top run
-on 9eee87b had passed every check up to the drop, with the same drop figures,
-when this page was written. Each run's
+completed, and the top's run on commit 9eee87b, which failed only its static
+drop. The project's own checks ran on the files of these runs. Each run's
 main figures are in `runs/signoff.csv`, and the layout runs in
 `runs/runs.rst`.
 
@@ -44,11 +42,11 @@ main figures are in `runs/signoff.csv`, and the layout runs in
 | Static IR drop per rail | 1% per level, 2% in all | 0.33% | 0.41% | 3.2% VDD, 2.9% VSS |
 | Router violations, DRC markers outside stock rules | none | 0, 0 | 0, 0 | 0, 0 |
 | Utilization of the routed core | 54% lane, 47% pool | 53.4% | 46.9% | 81.0% with partitions |
-| Placed cells (estimate in the requirements) | about 105,000 in all | 6,303 (19,000) | 20,065 (19,000) | 4,734 synthesized (10,000) |
+| Placed cells (estimate in the requirements) | about 105,000 in all | 6,303 (19,000) | 20,065 (19,000) | 15,737 (10,000) |
 | Lookups per cycle, workload run | 4.0 | 4.0 | 4.0 | 4.0 |
 | Latency, `match_valid` to `action_valid` | 18 cycles | 18 | 18 | 18 |
 | Die (width x height) | north edge 1.5 x height at the top | 82.872 x 98.820 um | 149.184 x 209.640 um | 350.946 x 233.604 um (ratio 1.502) |
-| SLVT share of cells | at most 35% | 7.2% (synthesis) | 0.5% (synthesis) | 0.1% (synthesis) |
+| SLVT share of placed cells | at most 35% | 9.9% | 7.2% | 5.8% |
 
 ### Closed
 
@@ -82,8 +80,11 @@ main figures are in `runs/signoff.csv`, and the layout runs in
   netlists) pass. Flat timing passes setup and hold at both corners in both
   modes, but puts four of the top's configuration registers 32.9 ps from the
   mean clock arrival of all port registers, against the check's 30 ps. The
-  targets check was not rerun on the final layouts. `make signoff` has not
-  been run end to end from a clean checkout.
+  targets check passes utilization, SLVT share, the outline ratio, the
+  channels and every pin's edge and order, and fails the drop split (top
+  and lane together 3.5% on VDD, top and pool 3.6%, against 2%) and the
+  port-register spread above. `make signoff` has not been run end to end
+  from a clean checkout.
 - Memory timing and power rest on the kit's typical-only fakeram views, so
   those figures are estimates.
 - Mutants that no functional test can show: the member table's read enable
