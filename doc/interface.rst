@@ -226,7 +226,9 @@ Reads return the addressed word. Writes behave by region:
 - Counter reads: a low-word read returns bits 31:0 and takes a snapshot of
   bits 63:32 of the same value, tagged with the index. A high-word read
   returns the snapshot if its index matches, and otherwise answers ERROR.
-  The snapshot stays valid until the next low-word read or a core reset.
+  Each lane holds one snapshot. It stays valid until the next low-word read
+  that is served, or a core reset. A low-word read that ends with ERROR
+  after 256 cycles leaves the earlier snapshot as it was.
 
 Each lane holds two separate staging registers, one for its group table and
 one for its counter high word, and the pool holds one. A write to one of them
