@@ -4,3 +4,11 @@
 set sdc_mode func
 set sdc_test_inputs free
 source [file join [file dirname [info script]] asu_lane.sdc]
+
+# Revision B's reserve (ASU plan, Revision B): every path into the counter
+# sum register keeps 80 ps of setup slack for the saturation that revision B
+# adds after the adders. The layout gives the paths to the register's data
+# pins 80 ps less than the period, so that its repairs keep the reserve.
+# Clock latencies and the setup uncertainty still count. The sign-off modes
+# leave this out: there the paths have the whole period.
+set_max_delay [expr {$clk_period - 80}] -to [get_pins u_counter.s11_sum*/D]

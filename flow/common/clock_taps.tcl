@@ -52,29 +52,42 @@ proc memory_clock_pins {} {
   return $names
 }
 
-# Stop unless every memory is clocked lead ps, within a tolerance, before
+# Lead of one memory clock pin: the first pattern of the level's
+# MEMORY_CLOCK_LEADS that matches the pin's name, else the level's default
+proc memory_lead {name default} {
+  if {[info exists ::MEMORY_CLOCK_LEADS]} {
+    foreach {pattern lead} $::MEMORY_CLOCK_LEADS {
+      if {[string match $pattern $name]} {
+        return $lead
+      }
+    }
+  }
+  return $default
+}
+
+# Stop unless every memory is clocked its lead, within a tolerance, before
 # the registers' mean
 proc check_memory_lead {lead tolerance} {
   set mean [mean_register_arrival]
   set faults {}
   foreach name [memory_clock_pins] {
     set early [expr {$mean - [pin_arrival $name]}]
-    puts [format "clock: %s %.1f ps before the registers' mean of %.1f ps" $name $early $mean]
-    if {abs($early - $lead) > $tolerance} {
+    set target [memory_lead $name $lead]
+    puts [format "clock: %s %.1f ps before the registers' mean of %.1f ps, lead %.1f ps" $name $early $mean $target]
+    if {abs($early - $target) > $tolerance} {
       lappend faults $name
     }
   }
   if {[llength $faults] > 0} {
-    error "clock: [llength $faults] memory clock pins are not $lead ps early, such as [lindex $faults 0]"
+    error "clock: [llength $faults] memory clock pins miss their lead by more than $tolerance ps, such as [lindex $faults 0]"
   }
 }
 
-# Build the tree, with the memories lead ps early. The tree builder takes
+# Build the tree, with each memory its lead early. The tree builder takes
 # each pin's set latency as the skew to build.
 proc build_clock_tree {hook lead} {
-  set names [memory_clock_pins]
-  if {[llength $names] > 0} {
-    set_clock_latency [expr {-$lead}] [get_pins $names]
+  foreach name [memory_clock_pins] {
+    set_clock_latency [expr {-[memory_lead $name $lead]}] [get_pins $name]
   }
   uplevel #0 [list source $hook]
   set_propagated_clock [all_clocks]
@@ -167,13 +180,16 @@ proc driver_location {net} {
 # legalized before it is measured, so that the wire it ends on counts.
 proc pad_loads {pins target measure name {cell BUFx4_ASAP7_75t_R}} {
   set value [uplevel #0 $measure]
+  set start $value
   set step 15.0
   set count 0
   set buffer ""
+  set added {}
   while {$target - $value > $step / 2 && $count < 60} {
     set location [driver_location [[lindex $pins 0] getNet]]
     set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [lmap pin $pins {iterm_name $pin}] \
       -location $location -buffer_name $name -net_name ${name}_net]]
+    lappend added [[ord::get_db_block] findInst $buffer]
     set pins [list [[[ord::get_db_block] findInst $buffer] findITerm A]]
     detailed_placement
     estimate_parasitics -placement
@@ -201,7 +217,33 @@ proc pad_loads {pins target measure name {cell BUFx4_ASAP7_75t_R}} {
     estimate_parasitics -placement
     set value [uplevel #0 $measure]
   }
+
+  # Take the buffers out again where they leave the loads further from the
+  # target than they were: a buffer and its wire add 15 to 25 ps
+  if {$count > 0 && abs($target - $value) > abs($target - $start)} {
+    foreach inst [lreverse $added] {
+      unbuffer $inst
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set value [uplevel #0 $measure]
+    set count 0
+  }
   return [list $count $value]
+}
+
+# Remove a buffer: its loads go back on its input net
+proc unbuffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # Pad the clock port's loads until the registers' mean arrival reaches the target
@@ -335,4 +377,225 @@ proc rehome_far_registers {clock reach} {
   }
   puts "clock: $moved registers moved to a nearer leaf buffer"
   estimate_parasitics -placement
+}
+
+# Largest distance of a register's clock arrival from the registers' mean
+proc register_spread {{clock clk}} {
+  set mean [mean_register_arrival $clock]
+  set spread 0.0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set spread [expr {max($spread, abs($arrival - $mean))}]
+  }
+  return $spread
+}
+
+# Latest clock arrival at the registers that a leaf buffer drives
+proc leaf_latest {inst} {
+  set latest ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set arrival [pin_arrival [iterm_name $iterm]]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# Bring in the leaf buffers whose registers are clocked more than limit ps
+# after the registers' mean: try larger buffers for the leaf and for the
+# buffer that drives it, and keep the size that brings the leaf's latest
+# register nearest the mean without widening the spread of all registers
+# about it. A late leaf hangs at the end of a long wire, or drives its
+# registers over one.
+proc even_late_leaves {clock limit sizes} {
+  set block [ord::get_db_block]
+  set before [register_spread $clock]
+  set mean [mean_register_arrival $clock]
+  set late {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      set latest [leaf_latest $inst]
+      if {$latest ne "" && $latest - $mean > $limit} {
+        lappend late $inst
+      }
+    }
+  }
+  foreach leaf $late {
+    set candidates [list $leaf]
+    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend candidates [$iterm getInst]
+      }
+    }
+    foreach inst $candidates {
+      set original [[$inst getMaster] getName]
+      set best $original
+      set best_late [expr {[leaf_latest $leaf] - $mean}]
+      set spread [register_spread $clock]
+      set larger 0
+      foreach size $sizes {
+        if {$size eq $original} {
+          set larger 1
+          continue
+        }
+        if {!$larger} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set trial [expr {[leaf_latest $leaf] - $mean}]
+        if {abs($trial) < abs($best_late) - 0.5 && [register_spread $clock] <= $spread + 0.5} {
+          set best $size
+          set best_late $trial
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics -placement
+      if {$best ne $original} {
+        puts [format "clock: %s from %s to %s, leaf %s %+.1f ps from the mean" [$inst getName] $original $best \
+          [$leaf getName] $best_late]
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "clock: %d late leaves, spread of the registers about their mean from %.1f to %.1f ps" \
+    [llength $late] $before [register_spread $clock]]
+}
+
+# Registers below a clock net, through buffers and clock gates
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[registers_below [$output getNet]]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend pins [iterm_name $iterm]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Hang each clock gate whose registers are clocked more than limit ps after
+# the level's registers' mean on an earlier buffer of the tree, within
+# reach um, whose output comes that much earlier. The tree builder takes a
+# gate's clock pin as one sink, and the gate and its own buffers then come
+# on top of the latency of its leaf.
+proc rehome_late_gates {clock limit reach} {
+  set block [ord::get_db_block]
+  set mean [mean_register_arrival $clock]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match *_$clock [$inst getName]]} {
+      dict set taps $inst [pin_arrival "[$inst getName]/Y"]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set late [expr {[mean_arrival $registers] - $mean}]
+    if {$late <= $limit} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set target [expr {[pin_arrival [iterm_name $clock_pin]] - $late}]
+    lassign [pin_center $clock_pin] x y
+    set candidates {}
+    dict for {tap arrival} $taps {
+      if {[[$tap findITerm Y] getNet] eq $old_net} {
+        continue
+      }
+      lassign [pin_center [$tap findITerm Y]] tap_x tap_y
+      set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+      if {$distance <= $reach} {
+        lappend candidates [list [expr {abs($arrival - $target)}] $tap]
+      }
+    }
+    # Try the six taps whose own arrival comes nearest the target, and keep
+    # the one that brings the gate's registers nearest the mean
+    set best ""
+    set best_late $late
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+      set tap [lindex $candidate 1]
+      $clock_pin disconnect
+      $clock_pin connect [[$tap findITerm Y] getNet]
+      estimate_parasitics -placement
+      set trial [expr {[mean_arrival $registers] - $mean}]
+      if {abs($trial) < abs($best_late) - 0.5} {
+        set best $tap
+        set best_late $trial
+      }
+    }
+    $clock_pin disconnect
+    if {$best eq ""} {
+      $clock_pin connect $old_net
+      estimate_parasitics -placement
+      puts [format "clock: %s stays %+.1f ps from the mean, no tap within %.0f um does better" \
+        [$inst getName] $late $reach]
+    } else {
+      $clock_pin connect [[$best findITerm Y] getNet]
+      estimate_parasitics -placement
+      puts [format "clock: %s moves to %s, its registers from %+.1f to %+.1f ps from the mean" \
+        [$inst getName] [$best getName] $late $best_late]
+    }
+  }
+}
+
+# Last trim of the partitions' clocks, on the repaired tree: each partition
+# whose registers are clocked more than limit ps before the level's
+# registers' mean takes buffers in front of its clock pin, as long as they
+# bring it nearer that mean
+proc trim_partition_clocks {limit} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      lappend iterms [$inst findITerm clk]
+    }
+  }
+  set mean [mean_register_arrival]
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    set name [[$iterm getInst] getName]
+    set before [partition_arrival $iterm]
+    if {$mean - $before <= $limit} {
+      puts [format "clock: %s at %.1f ps, %.1f ps from the registers' mean, kept" $name $before [expr {$before - $mean}]]
+      continue
+    }
+    unset_dont_touch [get_nets [$net getName]]
+    lassign [pad_loads [list $iterm] $mean [list partition_arrival $iterm] clock_partition_trim] count value
+    set_dont_touch [get_nets [[$iterm getNet] getName]]
+    set_dont_touch [get_nets [$net getName]]
+    puts [format "clock: %s takes %d trim buffers, from %.1f to %.1f ps against the registers' mean of %.1f ps" \
+      $name $count $before $value $mean]
+  }
 }

@@ -28,6 +28,13 @@ build_clock_tree $::env(CTS_HOOK) $MEMORY_CLOCK_LEAD
 rehome_far_registers clk 25
 check_memory_lead $MEMORY_CLOCK_LEAD 15
 
+# Where the level sets a limit, bring in the clock gates and the leaves
+# that clock their registers later than that after the registers' mean
+if {[info exists CLOCK_LEAF_LIMIT]} {
+  rehome_late_gates clk $CLOCK_LEAF_LIMIT 60
+  even_late_leaves clk $CLOCK_LEAF_LIMIT $CTS_BUFFERS
+}
+
 # Feed the partitions from a trunk of their own, level with the registers
 if {[llength $partition_clocks] > 0} {
   build_partition_trunk $partition_clocks
@@ -57,6 +64,14 @@ repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
+
+# Trim the partitions' clocks against the level's registers on the repaired
+# tree, whose estimates the later stages keep, and repair hold again
+if {[llength $partition_clocks] > 0 && [info exists PARTITION_TRIM_LIMIT]} {
+  trim_partition_clocks $PARTITION_TRIM_LIMIT
+  repair_timing -hold -hold_margin $HOLD_MARGIN
+  detailed_placement
+}
 check_placement
 check_port_buffers
 global_connect

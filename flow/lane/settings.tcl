@@ -54,6 +54,15 @@ set MIN_CLOCK_LAYER M3
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_R
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set MEMORY_CLOCK_LEAD 50
+# The member table and the counters' read port clock earlier still, so that
+# every path into the counter sum register keeps the 80 ps that revision B's
+# saturation needs (plan, Revision B). At a lead of 50 ps the member table's
+# path through the byte addend kept 26 ps and the counters' 84 ps at
+# sign-off, while the paths into those macros kept over 500 ps of setup.
+set MEMORY_CLOCK_LEADS {
+  u_member_table.u_macro/clk 120
+  u_counter.g_bank*.u_counters.u_macro/rclk 90
+}
 set CLOCK_PAD_BUFFER BUFx2_ASAP7_75t_R
 # Only the root's nets take the clock's wider rule. With it on the lower
 # levels too, the router took some of them 150 um round the south pins.
