@@ -37,6 +37,9 @@ source $flow_dir/common/scan_swap.tcl
 # Build the power grid
 source $flow_dir/$level/pdn.tcl
 pdngen
+if {[llength [info procs finish_power_grid]] > 0} {
+  finish_power_grid
+}
 check_supplies
 check_endpoints $out/1_floorplan_unconstrained.rpt
 
