@@ -92,6 +92,21 @@ set MIN_CLOCK_LAYER M4
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_R
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set MEMORY_CLOCK_LEAD 0
+# Skew limit of the top's register tree at the slow corner, in ps. The tree
+# builder's default, a tenth of the period, left the registers behind the
+# match and configuration clock gates 25 to 30 ps after the others.
+set CLOCK_MAX_SKEW 15
+# Leaves whose registers are clocked more than this after the registers'
+# mean get larger buffers. Flat timing across the levels put four of the
+# configuration read registers 32.9 ps from the mean of all port registers,
+# against the 30 ps that the port-register check holds, behind leaves at the
+# end of long wires in the south channel.
+set CLOCK_LEAF_LIMIT 8
+# Partitions clocked more than this before the registers' mean, on the
+# repaired tree, take trim buffers at their clock pins. The trunk's own
+# balancing runs on earlier estimates, after which the tree stage's repairs
+# left the partitions 8 to 24 ps before the registers.
+set PARTITION_TRIM_LIMIT 8
 
 # The top's tree balances the partitions' own latency, so its root needs no pad
 set CLOCK_PAD_BUFFER ""
