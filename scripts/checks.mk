@@ -51,7 +51,7 @@ scan_chains = $(LAYOUT_DIR)/$(1)/scan_chains.txt
 FLAT_CLOCKS := propagated
 endif
 
-.PHONY: signoff check-timing check-reset check-scan check-targets check-cases \
+.PHONY: signoff check-timing check-reset check-scan check-targets check-reserve check-cases \
   check-reset-rtl check-reset-netlist check-reset-final $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
 # The checks never remake what synthesis and layout build: they read it, and fail when it is missing.
@@ -96,6 +96,15 @@ $(eval $(call flat_timing_rules,func,slow,SS))
 $(eval $(call flat_timing_rules,func,fast,FF))
 $(eval $(call flat_timing_rules,shift,slow,SS))
 $(eval $(call flat_timing_rules,shift,fast,FF))
+
+# Revision B's reserve on every path into the lane's counter sum register, at the slow corner
+RESERVE_LOG ?= $(CHECKS)/reserve/lane.log
+check-reserve: $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))
+	@mkdir -p $(dir $(RESERVE_LOG))
+	@echo "sum reserve: lane, log in $(RESERVE_LOG)"
+	@NETLIST=$(call check_netlist,lane) SPEF=$(or $(RESERVE_SPEF),$(call check_spef,lane,SS)) \
+	  $(FLAT_TIMER) -exit scripts/sum_reserve.tcl > $(RESERVE_LOG) 2>&1; \
+	  status=$$?; grep -E "^(sum reserve|FAIL|loop |counter |member |all )" $(RESERVE_LOG); exit $$status
 
 # Four-state simulation through both resets, on the RTL, the synthesized netlists and the final ones
 RESET_NETLISTS := $(foreach design,asu_lane asu_pool asu,$(BUILD)/synth/$(design)/$(design).v)
@@ -167,7 +176,7 @@ check-targets:
 
 # Bad inputs, on which each check must fail
 CASES := timing_loaded_request reset_floating_valid scan_broken_chain scan_wrong_parity \
-  targets_swapped_action_pins targets_ir_over_split
+  targets_swapped_action_pins targets_ir_over_split reserve_loaded_member_read
 check-cases:
 	@mkdir -p $(CHECKS)
 	@$(MAKE) --no-print-directory -k $(addprefix check-case-,$(CASES)) 2>&1 | tee $(CHECKS)/cases.log; \
@@ -181,6 +190,13 @@ check-case-timing_loaded_request: $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_
 	@python3 tests/cases/timing_loaded_request/mutate.py $(call check_spef,lane,SS) $(CASE_DIR)/loaded_lane.spef
 	@scripts/expect_failure.sh tests/cases/timing_loaded_request $(CASE_DIR)/timing_loaded_request.log \
 	  $(MAKE) --no-print-directory check-timing-func-slow LANE_SPEF=$(CASE_DIR)/loaded_lane.spef FLAT_LOGS=$(CASE_DIR)/loaded
+
+check-case-reserve_loaded_member_read: $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/reserve_loaded_member_read/mutate.py $(call check_spef,lane,SS) $(CASE_DIR)/loaded_member_read.spef
+	@scripts/expect_failure.sh tests/cases/reserve_loaded_member_read $(CASE_DIR)/reserve_loaded_member_read.log \
+	  $(MAKE) --no-print-directory check-reserve RESERVE_SPEF=$(CASE_DIR)/loaded_member_read.spef \
+	  RESERVE_LOG=$(CASE_DIR)/reserve/lane.log
 
 check-case-reset_floating_valid: $(CELL_MODELS)
 	@mkdir -p $(CASE_DIR)

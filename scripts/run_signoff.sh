@@ -37,7 +37,7 @@ for config in $SIGNOFF_CONFIGS; do
 done
 
 # Run the project's own checks, every one whatever the others gave
-for check in check-timing check-reset check-scan check-targets check-cases; do
+for check in check-timing check-reset check-scan check-targets check-reserve check-cases; do
   log=$LOGS/$check.log
   echo "signoff: $check, log in $log"
   if $MAKE "$check" > "$log" 2>&1; then
