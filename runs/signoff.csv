@@ -4,36 +4,36 @@ asu,bench_latency_cycles,18
 asu,bench_lookups_per_cycle,4
 asu,bench_workload_end_ns,15926.7
 asu,bench_workload_start_ns,14147.8
-asu,cell_area_um2,1781.11
+asu,cell_area_um2,1779.15
 asu,core_area_um2,81478.1
 asu,die_area_um2,81982.4
 asu,excepted_endpoints,354
 asu,exceptions,12
-asu,hold_slack_ns,0.012626
+asu,hold_slack_ns,0.011758
 asu,max_delays_ns,0.889
 asu,period_ns,0.889
-asu,power_mw,265.514
-asu,setup_slack_ns,0.04762
+asu,power_mw,265.515
+asu,setup_slack_ns,0.037712
 asu,synth_cells,4734
 asu,timed_endpoints,10750
-asu,wire_length_um,152111
+asu,wire_length_um,153479
 asu_lane,bench_cycles,20886
 asu_lane,bench_latency_cycles,18
 asu_lane,bench_lookups_per_cycle,4
 asu_lane,bench_workload_end_ns,15926.7
 asu_lane,bench_workload_start_ns,14147.8
-asu_lane,cell_area_um2,1009.17
+asu_lane,cell_area_um2,1038.55
 asu_lane,core_area_um2,8011.94
 asu_lane,die_area_um2,8189.41
 asu_lane,excepted_endpoints,0
 asu_lane,exceptions,1
-asu_lane,hold_slack_ns,0.011659
+asu_lane,hold_slack_ns,0.013162
 asu_lane,period_ns,0.889
-asu_lane,power_mw,50.5681
-asu_lane,setup_slack_ns,0.008723
+asu_lane,power_mw,50.6434
+asu_lane,setup_slack_ns,2.8e-05
 asu_lane,synth_cells,4665
 asu_lane,timed_endpoints,7180
-asu_lane,wire_length_um,62033.1
+asu_lane,wire_length_um,62311
 asu_pool,bench_cycles,20886
 asu_pool,bench_latency_cycles,18
 asu_pool,bench_lookups_per_cycle,4
