@@ -131,8 +131,8 @@ passes is recorded with the runs, not here.
      - The loop keeps at least 80 ps of setup slack at sign-off in revision
        A. The placement density beside the counter adder is kept low in
        place of spare cells.
-     - Project script on the slack into the counter sum register in the
-       lane's sign-off timing (planned)
+     - ``make check-reserve`` (``scripts/sum_reserve.tcl``) on the lane's
+       final netlist and extracted parasitics
    * - R12
      - A lane sized at exactly 54% from its synthesized cell area reaches 56
        to 60% after routing, because cell area grows by 8 to 24%.
@@ -173,9 +173,13 @@ passes is recorded with the runs, not here.
      - Serious
      - The top's sign-off configuration gives each partition's power from
        its own sign-off run (lane 50.6 mW, pool 60.4 mW, memories and logic
-       together), and the top's M7 straps are judged with that load.
+       together), and the top's M7 straps are judged with that load. With
+       that load the first grid dropped 3.2%, mostly in the lanes' own
+       straps, so the top's grid now crosses each partition strap at its
+       middle and ends and stands an M7 pair on each lane M5 pair (ASU
+       plan, Power grid).
      - IR-drop check of the top's sign-off run, with the figures given in
-       the top's configuration
+       the top's configuration; the drop split in ``make check-targets``
    * - F4
      - Write W1 waits behind back-to-back lookups, and a short core reset
        ends it with ERROR. The fabric's request is still high when the core
@@ -195,5 +199,22 @@ passes is recorded with the runs, not here.
        the second by about 50 ps.
      - Minor
      - The 80 ps reserve covers every path that ends at the counter sum
-       register, and the addend path is kept in SLVT.
-     - Same script as R11 (planned)
+       register, and the addend path is kept in SLVT. On the routed lane the
+       member path kept 26 ps, because the sum register's own clock gate
+       clocked it as early as the macros; the member table and the counters'
+       read port are now clocked 120 and 90 ps ahead, and the layout keeps
+       the reserve in its repairs from the clock tree on (ASU plan,
+       Revision B).
+     - ``make check-reserve`` on the lane's final netlist and parasitics
+   * - F6
+     - The lane's clock latency rose by 16 ps with its new memory clocks,
+       and the top's registers behind the match and configuration clock
+       gates came 25 to 30 ps after the others. Flat timing then put the
+       top's match registers of lane 2 35.8 ps from the mean clock arrival
+       of all port registers, so boundary paths lose that much of their
+       budget.
+     - Minor
+     - The top's tree is built with a skew limit of 15 ps, late clock gates
+       and leaves are brought in, and the partitions' clock pins are
+       trimmed against the top's registers on the repaired tree.
+     - Port-register arrival in ``make check-timing``

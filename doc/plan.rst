@@ -683,7 +683,11 @@ leg of every port budget covers.
 
 The SRAM clock pins are tapped about 50 ps ahead of the flops in their
 partition. The macros need 50 ps of hold at every corner, and the early clock
-gives every macro input that hold without delay buffers.
+gives every macro input that hold without delay buffers. In the lane, the
+member table is tapped 120 ps ahead and the counters' read port 90 ps ahead,
+because their read data feed the counter sum register, whose paths keep
+revision B's reserve (Revision B below); the paths into those macros keep
+over 250 ps of setup.
 
 ============================== =========== ===============================================
 Path                           Setup       Hold
@@ -737,10 +741,26 @@ Total                                 18.5 mW        32.0 mW
 
 The top's analysis loads each partition with the power of that partition's
 own sign-off run, which holds its macros and its logic at the workload's
-activity. The top's M7 straps must be sized for that whole load: four lanes,
-the pool and the top's own logic. The macros alone take 106 mW (about 150 mA
-at 0.7 V), and the logic power is to be measured. Strap widths and pitches
-are set from the first analysis at each level.
+activity: 50.6 mW for each lane and 60.4 mW for the pool, about 265 mW in
+all with the top's own logic. The analysis feeds the top over its M7 straps and takes
+a partition's current in at the middle and at the two ends of each of the
+partition's supply straps. A grid sized only by area therefore drops most in
+the partition's own straps, between those points and the nearest top strap
+that crosses them: the first top grid, with M6 every 8.64 um and M7 every
+10.8 um laid without regard to the partitions, dropped 3.2% there.
+
+The top's grid therefore stands on the partitions' straps:
+
+- over each lane, M6 pairs (0.288 um straps) at both ends of the lane's M5
+  straps, across their middle and evenly between, about 8.2 um apart;
+- over each lane, an M7 pair (0.544 um straps) on every M5 pair of the lane,
+  4.32 um apart, so that the current climbs from a lane strap to the top's
+  M7 through one stack of vias; these straps are pins of the block as well;
+- everywhere else, M7 pairs 10.56 um apart, placed so that pairs stand at
+  both edges of the pool and across its middle, over the ends and middles of
+  the pool's M6 straps.
+
+The pitches and offsets are computed from the partitions' own supply pins.
 
 Scan and clock gating
 ---------------------
@@ -808,8 +828,25 @@ Member macro, addend and clamp, adder                         about 700 ps     a
 
 These figures are estimates at about 27 ps a level with the 5% derate. The
 macro paths rest on the typical-only SRAM model with its 10% derate and the
-50 ps early clock. They are to be measured on the routed lane. In LVT the
-addend path would fall near 50 ps, so keep it in SLVT.
+50 ps early clock. In LVT the addend path would fall near 50 ps, so keep it
+in SLVT.
+
+On the first routed lane the member macro's path kept 26 ps and the counter
+macros' 84 ps. The sum register sits behind its own clock gate, which put
+its clock as early as the macros' 50 ps lead, so the macros gained nothing.
+The member table is therefore tapped 120 ps and the counters' read port
+90 ps ahead of the registers' mean, and from the clock tree on the layout
+gives the paths into the sum register 80 ps less than the period, so that
+its repairs keep the reserve. The routed lane then keeps, at sign-off's slow
+corner with its extracted wires (``make check-reserve``):
+
+============================================================= ================
+Path into the sum register                                    Slack
+============================================================= ================
+Sum register, operand select, adder (the loop)                187.3 ps
+Counter macro, bank and forward select, adder                 107.8 ps
+Member macro, addend and clamp, adder                         86.1 ps
+============================================================= ================
 
 The strip between the counter columns keeps a placement density of about
 45%, which leaves several hundred square microns beside the adders. Revision

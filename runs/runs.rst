@@ -34,6 +34,12 @@ Pool  Any leaf for a register   GDS        0      0      16.1  0        0     46
 Lane  Rules after the tree      GDS        0      0      11.9  0        0     53.4%  9d280a6  ``layout_signoff_ports.rst``
 Pool  Rules after the tree      GDS        0      0      14.1  0        0     46.9%  9d280a6  ``layout_signoff_ports.rst``
 Top   Rules after the tree      GDS        0      0      13.1  0        0     81.0%  9d280a6  ``layout_signoff_ports.rst``
+Lane  Memory leads 120, 90 ps   GDS        0      0      13.7  0        0     53.5%  none     ``layout_grid_reserve.rst``
+Lane  Reserve in every repair   GDS        -5.2   -6.1   11.8  0        0     54.0%  4ca0224  ``layout_grid_reserve.rst``
+Lane  Reserve from the tree on  GDS        -1.3   -2.1   13.7  0        0     53.8%  4ceff2f  ``layout_grid_reserve.rst``
+Top   Grid on partition straps  GDS        0      0      12.5  0        0     81.1%  none     ``layout_grid_reserve.rst``
+Top   Trim, gates and leaves    GDS        0      0      12.1  0        0     81.0%  none     ``layout_grid_reserve.rst``
+Top   Skew limit 15 ps          GDS        0      0      11.8  0        0     81.0%  4ceff2f  ``layout_grid_reserve.rst``
 ===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
 
 The lane's ``MAX_GROUP`` went from 64 to 80 (RTL commit 5dd6988) between
