@@ -28,13 +28,19 @@ The delays above are the specification's, with inputs driven by a BUFx2 cell
 and outputs loaded with 10 fF. The action pins run in ALU order from bit 0 at
 the west end to bit 1,023 at the east end, so the ALUs' own inputs can line up
 with them. The block's clock insertion delay, which the chip's clock tree must
-balance against the match unit and the ALUs, is to be measured on the routed
-top.
+balance against the match unit and the ALUs, is the mean arrival at the
+top's registers from the ``clk`` pin: about 597 ps at the slow corner and
+288 ps at the fast corner on the routed top (its final clock report),
+with the partitions' registers within 8 ps of it.
 
 The block routes up to M7, supplies included, and its supply is fed where the
-chip's grid lands on its M7 straps. The block's own static drop stays within
-2% (1% in the partitions and 1% in the top), and the chip's grid adds its own
-drop on top of that.
+chip's grid lands on its M7 straps. Those are pins of the block: VDD and
+VSS pairs every 10.56 um across the die, and every 4.32 um over the four
+lanes. The block's own static drop stays within 2% (1% in the partitions and
+1% in the top); the top's own share, 0.31% on VDD and 0.28% on VSS at the
+partitions' own power, was analyzed with every M7 strap fed along its whole
+length, so the chip's grid should land on each of them. The chip's grid adds
+its own drop on top of that.
 
 Table maintenance
 -----------------
