@@ -28,7 +28,8 @@ for config in $SIGNOFF_CONFIGS; do
   signoff run "signoff/$config.toml" -j "$JOBS" > "$log" 2>&1
   status=$?
   verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -1)
-  if [ $status -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+  # The verdict line goes on after the word: "SIGNOFF PASS asu_lane: 27 passed; ..."
+  if [ $status -eq 0 ] && [ "${verdict%% *}" = "SIGNOFF" ] && [ "$(echo "$verdict" | cut -d' ' -f2)" = "PASS" ]; then
     note "$config" pass
   else
     note "$config" "FAIL (${verdict:-no verdict}, exit status $status)"
