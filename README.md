@@ -19,34 +19,44 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The lane and the pool each gave SIGNOFF PASS in a whole
-run of the sign-off command on their routed layouts. The top's whole run
-fails its static IR-drop check, which is open in `signoff/pending`. RTL
-freeze is declared at commit 5dd6988: from there on an RTL change needs a
-reason from a report, a review or a failing test, given in its commit
-message.
+Signed off. `make signoff` on a clean checkout of commit 8628cce rebuilt
+every level from its RTL, and the sign-off command gave SIGNOFF PASS on the
+lane, the pool and the top in whole runs, after which the project's own
+checks all passed. RTL freeze is declared at commit 5dd6988: from there on
+an RTL change needs a reason from a report, a review or a failing test,
+given in its commit message. No RTL changed after it.
 
-Figures come from the whole sign-off runs of the layouts built at commit
-9d280a6 (flow) on RTL 5dd6988: the lane's and the pool's runs on commit
-7075d08, with a working copy of the testbench that commit 9eee87b later
-completed, and the top's run on commit 9eee87b, which failed only its static
-drop. The project's own checks ran on the files of these runs. Each run's
-main figures are in `runs/signoff.csv`, and the layout runs in
+Figures come from that run (layouts of flow commit 4ceff2f, RTL 5dd6988;
+its build was made by a first attempt at commit af38a31, which differs from
+8628cce only in documents and in the script that reads the verdicts, and
+the clean rebuild gave the same layouts as the working build). Excerpts of
+its reports are in [runs/signoff_reports.rst](runs/signoff_reports.rst),
+each level's main figures in `runs/signoff.csv`, and the layout runs in
 `runs/runs.rst`.
 
 | Target | Limit | Lane | Pool | Top |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS | PASS | FAIL (drop, open) |
-| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +8.7 ps | +35.8 ps | +47.6 ps |
-| Hold slack, FF (func) | at least 0 | +11.7 ps | +13.7 ps | +12.6 ps |
-| Static IR drop per rail | 1% per level, 2% in all | 0.33% | 0.41% | 3.2% VDD, 2.9% VSS |
+| Verdict | SIGNOFF PASS | PASS | PASS | PASS |
+| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +0.03 ps | +35.8 ps | +37.7 ps |
+| Hold slack, FF (func) | at least 0 | +13.2 ps | +13.7 ps | +11.8 ps |
+| Static IR drop per rail | 1% per level, 2% in all | 0.33% VDD, 0.35% VSS | 0.41%, 0.38% | 0.31%, 0.28% |
+| Drop of top and partition together | at most 2% a rail | top and lane 0.64% | top and pool 0.72% | |
 | Router violations, DRC markers outside stock rules | none | 0, 0 | 0, 0 | 0, 0 |
-| Utilization of the routed core | 54% lane, 47% pool | 53.4% | 46.9% | 81.0% with partitions |
-| Placed cells (estimate in the requirements) | about 105,000 in all | 6,303 (19,000) | 20,065 (19,000) | 15,737 (10,000) |
+| Utilization of the routed core | 54% lane, 47% pool | 53.8% | 46.9% | 81.0% with partitions |
+| Placed cells (estimate in the requirements) | about 105,000 in all | 6,616 (19,000) | 20,065 (19,000) | 15,708 (10,000) |
 | Lookups per cycle, workload run | 4.0 | 4.0 | 4.0 | 4.0 |
 | Latency, `match_valid` to `action_valid` | 18 cycles | 18 | 18 | 18 |
 | Die (width x height) | north edge 1.5 x height at the top | 82.872 x 98.820 um | 149.184 x 209.640 um | 350.946 x 233.604 um (ratio 1.502) |
-| SLVT share of placed cells | at most 35% | 9.9% | 7.2% | 5.8% |
+| SLVT share of placed cells | at most 35% | 9.4% | 7.2% | 5.0% |
+| Port registers of all levels, from their mean clock arrival | at most 30 ps | | | 18.5 ps SS, 20.8 ps FF (flat) |
+| Revision B reserve into the counter sum register | at least 80 ps | 86.1 ps (member table path) | | |
+
+The lane's setup slack at the slow corner is 0.03 ps, on the inputs from
+`cfg_wdata` into the configuration registers: the hold buffers that these
+inputs need at the fast corner, under a minimum input delay of 0 against
+the port budget, take the slow corner's setup down to the budget. Flat
+timing across the levels, with the top's real drivers, gives `cfg_wdata` at
+least 81.5 ps of setup slack into any lane (lane 2).
 
 ### Closed
 
@@ -56,37 +66,34 @@ main figures are in `runs/signoff.csv`, and the layout runs in
   mutants at the sign-off command's bars at every level.
 - Synthesis, equivalence, scan (four chains in each partition and four in
   the top), clock trees, routing, GDS and hand-off views of every level.
-- Every check of the sign-off command at the lane and the pool, and every
-  check at the top except the static IR drop.
+- Every check of the sign-off command at every level, in both modes.
+- The project's own checks on the final layouts: flat timing (setup, hold
+  and port-register clock arrival, both modes and both corners), the
+  four-state reset check on the RTL, the synthesized and the final
+  netlists, the scan shift through all 24 chains, every target that the
+  sign-off command does not measure, and revision B's reserve; each of
+  them fails on its bad input in `tests/cases/`.
+- The top's grid stands on the partitions' supply straps; its drop fell
+  from 3.2% to 0.31% ([runs/layout_grid_reserve.rst](runs/layout_grid_reserve.rst)).
 - `MAX_GROUP` is 80, the top of its range. At every width the lane stays far
-  below its estimate of 19,000 placed cells (6,303 placed at 80), so the
+  below its estimate of 19,000 placed cells (6,616 placed at 80), so the
   block holds about a third of the estimated cells. Nothing was added to
   reach the estimate.
 
 ### Open
 
-- Static IR drop at the top: 3.2% on VDD and 2.9% on VSS, with each partition
-  at its own run's power. The top's M7 straps, and their path down to the
-  lanes, were sized for the top's own cells.
-- Revision B's slack reserve: the counter loop keeps 159 ps, but the paths
-  from the member and counter macros into the sum register keep about 20 ps
-  (an OpenROAD query of the routed lane), against the 80 ps that saturation
-  needs.
-- Revision B itself (the saturation ECO) is not started.
+- Revision B itself (the saturation ECO) is not started. Its reserve is
+  kept: every path into the counter sum register keeps at least 86.1 ps.
+- The lane's setup margin at the slow corner is 0.03 ps on its
+  configuration data inputs (above); it passes, but any change to the lane
+  can tip it.
 - Entries over 160 bits can't start at every 32-bit offset (review finding
   R6); the integration notes give the placement rule.
-- The project's own checks on the final layouts: the scan shift through all
-  24 chains and the four-state reset check (RTL, synthesized and final
-  netlists) pass. Flat timing passes setup and hold at both corners in both
-  modes, but puts four of the top's configuration registers 32.9 ps from the
-  mean clock arrival of all port registers, against the check's 30 ps. The
-  targets check passes utilization, SLVT share, the outline ratio, the
-  channels and every pin's edge and order, and fails the drop split (top
-  and lane together 3.5% on VDD, top and pool 3.6%, against 2%) and the
-  port-register spread above. `make signoff` has not been run end to end
-  from a clean checkout.
 - Memory timing and power rest on the kit's typical-only fakeram views, so
   those figures are estimates.
+- The lock check of the sign-off command reads `not applicable` on a
+  checkout that stands alone; in the working checkout it passed in every
+  whole run.
 - Mutants that no functional test can show: the member table's read enable
   held high (a power-only change), and a few others listed in
   [tb/README.rst](tb/README.rst).
@@ -106,7 +113,7 @@ design, bench and mutant checks on every level. It takes about 20 minutes.
 | `make layout` | Floorplan to routed GDS and hand-off views of the lane, the pool and the top |
 | `make signoff-views` | Checks and lists the hand-off views under `build/layout/<level>/` |
 | `make signoff` | Rebuilds every level, runs the sign-off command on each, then the project's own checks |
-| `make check-timing`, `check-reset`, `check-scan`, `check-targets`, `check-cases` | The project's own checks ([scripts/README.rst](scripts/README.rst)) |
+| `make check-timing`, `check-reset`, `check-scan`, `check-targets`, `check-reserve`, `check-cases` | The project's own checks ([scripts/README.rst](scripts/README.rst)) |
 
 The build folder is `build/`. Everything rebuilds from the committed files
 and the installed tools.
