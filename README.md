@@ -52,9 +52,11 @@ each level's main figures in `runs/signoff.csv`, and the layout runs in
 | Revision B reserve into the counter sum register | at least 80 ps | 86.1 ps (member table path) | | |
 
 The lane's setup slack at the slow corner is 0.03 ps, on the inputs from
-`cfg_wdata` into the configuration registers: the hold buffers that these
-inputs need at the fast corner, under a minimum input delay of 0 against
-the port budget, take the slow corner's setup down to the budget. Flat
+`cfg_wdata` into the configuration registers. Against the port budget
+(a minimum input delay of 0 at the mean clock arrival, with the 5% derate on
+the whole clock path) these inputs need hold delay at the fast corner; the
+repairs put four buffers on each, which leave 32.5 ps of hold there where
+10 ps were asked, and take the slow corner's setup down to the budget. Flat
 timing across the levels, with the top's real drivers, gives `cfg_wdata` at
 least 81.5 ps of setup slack into any lane (lane 2).
 
@@ -85,8 +87,10 @@ least 81.5 ps of setup slack into any lane (lane 2).
 - Revision B itself (the saturation ECO) is not started. Its reserve is
   kept: every path into the counter sum register keeps at least 86.1 ps.
 - The lane's setup margin at the slow corner is 0.03 ps on its
-  configuration data inputs (above); it passes, but any change to the lane
-  can tip it.
+  configuration data inputs, whose hold buffers overshoot by about 20 ps at
+  the fast corner (above); it passes, but any change to the lane can tip
+  it. No step yet takes back hold buffers that a later repair leaves with
+  room to spare.
 - Entries over 160 bits can't start at every 32-bit offset (review finding
   R6); the integration notes give the placement rule.
 - Memory timing and power rest on the kit's typical-only fakeram views, so
