@@ -672,9 +672,20 @@ north strip. The top's registers in the west channel hang near the root.
 Each partition builds its own tree from its ``clk`` pin to one
 insertion-delay target, shared by the lane and the pool, so the top balances
 a single latency at its five taps and at its own registers. The target is the
-larger of the two partitions' own insertion delays (to be measured), and the
-other partition is padded to it. All four lane copies carry the same view and
-therefore the same latency.
+larger of the two partitions' own insertion delays, and the other partition
+is padded to it. All four lane copies carry the same view and therefore the
+same latency. On the routed partitions the lane's registers are clocked
+371 ps after its pin and the pool's 355 ps at the slow corner; the lane's
+earlier memory clocks raised its latency by 16 ps, and the top takes up the
+difference with trim buffers at the pool's clock pin.
+
+The top's own registers sit behind clock gates for the match, action and
+configuration registers. Its tree is built with a skew limit of 15 ps, so
+that the gated branches come level with the rest; the routed top clocks its
+registers 582 to 611 ps after ``clk`` at the slow corner, and every
+partition's registers within 8 ps of their mean. Across all levels, every
+port register lies within 30 ps of the mean arrival of all of them (flat
+timing: 18.5 ps at the slow corner, 20.8 ps at the fast corner).
 
 The clock paths of two partitions part in the top, and the 5% derate applies
 to everything after the split. With about 300 ps after the split on each side
