@@ -677,7 +677,8 @@ is padded to it. All four lane copies carry the same view and therefore the
 same latency. On the routed partitions the lane's registers are clocked
 371 ps after its pin and the pool's 355 ps at the slow corner; the lane's
 earlier memory clocks raised its latency by 16 ps, and the top takes up the
-difference with trim buffers at the pool's clock pin.
+difference with the pad and trim buffers in front of the partitions' clock
+pins.
 
 The top's own registers sit behind clock gates for the match, action and
 configuration registers. Its tree is built with a skew limit of 15 ps, so
