@@ -78,9 +78,10 @@ least 81.5 ps of setup slack into any lane (lane 2).
 - The top's grid stands on the partitions' supply straps; its drop fell
   from 3.2% to 0.31% ([runs/layout_grid_reserve.rst](runs/layout_grid_reserve.rst)).
 - `MAX_GROUP` is 80, the top of its range. At every width the lane stays far
-  below its estimate of 19,000 placed cells (6,616 placed at 80), so the
-  block holds about a third of the estimated cells. Nothing was added to
-  reach the estimate.
+  below its estimate of 19,000 placed cells (6,616 placed at 80, about a
+  third), so the block places about 62,200 cells (four lanes, the pool and
+  the top) against the estimated 105,000. Nothing was added to reach the
+  estimate.
 
 ### Open
 
