@@ -15,9 +15,10 @@ Verdicts
    SIGNOFF PASS asu_pool: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS asu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The top's checks, without the notes that the command prints under them::
+The top's checks, without the notes that the command prints under them.
+A clean checkout has no copy of the locked limits to compare, so the lock
+check compared nothing there; its line is left out::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 51 s

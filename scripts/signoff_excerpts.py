@@ -60,10 +60,12 @@ def main():
         if not verdicts:
             sys.exit(f"signoff_excerpts: no verdict for {level}")
         lines.append("   " + verdicts[-1])
-    lines += ["", "The top's checks, without the notes that the command prints under them::", ""]
+    lines += ["", "The top's checks, without the notes that the command prints under them.",
+              "A clean checkout has no copy of the locked limits to compare, so the lock",
+              "check compared nothing there; its line is left out::", ""]
     for line in read(logs / "asu.log").splitlines():
         match = re.match(r"^(PASS|FAIL|N/A|OPEN)\s+(\S+)\s+(.*)$", line)
-        if match:
+        if match and not (match.group(1) == "N/A" and match.group(2) == "lock"):
             lines.append("   %-5s %-12s %s" % match.groups())
     lines += [
         "",
