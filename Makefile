@@ -19,12 +19,12 @@ STA_MODES := func shift layout
 # Sizing points of the lane
 MAX_GROUP_POINTS := 48 56 64 72 80
 
-.PHONY: all ci synth eqcheck max-group clean-synth FORCE
+.PHONY: all ci synth equiv max-group clean-synth FORCE
 .DELETE_ON_ERROR:
 all: synth
 
 # Continuous integration: every level synthesized, checked and proved, and the lane through placement
-ci: synth eqcheck layout-ci ci-early ci-function
+ci: synth equiv layout-ci ci-early ci-function
 
 # Sign-off command on every level: constraints and taps before routing, the lane on its placed layout
 SIGNOFF_JOBS := 4
@@ -51,7 +51,7 @@ $(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$*.function -j $(SIGNOFF_JOBS)
 
 synth: $(addprefix synth-,$(LEVELS))
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
 max-group: $(foreach point,$(MAX_GROUP_POINTS),$(BUILD)/synth/max_group/$(point)/cells.txt)
 	@for point in $(MAX_GROUP_POINTS); do \
 	  awk -v point=$$point '/^cells /{cells=$$2} /^registers /{regs=$$2} /^slvt_share /{slvt=$$2} /^cell_area_um2 /{area=$$2} \
@@ -71,7 +71,7 @@ SYNTH_SETTINGS = $(shell $(SYNTH) --version) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH
 
 # Synthesis of each level, and the flattened layout constraints beside its netlist
 define synthesis_rules
-.PHONY: synth-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) equiv-$(1)
 synth-$(1): $(BUILD)/synth/$(1)/$(1).v $(BUILD)/synth/$(1)/$(1).sdc $(foreach mode,$(STA_MODES),$(BUILD)/synth/$(1)/sta_$(mode).txt)
 
 $(BUILD)/synth/$(1)/inputs.sha256: FORCE
@@ -93,13 +93,13 @@ $(BUILD)/synth/$(1)/sta_%.txt: $(BUILD)/synth/$(1)/$(1).v $(BUILD)/synth/$(1)/in
 	@grep -q "worst setup slack" $$@ || { echo "sta: $(1), $$* mode: no slack reported"; exit 1; }
 	@grep "worst setup slack" $$@
 
-eqcheck-$(1): $(BUILD)/eqcheck/$(1)/result.txt
+equiv-$(1): $(BUILD)/equiv/$(1)/result.txt
 
-$(BUILD)/eqcheck/$(1)/inputs.sha256: $(BUILD)/synth/$(1)/$(1).v FORCE
+$(BUILD)/equiv/$(1)/inputs.sha256: $(BUILD)/synth/$(1)/$(1).v FORCE
 	$$(call input_hash,$$(RTL) $(BUILD)/synth/$(1)/$(1).v $$(TOOLS_FILES),$$(shell $$(EQUIV) --version) $$(SYNTH_LIBS))
 
-$(BUILD)/eqcheck/$(1)/result.txt: $(BUILD)/eqcheck/$(1)/inputs.sha256
-	$$(call prove_equivalence,$(1),$(BUILD)/synth/$(1)/$(1).v,$$(BUILD_REAL)/eqcheck/$(1))
+$(BUILD)/equiv/$(1)/result.txt: $(BUILD)/equiv/$(1)/inputs.sha256
+	$$(call prove_equivalence,$(1),$(BUILD)/synth/$(1)/$(1).v,$$(BUILD_REAL)/equiv/$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
@@ -114,6 +114,6 @@ endef
 $(foreach point,$(MAX_GROUP_POINTS),$(eval $(call max_group_rules,$(point))))
 
 clean-synth:
-	rm -rf $(BUILD)/synth $(BUILD)/eqcheck
+	rm -rf $(BUILD)/synth $(BUILD)/equiv
 
 FORCE:

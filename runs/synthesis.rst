@@ -1,9 +1,9 @@
 First synthesis of the three levels
 ===================================
 
-``make synth eqcheck`` synthesized the lane, the pool and the top at full size
-from RTL commit ad5a21f, at the SS corner with RVT, LVT and SLVT cells, and
-proved each netlist equal to its RTL. The top holds the four lanes and the
+``make synth`` and the equivalence target synthesized the lane, the pool and
+the top at full size from RTL commit ad5a21f, at the SS corner with RVT, LVT
+and SLVT cells, and proved each netlist equal to its RTL. The top holds the four lanes and the
 pool as black boxes. The tool's own lines are in ``tools/logs.rst``.
 
 Cells

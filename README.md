@@ -114,7 +114,7 @@ design, bench and mutant checks on every level. It takes about 20 minutes.
 | Target | Work |
 |---|---|
 | `make synth` | Synthesis of the lane, the pool and the top (partitions as black boxes) |
-| `make eqcheck` | Equivalence of each synthesized netlist with the RTL |
+| `make equiv` | Equivalence of each synthesized netlist with the RTL |
 | `make layout` | Floorplan to routed GDS and hand-off views of the lane, the pool and the top |
 | `make signoff-views` | Checks and lists the hand-off views under `build/layout/<level>/` |
 | `make signoff` | Rebuilds every level, runs the sign-off command on each, then the project's own checks |
