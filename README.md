@@ -109,7 +109,8 @@ The test command is `make ci` (run by `.ci/run`). It synthesizes every
 level, proves each netlist equal to its RTL, takes the lane through
 placement with its floorplan check and the flow's failing cases, runs the
 sign-off command's early constraint check on every level, and runs its lock,
-design, bench and mutant checks on every level. It takes about 20 minutes.
+design, bench and mutant checks on every level. It took 21 to 27 minutes
+in the last runs from a clean checkout (commits 8628cce and 7c7222d).
 
 | Target | Work |
 |---|---|
