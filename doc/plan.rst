@@ -658,7 +658,11 @@ Stage 18 to ``action_*``   445 ps           419 ps
 ``ahb_*`` outputs          1.1 ns           1,325 ps
 ========================== ================ ==================================
 
-Scan ports are timed in shift mode only, at the 10 ns period.
+Scan ports carry data only in shift mode, at the 10 ns period, where they
+get the budgets of that period. In func mode ``scan_en`` holds them out of
+use, but they still carry the budgets of their channel at 889 ps (600 ps
+in the lane, 500 ps in the pool, 200 ps at the top), so that no port goes
+untimed.
 
 Clocking
 --------
