@@ -12,10 +12,12 @@ asu,exceptions,12
 asu,hold_slack_ns,0.011758
 asu,max_delays_ns,0.889
 asu,period_ns,0.889
+asu,placed_cells,15708
 asu,power_mw,265.515
 asu,setup_slack_ns,0.037712
 asu,synth_cells,4734
 asu,timed_endpoints,10750
+asu,utilisation_pct,80.9695
 asu,wire_length_um,153479
 asu_lane,bench_cycles,20886
 asu_lane,bench_latency_cycles,18
@@ -29,10 +31,12 @@ asu_lane,excepted_endpoints,0
 asu_lane,exceptions,1
 asu_lane,hold_slack_ns,0.013162
 asu_lane,period_ns,0.889
+asu_lane,placed_cells,6616
 asu_lane,power_mw,50.6434
 asu_lane,setup_slack_ns,2.8e-05
 asu_lane,synth_cells,4665
 asu_lane,timed_endpoints,7180
+asu_lane,utilisation_pct,53.7855
 asu_lane,wire_length_um,62311
 asu_pool,bench_cycles,20886
 asu_pool,bench_latency_cycles,18
@@ -46,8 +50,10 @@ asu_pool,excepted_endpoints,0
 asu_pool,exceptions,1
 asu_pool,hold_slack_ns,0.013686
 asu_pool,period_ns,0.889
+asu_pool,placed_cells,20065
 asu_pool,power_mw,60.3421
 asu_pool,setup_slack_ns,0.035806
 asu_pool,synth_cells,14182
 asu_pool,timed_endpoints,21020
+asu_pool,utilisation_pct,46.8514
 asu_pool,wire_length_um,297135

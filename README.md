@@ -31,7 +31,8 @@ its build was made by a first attempt at commit af38a31, which differs from
 8628cce only in documents and in the script that reads the verdicts, and
 the clean rebuild gave the same layouts as the working build). Excerpts of
 its reports are in [runs/signoff_reports.rst](runs/signoff_reports.rst),
-each level's main figures in `runs/signoff.csv`, and the layout runs in
+each level's main figures in `runs/signoff.csv` (written from the runs'
+reports by `scripts/signoff_figures.py`), and the layout runs in
 `runs/runs.rst`.
 
 | Target | Limit | Lane | Pool | Top |
