@@ -61,15 +61,15 @@ estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at both, with a margin for flat timing
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_setup $SETUP_MARGIN
+repair_hold $HOLD_MARGIN $SETUP_MARGIN
 detailed_placement
 
 # Trim the partitions' clocks against the level's registers on the repaired
 # tree, whose estimates the later stages keep, and repair hold again
 if {[llength $partition_clocks] > 0 && [info exists PARTITION_TRIM_LIMIT]} {
   trim_partition_clocks $PARTITION_TRIM_LIMIT
-  repair_timing -hold -hold_margin $HOLD_MARGIN
+  repair_hold $HOLD_MARGIN $SETUP_MARGIN
   detailed_placement
 }
 check_placement

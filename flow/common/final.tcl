@@ -34,8 +34,8 @@ if {$::env(STAGE) eq "7_eco"} {
   set before [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $SETUP_MARGIN
-  repair_timing -hold -hold_margin $HOLD_MARGIN
+  repair_setup $SETUP_MARGIN
+  repair_hold $HOLD_MARGIN $SETUP_MARGIN
   detailed_placement
   global_route -end_incremental
   puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"

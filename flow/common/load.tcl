@@ -87,6 +87,32 @@ proc read_timing {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 }
 
+# Repair setup with the test inputs held at their functional values. No
+# sign-off mode times scan_en at the functional period: func holds it at 0,
+# and shift runs at 10 ns. Left free, its paths into the clock gates' test
+# enables missed by about 20 ps and stood first in the repair's worst slack,
+# and the repair then let other paths get worse: on the routed lane it took
+# the configuration data inputs from 9.4 to -1.3 ps by sizing their port
+# buffers.
+proc repair_setup {margin} {
+  set test_inputs [get_ports -quiet {scan_en test_mode}]
+  if {[llength $test_inputs] > 0} {
+    set_case_analysis 0 $test_inputs
+  }
+  repair_timing -setup -setup_margin $margin
+  if {[llength $test_inputs] > 0} {
+    unset_case_analysis $test_inputs
+  }
+}
+
+# Repair hold with the test inputs free, so that shift paths are repaired
+# too, and keep the setup margin while doing so. Without it, a hold buffer
+# on the lane's first scan flop took that path's setup slack from 10.8 to
+# 3.8 ps.
+proc repair_hold {hold_margin setup_margin} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
   global out

@@ -57,7 +57,7 @@ check_port_buffers
 # Repair slew, load, fanout and setup, then legalize
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_setup 0
 detailed_placement
 if {[llength $tree_nets] > 0} {
   unset_dont_touch $tree_nets

@@ -25,8 +25,8 @@ if {$::env(STAGE) eq "5_groute"} {
   estimate_parasitics -global_routing
   report_stage_timing 5_groute_before_repair
   repair_design
-  repair_timing -setup -setup_margin $SETUP_MARGIN
-  repair_timing -hold -hold_margin $HOLD_MARGIN
+  repair_setup $SETUP_MARGIN
+  repair_hold $HOLD_MARGIN $SETUP_MARGIN
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
