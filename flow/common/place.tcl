@@ -83,6 +83,12 @@ foreach {name from to} $LOOP_PATHS {
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+# The setup repair aims at the test inputs held low, as the sign-off modes
+# hold them: report the worst setup slack so too
+set test_inputs [get_ports -quiet {scan_en test_mode}]
+set_case_analysis 0 $test_inputs
+puts [format "worst slack max %.1f with the test inputs low" [worst_slack -max]]
+unset_case_analysis $test_inputs
 report_design_area
 
 # Route globally for the congestion map only, after the database is saved
