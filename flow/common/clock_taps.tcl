@@ -13,8 +13,10 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Mean slow-corner arrival at the clock pins of a clock's registers, late derate included
-proc mean_register_arrival {{clock clk}} {
+# Mean arrival at the clock pins of a clock's registers: late at the slow
+# corner (arrival_max_rise), or early at the fast corner (arrival_min_rise),
+# derates included
+proc mean_register_arrival {{clock clk} {property arrival_max_rise}} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -22,7 +24,7 @@ proc mean_register_arrival {{clock clk}} {
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin $property]
     if {$arrival eq "" || $arrival eq "INF"} {
       continue
     }
@@ -140,14 +142,14 @@ proc detach_partition_clocks {} {
 
 # Return the mean slow-corner latency of a partition's registers, from the
 # summary that the partition's own run left beside its views
-proc partition_latency {master} {
+proc partition_latency {master {corner slow}} {
   global BLOCK_LEFS
   foreach lef $BLOCK_LEFS {
     if {[file rootname [file tail $lef]] eq $master} {
       set summary [file join [file dirname $lef] clock_latency.tcl]
       if {[file exists $summary]} {
         source $summary
-        return $PARTITION_LATENCY(slow)
+        return $PARTITION_LATENCY($corner)
       }
     }
   }
@@ -570,10 +572,23 @@ proc rehome_late_gates {clock limit reach} {
   }
 }
 
-# Last trim of the partitions' clocks, on the repaired tree: each partition
-# whose registers are clocked more than limit ps before the level's
-# registers' mean takes buffers in front of its clock pin, as long as they
-# bring it nearer that mean
+# Last trim of the partitions' clocks, on the repaired tree. A partition's
+# offset is the mean of its offsets from the level's registers' mean at the
+# slow corner (late arrivals) and at the fast corner (early arrivals). Each
+# partition whose offset is more than limit ps early takes buffers in front
+# of its clock pin, as long as they bring the offset nearer 0. Both corners
+# count, because flat timing judges the port registers at both, and the
+# lanes sit about 5 ps earlier against the top's registers at the fast
+# corner than at the slow one, while a buffer moves them about twice as far
+# at the slow corner as at the fast one.
+proc partition_offset {iterm slow_mean fast_mean} {
+  set name [iterm_name $iterm]
+  set master [[[$iterm getInst] getMaster] getName]
+  set slow [expr {[get_property [get_pins $name] arrival_max_rise] + [partition_latency $master slow] - $slow_mean}]
+  set fast [expr {[get_property [get_pins $name] arrival_min_rise] + [partition_latency $master fast] - $fast_mean}]
+  return [expr {($slow + $fast) / 2}]
+}
+
 proc trim_partition_clocks {limit} {
   set iterms {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -582,20 +597,22 @@ proc trim_partition_clocks {limit} {
       lappend iterms [$inst findITerm clk]
     }
   }
-  set mean [mean_register_arrival]
+  set slow_mean [mean_register_arrival clk arrival_max_rise]
+  set fast_mean [mean_register_arrival clk arrival_min_rise]
   foreach iterm $iterms {
     set net [$iterm getNet]
     set name [[$iterm getInst] getName]
-    set before [partition_arrival $iterm]
-    if {$mean - $before <= $limit} {
-      puts [format "clock: %s at %.1f ps, %.1f ps from the registers' mean, kept" $name $before [expr {$before - $mean}]]
+    set before [partition_offset $iterm $slow_mean $fast_mean]
+    if {-$before <= $limit} {
+      puts [format "clock: %s at %+.1f ps from the registers' means, kept" $name $before]
       continue
     }
     unset_dont_touch [get_nets [$net getName]]
-    lassign [pad_loads [list $iterm] $mean [list partition_arrival $iterm] clock_partition_trim] count value
+    lassign [pad_loads [list $iterm] 0.0 [list partition_offset $iterm $slow_mean $fast_mean] clock_partition_trim] \
+      count value
     set_dont_touch [get_nets [[$iterm getNet] getName]]
     set_dont_touch [get_nets [$net getName]]
-    puts [format "clock: %s takes %d trim buffers, from %.1f to %.1f ps against the registers' mean of %.1f ps" \
-      $name $count $before $value $mean]
+    puts [format "clock: %s takes %d trim buffers, from %+.1f to %+.1f ps from the registers' means of %.1f and %.1f ps" \
+      $name $count $before $value $slow_mean $fast_mean]
   }
 }
