@@ -218,3 +218,26 @@ passes is recorded with the runs, not here.
        and leaves are brought in, and the partitions' clock pins are
        trimmed against the top's registers on the repaired tree.
      - Port-register arrival in ``make check-timing``
+   * - F7
+     - The lane signed off with 0.03 ps of setup slack at the slow corner, on
+       its ``cfg_wdata`` inputs. The layout's setup repairs saw the paths
+       from ``scan_en`` into the clock gates' test enables, which no
+       sign-off mode times at the functional period, as the worst, about
+       20 ps short. Judged by that worst slack, the routed stage's repair
+       sized up the configuration inputs' port buffers and took them from
+       +9.4 to -1.3 ps, and a hold buffer took the first scan flop's input
+       from 10.8 to 3.8 ps.
+     - Minor
+     - Every setup repair of the layout holds ``scan_en`` and ``test_mode``
+       at their functional value, and every hold repair keeps the setup
+       margin.
+     - Setup slack of the lane's sign-off run (16.9 ps)
+   * - F8
+     - With F7's repairs the lanes' own clock latency fell by 15 ps, and
+       the top's trim, judged at the slow corner alone, left lane 1 early.
+       Flat timing then put lane 1's port registers 31.1 ps from the mean
+       of all levels at the fast corner, over the 30 ps limit.
+     - Minor
+     - The trim judges each partition by the mean of its offsets at the slow
+       and the fast corner (Layout flow, Clock trees).
+     - Port-register arrival in ``make check-timing``

@@ -40,6 +40,10 @@ Lane  Reserve from the tree on  GDS        -1.3   -2.1   13.7  0        0     53
 Top   Grid on partition straps  GDS        0      0      12.5  0        0     81.1%  none     ``layout_grid_reserve.rst``
 Top   Trim, gates and leaves    GDS        0      0      12.1  0        0     81.0%  none     ``layout_grid_reserve.rst``
 Top   Skew limit 15 ps          GDS        0      0      11.8  0        0     81.0%  4ceff2f  ``layout_grid_reserve.rst``
+Lane  Test inputs low in setup  GDS        0      0      15.4  0        0     53.5%  7b463af  ``layout_repair_modes.rst``
+Pool  Test inputs low in setup  GDS        0      0      14.8  0        0     46.4%  7b463af  ``layout_repair_modes.rst``
+Top   Test inputs low in setup  GDS        0      0      12.4  0        0     81.0%  7b463af  ``layout_repair_modes.rst``
+Top   Trim at both corners      GDS        0      0      12.3  0        0     81.0%  22a7048  ``layout_repair_modes.rst``
 ===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
 
 The lane's ``MAX_GROUP`` went from 64 to 80 (RTL commit 5dd6988) between
