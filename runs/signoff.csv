@@ -12,12 +12,10 @@ asu,exceptions,12
 asu,hold_slack_ns,0.012185
 asu,max_delays_ns,0.889
 asu,period_ns,0.889
-asu,placed_cells,16337
 asu,power_mw,265.605
 asu,setup_slack_ns,0.065114
 asu,synth_cells,4734
 asu,timed_endpoints,10750
-asu,utilisation_pct,81.018
 asu,wire_length_um,154484
 asu_lane,bench_cycles,20886
 asu_lane,bench_latency_cycles,18
@@ -31,12 +29,10 @@ asu_lane,excepted_endpoints,0
 asu_lane,exceptions,1
 asu_lane,hold_slack_ns,0.014823
 asu_lane,period_ns,0.889
-asu_lane,placed_cells,6356
 asu_lane,power_mw,50.6336
 asu_lane,setup_slack_ns,0.016857
 asu_lane,synth_cells,4665
 asu_lane,timed_endpoints,7180
-asu_lane,utilisation_pct,53.4614
 asu_lane,wire_length_um,62335.7
 asu_pool,bench_cycles,20886
 asu_pool,bench_latency_cycles,18
@@ -50,10 +46,8 @@ asu_pool,excepted_endpoints,0
 asu_pool,exceptions,1
 asu_pool,hold_slack_ns,0.009364
 asu_pool,period_ns,0.889
-asu_pool,placed_cells,18736
 asu_pool,power_mw,60.4266
 asu_pool,setup_slack_ns,0.074301
 asu_pool,synth_cells,14182
 asu_pool,timed_endpoints,21020
-asu_pool,utilisation_pct,46.4479
 asu_pool,wire_length_um,294818

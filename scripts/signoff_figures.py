@@ -6,8 +6,11 @@ Usage: signoff_figures.py BUILD OUTPUT
 BUILD is the run's build folder. The script reads report.json of the lane,
 the pool and the top under BUILD/signoff/ and writes, for each level, the
 figures named in FIGURES that its report holds, as rows of level, figure
-and value. It stops if a report is missing or holds none of them, or if a
-level lacks its verdict or its setup or hold slack.
+and value. FIGURES are the main figures that the sign-off command prints
+at the end of a run and holds the table to in its record check; that check
+fails on a recorded figure that is not among them, so no other figure of
+the report goes in. The script stops if a report is missing, or if a level
+lacks its verdict or its setup or hold slack.
 """
 
 import csv
@@ -20,9 +23,8 @@ FIGURES = [
     "bench_cycles", "bench_latency_cycles", "bench_lookups_per_cycle",
     "bench_workload_end_ns", "bench_workload_start_ns", "cell_area_um2",
     "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions",
-    "hold_slack_ns", "max_delays_ns", "period_ns", "placed_cells", "power_mw",
-    "setup_slack_ns", "synth_cells", "timed_endpoints", "utilisation_pct",
-    "wire_length_um",
+    "hold_slack_ns", "max_delays_ns", "period_ns", "power_mw",
+    "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um",
 ]
 REQUIRED = ["setup_slack_ns", "hold_slack_ns"]
 
