@@ -679,18 +679,19 @@ a single latency at its five taps and at its own registers. The target is the
 larger of the two partitions' own insertion delays, and the other partition
 is padded to it. All four lane copies carry the same view and therefore the
 same latency. On the routed partitions the lane's registers are clocked
-371 ps after its pin and the pool's 355 ps at the slow corner; the lane's
-earlier memory clocks raised its latency by 16 ps, and the top takes up the
-difference with the pad and trim buffers in front of the partitions' clock
-pins.
+356 ps after its pin and the pool's 348 ps at the slow corner, and the top
+takes up the difference with the pad and trim buffers in front of the
+partitions' clock pins. The trim judges each partition at the slow and the
+fast corner together.
 
 The top's own registers sit behind clock gates for the match, action and
 configuration registers. Its tree is built with a skew limit of 15 ps, so
 that the gated branches come level with the rest; the routed top clocks its
-registers 582 to 611 ps after ``clk`` at the slow corner, and every
-partition's registers within 8 ps of their mean. Across all levels, every
-port register lies within 30 ps of the mean arrival of all of them (flat
-timing: 18.5 ps at the slow corner, 20.8 ps at the fast corner).
+registers 568 to 599 ps after ``clk`` at the slow corner, and the
+partitions' registers between 14 ps before and 10 ps after their mean.
+Across all levels, every port register lies within 30 ps of the mean
+arrival of all of them (flat timing: 20.1 ps at the slow corner, 21.6 ps at
+the fast corner).
 
 The clock paths of two partitions part in the top, and the 5% derate applies
 to everything after the split. With about 300 ps after the split on each side
@@ -859,9 +860,9 @@ corner with its extracted wires (``make check-reserve``):
 ============================================================= ================
 Path into the sum register                                    Slack
 ============================================================= ================
-Sum register, operand select, adder (the loop)                187.3 ps
-Counter macro, bank and forward select, adder                 107.8 ps
-Member macro, addend and clamp, adder                         86.1 ps
+Sum register, operand select, adder (the loop)                189.3 ps
+Counter macro, bank and forward select, adder                 134.4 ps
+Member macro, addend and clamp, adder                         104.9 ps
 ============================================================= ================
 
 The strip between the counter columns keeps a placement density of about

@@ -118,6 +118,7 @@ Layouts of 7b463af                  25.7 ps      31.1 ps
 Trim at both corners (22a7048)      20.1 ps      21.6 ps
 =================================== ============ ============
 
-Revision B's reserve on the lane's counter sum register rose from 86.1 to
-99.8 ps (member table path) and from 107.8 to 128.6 ps (counters' path), on
-the layout's own views.
+Revision B's reserve on the lane's counter sum register
+(``make check-reserve`` on the sign-off run's parasitics) rose from 86.1 to
+104.9 ps on the member table's path and from 107.8 to 134.4 ps on the
+counters'.

@@ -19,47 +19,38 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Signed off. `make signoff` on a clean checkout of commit 8628cce rebuilt
+Signed off. `make signoff` on a clean checkout of commit bf93240 rebuilt
 every level from its RTL, and the sign-off command gave SIGNOFF PASS on the
 lane, the pool and the top in whole runs, after which the project's own
 checks all passed. RTL freeze is declared at commit 5dd6988: from there on
 an RTL change needs a reason from a report, a review or a failing test,
 given in its commit message. No RTL changed after it.
 
-Figures come from that run (layouts of flow commit 4ceff2f, RTL 5dd6988;
-its build was made by a first attempt at commit af38a31, which differs from
-8628cce only in documents and in the script that reads the verdicts, and
-the clean rebuild gave the same layouts as the working build). Excerpts of
-its reports are in [runs/signoff_reports.rst](runs/signoff_reports.rst),
-each level's main figures in `runs/signoff.csv` (written from the runs'
-reports by `scripts/signoff_figures.py`), and the layout runs in
-`runs/runs.rst`.
+Figures come from that run (layouts of the flow at bf93240, RTL 5dd6988).
+Excerpts of its reports are in
+[runs/signoff_reports.rst](runs/signoff_reports.rst), each level's main
+figures in `runs/signoff.csv` (written from the runs' reports by
+`scripts/signoff_figures.py`), and the layout runs in `runs/runs.rst`. The
+layouts before this run left the lane 0.03 ps of setup slack; the run
+record [runs/layout_repair_modes.rst](runs/layout_repair_modes.rst) gives
+the cause and the fix.
 
 | Target | Limit | Lane | Pool | Top |
 |---|---|---|---|---|
 | Verdict | SIGNOFF PASS | PASS | PASS | PASS |
-| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +0.03 ps | +35.8 ps | +37.7 ps |
-| Hold slack, FF (func) | at least 0 | +13.2 ps | +13.7 ps | +11.8 ps |
-| Static IR drop per rail | 1% per level, 2% in all | 0.33% VDD, 0.35% VSS | 0.41%, 0.38% | 0.31%, 0.28% |
-| Drop of top and partition together | at most 2% a rail | top and lane 0.64% | top and pool 0.72% | |
+| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +16.9 ps | +74.3 ps | +65.1 ps |
+| Hold slack, FF (func) | at least 0 | +14.8 ps | +9.4 ps | +12.2 ps |
+| Static IR drop per rail | 1% per level, 2% in all | 0.42% VDD, 0.44% VSS | 0.40%, 0.40% | 0.31%, 0.28% |
+| Drop of top and partition together | at most 2% a rail | top and lane 0.73% | top and pool 0.71% | |
 | Router violations, DRC markers outside stock rules | none | 0, 0 | 0, 0 | 0, 0 |
-| Utilization of the routed core | 54% lane, 47% pool | 53.8% | 46.9% | 81.0% with partitions |
-| Placed cells (estimate in the requirements) | about 105,000 in all | 6,616 (19,000) | 20,065 (19,000) | 15,708 (10,000) |
+| Utilization of the routed core | 54% lane, 47% pool | 53.5% | 46.4% | 81.0% with partitions |
+| Placed cells (estimate in the requirements) | about 105,000 in all | 6,356 (19,000) | 18,736 (19,000) | 16,337 (10,000) |
 | Lookups per cycle, workload run | 4.0 | 4.0 | 4.0 | 4.0 |
 | Latency, `match_valid` to `action_valid` | 18 cycles | 18 | 18 | 18 |
 | Die (width x height) | north edge 1.5 x height at the top | 82.872 x 98.820 um | 149.184 x 209.640 um | 350.946 x 233.604 um (ratio 1.502) |
-| SLVT share of placed cells | at most 35% | 9.4% | 7.2% | 5.0% |
-| Port registers of all levels, from their mean clock arrival | at most 30 ps | | | 18.5 ps SS, 20.8 ps FF (flat) |
-| Revision B reserve into the counter sum register | at least 80 ps | 86.1 ps (member table path) | | |
-
-The lane's setup slack at the slow corner is 0.03 ps, on the inputs from
-`cfg_wdata` into the configuration registers. Against the port budget
-(a minimum input delay of 0 at the mean clock arrival, with the 5% derate on
-the whole clock path) these inputs need hold delay at the fast corner; the
-repairs put four buffers on each, which leave 32.5 ps of hold there where
-10 ps were asked, and take the slow corner's setup down to the budget. Flat
-timing across the levels, with the top's real drivers, gives `cfg_wdata` at
-least 81.5 ps of setup slack into any lane (lane 2).
+| SLVT share of placed cells | at most 35% | 3.9% | 0.2% | 5.3% |
+| Port registers of all levels, from their mean clock arrival | at most 30 ps | | | 20.1 ps SS, 21.6 ps FF (flat) |
+| Revision B reserve into the counter sum register | at least 80 ps | 104.9 ps (member table path) | | |
 
 ### Closed
 
@@ -78,28 +69,33 @@ least 81.5 ps of setup slack into any lane (lane 2).
   them fails on its bad input in `tests/cases/`.
 - The top's grid stands on the partitions' supply straps; its drop fell
   from 3.2% to 0.31% ([runs/layout_grid_reserve.rst](runs/layout_grid_reserve.rst)).
+- The layout's setup repairs aim at the sign-off modes, with the test
+  inputs held low, and its hold repairs keep the setup margin; the lane's
+  setup slack at sign-off rose from 0.03 to 16.9 ps.
 - `MAX_GROUP` is 80, the top of its range. At every width the lane stays far
-  below its estimate of 19,000 placed cells (6,616 placed at 80, about a
-  third), so the block places about 62,200 cells (four lanes, the pool and
+  below its estimate of 19,000 placed cells (6,356 placed at 80, about a
+  third), so the block places about 60,500 cells (four lanes, the pool and
   the top) against the estimated 105,000. Nothing was added to reach the
   estimate.
 
 ### Open
 
 - Revision B itself (the saturation ECO) is not started. Its reserve is
-  kept: every path into the counter sum register keeps at least 86.1 ps.
-- The lane's setup margin at the slow corner is 0.03 ps on its
-  configuration data inputs, whose hold buffers overshoot by about 20 ps at
-  the fast corner (above); it passes, but any change to the lane can tip
-  it. No step yet takes back hold buffers that a later repair leaves with
-  room to spare.
+  kept: every path into the counter sum register keeps at least 104.9 ps.
+- No step takes back hold buffers that a later repair leaves with room to
+  spare. With the test inputs free, as the layout's constraints leave them,
+  the paths from `scan_en` miss at the functional period by up to 540 ps;
+  no sign-off mode times them, and no repair works on them.
+- The pool's worst hold at the fast corner fell from 13.7 to 9.4 ps with
+  the new repairs, on an input from `req_width`; the cause was not traced.
 - Entries over 160 bits can't start at every 32-bit offset (review finding
   R6); the integration notes give the placement rule.
 - Memory timing and power rest on the kit's typical-only fakeram views, so
   those figures are estimates.
 - The lock check of the sign-off command reads `not applicable` on a
-  checkout that stands alone; in the working checkout it passed in every
-  whole run.
+  checkout that stands alone, as in the run above; in the working checkout
+  the command's lock comparison passed on the commit of that run, and it
+  passed in every earlier whole run made there.
 - Mutants that no functional test can show: the member table's read enable
   held high (a power-only change), and a few others listed in
   [tb/README.rst](tb/README.rst).
@@ -110,8 +106,8 @@ The test command is `make ci` (run by `.ci/run`). It synthesizes every
 level, proves each netlist equal to its RTL, takes the lane through
 placement with its floorplan check and the flow's failing cases, runs the
 sign-off command's early constraint check on every level, and runs its lock,
-design, bench and mutant checks on every level. It took 21 to 27 minutes
-in the last runs from a clean checkout (commits 8628cce and 7c7222d).
+design, bench and mutant checks on every level. It took 19 to 27 minutes
+in the last runs from a clean checkout (commits 8628cce, 7c7222d and 61bc071).
 
 | Target | Work |
 |---|---|
