@@ -68,3 +68,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: north edge 1.5 times the height, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 81990
