@@ -109,8 +109,18 @@ Every lookup without a pointer error counts one hit on its member. The
 counter entry holds a 28-bit packet count in bits 63:36 and a 36-bit byte
 count in bits 35:0. A hit adds one to the packet count and
 ``max(0, length + overhead)`` to the byte count, where ``overhead`` is the
-member's signed byte overhead. Both counts wrap. Hits on one member are legal
-in consecutive cycles. Each lane has its own member and counter tables.
+member's signed byte overhead. Hits on one member are legal in consecutive
+cycles. Each lane has its own member and counter tables.
+
+The two revisions differ only in what a count does at its end. In revision A
+both counts wrap modulo 2^28 and 2^36. In revision B each count saturates on
+its own: a hit whose sum would pass the count's all-ones value (2^28 - 1
+packets, 2^36 - 1 bytes) leaves that count at all ones, and the other count
+adds as usual. This holds for every hit, whatever the spacing of hits on one
+member. A count at all ones stays there, and a byte addend of 0 (from a
+negative overhead) leaves it unchanged. A counter written from the
+configuration port holds the written value, all ones included, and its next
+hit saturates from there.
 
 Pool read
 ---------

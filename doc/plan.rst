@@ -826,7 +826,20 @@ change on the routed lane of about 70 gates and no new flops, with at most
 400 cells added or moved. Floorplan, macros, clock tree, pool and top stay
 frozen. Saturation forces every bit of a count to one when its adder carries
 out, which takes about three gate levels including the buffers that spread
-the carry over 36 or 28 bits.
+the carry over 36 or 28 bits. The ASU interface page (Counting) gives the
+behaviour at the ports.
+
+The carry out of each adder is not a signal of revision A, and rebuilding
+the adder would move far more than 400 cells. The carry is therefore formed
+from the adder's top bit and its operands' top bits,
+``carry = (a & b) | ((a | b) & ~sum)``, so that the adders stay exactly as
+they are. A configuration access adds zero to both counts and never carries,
+so reads and writes are the same in both revisions.
+
+Revision A's RTL, testbench and scripts stay unchanged, so that make still
+rebuilds revision A. The changes of revision B to the RTL, the model and the
+testbench are patches in ``eco/``, which make applies to a copy in the build
+folder. The model takes the revision as a parameter.
 
 A gate level at the slow corner takes 25 to 30 ps in SLVT at a fanout of
 about four (NAND2 and AO21 in the slow-corner Liberty), so three levels need
