@@ -33,7 +33,7 @@ EQUIV_WALL_S := 3600
 
 TOOLS_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck.sh
 
-# Synthesis of level $(1) into folder $(2), with parameter overrides $(3)
+# Synthesis of level $(1) into folder $(2), with parameter overrides $(3), from the RTL $(4) (else $(RTL))
 define synthesize
 	@test -n "$(CELL_LIBS)" || { echo "synth: no cell library under $(ASAP7)"; exit 1; }
 	@mkdir -p $(2)
@@ -41,15 +41,15 @@ define synthesize
 	@SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_WIRE_RC="$(ASAP7)/setRC.tcl" SYNTH_THREADS="$(THREADS)" \
 	  SYNTH_EFFORT="$(SYNTH_EFFORT)" SYNTH_LATE_DERATE="$(SYNTH_LATE_DERATE)" \
-	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_RTL="$(RTL)" \
+	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_RTL="$(or $(4),$(RTL))" \
 	  $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
 	  || { tail -20 $(2)/synth.log; echo "synth: $(1) failed"; exit 1; }
 	@grep -h "FLOW-040\|^synth:" $(2)/synth.log
 endef
 
-# Equivalence of the netlist $(2) of level $(1) with the RTL, in the real folder $(3)
+# Equivalence of the netlist $(2) of level $(1) with the RTL $(4) (else $(RTL)), in the real folder $(3)
 define prove_equivalence
 	@EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS="$(THREADS)" EQUIV_WALL_S="$(EQUIV_WALL_S)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
-	  EQUIV_CLOCKS="$(CLOCKS_$(1))" EQUIV_RTL="$(abspath $(RTL))" \
+	  EQUIV_CLOCKS="$(CLOCKS_$(1))" EQUIV_RTL="$(abspath $(or $(4),$(RTL)))" \
 	  tools/eqcheck.sh $(1) $(abspath $(2)) $(abspath $(dir $(2))stages) $(3)
 endef
