@@ -1,6 +1,7 @@
 # Own sign-off checks and the whole sign-off run
 
 include tools/sim.mk
+include scripts/cell_kinds.mk
 
 CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
