@@ -29,9 +29,11 @@ The lane is hardened once and placed four times. Its parameter ``MAX_GROUP``
 overrides.
 
 ``MAX_GROUP`` is 80, the top of its allowed range of 48 to 80. The first
-synthesis set it: every width in that range leaves the lane far below its
-planned 19,000 placed cells, and 80 comes nearest (see the run record
-"Lane size against MAX_GROUP"). ``LANE_INFO`` reads the value back.
+synthesis set it: no width in that range brings the lane near the 19,000
+placed cells of the first area estimate, and 80 comes nearest (see the run
+record "Lane size against MAX_GROUP"). At 80 the routed lane places 6,356
+cells, and the outlines (Floorplan below) rest on that count.
+``LANE_INFO`` reads the value back.
 The group entry always stores an 80-bit bitmap, and bits from ``MAX_GROUP``
 up are kept but never selected.
 
@@ -434,18 +436,18 @@ to the pool. Pair ``p`` lies beside lane ``p``, which owns it after reset.
     | north strip, 12 um: port registers of stages 1 and 18                               |
     +---+---------------+---+-----------------------------------+---+---------------------+
     |   | u_lane0 (R0)  |   | crossbar band                     |   | u_lane2 (MY)        |
-    |   | 107 x 110     |   |                                   |   | 107 x 110           |
+    |   | 82.9 x 98.8   |   |                                   |   | 82.9 x 98.8         |
     |   |               |   | banks 0 1     aligners  banks 4 5 |   |                     |
     | W +---------------+ V |                                   | V +---------------------+
     |   | channel       |   |               requests            |   | channel             |
     |   +---------------+   |                                   |   +---------------------+
     |   | u_lane1 (R0)  |   | banks 2 3     aligners  banks 6 7 |   | u_lane3 (MY)        |
-    |   | 107 x 110     |   |                                   |   | 107 x 110           |
-    |   |               |   | u_pool, 134 x 232                 |   |                     |
+    |   | 82.9 x 98.8   |   |                                   |   | 82.9 x 98.8         |
+    |   |               |   | u_pool, 149.2 x 209.6             |   |                     |
     +---+---------------+---+-----------------------------------+---+---------------------+
     | south channel, 12 um: clock trunk, configuration, resets, scan                       |
     +-------------------------------------------------------------------------------------+
-     west edge: ahb_*, clocks, resets, scan_*, test_mode                 top: 384 x 256 um
+     west edge: ahb_*, clocks, resets, scan_*, test_mode             top: 350.9 x 233.6 um
 
 Every channel is 12 um wide.
 
@@ -479,46 +481,86 @@ Pool    South              Clock, reset, configuration and scan
 ======= ================== =========================================================================
 
 The 1,104 action pins fit above the pool on every other M5 track, which gives
-about 1,400 places in 134 um.
+about 1,540 places across its 148 um core.
 
 Outlines
 ~~~~~~~~
 
-A partition's utilization counts cells, taps and macros over its core. Cell
-area grows by 8 to 24% from the scan netlist to the routed layout, so the
-first outlines take the full 24%. Routed utilization then lands at most
-about four points below the target, and never above it. The outlines are set
-again from the first routed layouts at RTL freeze. The cell areas below
-assume 19,000 cells in each partition, at about 0.36 um2 for a scan flop and
-0.085 um2 for a gate, with flops a sixth of the lane's cells and a fifth of
-the pool's.
+A partition's utilization counts its cells, taps and macros over its core,
+and must not exceed the target: 54% in the lane and 47% in the pool. The
+top has no target of its own. It holds the partitions as blocks and its own
+cells in the channels, and its shape follows from the partitions.
 
-==================================== ================ ================
-Quantity                             Lane             Pool
-==================================== ================ ================
-Macro area                           3,230 um2        11,236 um2
-Scan netlist cell area (estimate)    2,500 um2        2,700 um2
-Routed cell area, 24% more           3,100 um2        3,350 um2
-Utilization target                   54%              47%
-Core area                            11,720 um2       31,030 um2
-Outline (width x height)             107 x 110 um     134 x 232 um
-Utilization at 24% growth            53.8%            46.9%
-Utilization at 8% growth             50.4%            45.5%
-==================================== ================ ================
+The first area estimate gave each partition 19,000 cells and the top about
+10,000. The routed layouts place far fewer in the partitions and more in
+the top, so the outlines are derived from the measured counts of the clean
+sign-off run (flow at commit bf93240, RTL 5dd6988):
 
-The heights follow from the top's shape. With lane height ``h``, lane core
-area ``a`` and pool core area ``A``, the pool is two lanes and a channel high,
-and the top adds the north strip and the south channel:
+==================================== ============ ============ ==============
+Quantity                             Lane         Pool         Top
+==================================== ============ ============ ==============
+Synthesized cells                    4,665        14,182       4,734
+Placed cells, routed                 6,356        18,736       16,337
+Scan flops among them                1,475        4,111        1,764
+Cell area of the scan netlist        852.7 um2    2,484.0 um2  843.8 um2
+Cell area, routed                    1,012.6 um2  2,917.9 um2  1,818.7 um2
+Growth from the scan netlist         19%          17%          116%
+Taps                                 40.4 um2     202.5 um2    160.6 um2
+Macros                               3,230.3 um2  11,235.8 um2 64,032.6 um2
+==================================== ============ ============ ==============
+
+In both partitions a scan flop takes 0.365 um2 and any other cell about
+0.097 um2. Their cell area grew by 17 to 19% from the scan netlist to the
+routed layout, inside the 8 to 24% that the first outlines allowed for. The
+top's own cells more than double, because hold repair puts 7,142 buffers on
+its boundary paths, most of them on the action bus from the pool (run record
+"Top to routed GDS", Placed cells by kind). The top's macros are the four
+lanes and the pool at their die areas.
+
+The core that a partition needs is its cells, taps and macros over the
+target. With lane height ``h``, lane core area ``a`` and pool core area
+``A``, the pool is two lanes and a channel high, and the top adds the north
+strip and the south channel:
 
 ::
 
     H = 2h + 36
     W = 2a / h + A / (2h + 12) + 36 = 1.5 H
 
-This gives ``h`` = 110 um and a top of 384 x 256 um. The outlines are core
-areas, and each floorplan script adds its edge margin and rounds them to the
-placement grid. The top's own cells (about 10,000, estimate) stand in the
-channels, which have about 20,000 um2 between them.
+==================================== ================== ==================== ====================
+Quantity                             Lane               Pool                 Top
+==================================== ================== ==================== ====================
+Cells, taps and macros               4,283.3 um2        14,356.2 um2         66,011.9 um2
+Core area at the target              7,932 um2          30,545 um2
+Core from the sums                   81.4 x 97.5 um     147.6 x 206.9 um     346.4 x 230.9 um
+Core as built                        81.972 x 97.740 um 148.284 x 208.440 um 350.082 x 232.740 um
+Die as built                         82.872 x 98.820 um 149.184 x 209.640 um 350.946 x 233.604 um
+Die area                             8,189.4 um2        31,275.0 um2         81,982.4 um2
+Die area goal, at most               8,190 um2          31,280 um2           81,990 um2
+Utilization, routed                  53.5%              46.4%                81.0%
+Cell area left at the target         43 um2             171 um2
+==================================== ================== ==================== ====================
+
+The sums give ``h`` = 97.5 um. The outlines as built were set from the
+synthesized cell area with the full 24% of growth (Layout flow, Outlines),
+and each level then added its edge margin and rounded to the rows, the
+sites and the M5 pitch. The built cores are therefore 80 um2 (lane) and
+363 um2 (pool) larger than the measured counts ask, and the outlines stay
+as built.
+
+Each level keeps the following margins:
+
+- The lane lands 0.5 points under its target and the pool 0.6 points. The
+  targets check accepts a routed layout down to four points under its
+  target (50% in the lane, 43% in the pool), which leaves 3.5 and 3.4 points
+  below the present figures.
+- At the target, the lane's core would hold 43 um2 more cells (4% of its cell
+  area) and the pool's 171 um2 (6%). Revision B's saturation needs about
+  10 um2 in the lane.
+- The die areas lie 0.6, 5.0 and 7.6 um2 under their goals, so no level can
+  grow its outline.
+- The top's channels have 17,445 um2 besides the partitions, and its own
+  cells and taps take 11% of that.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
