@@ -113,3 +113,70 @@ Not checked
 No sign-off run, flat timing or scan shift simulation has been made on this
 layout. The memory views are typical only, so every path into or out of a
 memory is an estimate.
+
+Placed cells by kind
+--------------------
+
+The clean run of commit bf93240 (RTL 5dd6988, ``MAX_GROUP`` at 80) placed
+6,356 cells in the lane, against 4,665 from synthesis. After the final stage,
+``make layout-lane`` now runs ``scripts/cell_kinds.tcl`` on ``8_final.odb``
+and writes ``build/layout/lane/reports/cells_by_kind.txt``. The figures below
+come from that script on a copy of the run's database.
+
+The script puts every instance in exactly one kind. Masters decide
+registers, clock gates, tie cells, taps, fill and macros. Every buffer or
+inverter on the way to a clock pin belongs to the clock tree. The other
+buffers are sorted by the names that the flow and the repairs give them
+(``input`` and ``output`` at the ports, ``hold``, ``rebuffer``,
+``load_slew``), and the cones of logic that the repairs rebuild (``remap``)
+count as logic. The script fails on any instance that fits no kind.
+
+=========================== ======= =============== =========
+Kind                        Cells   With synthesis  Area
+                                    names           (um2)
+=========================== ======= =============== =========
+Logic                       3,189   2,930           317.1
+Tie cells                   256     1               11.2
+Scan flops                  1,475   1,475           538.7
+Clock gates                 34      34              13.4
+Port buffers                191                     16.7
+Repeaters                   245                     19.8
+Hold buffers                822                     68.6
+Clock tree and trim buffers 144                     27.1
+Placed cells                6,356   4,440           1,012.6
+Taps                        1,386                   40.4
+Macros                      6                       3,230.3
+Fillers, not counted        116,051                 3,350.5
+=========================== ======= =============== =========
+
+Of the 4,665 synthesized cells, 4,440 keep their names. The other 225, 50
+of them inverters, are gone, and the logic that the repairs rebuilt added
+259 cells of its own. The layout added 1,916 cells in all. The 255 tie
+cells beyond synthesis's one come from the placement stage's repair, which
+gives each of the 256 write-mask pins of the counter macros a tie of its
+own. The clock tree has 141 buffers and the root's 3 pad buffers, and the
+repeaters are the repairs' buffers (119) and inverters (126).
+
+Hold buffers are the largest share, 822 or 0.56 per register. A trace of
+each chain of hold buffers on the same copy found 328 of them in front of
+scan inputs, between flops that the chains join by place, and 456 in front
+of data inputs. Counted by where the chains start, 221 follow the port
+buffers of ``match_data`` and 101 those of ``cfg_wdata``. By the stage
+logs, hold repair added 396 at the clock tree stage, 138 after global
+routing and 288 in the routed repair.
+
+The sizing study (run record "Lane size against MAX_GROUP") projected 5,302
+to 6,462 placed cells at this width, with 0.28 hold buffers per register at
+the upper bound and no tie cells. The lane lands near the upper bound, with
+twice that rate of hold buffers.
+
+::
+
+    cell kinds: lane has 6356 placed cells (1012.6 um2), 4440 of them with synthesis names
+
+To see the check fail, one buffer (``spare_buffer``) was added to a copy of
+the database, and the report stopped with
+``cell kinds: 1 instances fit no kind, such as spare_buffer (BUFx2_ASAP7_75t_R)``.
+The hold buffer trace was a one-off on the copy and is not part of the flow.
+A buffer that a repair might name otherwise than above would fail the
+report until the script learns the name.

@@ -87,3 +87,51 @@ Not checked
 No sign-off run, flat timing or scan shift simulation has been made on this
 layout. The bank views are typical only, so every path into or out of a bank
 is an estimate.
+
+Placed cells by kind
+--------------------
+
+The clean run of commit bf93240 (RTL 5dd6988) placed 18,736 cells in the
+pool, against 14,182 from synthesis. ``scripts/cell_kinds.tcl``, which
+``make layout-pool`` now runs after the final stage, gives the kinds below
+on a copy of the run's ``8_final.odb`` (``build/layout/pool/reports/cells_by_kind.txt``
+in a build). The kinds are decided as in the lane's record.
+
+=========================== ======= =============== =========
+Kind                        Cells   With synthesis  Area
+                                    names           (um2)
+=========================== ======= =============== =========
+Logic                       9,926   9,767           978.3
+Tie cells                   4       1               0.2
+Scan flops                  4,111   4,111           1,502.4
+Clock gates                 46      46              22.2
+Port buffers                1,331                   99.5
+Repeaters                   936                     91.3
+Hold buffers                2,110                   166.7
+Clock tree and trim buffers 272                     57.5
+Placed cells                18,736  13,925          2,917.9
+Taps                        6,944                   202.5
+Macros                      8                       11,235.8
+Fillers, not counted        517,968                 15,001.8
+=========================== ======= =============== =========
+
+Of the 14,182 synthesized cells, 13,925 keep their names. The other 257,
+114 of them inverters, are gone, and the logic that the repairs rebuilt
+added 159 cells. The layout added 4,811 cells in all: 2,110 hold buffers,
+1,331 port buffers (189 at inputs and 1,142 at outputs, 1,104 of them on
+the action outputs), 936 repeaters (453 buffers and 483 inverters), 271
+clock tree buffers and the root's pad buffer, and 3 tie cells, so that the
+``keep_s14[0]`` register of each of the four pairs has a tie of its own.
+
+Most hold buffers serve the scan chains. A trace of each chain of hold
+buffers on the same copy found 1,466 of them in front of scan inputs and
+611 in front of data inputs. Counted by where the chains start, 267 follow
+the port buffers of ``req_context``, 120 those of ``cfg_wdata`` and 97
+those of ``req_pointer``. By the stage logs, hold repair added 739 at the
+clock tree stage, 460 after global routing and 914 in the routed repair,
+of which 2,110 remain. The trace was a one-off on the copy and is not part
+of the flow.
+
+::
+
+    cell kinds: pool has 18736 placed cells (2917.9 um2), 13925 of them with synthesis names

@@ -118,3 +118,59 @@ Not checked
 No sign-off run, flat timing or scan shift simulation has been made on this
 layout. The partitions are timed by their views, so paths inside them are
 left out, and every memory path rests on typical-only views.
+
+Placed cells by kind
+--------------------
+
+The clean run of commit bf93240 (RTL 5dd6988) placed 16,337 cells in the
+top, against 4,734 from synthesis. ``scripts/cell_kinds.tcl``, which
+``make layout-top`` now runs after the final stage, gives the kinds below
+on a copy of the run's ``8_final.odb`` (``build/layout/top/reports/cells_by_kind.txt``
+in a build). The kinds are decided as in the lane's record, and the
+partitions count as macros.
+
+=========================== ======= =============== =========
+Kind                        Cells   With synthesis  Area
+                                    names           (um2)
+=========================== ======= =============== =========
+Logic                       2,942   2,935           193.9
+Tie cells                   3       1               0.1
+Scan flops                  1,764   1,764           647.7
+Other flops                 12      12              3.8
+Clock gates                 13      13              4.5
+Port buffers                1,354                   100.0
+Repeaters                   2,878                   257.4
+Hold buffers                7,142                   570.0
+Clock tree and trim buffers 229                     41.2
+Placed cells                16,337  4,725           1,818.7
+Taps                        5,509                   160.6
+Macros (partitions)         5                       64,032.6
+Fillers, not counted        492,288                 14,283.3
+=========================== ======= =============== =========
+
+The other flops are the 12 synchronizer stages, which have no scan twin. Of
+the 4,734 synthesized cells, 4,725 keep their names. The layout added
+11,612 cells: 7,142 hold buffers, 2,878 repeaters (1,430 from the slew and
+load repair, 1,430 from setup repair, 5 on long wires and the 13 buffers of
+the ``scan_en`` wires to the partitions), 1,354 port buffers, 229 clock
+buffers, 2 tie cells and 7 cells of rebuilt logic. The clock buffers are
+the trees of ``clk``, ``hclk`` and the partitions' trunk (216 in all), the
+trunk's root, 4 pad buffers in front of partition pins, 3 trim buffers and
+5 pad buffers in front of the registers' tree.
+
+Hold buffers make up 44% of the top's placed cells and 31% of its cell
+area. A trace of each chain of hold buffers on the same copy found 5,318 of
+them on the paths from the pool's action outputs to the top's stage-18
+registers: 2,149 behind the ``action_data`` pins, 2,890 behind the AND gates
+that those pins feed, 265 behind ``action_context`` and 14 behind
+``action_error``. Another 691 follow the port buffers of ``match_data``
+and 218 the lanes' ``cfg_rdata`` pins. By the stage logs, hold repair added
+1,332 buffers at the clock tree stage, 3,199 after global routing, where it
+stopped at its limit on added buffers, and 2,616 in the routed repair, of
+which 7,142 remain. The trace was a one-off on the copy and is not part of
+the flow, and it does not settle why the tree stage reads the hold misses
+described above.
+
+::
+
+    cell kinds: top has 16337 placed cells (1818.7 um2), 4725 of them with synthesis names
