@@ -76,7 +76,11 @@ the cause and the fix.
   below its estimate of 19,000 placed cells (6,356 placed at 80, about a
   third), so the block places about 60,500 cells (four lanes, the pool and
   the top) against the estimated 105,000. Nothing was added to reach the
-  estimate.
+  estimate. The placed counts exceed the synthesized ones (4,665, 14,182
+  and 4,734) mainly by hold buffers (822, 2,110 and 7,142), then by port
+  buffers, repeaters and clock buffers, which the run records of the
+  [lane](runs/layout_lane.rst), the [pool](runs/layout_pool.rst) and the
+  [top](runs/layout_top.rst) count by kind.
 
 ### Open
 
