@@ -97,8 +97,10 @@ passes is recorded with the runs, not here.
      - A 12 um south channel under the lanes and the pool carries the top's
        east-west routes, and the pool's configuration, scan and reset pins
        face it.
-     - Routing check of the top's sign-off run (planned, the top is not laid
-       out yet)
+     - Global routing of the top's layout, which stops on overflow, the
+       routing and DRC checks of the top's sign-off run, and the pin edge
+       check of ``make check-targets``, which holds the pool's ``cfg_*``,
+       ``scan_*``, ``rst_n`` and ``clk`` pins on its south edge
    * - R8
      - Pointer 0x8100 names group 256 and silently reads group 0.
      - Minor
@@ -137,10 +139,12 @@ passes is recorded with the runs, not here.
      - A lane sized at exactly 54% from its synthesized cell area reaches 56
        to 60% after routing, because cell area grows by 8 to 24%.
      - Minor
-     - The first outlines allow the full 24% of growth, and the outlines are
-       set again from the first routed layouts at RTL freeze.
-     - Utilization in each level's sign-off run, and the floorplan check in
-       CI (planned)
+     - The first outlines allow the full 24% of growth. The routed lane and
+       pool grew by 19% and 17%, and the plan derives the outlines again
+       from their measured cell area (ASU plan, Outlines).
+     - Utilization of the routed lane and pool in ``make check-targets``
+       (50 to 54% and 43 to 47%), and the floorplan check of the placed
+       lane in CI (``make check-floorplan``, at most 54%)
    * - F1
      - After the power-up reset, and after a core reset, ``action_data`` was
        non-zero with every ``action_valid`` low. The data registers of stages
