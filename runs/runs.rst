@@ -9,42 +9,55 @@ violations that the router left. Area is the routed utilization (cells,
 taps and macros over the core). The commit is the flow's, and the RTL is
 that of its day. The records give the causes and fixes.
 
-===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
-Level Run                       Stage      WNS    TNS    Hold  Overflow DRC   Area   Commit   Record
-===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
-Lane  First route               6_route                        0        961          dcfd330  ``layout_lane.rst``
-Lane  Column on M5 tracks       6_route                        0        6            dcfd330  ``layout_lane.rst``
-Lane  MAX_GROUP 64              GDS        0      0      11.8  0        0     53.1%  dcfd330  ``layout_lane.rst``
-Pool  Bank rows abut            7_eco                          0        6            dcfd330  ``layout_pool.rst``
-Pool  Halo between rows         GDS        0      0      15.9  0        0     46.6%  728127a  ``layout_pool.rst``
-Top   One tree, lane 64         GDS        0      0      12.1  0        0     80.8%  728127a  ``layout_top.rst``
-Top   Latency on partition pins GDS        0      0      13.2  0        0     81.3%  none     ``layout_top.rst``
-Top   One tree, lane 80         GDS        0      0      12.4  0        0     81.5%  c24c084  ``layout_top.rst``
-Lane  MAX_GROUP 80              GDS        -29.1  -69.4  15.2  0        0     53.9%  3f5376d  ``layout_lane.rst``
-Top   Trunk and pads            GDS        0      0      12.3  0        0     81.2%  3f5376d  ``layout_top.rst``
-Lane  High effort               GDS        0      0      14.5  0        0     53.9%  de1eb83  ``layout_lane.rst``
-Lane  Clock on M3 to M5         GDS        0      0      12.0  0        3            none     ``layout_lane.rst``
-Lane  Column on M3 tracks       GDS        0      0      11.8  0        0     53.6%  56264eb  ``layout_lane.rst``
-Pool  Final                     GDS        0      0      15.5  0        0     46.6%  56264eb  ``layout_pool.rst``
-Top   Final                     GDS        0      0      11.7  0        0     81.3%  56264eb  ``layout_top.rst``
-Lane  Port buffers              GDS        0      0      9.6   0        0     53.5%  none     ``layout_signoff_ports.rst``
-Lane  Far register moved        GDS        0      0      11.4  0        0     53.4%  none     ``layout_signoff_ports.rst``
-Lane  Wide rule on root only    GDS        0      0      12.0  0        0     53.7%  e3060f6  ``layout_signoff_ports.rst``
-Pool  Any leaf for a register   GDS        0      0      16.1  0        0     46.8%  e3060f6  ``layout_signoff_ports.rst``
-Lane  Rules after the tree      GDS        0      0      11.9  0        0     53.4%  9d280a6  ``layout_signoff_ports.rst``
-Pool  Rules after the tree      GDS        0      0      14.1  0        0     46.9%  9d280a6  ``layout_signoff_ports.rst``
-Top   Rules after the tree      GDS        0      0      13.1  0        0     81.0%  9d280a6  ``layout_signoff_ports.rst``
-Lane  Memory leads 120, 90 ps   GDS        0      0      13.7  0        0     53.5%  none     ``layout_grid_reserve.rst``
-Lane  Reserve in every repair   GDS        -5.2   -6.1   11.8  0        0     54.0%  4ca0224  ``layout_grid_reserve.rst``
-Lane  Reserve from the tree on  GDS        -1.3   -2.1   13.7  0        0     53.8%  4ceff2f  ``layout_grid_reserve.rst``
-Top   Grid on partition straps  GDS        0      0      12.5  0        0     81.1%  none     ``layout_grid_reserve.rst``
-Top   Trim, gates and leaves    GDS        0      0      12.1  0        0     81.0%  none     ``layout_grid_reserve.rst``
-Top   Skew limit 15 ps          GDS        0      0      11.8  0        0     81.0%  4ceff2f  ``layout_grid_reserve.rst``
-Lane  Test inputs low in setup  GDS        0      0      15.4  0        0     53.5%  7b463af  ``layout_repair_modes.rst``
-Pool  Test inputs low in setup  GDS        0      0      14.8  0        0     46.4%  7b463af  ``layout_repair_modes.rst``
-Top   Test inputs low in setup  GDS        0      0      12.4  0        0     81.0%  7b463af  ``layout_repair_modes.rst``
-Top   Trim at both corners      GDS        0      0      12.3  0        0     81.0%  22a7048  ``layout_repair_modes.rst``
-===== ========================= ========== ====== ====== ===== ======== ===== ====== ======== ======================
+===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
+Level Run                       Stage   WNS           TNS   Hold  Overflow DRC   Area  Commit  Record
+===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
+Lane  First route               6_route                           0        961         dcfd330 ``layout_lane.rst``
+Lane  Column on M5 tracks       6_route                           0        6           dcfd330 ``layout_lane.rst``
+Lane  MAX_GROUP 64              GDS     met, not kept 0     11.8  0        0     53.1% dcfd330 ``layout_lane.rst``
+Pool  Bank rows abut            7_eco                             0        6           dcfd330 ``layout_pool.rst``
+Pool  Halo between rows         GDS     met, not kept 0     15.9  0        0     46.6% 728127a ``layout_pool.rst``
+Top   One tree, lane 64         GDS     met, not kept 0     12.1  0        0     80.8% 728127a ``layout_top.rst``
+Top   Latency on partition pins GDS     met, not kept 0     13.2  0        0     81.3% none    ``layout_top.rst``
+Top   One tree, lane 80         GDS     met, not kept 0     12.4  0        0     81.5% c24c084 ``layout_top.rst``
+Lane  MAX_GROUP 80              GDS     -29.1         -69.4 15.2  0        0     53.9% 3f5376d ``layout_lane.rst``
+Top   Trunk and pads            GDS     met, not kept 0     12.3  0        0     81.2% 3f5376d ``layout_top.rst``
+Lane  High effort               GDS     met, not kept 0     14.5  0        0     53.9% de1eb83 ``layout_lane.rst``
+Lane  Clock on M3 to M5         GDS     met, not kept 0     12.0  0        3           none    ``layout_lane.rst``
+Lane  Column on M3 tracks       GDS     met, not kept 0     11.8  0        0     53.6% 56264eb ``layout_lane.rst``
+Pool  Final                     GDS     met, not kept 0     15.5  0        0     46.6% 56264eb ``layout_pool.rst``
+Top   Final                     GDS     met, not kept 0     11.7  0        0     81.3% 56264eb ``layout_top.rst``
+Lane  Port buffers              GDS     met, not kept 0     9.6   0        0     53.5% none    ``layout_signoff_ports.rst``
+Lane  Far register moved        GDS     met, not kept 0     11.4  0        0     53.4% none    ``layout_signoff_ports.rst``
+Lane  Wide rule on root only    GDS     met, not kept 0     12.0  0        0     53.7% e3060f6 ``layout_signoff_ports.rst``
+Pool  Any leaf for a register   GDS     met, not kept 0     16.1  0        0     46.8% e3060f6 ``layout_signoff_ports.rst``
+Lane  Rules after the tree      GDS     met, not kept 0     11.9  0        0     53.4% 9d280a6 ``layout_signoff_ports.rst``
+Pool  Rules after the tree      GDS     met, not kept 0     14.1  0        0     46.9% 9d280a6 ``layout_signoff_ports.rst``
+Top   Rules after the tree      GDS     met, not kept 0     13.1  0        0     81.0% 9d280a6 ``layout_signoff_ports.rst``
+Lane  Memory leads 120, 90 ps   GDS     met, not kept 0     13.7  0        0     53.5% none    ``layout_grid_reserve.rst``
+Lane  Reserve in every repair   GDS     -5.2          -6.1  11.8  0        0     54.0% 4ca0224 ``layout_grid_reserve.rst``
+Lane  Reserve from the tree on  GDS     -1.3          -2.1  13.7  0        0     53.8% 4ceff2f ``layout_grid_reserve.rst``
+Top   Grid on partition straps  GDS     met, not kept 0     12.5  0        0     81.1% none    ``layout_grid_reserve.rst``
+Top   Trim, gates and leaves    GDS     met, not kept 0     12.1  0        0     81.0% none    ``layout_grid_reserve.rst``
+Top   Skew limit 15 ps          GDS     met, not kept 0     11.8  0        0     81.0% 4ceff2f ``layout_grid_reserve.rst``
+Lane  Test inputs low in setup  GDS     met, not kept 0     15.4  0        0     53.5% 7b463af ``layout_repair_modes.rst``
+Pool  Test inputs low in setup  GDS     met, not kept 0     14.8  0        0     46.4% 7b463af ``layout_repair_modes.rst``
+Top   Test inputs low in setup  GDS     met, not kept 0     12.4  0        0     81.0% 7b463af ``layout_repair_modes.rst``
+Top   Trim at both corners      GDS     met, not kept 0     12.3  0        0     81.0% 22a7048 ``layout_repair_modes.rst``
+Lane  Clean sign-off run        GDS     +10.8         0     15.4  0        0     53.5% bf93240 ``layout_lane.rst``
+Pool  Clean sign-off run        GDS     +61.2         0     14.8  0        0     46.4% bf93240 ``layout_pool.rst``
+Top   Clean sign-off run        GDS     +62.6         0     12.3  0        0     81.0% bf93240 ``layout_top.rst``
+===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
+
+The layout's logs print the worst setup slack only when it is negative,
+so a met setup is given signed only where the final stage's report of its
+worst paths was kept (``reports/8_final_setup_slow_functional.rpt``). That is
+so for the clean run of commit bf93240 alone, and the other met rows read
+"met, not kept". In that run the lane's worst path runs from ``scan_in[3]``
+through three hold buffers into a scan input (+10.8 ps), and its worst data
+path from ``cfg_wdata[29]`` (+14.8 ps). The sign-off runs of the same
+layouts read 16.9, 74.3 and 65.1 ps on their own extraction (Sign-off
+report excerpts, Timing).
 
 The lane's ``MAX_GROUP`` went from 64 to 80 (RTL commit 5dd6988) between
 the runs at c24c084 and 3f5376d. Each run was made on the working tree that
