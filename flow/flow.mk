@@ -1,4 +1,4 @@
-# Layout: floorplan to routed GDS of the three levels, and the partitions' views
+# Layout: floorplan to routed GDS of the three levels, and every level's views
 
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_LEVELS := lane pool top
@@ -57,7 +57,7 @@ LAYOUT_INPUTS_$(1) := $(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1))
   $(BUILD)/synth/$(LAYOUT_DESIGN_$(1))/$(LAYOUT_DESIGN_$(1)).sdc \
   $(LAYOUT_COMMON) $(wildcard flow/$(1)/*.tcl) $(LAYOUT_BLOCK_VIEWS_$(1))
 
-layout-$(1): $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1)).gds $(if $(filter top,$(1)),,$(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1))_$(corner).lib))
+layout-$(1): $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1)).gds $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1))_$(corner).lib)
 layout-$(1)-gplace: $(LAYOUT_DIR)/$(1)/2_gplace.odb
 layout-$(1)-place: $(LAYOUT_DIR)/$(1)/3_place.odb
 layout-$(1)-route: $(LAYOUT_DIR)/$(1)/6_route.odb
@@ -89,7 +89,8 @@ $(LAYOUT_DIR)/$(1)/8_final.odb: $(LAYOUT_DIR)/$(1)/7_eco.odb flow/common/scan_ch
 	$$(call layout_stage,$(1),final,8_final,7_eco)
 	@cp $(LAYOUT_DIR)/$(1)/8_final.def $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1)).def
 
-# Abstract and the slow view in one session, the other corners in sessions of their own
+# Abstract and the slow view in one session, the other corners in sessions
+# of their own. The top's views read the partitions' views of the same corner.
 $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1)).lef $(LAYOUT_DIR)/$(1)/$(LAYOUT_DESIGN_$(1))_slow.lib &: $(LAYOUT_DIR)/$(1)/8_final.odb flow/common/abstract.tcl
 	$$(call layout_stage,$(1),abstract,9_view_slow,8_final,slow)
 
@@ -126,11 +127,13 @@ signoff-views: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
 	@for level in $(LAYOUT_LEVELS); do \
 	  case $$level in lane) design=asu_lane;; pool) design=asu_pool;; top) design=asu;; esac; \
 	  for file in $$design.gds $$design.def $$design.v $$design.spef $$design.sdc scan_chains.txt \
-	    $$(test $$level = top || echo "$$design.lef $${design}_slow.lib $${design}_typical.lib $${design}_fast.lib"); do \
+	    $$design.lef $${design}_slow.lib $${design}_typical.lib $${design}_fast.lib; do \
 	    test -s $(LAYOUT_DIR)/$$level/$$file || { echo "signoff-views: $(LAYOUT_DIR)/$$level/$$file is missing"; exit 1; }; \
 	    echo "$(LAYOUT_DIR)/$$level/$$file"; \
 	  done; \
 	done
+
+include flow/handoff.mk
 
 # Outlines from the synthesized partitions, to compare with the settings
 layout-outline: $(foreach level,lane pool,$(BUILD)/synth/$(LAYOUT_DESIGN_$(level))/$(LAYOUT_DESIGN_$(level)).v)
