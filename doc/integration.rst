@@ -231,19 +231,114 @@ Hand-off views
 --------------
 
 Each level is delivered as the views below, for the top ``asu`` and the two
-partitions ``asu_lane`` and ``asu_pool``. The Makefile will build them. The
-places and file names are provisional until that build exists.
+partitions ``asu_lane`` and ``asu_pool``. ``make handoff`` gathers revision
+A's views into ``build/handoff/revA/<level>/`` (``lane``, ``pool`` and
+``top``), and builds any view that is missing or out of date first.
+``make handoff-revb`` does the same for revision B in
+``build/handoff/revB/<level>/``.
 
-============ =================================================== ================================================
-View         Contents                                            Place (provisional)
-============ =================================================== ================================================
-GDS          Layout, with the partitions merged into the top     ``build/<level>/<level>.gds``
-LEF          Abstract with pins and blockages                    ``build/<level>/<level>.lef``
-Liberty      Timing view, one for each corner                    ``build/<level>/<level>_<corner>.lib``
-Netlist      Routed netlist with scan                            ``build/<level>/<level>.v``
-SPEF         Extracted parasitics, one for each corner           ``build/<level>/<level>_<corner>.spef``
-SDC          Constraints, one for each mode (func, shift)        ``build/<level>/<level>_<mode>.sdc``
-============ =================================================== ================================================
+=========== ================================ ================================================================
+View        Files                            Contents
+=========== ================================ ================================================================
+GDS         ``DESIGN.gds``                   Routed and filled layout, with the partitions merged into the top
+LEF         ``DESIGN.lef``                   Abstract with signal and supply pins, every layer up to the
+                                             level's top routing layer obstructed
+Liberty     ``DESIGN_slow.lib``,             Timing view at the kit's SS, TT and FF corners
+            ``DESIGN_typical.lib``,
+            ``DESIGN_fast.lib``
+Netlist     ``DESIGN.v``                     Routed netlist with scan and without fill cells
+SPEF        ``DESIGN.spef``                  Parasitics of the routed wires, one extraction for every corner
+SDC         ``DESIGN_func.sdc``,             The sign-off modes, each flattened into one file
+            ``DESIGN_shift.sdc``
+=========== ================================ ================================================================
+
+Each revision's folder also holds ``manifest.txt``. It lists every file with
+its SHA-256 and the run that wrote it, which is the layout log and its date
+for a view and the commit whose constraints were flattened for an SDC file.
+The SDC files are taken from that commit, not from the working files. The
+targets stop, and remove the revision's folder, when a view is missing or
+empty, when the log of its run is missing, when a Liberty view lacks the
+level's cell or one of its clock pins, or when a LEF lacks the level's macro.
+
+The mode files count the port budgets from the mean clock arrival through
+``at_mean_arrival``, which they source from the sign-off command's
+``/opt/signoff/sdc.tcl``. A tool that reads them needs that file.
+
+Timing views
+------------
+
+Each Liberty view is written from the level's final database and its
+parasitics, one corner per session, because with several corners loaded
+the fast view would take the slow corner's clock-to-output. The session
+reads the layout constraints, with ``scan_en`` and ``test_mode`` free, and
+sets no driving cell on the ports, so that an arc holds the block's own delay
+alone. It stops if a driving cell is still set. Clocks are propagated, so the
+clock-to-output, setup and hold arcs include the block's insertion delay,
+counted from the clock at the block's pin. A negative setup therefore means
+that the data may arrive after that edge. The top's view reads the
+partitions' views of the same corner and has two clock pins, ``clk`` and
+``hclk``.
+
+The top's figures below are taken at 20 ps of slew on every pin and a 10 fF
+load, as the worst over each group of pins (revision A, times in ps).
+
+=================================== =========== =========== ===========
+Arc                                 Slow        Typical     Fast
+=================================== =========== =========== ===========
+``clk`` insertion, longest/shortest 606 / 421   426 / 301   335 / 228
+``hclk`` insertion                  123 / 114   90 / 83     71 / 64
+``clk`` to ``action_*``             748         522         397
+``hclk`` to ``ahb_*`` outputs       538         364         266
+``match_*`` setup / hold            -185 / 426  -137 / 311  -110 / 245
+``ahb_*`` inputs setup / hold       419 / 51    275 / 42    194 / 34
+Minimum period, ``clk`` / ``hclk``  802 / 612   582 / 433   457 / 331
+=================================== =========== =========== ===========
+
+A Liberty view can hold no path exception that names where a path ends. The
+top's constraints bound ``scan_en`` and ``test_mode`` into the ``hclk``
+domain by one core period with no hold check, but in its view they are
+ordinary setup and hold arcs against ``hclk`` (up to 327 ps of setup at the
+slow corner). Constrain them in the chip as the top does. ``scan_en`` also
+has up to 722 ps of setup against ``clk`` at the slow corner, which the
+shift period of 10 ns covers and which does not apply in func mode, where
+``scan_en`` is held low. The raw resets ``rst_n`` and ``hresetn`` have setup
+arcs from their bound of one core period and no hold arcs.
+
+Revisions
+---------
+
+Revision A is the signed-off block. Revision B changes only the lane, by the
+saturation ECO (ASU plan, Revision B), and keeps revision A's pool and top
+databases as they are.
+
+======= ================================= =====================================================
+Level   Views                             Revision B
+======= ================================= =====================================================
+Lane    GDS, LEF, Liberty, netlist, SPEF  From the ECO's layout, with revision A's file names
+Lane    SDC                               As revision A
+Pool    All                               Revision A's
+Top     Netlist, SPEF, SDC                Revision A's
+Top     GDS                               Revision A's final DEF, streamed with revision B's lane
+Top     LEF, Liberty                      Written from revision A's database on revision B's
+                                          lane views
+======= ================================= =====================================================
+
+The lane's GDS, netlist, SPEF, LEF and Liberty are therefore what differs
+between the revisions, together with the top's GDS, which holds the lane,
+and the top's Liberty wherever one of its arcs runs through a lane (the
+partitions' scan chains, for example). The lane's LEF must keep revision A's
+outline and pins, because the top's frozen database was placed and routed
+against them. ``make handoff-revb`` compares the two abstracts up to their
+obstructions and stops on any difference, so the top's LEF comes out as
+revision A's.
+
+``make handoff-revb`` takes revision B's lane from ``build/eco/layout/lane/``.
+It expects ``asu_lane.gds``, ``asu_lane.lef``, ``asu_lane_slow.lib``,
+``asu_lane_typical.lib``, ``asu_lane_fast.lib``, ``asu_lane.v`` and
+``asu_lane.spef`` there, with the logs of the runs that wrote them under the
+layout flow's names (``stream.log``, ``9_view_<corner>.log`` and
+``8_final.log``). The top's views for revision B are built in
+``build/handoff/revB_top/``.
 
 The SRAM figures behind these views rest on abstract macros with a typical
 view only, so their timing and power are estimates.
