@@ -11,9 +11,11 @@ set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Test inputs
+# Hold the shift enable low in func. In shift it stays free, so that its tree and the capture cycle are timed.
+if {$sdc_test_inputs eq "held" && $sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 if {$sdc_test_inputs eq "held"} {
-    # Hold the shift enable at its mode's value: 0 in func, 1 in shift
-    set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_en]
     # Hold test_mode low in func and high in shift, where it keeps both synchronized resets inactive
     set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports test_mode]
 }
@@ -39,10 +41,13 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max 1100 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
-# Test inputs
+# Test inputs, the shift enable with the chains' budget in shift
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 100 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$core -max 4000 [get_ports scan_en]
+}
 if {$sdc_test_inputs eq "free"} {
     # Bound the test inputs into the fabric domain by one core period, because they are timed to the core clock and change only between test modes
     set_max_delay -ignore_clock_latency 889 -from $test_inputs -to [get_clocks hclk]

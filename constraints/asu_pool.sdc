@@ -7,9 +7,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test inputs
-if {$sdc_test_inputs eq "held"} {
-    # Hold the shift enable at its mode's value: 0 in func, 1 in shift
-    set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_en]
+# Hold the shift enable low in func. In shift it stays free, so that its tree and the capture cycle are timed.
+if {$sdc_test_inputs eq "held" && $sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 source [file join [file dirname [info script]] common.sdc]
@@ -33,17 +33,17 @@ set action [get_ports action_*]
 set_output_delay {*}$core -max 480 $action
 set_output_delay {*}$core -min 0 $action
 
-# Configuration, reset and shift enable from the south channel
-set south_in [get_ports {rst_n cfg_valid cfg_write cfg_addr* cfg_wdata* scan_en}]
+# Configuration and reset from the south channel
+set south_in [get_ports {rst_n cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}$core -max 500 $south_in
 set_input_delay {*}$core -min 0 $south_in
 set south_out [get_ports {cfg_done cfg_error cfg_rdata*}]
 set_output_delay {*}$core -max 500 $south_out
 set_output_delay {*}$core -min 0 $south_out
 
-# Scan chains
+# Scan chains and shift enable, from the south channel
 set scan_budget [expr {$sdc_mode eq "shift" ? 6000 : 500}]
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
