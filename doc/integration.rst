@@ -207,9 +207,12 @@ functional mode.
 Scan
 ----
 
-The block has 24 scan chains. In shift mode both clocks run at 10 ns,
-``scan_en`` and ``test_mode`` are high, and every chain shifts one bit per
-rising edge of its clock.
+The block has 24 scan chains. In scan mode both clocks run at 10 ns and
+``test_mode`` is high. While ``scan_en`` is high every chain shifts one bit
+per rising edge of its clock, and a cycle with ``scan_en`` low between two
+shifts captures the functional next state into every scan flop. The
+constraints give ``scan_en`` the chains' budget (6 ns into a partition, 4 ns
+at the top's port), and time its tree and the capture cycle at 10 ns.
 
 ============= ============= ======= ==========================================
 Chains        Level         Clock   Contents

@@ -853,7 +853,9 @@ from the stitched netlists. The ASAP7 scan flop has only an inverted output,
 so a chain inverts its data once for each such flop, and the scan shift test
 takes each chain's polarity from its netlist. In shift mode ``test_mode``
 holds both synchronized resets inactive and ``scan_en`` opens every clock
-gate.
+gate. A capture is one clock cycle with ``scan_en`` low between two shifts.
+The shift mode therefore leaves ``scan_en`` free, with the chains' budget,
+so that its tree, the capture cycle and their hold are timed at 10 ns.
 
 Data registers are gated as the pipeline section states. Clock gates also
 serve the staging registers, the snapshot and the configuration input
