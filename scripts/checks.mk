@@ -141,16 +141,19 @@ $(CHECKS)/scan/example/asu.v $(CHECKS)/scan/example/asu_chains.txt &: $(CHECKS)/
 	  $(foreach lane,0 1 2 3,u_lane$(lane)=$(CHECKS)/scan/example/asu_lane_chains.txt) \
 	  u_pool=$(CHECKS)/scan/example/asu_pool_chains.txt
 
-# Scan shift through every chain of each level
+# Scan shift through every chain of each level, and a capture checked against the synthesized netlists
+scan_reference = $(BUILD)/synth/$(CHECK_DESIGN_$(1))/$(CHECK_DESIGN_$(1)).v
 check-scan:
 	@$(MAKE) --no-print-directory -k $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
 check-scan-lane check-scan-pool: check-scan-%: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEWS))
-	@scripts/check_scan.sh $(CHECK_DESIGN_$*) $(call scan_netlist,$*) $(call scan_chains,$*) $(CHECKS)/scan/$* $(CELL_MODELS)
+	@scripts/check_scan.sh $(CHECK_DESIGN_$*) $(call scan_netlist,$*) $(call scan_chains,$*) $(CHECKS)/scan/$* $(CELL_MODELS) \
+	  -- $(call scan_reference,$*)
 
 check-scan-top: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEWS))
 	@scripts/check_scan.sh asu $(call scan_netlist,top) $(call scan_chains,top) $(CHECKS)/scan/top $(CELL_MODELS) \
-	  $(call scan_netlist,lane) $(call scan_netlist,pool)
+	  $(call scan_netlist,lane) $(call scan_netlist,pool) \
+	  -- $(call scan_reference,top) $(call scan_reference,lane) $(call scan_reference,pool)
 
 # Layout targets of the specification that the sign-off command does not judge
 FIGURES_COMMAND = $(OPENROAD) -no_init -exit scripts/layout_figures.tcl
@@ -212,14 +215,14 @@ check-case-scan_broken_chain: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE
 	  $(CASE_DIR)/broken_chain.v
 	@scripts/expect_failure.sh tests/cases/scan_broken_chain $(CASE_DIR)/scan_broken_chain.log \
 	  scripts/check_scan.sh asu_lane $(CASE_DIR)/broken_chain.v $(call scan_chains,lane) $(CASE_DIR)/broken_chain \
-	  $(CELL_MODELS)
+	  $(CELL_MODELS) -- $(call scan_reference,lane)
 
 check-case-scan_wrong_parity: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEWS))
 	@mkdir -p $(CASE_DIR)
 	@python3 tests/cases/scan_wrong_parity/mutate.py $(call scan_chains,lane) $(CASE_DIR)/wrong_parity.txt
 	@scripts/expect_failure.sh tests/cases/scan_wrong_parity $(CASE_DIR)/scan_wrong_parity.log \
 	  scripts/check_scan.sh asu_lane $(call scan_netlist,lane) $(CASE_DIR)/wrong_parity.txt $(CASE_DIR)/wrong_parity \
-	  $(CELL_MODELS)
+	  $(CELL_MODELS) -- $(call scan_reference,lane)
 
 check-case-targets_swapped_action_pins:
 	@mkdir -p $(CASE_DIR)
