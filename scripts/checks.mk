@@ -179,7 +179,7 @@ check-targets:
 	@python3 scripts/check_targets.py --figures $(TARGET_FIGURES) --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING)
 
 # Bad inputs, on which each check must fail
-CASES := timing_loaded_request reset_floating_valid scan_broken_chain scan_wrong_parity \
+CASES := timing_loaded_request reset_floating_valid scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
   targets_swapped_action_pins targets_ir_over_split reserve_loaded_member_read
 check-cases:
 	@mkdir -p $(CHECKS)
@@ -222,6 +222,14 @@ check-case-scan_wrong_parity: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE
 	@python3 tests/cases/scan_wrong_parity/mutate.py $(call scan_chains,lane) $(CASE_DIR)/wrong_parity.txt
 	@scripts/expect_failure.sh tests/cases/scan_wrong_parity $(CASE_DIR)/scan_wrong_parity.log \
 	  scripts/check_scan.sh asu_lane $(call scan_netlist,lane) $(CASE_DIR)/wrong_parity.txt $(CASE_DIR)/wrong_parity \
+	  $(CELL_MODELS) -- $(call scan_reference,lane)
+
+check-case-scan_capture_inverted_gate: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEWS))
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/scan_capture_inverted_gate/mutate.py $(call scan_netlist,lane) asu_lane \
+	  $(CASE_DIR)/inverted_gate.v $(CELL_MODELS) $(MEMORY_MODELS)
+	@scripts/expect_failure.sh tests/cases/scan_capture_inverted_gate $(CASE_DIR)/scan_capture_inverted_gate.log \
+	  scripts/check_scan.sh asu_lane $(CASE_DIR)/inverted_gate.v $(call scan_chains,lane) $(CASE_DIR)/inverted_gate \
 	  $(CELL_MODELS) -- $(call scan_reference,lane)
 
 check-case-targets_swapped_action_pins:
