@@ -7,6 +7,7 @@ BUILD_REAL = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 LEVELS := asu_lane asu_pool asu
 RTL := $(sort $(wildcard rtl/*.sv))
