@@ -48,7 +48,7 @@ define layout_stage
 	  || { grep -v "^read \|PSM-0039\|PPL-0070" $(LAYOUT_DIR)/$(1)/$(3).log | tail -15; \
 	       echo "layout: $(1) $(3) failed"; exit 1; }; \
 	  echo "layout: $(1) $(3) took $$(($$(date +%s) - start)) s" | tee -a $(LAYOUT_DIR)/$(1)/$(3).log
-	@grep -h "^scan \|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|^congestion:\|^Design area\|^timing \|^clock\|^route:\|^eco:\|^abstract:\|^area:" \
+	@grep -h "^scan \|^macros:\|^constraints:\|^padding:\|^wns\|^tns\|^worst\|^congestion:\|^Design area\|^timing \|^clock\|^route:\|^eco:\|^abstract:\|^area:\|^hold buffers:" \
 	  $(LAYOUT_DIR)/$(1)/$(3).log || true
 endef
 

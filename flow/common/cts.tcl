@@ -58,6 +58,7 @@ set_propagated_clock [all_clocks]
 # up to 70 ps later than the saved tree gives it, and padded hold for that.
 set_extraction_rules_file $platform/rcx_patterns.rules
 estimate_parasitics -placement
+read_constraints_on_wires
 
 # Repair setup at the slow corner and hold at both, with a margin for flat timing
 repair_design
@@ -76,12 +77,14 @@ check_placement
 check_port_buffers
 global_connect
 check_supplies
+report_hold_buffers 4_cts
 save_stage 4_cts
 
 # Report the tree and the timing at both corners
 set reports $out/reports
 file mkdir $reports
 estimate_parasitics -placement
+read_constraints_on_wires
 report_stage_timing 4_cts
 source $flow_dir/common/clock_report.tcl
 report_design_area

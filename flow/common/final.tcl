@@ -24,6 +24,7 @@ proc read_extracted {name} {
   foreach corner $::timing_corners {
     read_spef -corner $corner $out/$name.spef
   }
+  read_constraints_on_wires
 }
 
 # Repair what the route left, by a change on the routed database: new and
@@ -41,6 +42,7 @@ if {$::env(STAGE) eq "7_eco"} {
   puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"
   route_in_detail $reports/7_eco_drc.rpt
   check_port_buffers
+  report_hold_buffers 7_eco
   save_stage 7_eco
   read_extracted 7_eco
   report_stage_timing 7_eco

@@ -74,17 +74,33 @@ proc read_corner_libraries {corners} {
   }
 }
 
-# Apply constraints, derates and wire values.
+# Read the constraints.
 # Stop on a constraint that matches nothing, because the tools only warn.
-proc read_timing {} {
-  global platform
+proc read_constraints {} {
   tee -variable sdc_messages [list read_sdc $::env(SDC)]
   set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $sdc_messages]
   if {[llength $unmatched] > 0} {
     error "constraints: [llength $unmatched] lines match nothing: [lindex $unmatched 0]"
   }
+}
+
+# Apply constraints, derates and wire values
+proc read_timing {} {
+  global platform
+  read_constraints
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+}
+
+# Read the constraints again once the stage's wires are estimated or
+# extracted. The port budgets count from the register that sits nearest the
+# clock's mean arrival, and that register is chosen when the constraints are
+# read. Chosen before the wires, it was another register than sign-off
+# chooses: on the routed pool that read the worst hold 3.3 ps better and the
+# worst setup 13 ps better than the same layout read with its wires.
+proc read_constraints_on_wires {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 
 # Repair setup with the test inputs held at their functional values. No
@@ -110,7 +126,74 @@ proc repair_setup {margin} {
 # on the lane's first scan flop took that path's setup slack from 10.8 to
 # 3.8 ps.
 proc repair_hold {hold_margin setup_margin} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+}
+
+# Take back the hold buffers that neither corner needs. At each corner the
+# worst hold path through a buffer gives its slack and the buffer's delay on
+# that path. A buffer goes when at both corners the slack less the delay and
+# a guard, for the longer wire that its driver then sees, still keeps the
+# margin. Buffers go one at a time, and the timing is brought up to date
+# before the next is judged, so that a chain loses only what it can spare.
+proc take_back_hold_buffers {hold_margin guard} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set removed 0
+  set area 0.0
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set pin_text " [get_full_name $output] ("
+    set spare 1
+    foreach corner $::timing_corners {
+      sta::with_output_to_variable path {
+        report_checks -through $output -path_delay min -corner $corner -digits 3
+      }
+      set delay ""
+      set slack ""
+      foreach line [split $path "\n"] {
+        if {$delay eq "" && [string first $pin_text $line] >= 0} {
+          set delay [lindex $line 0]
+        } elseif {[lindex $line 1] eq "slack"} {
+          set slack [lindex $line 0]
+        }
+      }
+      if {![string is double -strict $delay] || ![string is double -strict $slack]
+          || $slack - $delay - $guard < $hold_margin} {
+        set spare 0
+        break
+      }
+    }
+    if {!$spare} {
+      continue
+    }
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    remove_buffers $cell
+    incr removed
+  }
+  puts [format "hold buffers: %d of %d taken back (%.1f um2)" $removed [llength $names] $area]
+}
+
+# Count the hold buffers and their area
+proc report_hold_buffers {stage} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      incr count
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  puts [format "hold buffers: %d after %s (%.1f um2)" $count $stage $area]
 }
 
 # Save a stage as database and DEF
@@ -129,7 +212,7 @@ proc report_stage_timing {stage} {
   foreach corner $::timing_corners {
     set scene [sta::find_scene $corner]
     puts [format "timing %s: setup wns %.1f tns %.1f, hold worst %.1f tns %.1f (ps)" $corner \
-      [expr {1e12 * min(0, [sta::worst_slack_scene $scene max])}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
       [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
       [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
       [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
@@ -145,7 +228,7 @@ proc report_stage_timing {stage} {
   foreach corner $::timing_corners {
     set scene [sta::find_scene $corner]
     puts [format "timing %s, test inputs low: setup wns %.1f tns %.1f, hold worst %.1f (ps)" $corner \
-      [expr {1e12 * min(0, [sta::worst_slack_scene $scene max])}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
       [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
       [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
     report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew capacitance fanout} \

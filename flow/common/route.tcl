@@ -23,10 +23,18 @@ if {$::env(STAGE) eq "5_groute"} {
   file delete $congestion
   global_route -congestion_report_file $congestion
   estimate_parasitics -global_routing
+  read_constraints_on_wires
   report_stage_timing 5_groute_before_repair
   repair_design
   repair_setup $SETUP_MARGIN
   repair_hold $HOLD_MARGIN $SETUP_MARGIN
+  report_hold_buffers "repair on global routes"
+
+  # Take back the hold buffers that earlier estimates asked for, and repair
+  # what that leaves short
+  take_back_hold_buffers $HOLD_MARGIN 3
+  repair_hold $HOLD_MARGIN $SETUP_MARGIN
+  report_hold_buffers "take-back"
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
@@ -43,6 +51,7 @@ if {$::env(STAGE) eq "5_groute"} {
   check_supplies
   save_stage 5_groute
   estimate_parasitics -global_routing
+  read_constraints_on_wires
   report_stage_timing 5_groute
   report_design_area
   exit
