@@ -24,8 +24,11 @@ MAX_GROUP_POINTS := 48 56 64 72 80
 .DELETE_ON_ERROR:
 all: synth
 
-# Continuous integration: every level synthesized, checked and proved, and the lane through placement
-ci: synth equiv layout-ci ci-early ci-function
+# Continuous integration: every level synthesized, checked and proved, and the lane through placement.
+# The sign-off command's runs are independent, so three go side by side.
+CI_SIGNOFF_RUNS := 3
+ci: synth equiv layout-ci
+	$(MAKE) -j $(CI_SIGNOFF_RUNS) --output-sync=target ci-early ci-function
 
 # Sign-off command on every level: constraints and taps before routing, the lane on its placed layout
 SIGNOFF_JOBS := 4
