@@ -54,7 +54,8 @@
       "+test=pool",
       "+test=config",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=saturation"
     ],
     "instance": "dut.u_lane0"
   },
