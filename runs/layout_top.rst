@@ -96,11 +96,11 @@ stages took 77 s on 8 threads, with the GDS merge about 20 s more.
 
 After the tree, and again after global routing, the top's repairs read hold
 misses of up to 99 ps at the match inputs, which the routed ECO stage
-settles. The clock arrivals that the stage reads in the same session as the
-tree and its pads run about 60 ps later than a fresh session reads from the
-saved database, and the ports' reference register is chosen before that.
-This is not yet understood, and the hold buffers it costs have not been
-counted.
+settles. The tree stage's clock arrivals once ran about 60 ps later than a
+fresh session read from the saved database. Commit 9d280a6 fixed that, and
+the record of the hold buffers (Hold buffers and the clocks that the
+repairs read) shows the two readings equal. The same record gives the
+other causes of the top's hold buffers and how they were taken back.
 
 Scan chains
 -----------
