@@ -18,6 +18,34 @@ mkdir -p "$work/in"
 cp "$netlist" "$work/in/netlist.v"
 cp -r "$stages" "$work/in/stages"
 
+# Take the scan outputs, which the RTL ties low, off the reference and off the netlist's copy
+removed=()
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+    removed+=(--remove-port "$port")
+done
+if [ ${#removed[@]} -gt 0 ]; then
+    python3 - "$work/in/netlist.v" "$level" ${EQUIV_REMOVE_PORTS} <<'PYTHON' || { echo "eqcheck: scan outputs not removed"; exit 1; }
+import re, sys
+path, top, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(path).read()
+start = re.search(r"^module\s+%s\s*\(" % re.escape(top), text, re.M)
+end = text.index("endmodule", start.end())
+body = text[start.start():end]
+for port in ports:
+    declared = re.search(r"^\s*output\s+(\[[^]]+\]\s*)?%s\s*;" % re.escape(port), body, re.M)
+    if not declared:
+        sys.exit("no output %s in %s" % (port, top))
+    body = body.replace(declared.group(0), "  wire %s%s;" % (declared.group(1) or "", port), 1)
+    body, count = re.subn(r"(\(\s*[^;]*?)\b%s\s*,\s*" % re.escape(port), r"\1", body, count=1)
+    if count == 0:
+        body, count = re.subn(r",\s*%s(\s*\))" % re.escape(port), r"\1", body, count=1)
+    if count == 0:
+        sys.exit("output %s is not in the port list of %s" % (port, top))
+open(path, "w").write(text[:start.start()] + body + text[end:])
+print("eqcheck: outputs taken off the netlist's copy: %s" % " ".join(ports))
+PYTHON
+fi
+
 # Write the reference from the RTL
 echo "eqcheck: reference of $level"
 options=(--top "$level" --threads "$EQUIV_THREADS")
@@ -27,7 +55,7 @@ done
 for lib in $EQUIV_LIBS; do
     options+=(--lib "$lib")
 done
-gatesyn ref "${options[@]}" --findings "$work/in/ref.found" -o "$work/in/ref.v" $EQUIV_RTL \
+gatesyn ref "${options[@]}" "${removed[@]}" --findings "$work/in/ref.found" -o "$work/in/ref.v" $EQUIV_RTL \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; echo "eqcheck: no reference"; exit 1; }
 
 # Let an x of the RTL take any value only where the RTL writes one

@@ -50,6 +50,6 @@ endef
 # Equivalence of the netlist $(2) of level $(1) with the RTL $(4) (else $(RTL)), in the real folder $(3)
 define prove_equivalence
 	@EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS="$(THREADS)" EQUIV_WALL_S="$(EQUIV_WALL_S)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
-	  EQUIV_CLOCKS="$(CLOCKS_$(1))" EQUIV_RTL="$(abspath $(or $(4),$(RTL)))" \
+	  EQUIV_CLOCKS="$(CLOCKS_$(1))" EQUIV_RTL="$(abspath $(or $(4),$(RTL)))" EQUIV_REMOVE_PORTS="$(5)" \
 	  tools/eqcheck.sh $(1) $(abspath $(2)) $(abspath $(dir $(2))stages) $(3)
 endef
