@@ -14,8 +14,20 @@ YOSYS ?= yosys
 
 layout-lane-revb: $(ECO_LAYOUT_DIR)/asu_lane.gds $(ECO_LAYOUT_DIR)/asu_lane.lef \
   $(foreach corner,$(LAYOUT_CORNERS),$(ECO_LAYOUT_DIR)/asu_lane_$(corner).lib) \
-  $(ECO_LAYOUT_DIR)/reports/eco_proof.txt $(ECO_LAYOUT_DIR)/lane_revb.png
+  $(ECO_LAYOUT_DIR)/reports/eco_proof.txt $(ECO_LAYOUT_DIR)/lane_revb.png $(ECO_LAYOUT_DIR)/except.txt
 	@cat $(ECO_LAYOUT_DIR)/reports/eco.txt
+
+# Hold the cells that the change removes to those that revision B's sign-off
+# configuration excepts by name from its frozen placement
+ECO_CONFIG := signoff/asu_lane_revb.toml
+$(ECO_LAYOUT_DIR)/except.txt: $(ECO_LAYOUT_DIR)/8_final.odb $(ECO_CONFIG)
+	@rm -f $@
+	@awk '$$1 == "removed" {print $$2}' $(ECO_LAYOUT_DIR)/eco_cells.txt | sort > $@.removed
+	@python3 -c 'import sys, tomllib; names = tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]; \
+	  print("\n".join(sorted(name for name in names if not name.startswith("eco_"))))' $(ECO_CONFIG) > $@.listed
+	@if diff $@.removed $@.listed > $@.diff; then mv $@.removed $@; rm -f $@.listed $@.diff; \
+	  echo "eco: the removed cells are those that $(ECO_CONFIG) excepts"; \
+	  else cat $@.diff; echo "eco: the removed cells differ from the exceptions of $(ECO_CONFIG)"; exit 1; fi
 layout-lane-revb-route: $(ECO_LAYOUT_DIR)/8_final.odb
 layout-lane-revb-cones: $(ECO_LAYOUT_DIR)/eco_changes.tcl
 
