@@ -63,3 +63,17 @@ $(ECO_EQUIV)/result.txt: $(ECO_EQUIV)/inputs.sha256
 
 clean-eco:
 	rm -rf $(ECO)
+
+# Prove revision B's final lane netlist, after the ECO on the routed lane, equal to the patched RTL
+ECO_FINAL := $(ECO)/final/asu_lane
+.PHONY: eco-equiv-final
+eco-equiv-final: $(ECO_FINAL)/equiv/result.txt
+
+$(ECO_FINAL)/asu_lane.v: $(ECO)/layout/lane/asu_lane.v $(ECO_SYNTH)/asu_lane.v
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages
+	@cp -r $(ECO_SYNTH)/stages $(@D)/stages
+	@cp $< $@
+
+$(ECO_FINAL)/equiv/result.txt: $(ECO_FINAL)/asu_lane.v
+	$(call prove_equivalence,asu_lane,$(ECO_FINAL)/asu_lane.v,$(BUILD_REAL)/eco/final/asu_lane/equiv,$(addprefix $(BUILD_REAL)/eco/src/,$(RTL)),scan_out)
