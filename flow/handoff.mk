@@ -10,17 +10,18 @@ HANDOFF_TOP_B := $(HANDOFF_DIR)/revB_top
 
 # Views of level $(1): GDS, LEF and Liberty from folder $(2), netlist and
 # parasitics from folder $(3), each as level:design:file:log of its run
+# The log of the routed stage is $(4), 8_final.log unless given.
 handoff_views = \
   $(1):$(LAYOUT_DESIGN_$(1)):$(2)/$(LAYOUT_DESIGN_$(1)).gds:$(2)/stream.log \
   $(1):$(LAYOUT_DESIGN_$(1)):$(2)/$(LAYOUT_DESIGN_$(1)).lef:$(2)/9_view_slow.log \
   $(foreach corner,$(LAYOUT_CORNERS),$(1):$(LAYOUT_DESIGN_$(1)):$(2)/$(LAYOUT_DESIGN_$(1))_$(corner).lib:$(2)/9_view_$(corner).log) \
-  $(1):$(LAYOUT_DESIGN_$(1)):$(3)/$(LAYOUT_DESIGN_$(1)).v:$(3)/8_final.log \
-  $(1):$(LAYOUT_DESIGN_$(1)):$(3)/$(LAYOUT_DESIGN_$(1)).spef:$(3)/8_final.log
+  $(1):$(LAYOUT_DESIGN_$(1)):$(3)/$(LAYOUT_DESIGN_$(1)).v:$(3)/$(or $(4),8_final.log) \
+  $(1):$(LAYOUT_DESIGN_$(1)):$(3)/$(LAYOUT_DESIGN_$(1)).spef:$(3)/$(or $(4),8_final.log)
 handoff_layout = $(foreach level,$(1),$(addprefix $(LAYOUT_DIR)/$(level)/$(LAYOUT_DESIGN_$(level)),\
   .gds .lef $(foreach corner,$(LAYOUT_CORNERS),_$(corner).lib)))
 
 HANDOFF_revA := $(foreach level,$(LAYOUT_LEVELS),$(call handoff_views,$(level),$(LAYOUT_DIR)/$(level),$(LAYOUT_DIR)/$(level)))
-HANDOFF_revB := $(call handoff_views,lane,$(HANDOFF_ECO_LANE),$(HANDOFF_ECO_LANE)) \
+HANDOFF_revB := $(call handoff_views,lane,$(HANDOFF_ECO_LANE),$(HANDOFF_ECO_LANE),eco.log) \
   $(call handoff_views,pool,$(LAYOUT_DIR)/pool,$(LAYOUT_DIR)/pool) \
   $(call handoff_views,top,$(HANDOFF_TOP_B),$(LAYOUT_DIR)/top)
 
