@@ -39,9 +39,9 @@ SIGNOFF_EARLY_asu := $(BUILD)/synth/asu/asu.v
 # Lock, design description, bench, coverage and mutants
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: ci-early ci-function $(addprefix early-,$(LEVELS)) $(addprefix function-,$(LEVELS))
+.PHONY: ci-early ci-function function-asu_lane_revb $(addprefix early-,$(LEVELS)) $(addprefix function-,$(LEVELS))
 ci-early: $(addprefix early-,$(LEVELS))
-ci-function: $(addprefix function-,$(LEVELS))
+ci-function: $(addprefix function-,$(LEVELS)) function-asu_lane_revb
 
 early-asu_lane: layout-lane-place
 early-asu_pool: synth-asu_pool
@@ -53,6 +53,11 @@ $(addprefix early-,$(LEVELS)): early-%:
 $(addprefix function-,$(LEVELS)): function-%:
 	@echo "signoff: $* $(SIGNOFF_FUNCTION)"
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$*.function -j $(SIGNOFF_JOBS)
+
+# Revision B's lane: the patches applied to a copy, then its design description and bench
+function-asu_lane_revb: eco-src
+	@echo "signoff: asu_lane_revb lock,design,bench"
+	signoff run signoff/asu_lane_revb.toml --only lock,design,bench --out $(BUILD)/signoff/asu_lane_revb.function -j $(SIGNOFF_JOBS)
 
 synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))

@@ -3,15 +3,37 @@
 include tools/sim.mk
 include scripts/cell_kinds.mk
 
-CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CONFIGS := asu_lane asu_pool asu
+SIGNOFF_CONFIGS := asu_lane asu_pool asu asu_lane_revb asu_pool_revb asu_revb
 CHECK_LEVELS := lane pool top
 CHECK_DESIGN_lane := asu_lane
 CHECK_DESIGN_pool := asu_pool
 CHECK_DESIGN_top := asu
-CHECK_BLOCK_LEFS := $(LAYOUT_DIR)/lane/asu_lane.lef $(LAYOUT_DIR)/pool/asu_pool.lef
-CHECK_BLOCK_LIBS := $(LAYOUT_DIR)/lane/asu_lane_slow.lib $(LAYOUT_DIR)/pool/asu_pool_slow.lib
+
+# Revision of the own checks: A, or B with the patched sources, revision B's lane and its sign-off runs
+REVISION ?= A
+ifeq ($(REVISION),B)
+CHECKS := $(BUILD)/checks/revb
+CHECK_RUN_SUFFIX := _revb
+CHECK_RTL = $(addprefix $(BUILD)/eco/src/,$(RTL))
+CHECK_SYNTH_lane := $(BUILD)/eco/synth/asu_lane/asu_lane.v
+CHECK_LAYOUT_lane := $(BUILD)/eco/layout/lane
+else
+CHECKS := $(BUILD)/checks
+CHECK_RUN_SUFFIX :=
+CHECK_RTL = $(RTL)
+CHECK_SYNTH_lane := $(BUILD)/synth/asu_lane/asu_lane.v
+CHECK_LAYOUT_lane := $(LAYOUT_DIR)/lane
+endif
+CHECK_RUN_lane := asu_lane$(CHECK_RUN_SUFFIX)
+CHECK_RUN_pool := asu_pool$(CHECK_RUN_SUFFIX)
+CHECK_RUN_top := asu$(CHECK_RUN_SUFFIX)
+CHECK_SYNTH_pool := $(BUILD)/synth/asu_pool/asu_pool.v
+CHECK_SYNTH_top := $(BUILD)/synth/asu/asu.v
+CHECK_LAYOUT_pool := $(LAYOUT_DIR)/pool
+CHECK_LAYOUT_top := $(LAYOUT_DIR)/top
+CHECK_BLOCK_LEFS := $(CHECK_LAYOUT_lane)/asu_lane.lef $(LAYOUT_DIR)/pool/asu_pool.lef
+CHECK_BLOCK_LIBS := $(CHECK_LAYOUT_lane)/asu_lane_slow.lib $(LAYOUT_DIR)/pool/asu_pool_slow.lib
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 MEMORY_MODELS := $(addprefix tb/models/,fakeram_256x128.v fakeram_256x64.v fakeregfile_128x64.v)
 FLAT_TIMER ?= $(LAYOUT)
@@ -19,7 +41,7 @@ SEED ?= 1
 export SIM_RUN SEED
 
 # What make signoff rebuilds before the sign-off runs
-SIGNOFF_BUILD ?= synth layout
+SIGNOFF_BUILD ?= synth layout handoff eco layout-lane-revb eco-equiv-final handoff-revb
 
 # The checks read the sign-off runs' views by default. CHECK_SOURCE=layout gives them the
 # layout's own hand-off views, and CHECK_SOURCE=placed the placed layouts with estimated
@@ -36,19 +58,19 @@ FLAT_CLOCKS := ideal
 CHECK_VIEWS = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
 SCAN_VIEWS = $(foreach level,$(CHECK_LEVELS),$(call scan_netlist,$(level)))
 else ifeq ($(CHECK_SOURCE),layout)
-check_netlist = $(LAYOUT_DIR)/$(1)/$(CHECK_DESIGN_$(1)).v
-check_spef = $(LAYOUT_DIR)/$(1)/$(CHECK_DESIGN_$(1)).spef
-check_def = $(LAYOUT_DIR)/$(1)/$(CHECK_DESIGN_$(1)).def
+check_netlist = $(CHECK_LAYOUT_$(1))/$(CHECK_DESIGN_$(1)).v
+check_spef = $(CHECK_LAYOUT_$(1))/$(CHECK_DESIGN_$(1)).spef
+check_def = $(CHECK_LAYOUT_$(1))/$(CHECK_DESIGN_$(1)).def
 scan_netlist = $(call check_netlist,$(1))
-scan_chains = $(LAYOUT_DIR)/$(1)/scan_chains.txt
+scan_chains = $(CHECK_LAYOUT_$(1))/scan_chains.txt
 FLAT_CLOCKS := propagated
 else
-check_netlist = $(SIGNOFF_OUT)/$(CHECK_DESIGN_$(1))/layout/final.v
-check_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/$(CHECK_DESIGN_$(1))/parasitics/*$(2)*.spef) \
-  $(SIGNOFF_OUT)/$(CHECK_DESIGN_$(1))/parasitics/$(2).spef)
-check_def = $(SIGNOFF_OUT)/$(CHECK_DESIGN_$(1))/layout/final.def
+check_netlist = $(SIGNOFF_OUT)/$(CHECK_RUN_$(1))/layout/final.v
+check_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/$(CHECK_RUN_$(1))/parasitics/*$(2)*.spef) \
+  $(SIGNOFF_OUT)/$(CHECK_RUN_$(1))/parasitics/$(2).spef)
+check_def = $(SIGNOFF_OUT)/$(CHECK_RUN_$(1))/layout/final.def
 scan_netlist = $(call check_netlist,$(1))
-scan_chains = $(LAYOUT_DIR)/$(1)/scan_chains.txt
+scan_chains = $(CHECK_LAYOUT_$(1))/scan_chains.txt
 FLAT_CLOCKS := propagated
 endif
 
@@ -108,12 +130,12 @@ check-reserve: $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))
 	  status=$$?; grep -E "^(sum reserve|FAIL|loop |counter |member |all )" $(RESERVE_LOG); exit $$status
 
 # Four-state simulation through both resets, on the RTL, the synthesized netlists and the final ones
-RESET_NETLISTS := $(foreach design,asu_lane asu_pool asu,$(BUILD)/synth/$(design)/$(design).v)
+RESET_NETLISTS := $(foreach level,lane pool top,$(CHECK_SYNTH_$(level)))
 check-reset:
 	@$(MAKE) --no-print-directory -k check-reset-rtl check-reset-netlist check-reset-final
 
 check-reset-rtl:
-	@scripts/check_reset.sh rtl $(CHECKS)/reset $(sort $(wildcard rtl/*.sv)) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_R.v
+	@scripts/check_reset.sh rtl $(CHECKS)/reset $(CHECK_RTL) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_R.v
 
 check-reset-netlist: $(CELL_MODELS)
 	@scripts/check_reset.sh netlist $(CHECKS)/reset $(CELL_MODELS) $(MEMORY_MODELS) $(RESET_NETLISTS)
@@ -142,7 +164,7 @@ $(CHECKS)/scan/example/asu.v $(CHECKS)/scan/example/asu_chains.txt &: $(CHECKS)/
 	  u_pool=$(CHECKS)/scan/example/asu_pool_chains.txt
 
 # Scan shift through every chain of each level, and a capture checked against the synthesized netlists
-scan_reference = $(BUILD)/synth/$(CHECK_DESIGN_$(1))/$(CHECK_DESIGN_$(1)).v
+scan_reference = $(CHECK_SYNTH_$(1))
 check-scan:
 	@$(MAKE) --no-print-directory -k $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
@@ -158,7 +180,7 @@ check-scan-top: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(SCAN_VIEW
 # Layout targets of the specification that the sign-off command does not judge
 FIGURES_COMMAND = $(OPENROAD) -no_init -exit scripts/layout_figures.tcl
 TARGET_FIGURES := $(foreach level,$(CHECK_LEVELS),$(CHECKS)/targets/$(level).txt)
-TARGET_REPORTS := $(foreach level,$(CHECK_LEVELS),$(SIGNOFF_OUT)/$(CHECK_DESIGN_$(level))/report.json)
+TARGET_REPORTS := $(foreach level,$(CHECK_LEVELS),$(SIGNOFF_OUT)/$(CHECK_RUN_$(level))/report.json)
 TARGET_TIMING = $(FLAT_LOGS)/func_slow.log $(FLAT_LOGS)/func_fast.log
 
 define figure_rules

@@ -37,18 +37,28 @@ for config in $SIGNOFF_CONFIGS; do
   fi
 done
 
-# Run the project's own checks, every one whatever the others gave
-for check in check-timing check-reset check-scan check-targets check-reserve check-cases; do
-  log=$LOGS/$check.log
-  echo "signoff: $check, log in $log"
-  if $MAKE "$check" > "$log" 2>&1; then
-    note "$check" pass
-  else
-    grep -E "FAIL" "$log" | head -20
-    note "$check" FAIL
-    failed=1
-  fi
-done
+# Run the project's own checks, every one whatever the others gave: revision A's, then
+# revision B's when its configurations are run. The reserve is revision A's alone, since
+# revision B spends it, and the failing cases do not depend on the revision.
+own_checks() {
+  local revision=$1
+  shift
+  for check in "$@"; do
+    log=$LOGS/${check}_rev$revision.log
+    echo "signoff: $check, revision $revision, log in $log"
+    if $MAKE "$check" REVISION="$revision" > "$log" 2>&1; then
+      note "$check, revision $revision" pass
+    else
+      grep -E "FAIL" "$log" | head -20
+      note "$check, revision $revision" FAIL
+      failed=1
+    fi
+  done
+}
+own_checks A check-timing check-reset check-scan check-targets check-reserve check-cases
+case " $SIGNOFF_CONFIGS " in
+  *_revb*) own_checks B check-timing check-reset check-scan check-targets ;;
+esac
 
 echo
 echo "signoff summary"
