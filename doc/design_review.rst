@@ -13,7 +13,7 @@ the ASU interface, and the bench run or sign-off check that covers it. A
 serious finding gives wrong data, a hang or a missed target. A minor one
 leaves a case undefined or a margin unplanned. A bench run is named by its
 argument (``test=core_reset`` runs the top-level testbench with
-``+test=core_reset``). Checks marked planned do not exist yet. Whether a run
+``+test=core_reset``). Whether a run
 passes is recorded with the runs, not here.
 
 .. list-table::
@@ -245,3 +245,36 @@ passes is recorded with the runs, not here.
      - The trim judges each partition by the mean of its offsets at the slow
        and the fast corner (Layout flow, Clock trees).
      - Port-register arrival in ``make check-timing``
+   * - F9
+     - A tester shifts, drops ``scan_en`` for one capture cycle at 100 MHz,
+       and shifts again. The shift mode held ``scan_en`` at 1 and the func
+       mode at 0, so the enable's tree, the capture edge and the enable's
+       hold were timed in neither mode.
+     - Serious
+     - The shift mode leaves ``scan_en`` free, with the chains' budget, so
+       that every corner of every level times the capture cycle at 10 ns
+       (ASU plan, Scan). The layout's hold repairs see the enable free.
+     - Shift mode of every sign-off run; the capture step of
+       ``make check-scan``, which compares every captured flop with the
+       synthesized netlist
+   * - F10
+     - The top's routed layout held 7,142 hold buffers, more than its own
+       4,734 synthesized cells. Each stage chose the register that the port
+       budgets count from before its wires were estimated, and hold repair
+       padded ends that already met its margin (3,193 buffers after global
+       routing for 9 ends under the margin).
+     - Minor
+     - Each stage reads its constraints again on its wires, hold repair
+       pads only the ends that miss the margin, and a step after global
+       routing takes back the hold buffers that neither corner needs
+       (Layout flow, Repairs).
+     - Hold-buffer counts in each stage's log; setup and hold of every
+       sign-off run
+   * - F11
+     - The pool's worst hold at the fast corner fell from 13.7 to 9.4 ps,
+       on the port path from ``req_width[11]``. The layout had chosen
+       another reference register for the port budgets than sign-off
+       chooses, and read the path 5.4 ps better than sign-off.
+     - Minor
+     - As F10: the stages choose the reference register on their wires.
+     - Hold slack of the pool's sign-off run
