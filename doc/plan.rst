@@ -926,3 +926,13 @@ The strip between the counter columns keeps a placement density of about
 45%, which leaves several hundred square microns beside the adders. Revision
 B's gates need about 10 um2 with their buffers. No spare cells are added,
 because every cell must serve revision A's function.
+
+The ECO on the routed lane (``make layout-lane-revb``) adds 70 cells (63
+two-input ORs, the carry logic and an inverter), moves and resizes none, and
+sweeps the one cell that fed only an old data input. The loop into the sum
+register keeps 141.9 ps at the layout's slow corner, down from 190.5 ps, and
+the member table's path 60.4 ps, down from 108.5 ps. The run record of
+revision B on the routed lane gives the method and the figures.
+
+.. image:: img/lane_revb.png
+   :width: 360
