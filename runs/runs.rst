@@ -47,13 +47,18 @@ Top   Trim at both corners      GDS     met, not kept 0     12.3  0        0    
 Lane  Clean sign-off run        GDS     +10.8         0     15.4  0        0     53.5% bf93240 ``layout_lane.rst``
 Pool  Clean sign-off run        GDS     +61.2         0     14.8  0        0     46.4% bf93240 ``layout_pool.rst``
 Top   Clean sign-off run        GDS     +62.6         0     12.3  0        0     81.0% bf93240 ``layout_top.rst``
+Lane  Wired budgets, take-back  GDS     +12.8         0     10.2  0        0     53.0% 0792340 ``layout_hold_buffers.rst``
+Pool  Wired budgets, take-back  GDS     +51.9         0     10.1  0        0     46.1% 0792340 ``layout_hold_buffers.rst``
+Top   Wired budgets, take-back  GDS     +36.3         0     10.2  0        0     80.4% 0792340 ``layout_hold_buffers.rst``
+Lane  Revision B by ECO         GDS     +12.8         0     10.2  0        0     53.1% 0792340 ``layout_lane_revb.rst``
 ===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
 
-The layout's logs print the worst setup slack only when it is negative,
-so a met setup is given signed only where the final stage's report of its
-worst paths was kept (``reports/8_final_setup_slow_functional.rpt``). That is
-so for the clean run of commit bf93240 alone, and the other met rows read
-"met, not kept". In that run the lane's worst path runs from ``scan_in[3]``
+Up to commit 2c6ebfe the layout's logs printed the worst setup slack only
+when it was negative, so a met setup of those runs is given signed only where
+the final stage's report of its worst paths was kept
+(``reports/8_final_setup_slow_functional.rpt``). That is so for the clean run
+of commit bf93240 alone, and the other met rows read "met, not kept". From
+commit 2c6ebfe on the logs print the signed worst slack. In that run the lane's worst path runs from ``scan_in[3]``
 through three hold buffers into a scan input (+10.8 ps), and its worst data
 path from ``cfg_wdata[29]`` (+14.8 ps). The sign-off runs of the same
 layouts read 16.9, 74.3 and 65.1 ps on their own extraction (Sign-off
