@@ -271,6 +271,8 @@ check-case-targets_ir_over_split:
 	  --reports $(foreach level,lane pool top,tests/cases/targets_ir_over_split/$(level).json) --timing $(TARGET_TIMING)
 
 # Every level from its sources to GDS, the sign-off command on each, then the checks above
+# Every run is a release run, which leaves nothing open; SIGNOFF_RELEASE= runs without the release bars
+SIGNOFF_RELEASE ?= --release
 signoff:
-	@MAKE="$(MAKE) --no-print-directory" SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" \
+	@MAKE="$(MAKE) --no-print-directory" SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" RELEASE="$(SIGNOFF_RELEASE)" \
 	  JOBS=$(or $(SIGNOFF_JOBS),4) LOGS=$(CHECKS)/signoff scripts/run_signoff.sh

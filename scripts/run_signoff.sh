@@ -2,6 +2,7 @@
 # Whole sign-off: rebuild, the sign-off command on each level, then the project's own checks
 set -u
 : "${MAKE:=make --no-print-directory}" "${SIGNOFF_BUILD:?}" "${SIGNOFF_CONFIGS:?}" "${LOGS:?}" "${JOBS:=4}"
+: "${RELEASE=--release}"
 mkdir -p "$LOGS"
 summary=()
 failed=0
@@ -25,7 +26,7 @@ fi
 for config in $SIGNOFF_CONFIGS; do
   log=$LOGS/$config.log
   echo "signoff: signoff/$config.toml, log in $log"
-  signoff run "signoff/$config.toml" -j "$JOBS" > "$log" 2>&1
+  signoff run "signoff/$config.toml" -j "$JOBS" $RELEASE > "$log" 2>&1
   status=$?
   verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -1)
   # The verdict line goes on after the word: "SIGNOFF PASS asu_lane: 27 passed; ..."
