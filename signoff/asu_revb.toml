@@ -130,6 +130,20 @@ to = ["u_core_reset.held", "u_core_reset.meta"]
 reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["hresetn"]
+to = ["u_fabric_reset.held", "u_fabric_reset.meta"]
+reason = "in the scan mode the fabric reset pin still clears its synchronizer asynchronously and is released through it, while test_mode keeps the synchronized reset inactive"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "in the scan mode the core reset pin still clears its synchronizer asynchronously and is released through it, while test_mode keeps the synchronized reset inactive"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata"]
 to = ["u_cfg.access_write", "u_cfg.access_addr", "u_cfg.access_wdata"]
