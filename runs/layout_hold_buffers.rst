@@ -106,6 +106,29 @@ Top       +71.9        +3.4         +654.0       +3.4
 The top's shift setup is the 889 ps bound on the clock crossings, which
 holds in every mode.
 
+Layouts of the flow
+-------------------
+
+The same stages, run by make from synthesis on, gave the lane and the pool
+exactly the trial's layouts. The top, placed on their views, kept 980 hold
+buffers. Its whole sign-off run then missed hold at the fast corner by
+0.7 ps, from ``g_action[3].u_action_reg.context_s18[4]`` into the scan input
+of ``context_s18[11]``, a path that the layout read at +11.1 ps. Read in the
+layout tool with sign-off's extracted wires, 474 hold endpoints of the top
+under 30 ps moved by a median of 0.5 ps, but those whose clocks part near
+the root moved by up to 12.9 ps. The top therefore keeps 20 ps of hold in
+hand, and its layout then holds 1,396 hold buffers (110.1 um2) with a worst
+hold of 20.0 ps at the fast corner. The lane and the pool keep 10 ps, where
+the difference is 2.6 and 1.5 ps.
+
+========= ======================= ======================= ===========
+Level     bf93240                 Now                     Taken back
+========= ======================= ======================= ===========
+Lane      822 (68.6 um2)          410 (33.9 um2)          2
+Pool      2,110 (166.7 um2)       775 (62.6 um2)          7
+Top       7,142 (570.0 um2)       1,396 (110.1 um2)       47
+========= ======================= ======================= ===========
+
 What is left
 ------------
 
@@ -118,5 +141,9 @@ wires, the path gives sign-off's slack (+3.5 ps), so the difference is in
 the extraction. Sign-off extracts about 10% more capacitance on the top's
 clock trunk nets (``clknet_0_clk`` 13.6 fF against 12.3 fF) with the same
 resistance. A round trip of the routed top through DEF, extracted with the
-same rules, gives the layout's figures, so this was not traced further.
-The hold margin of 10 ps covers the difference at every level.
+same rules by the layout tool, gives the layout's figures. Sign-off
+extracts in OpenROAD, so the difference lies between the two extraction
+engines.
+The lane and the pool keep their 10 ps of hold margin, and the top keeps
+20 ps for it. Extracting in the layout as sign-off does would take the
+difference away at its cause, but it was not tried in this run.
