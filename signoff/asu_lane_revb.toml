@@ -7,13 +7,13 @@ def = "build/eco/layout/lane/asu_lane.def"
 gds = "build/eco/layout/lane/asu_lane.gds"
 
 # Revision B is an ECO on revision A's routed lane (ASU plan, Revision B). The
-# ECO adds its cells under names that begin with eco_ and sweeps the cell that
-# the change leaves without load; the ECO stage stops if that list changes.
+# ECO adds its cells beside the counter loop and sweeps the cell that the
+# change leaves without load; the ECO stage stops if that cell changes.
 [frozen]
 start = "build/layout/lane/asu_lane.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*", "_06958_"]
-reason = "the saturation change adds the eco_ cells beside the counter loop and sweeps the one OA21 whose output it replaces; every other cell, pin and clock tree branch stays where revision A placed it"
+except = ["_06958_"]
+reason = "the saturation change sweeps the one OA21 whose output it replaces; every other cell, pin and clock tree branch stays where revision A placed it"
 
 # At most 400 cells added, moved or resized by the ECO
 [[goal]]
