@@ -6,16 +6,18 @@ Usage: signoff_excerpts.py BUILD COMMIT SUMMARY OUTPUT
 BUILD is the run's build folder, COMMIT names the checkout it ran on, and
 SUMMARY is the output of make signoff, which ends in its summary. The
 excerpt copies the verdict lines, the top's check lines, the worst slack of
-each mode and corner, the static drop and the summary of make signoff, and
-stops if any of them is missing.
+each mode and corner, the static drop and the summary of make signoff, for
+both revisions, and stops if any of them is missing.
 """
 
 import re
 import sys
 from pathlib import Path
 
-LEVELS = ["asu_lane", "asu_pool", "asu"]
-NAMES = {"asu_lane": "Lane", "asu_pool": "Pool", "asu": "Top"}
+REVISIONS = {"A": ["asu_lane", "asu_pool", "asu"], "B": ["asu_lane_revb", "asu_pool_revb", "asu_revb"]}
+LEVELS = REVISIONS["A"] + REVISIONS["B"]
+NAMES = {"asu_lane": "Lane", "asu_pool": "Pool", "asu": "Top",
+         "asu_lane_revb": "Lane", "asu_pool_revb": "Pool", "asu_revb": "Top"}
 
 
 def read(path):
@@ -47,7 +49,7 @@ def main():
         f"Short excerpts of the ``make signoff`` run on a clean checkout of commit",
         f"{commit}. Written by ``scripts/signoff_excerpts.py`` from the run's logs",
         "under ``build/checks/signoff/`` and the sign-off command's reports under",
-        "``build/signoff/LEVEL/``; the lines are copied and only cut.",
+        "``build/signoff/CONFIGURATION/``; the lines are copied and only cut.",
         "",
         "Verdicts",
         "--------",
@@ -60,13 +62,12 @@ def main():
         if not verdicts:
             sys.exit(f"signoff_excerpts: no verdict for {level}")
         lines.append("   " + verdicts[-1])
-    lines += ["", "The top's checks, without the notes that the command prints under them.",
-              "A clean checkout has no copy of the locked limits to compare, so the lock",
-              "check compared nothing there; its line is left out::", ""]
-    for line in read(logs / "asu.log").splitlines():
-        match = re.match(r"^(PASS|FAIL|N/A|OPEN)\s+(\S+)\s+(.*)$", line)
-        if match and not (match.group(1) == "N/A" and match.group(2) == "lock"):
-            lines.append("   %-5s %-12s %s" % match.groups())
+    for top in ("asu", "asu_revb"):
+        lines += ["", f"The checks of {top}, without the notes that the command prints under them::", ""]
+        for line in read(logs / f"{top}.log").splitlines():
+            match = re.match(r"^(PASS|FAIL|N/A|OPEN)\s+(\S+)\s+(.*)$", line)
+            if match:
+                lines.append("   %-5s %-12s %s" % match.groups())
     lines += [
         "",
         "Timing",
@@ -76,20 +77,22 @@ def main():
         "``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:",
         "",
     ]
-    rule = "====== ====== " + " ".join(["==========="] * 6)
-    lines.append(rule)
-    lines.append(("Mode   Corner " + " ".join(f"{NAMES[level] + ' ' + kind:<11}" for level in LEVELS
-                                             for kind in ("setup", "hold"))).rstrip())
-    lines.append(rule)
-    for mode in ("func", "shift"):
-        for corner in ("SS", "TT", "FF"):
-            cells = []
-            for level in LEVELS:
-                timing = build / "signoff" / level / "timing" / mode / corner
-                cells.append(ps(worst_slack(timing / "setup.rpt")))
-                cells.append(ps(worst_slack(timing / "hold.rpt")))
-            lines.append(f"{mode:<6} {corner:<6} " + " ".join(f"{cell:<11}" for cell in cells).rstrip())
-    lines.append(rule)
+    for revision, configurations in REVISIONS.items():
+        lines += [f"Revision {revision}:", ""]
+        rule = "====== ====== " + " ".join(["==========="] * 6)
+        lines.append(rule)
+        lines.append(("Mode   Corner " + " ".join(f"{NAMES[level] + ' ' + kind:<11}" for level in configurations
+                                                 for kind in ("setup", "hold"))).rstrip())
+        lines.append(rule)
+        for mode in ("func", "shift"):
+            for corner in ("SS", "TT", "FF"):
+                cells = []
+                for level in configurations:
+                    timing = build / "signoff" / level / "timing" / mode / corner
+                    cells.append(ps(worst_slack(timing / "setup.rpt")))
+                    cells.append(ps(worst_slack(timing / "hold.rpt")))
+                lines.append(f"{mode:<6} {corner:<6} " + " ".join(f"{cell:<11}" for cell in cells).rstrip())
+        lines += [rule, ""]
     lines += ["", "Static drop", "-----------", "", "From each level's ``ir/VDD.log`` and ``ir/VSS.log``::", ""]
     for level in LEVELS:
         for net in ("VDD", "VSS"):
@@ -99,11 +102,13 @@ def main():
             if not all(figures):
                 sys.exit(f"signoff_excerpts: {level} {net} drop figures are missing")
             power, drop, percent = (figure.group(1) for figure in figures)
-            lines.append(f"   {level:<9} {net}  total power {power} W  worst drop {drop} V  {percent}")
-    lines += ["", "Own checks", "----------", "", "Targets and revision B's reserve, from ``check-targets.log`` and",
-              "``check-reserve.log``::", ""]
+            lines.append(f"   {level:<13} {net}  total power {power} W  worst drop {drop} V  {percent}")
+    lines += ["", "Own checks", "----------", "", "Targets of both revisions and revision A's reserve, from",
+              "``check-targets_revA.log``, ``check-targets_revB.log`` and ``check-reserve_revA.log``::", ""]
     found = 0
-    for name, pattern in (("check-targets", r"^(pass|FAIL): "), ("check-reserve", r"^(loop|counter|member|all) |^sum reserve")):
+    for name, pattern in (("check-targets_revA", r"^(pass|FAIL): "), ("check-targets_revB", r"^(pass|FAIL): "),
+                          ("check-reserve_revA", r"^(loop|counter|member|all) |^sum reserve")):
+        lines.append(f"   {name}:")
         for line in read(logs / f"{name}.log").splitlines():
             if re.match(pattern, line):
                 lines.append("   " + line)
