@@ -102,3 +102,20 @@ $(ECO_LAYOUT_DIR)/lane_revb.png: $(ECO_LAYOUT_DIR)/8_final.odb flow/common/eco_i
 	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(abspath $(LAYOUT_CELL_LEFS))" \
 	  > $(ECO_LAYOUT_DIR)/image.log 2>&1 && test -s $@ || { tail -5 $(ECO_LAYOUT_DIR)/image.log; exit 1; }
 	@grep "^image:" $(ECO_LAYOUT_DIR)/image.log
+
+# Revision B's pool and top are revision A's layouts, frozen: copies that
+# revision B's sign-off runs compare with revision A's own
+ECO_FROZEN_FILES := $(BUILD)/eco/layout/pool/asu_pool.def $(BUILD)/eco/layout/pool/asu_pool.gds \
+  $(BUILD)/eco/layout/top/asu.def
+.PHONY: layout-revb-frozen
+layout-revb-frozen: $(ECO_FROZEN_FILES)
+
+$(BUILD)/eco/layout/pool/%: $(LAYOUT_DIR)/pool/%
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "eco: revision B takes $< as it is"
+
+$(BUILD)/eco/layout/top/%: $(LAYOUT_DIR)/top/%
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "eco: revision B takes $< as it is"

@@ -41,7 +41,7 @@ SEED ?= 1
 export SIM_RUN SEED
 
 # What make signoff rebuilds before the sign-off runs
-SIGNOFF_BUILD ?= synth layout handoff eco layout-lane-revb eco-equiv-final handoff-revb
+SIGNOFF_BUILD ?= synth layout handoff eco layout-lane-revb eco-equiv-final layout-revb-frozen handoff-revb
 
 # The checks read the sign-off runs' views by default. CHECK_SOURCE=layout gives them the
 # layout's own hand-off views, and CHECK_SOURCE=placed the placed layouts with estimated

@@ -3,10 +3,10 @@ design = "designs/asu_pool_revb.json"
 
 [files]
 synth = "build/synth/asu_pool/asu_pool.v"
-def = "build/layout/pool/asu_pool.def"
-gds = "build/layout/pool/asu_pool.gds"
+def = "build/eco/layout/pool/asu_pool.def"
+gds = "build/eco/layout/pool/asu_pool.gds"
 
-# Revision B leaves the pool's layout as revision A routed it
+# Revision B takes the pool's layout as revision A routed it
 [frozen]
 start = "build/layout/pool/asu_pool.def"
 keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]

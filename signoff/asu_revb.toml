@@ -3,7 +3,7 @@ design = "designs/asu_revb.json"
 
 [files]
 synth = "build/synth/asu/asu.v"
-def = "build/layout/top/asu.def"
+def = "build/eco/layout/top/asu.def"
 gds = "build/handoff/revB_top/asu.gds"
 
 # Revision B keeps the top's layout as revision A routed it, built on revision B's lane
@@ -94,7 +94,7 @@ report = "build/signoff/asu_lane_revb/report.json"
 name = "asu_pool"
 report = "build/signoff/asu_pool_revb/report.json"
 lef = "build/layout/pool/asu_pool.lef"
-gds = "build/layout/pool/asu_pool.gds"
+gds = "build/eco/layout/pool/asu_pool.gds"
 lib = { slow = "build/layout/pool/asu_pool_slow.lib", typical = "build/layout/pool/asu_pool_typical.lib", fast = "build/layout/pool/asu_pool_fast.lib" }
 
 # Scan flops, chains and the scan enable tree are added by the layout
