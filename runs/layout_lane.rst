@@ -180,3 +180,29 @@ the database, and the report stopped with
 The hold buffer trace was a one-off on the copy and is not part of the flow.
 A buffer that a repair might name otherwise than above would fail the
 report until the script learns the name.
+
+After the hold-buffer take-back
+-------------------------------
+
+With the stages reading their constraints on their wires, hold repair
+padding only the ends that miss its margin and the take-back after global
+routing (record: Hold buffers and the clocks that the repairs read), the
+layouts of the flow at commit 6feba52 place these cells, by the same script:
+
+=========================== ======= =============== =========
+Kind                        Cells   With synthesis  Area
+                                    names           (um2)
+=========================== ======= =============== =========
+Logic                       3,204   2,915           317.7
+Tie cells                   256     1               11.2
+Scan flops                  1,475   1,475           538.5
+Clock gates                 34      34              13.4
+Port buffers                191                     14.5
+Repeaters                   243                     19.9
+Hold buffers                410                     33.9
+Clock tree and trim buffers 144                     27.1
+Placed cells                5,957   4,425           976.1
+Taps                        1,386                   40.4
+Macros                      6                       3,230.3
+Fillers, not counted        117,304                 3,387.0
+=========================== ======= =============== =========

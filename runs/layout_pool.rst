@@ -135,3 +135,29 @@ of the flow.
 ::
 
     cell kinds: pool has 18736 placed cells (2917.9 um2), 13925 of them with synthesis names
+
+After the hold-buffer take-back
+-------------------------------
+
+With the stages reading their constraints on their wires, hold repair
+padding only the ends that miss its margin and the take-back after global
+routing (record: Hold buffers and the clocks that the repairs read), the
+layouts of the flow at commit 6feba52 place these cells, by the same script:
+
+=========================== ======= =============== =========
+Kind                        Cells   With synthesis  Area
+                                    names           (um2)
+=========================== ======= =============== =========
+Logic                       9,922   9,774           978.2
+Tie cells                   4       1               0.2
+Scan flops                  4,111   4,111           1,502.4
+Clock gates                 46      46              22.2
+Port buffers                1,331                   98.3
+Repeaters                   941                     91.5
+Hold buffers                775                     62.6
+Clock tree and trim buffers 272                     57.5
+Placed cells                17,402  13,932          2,812.8
+Taps                        6,944                   202.5
+Macros                      8                       11,235.8
+Fillers, not counted        521,412                 15,107.0
+=========================== ======= =============== =========

@@ -168,9 +168,36 @@ and 218 the lanes' ``cfg_rdata`` pins. By the stage logs, hold repair added
 1,332 buffers at the clock tree stage, 3,199 after global routing, where it
 stopped at its limit on added buffers, and 2,616 in the routed repair, of
 which 7,142 remain. The trace was a one-off on the copy and is not part of
-the flow, and it does not settle why the tree stage reads the hold misses
-described above.
+the flow. The record of the hold buffers gives the causes that it left open.
 
 ::
 
     cell kinds: top has 16337 placed cells (1818.7 um2), 4725 of them with synthesis names
+
+After the hold-buffer take-back
+-------------------------------
+
+With the stages reading their constraints on their wires, hold repair
+padding only the ends that miss its margin, the take-back after global
+routing and 20 ps of hold in hand (record: Hold buffers and the clocks that
+the repairs read), the layouts of the flow at commit 6feba52 place these
+cells, by the same script:
+
+=========================== ======= =============== =========
+Kind                        Cells   With synthesis  Area
+                                    names           (um2)
+=========================== ======= =============== =========
+Logic                       2,940   2,937           193.7
+Tie cells                   3       1               0.1
+Scan flops                  1,764   1,764           648.2
+Other flops                 12      12              3.8
+Clock gates                 13      13              4.8
+Port buffers                1,353                   99.0
+Repeaters                   2,878                   263.4
+Hold buffers                1,396                   110.1
+Clock tree and trim buffers 216                     40.1
+Placed cells                10,575  4,727           1,363.2
+Taps                        5,509                   160.6
+Macros (partitions)         5                       64,032.6
+Fillers, not counted        507,538                 14,738.7
+=========================== ======= =============== =========
