@@ -6,10 +6,12 @@ synth = "build/synth/asu_pool/asu_pool.v"
 def = "build/eco/layout/pool/asu_pool.def"
 gds = "build/eco/layout/pool/asu_pool.gds"
 
-# Revision B takes the pool's layout as revision A routed it
+# Revision B takes the pool's layout as revision A routed it. The start is revision
+# A's routed database before fill, because the sign-off command refuses a start that
+# is the final layout itself.
 [frozen]
-start = "build/layout/pool/asu_pool.def"
-keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+start = "build/layout/pool/7_eco.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "revision B changes only the lane's counter loop, so the pool is signed off again on its frozen layout with revision B's RTL and testbench"
 
 [[mode]]

@@ -6,10 +6,12 @@ synth = "build/synth/asu/asu.v"
 def = "build/eco/layout/top/asu.def"
 gds = "build/handoff/revB_top/asu.gds"
 
-# Revision B keeps the top's layout as revision A routed it, built on revision B's lane
+# Revision B keeps the top's layout as revision A routed it, built on revision B's
+# lane. The start is revision A's routed database before fill, because the sign-off
+# command refuses a start that is the final layout itself.
 [frozen]
-start = "build/layout/top/asu.def"
-keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+start = "build/layout/top/7_eco.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "revision B changes only the lane's counter loop, so the top is signed off again on its frozen layout with revision B's lane views, RTL and testbench"
 
 [[mode]]
