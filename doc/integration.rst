@@ -155,8 +155,10 @@ Bytes           36 bits One hit per cycle of 16,383 bytes with an overhead of 12
 A counter write replaces the count, and hits presented before the write are
 lost. Clearing a live counter therefore loses the hits between your last
 read and the clear. Keep a software copy and work with differences instead.
-A revision B of the block, if it is adopted, makes both counts saturate
-instead of wrapping.
+In revision B each count stops at its all-ones value instead of wrapping,
+on its own (ASU interface, Counting). A count that reads all ones has
+therefore saturated, and differences taken after that point are no longer
+exact. Clear or rewrite a saturated counter to count again.
 
 Changing the allotment
 ----------------------
