@@ -76,15 +76,18 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Hardened partitions, with the views of their routed layouts
+# Hardened partitions, with the views of their routed layouts and their own
+# revision A runs, since revision B's pool has the same layout
 [[macro]]
 name = "asu_lane"
+report = "build/signoff/asu_lane/report.json"
 lef = "build/layout/lane/asu_lane.lef"
 gds = "build/layout/lane/asu_lane.gds"
 lib = { slow = "build/layout/lane/asu_lane_slow.lib", typical = "build/layout/lane/asu_lane_typical.lib", fast = "build/layout/lane/asu_lane_fast.lib" }
 
 [[macro]]
 name = "asu_pool"
+report = "build/signoff/asu_pool/report.json"
 lef = "build/layout/pool/asu_pool.lef"
 gds = "build/layout/pool/asu_pool.gds"
 lib = { slow = "build/layout/pool/asu_pool_slow.lib", typical = "build/layout/pool/asu_pool_typical.lib", fast = "build/layout/pool/asu_pool_fast.lib" }
