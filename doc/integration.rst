@@ -29,9 +29,10 @@ and outputs loaded with 10 fF. The action pins run in ALU order from bit 0 at
 the west end to bit 1,023 at the east end, so the ALUs' own inputs can line up
 with them. The block's clock insertion delay, which the chip's clock tree must
 balance against the match unit and the ALUs, is the mean arrival at the
-top's registers from the ``clk`` pin: about 597 ps at the slow corner and
-288 ps at the fast corner on the routed top (its final clock report),
-with the partitions' registers within 8 ps of it.
+top's registers from the ``clk`` pin: about 570 ps at the slow corner and
+273 ps at the fast corner on the routed top (its final clock report in the
+release run on commit e3e9b22), with the partitions' registers within 6.5 ps
+of it at the slow corner and 11.2 ps at the fast corner.
 
 The block routes up to M7, supplies included, and its supply is fed where the
 chip's grid lands on its M7 straps. Those are pins of the block: VDD and
@@ -285,26 +286,29 @@ partitions' views of the same corner and has two clock pins, ``clk`` and
 ``hclk``.
 
 The top's figures below are taken at 20 ps of slew on every pin and a 10 fF
-load, as the worst over each group of pins (revision A, times in ps).
+load, as the worst over each group of pins, in ps. They are read from the
+views of the release run on commit e3e9b22 by ``scripts/view_figures.py``.
+Insertion is the larger of rise and fall on the longest clock path and the
+smaller on the shortest. Revision B's top views give the same figures.
 
 =================================== =========== =========== ===========
 Arc                                 Slow        Typical     Fast
 =================================== =========== =========== ===========
-``clk`` insertion, longest/shortest 606 / 421   426 / 301   335 / 228
-``hclk`` insertion                  123 / 114   90 / 83     71 / 64
-``clk`` to ``action_*``             748         522         397
-``hclk`` to ``ahb_*`` outputs       538         364         266
-``match_*`` setup / hold            -185 / 426  -137 / 311  -110 / 245
-``ahb_*`` inputs setup / hold       419 / 51    275 / 42    194 / 34
-Minimum period, ``clk`` / ``hclk``  802 / 612   582 / 433   457 / 331
+``clk`` insertion, longest/shortest 581 / 386   414 / 279   333 / 217
+``hclk`` insertion                  126 / 111   92 / 81     72 / 63
+``clk`` to ``action_*``             733         513         388
+``hclk`` to ``ahb_*`` outputs       527         357         261
+``match_*`` setup / hold            -205 / 429  -152 / 310  -121 / 243
+``ahb_*`` inputs setup / hold       403 / 35    262 / 33    186 / 28
+Minimum period, ``clk`` / ``hclk``  839 / 626   608 / 442   478 / 337
 =================================== =========== =========== ===========
 
 A Liberty view can hold no path exception that names where a path ends. The
 top's constraints bound ``scan_en`` and ``test_mode`` into the ``hclk``
 domain by one core period with no hold check, but in its view they are
-ordinary setup and hold arcs against ``hclk`` (up to 327 ps of setup at the
+ordinary setup and hold arcs against ``hclk`` (up to 363 ps of setup at the
 slow corner). Constrain them in the chip as the top does. ``scan_en`` also
-has up to 722 ps of setup against ``clk`` at the slow corner, which the
+has up to 1,167 ps of setup against ``clk`` at the slow corner, which the
 shift period of 10 ns covers and which does not apply in func mode, where
 ``scan_en`` is held low. The raw resets ``rst_n`` and ``hresetn`` have setup
 arcs from their bound of one core period and no hold arcs.
@@ -329,9 +333,11 @@ Top     LEF, Liberty                      Written from revision A's database on 
 ======= ================================= =====================================================
 
 The lane's GDS, netlist, SPEF, LEF and Liberty are therefore what differs
-between the revisions, together with the top's GDS, which holds the lane,
-and the top's Liberty wherever one of its arcs runs through a lane (the
-partitions' scan chains, for example). The lane's LEF must keep revision A's
+between the revisions, together with the top's GDS, which holds the lane.
+The top's Liberty could differ wherever one of its arcs runs through a lane,
+but in the release run on commit e3e9b22 the two revisions' top views differ
+only in their area, because no arc of the top reaches the counter loop that
+the change touched. The lane's LEF must keep revision A's
 outline and pins, because the top's frozen database was placed and routed
 against them. ``make handoff-revb`` compares the two abstracts up to their
 obstructions and stops on any difference, so the top's LEF comes out as
