@@ -493,28 +493,28 @@ cells in the channels, and its shape follows from the partitions.
 
 The first area estimate gave each partition 19,000 cells and the top about
 10,000. The routed layouts place far fewer in the partitions and more in
-the top, so the outlines are derived from the measured counts of the clean
-sign-off run (flow at commit bf93240, RTL 5dd6988):
+the top, so the outlines are derived from the measured counts of the
+release run on commit e3e9b22 (RTL 5dd6988):
 
 ==================================== ============ ============ ==============
 Quantity                             Lane         Pool         Top
 ==================================== ============ ============ ==============
 Synthesized cells                    4,665        14,182       4,734
-Placed cells, routed                 6,356        18,736       16,337
+Placed cells, routed                 5,957        17,402       10,575
 Scan flops among them                1,475        4,111        1,764
 Cell area of the scan netlist        852.7 um2    2,484.0 um2  843.8 um2
-Cell area, routed                    1,012.6 um2  2,917.9 um2  1,818.7 um2
-Growth from the scan netlist         19%          17%          116%
+Cell area, routed                    976.1 um2    2,812.8 um2  1,363.2 um2
+Growth from the scan netlist         14%          13%          62%
 Taps                                 40.4 um2     202.5 um2    160.6 um2
 Macros                               3,230.3 um2  11,235.8 um2 64,032.6 um2
 ==================================== ============ ============ ==============
 
 In both partitions a scan flop takes 0.365 um2 and any other cell about
-0.097 um2. Their cell area grew by 17 to 19% from the scan netlist to the
+0.098 um2. Their cell area grew by 13 to 14% from the scan netlist to the
 routed layout, inside the 8 to 24% that the first outlines allowed for. The
-top's own cells more than double, because hold repair puts 7,142 buffers on
-its boundary paths, most of them on the action bus from the pool (run record
-"Top to routed GDS", Placed cells by kind). The top's macros are the four
+top's own cells grow by 62%, mostly by repeaters and port buffers on the
+long boundary nets and by 1,396 hold buffers (run record "Top to routed
+GDS", Placed cells by kind). The top's macros are the four
 lanes and the pool at their die areas.
 
 The core that a partition needs is its cells, taps and macros over the
@@ -530,37 +530,37 @@ strip and the south channel:
 ==================================== ================== ==================== ====================
 Quantity                             Lane               Pool                 Top
 ==================================== ================== ==================== ====================
-Cells, taps and macros               4,283.3 um2        14,356.2 um2         66,011.9 um2
-Core area at the target              7,932 um2          30,545 um2
-Core from the sums                   81.4 x 97.5 um     147.6 x 206.9 um     346.4 x 230.9 um
+Cells, taps and macros               4,246.8 um2        14,251.1 um2         65,556.4 um2
+Core area at the target              7,864 um2          30,321 um2
+Core from the sums                   81.0 x 97.1 um     147.1 x 206.1 um     345.2 x 230.1 um
 Core as built                        81.972 x 97.740 um 148.284 x 208.440 um 350.082 x 232.740 um
 Die as built                         82.872 x 98.820 um 149.184 x 209.640 um 350.946 x 233.604 um
 Die area                             8,189.4 um2        31,275.0 um2         81,982.4 um2
 Die area goal, at most               8,190 um2          31,280 um2           81,990 um2
-Utilization, routed                  53.5%              46.4%                81.0%
-Cell area left at the target         43 um2             171 um2
+Utilization, routed                  53.0%              46.1%                80.5%
+Cell area left at the target         80 um2             276 um2
 ==================================== ================== ==================== ====================
 
-The sums give ``h`` = 97.5 um. The outlines as built were set from the
+The sums give ``h`` = 97.1 um. The outlines as built were set from the
 synthesized cell area with the full 24% of growth (Layout flow, Outlines),
 and each level then added its edge margin and rounded to the rows, the
-sites and the M5 pitch. The built cores are therefore 80 um2 (lane) and
-363 um2 (pool) larger than the measured counts ask, and the outlines stay
+sites and the M5 pitch. The built cores are therefore 148 um2 (lane) and
+587 um2 (pool) larger than the measured counts ask, and the outlines stay
 as built.
 
 Each level keeps the following margins:
 
-- The lane lands 0.5 points under its target and the pool 0.6 points. The
+- The lane lands 1.0 point under its target and the pool 0.9 points. The
   targets check accepts a routed layout down to four points under its
-  target (50% in the lane, 43% in the pool), which leaves 3.5 and 3.4 points
+  target (50% in the lane, 43% in the pool), which leaves 3.0 and 3.1 points
   below the present figures.
-- At the target, the lane's core would hold 43 um2 more cells (4% of its cell
-  area) and the pool's 171 um2 (6%). Revision B's saturation needs about
-  10 um2 in the lane.
+- At the target, the lane's core would hold 80 um2 more cells (8% of its cell
+  area) and the pool's 276 um2 (10%). Revision B's saturation took 6.1 um2
+  in the lane, which then lands at 53.1%.
 - The die areas lie 0.6, 5.0 and 7.6 um2 under their goals, so no level can
   grow its outline.
 - The top's channels have 17,445 um2 besides the partitions, and its own
-  cells and taps take 11% of that.
+  cells and taps take 9% of that.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
