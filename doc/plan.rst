@@ -31,7 +31,7 @@ overrides.
 ``MAX_GROUP`` is 80, the top of its allowed range of 48 to 80. The first
 synthesis set it: no width in that range brings the lane near the 19,000
 placed cells of the first area estimate, and 80 comes nearest (see the run
-record "Lane size against MAX_GROUP"). At 80 the routed lane places 6,356
+record "Lane size against MAX_GROUP"). At 80 the routed lane places 5,957
 cells, and the outlines (Floorplan below) rest on that count.
 ``LANE_INFO`` reads the value back.
 The group entry always stores an 80-bit bitmap, and bits from ``MAX_GROUP``
