@@ -22,7 +22,7 @@ LEVELS = ["asu", "asu_lane", "asu_pool", "asu_lane_revb", "asu_pool_revb", "asu_
 FIGURES = [
     "bench_cycles", "bench_latency_cycles", "bench_lookups_per_cycle",
     "bench_workload_end_ns", "bench_workload_start_ns", "cell_area_um2",
-    "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions",
+    "core_area_um2", "die_area_um2", "eco_cells", "excepted_endpoints", "exceptions",
     "hold_slack_ns", "max_delays_ns", "period_ns", "power_mw",
     "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um",
 ]
@@ -51,6 +51,7 @@ def main():
                 if isinstance(value, float):
                     value = f"{value:.6g}"
                 rows.append([level, name, value])
+    rows.sort(key=lambda row: (row[0], row[1]))
     with output.open("w", newline="") as file:
         writer = csv.writer(file, lineterminator="\n")
         writer.writerow(["name", "figure", "value"])
