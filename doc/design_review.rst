@@ -140,7 +140,7 @@ passes is recorded with the runs, not here.
        to 60% after routing, because cell area grows by 8 to 24%.
      - Minor
      - The first outlines allow the full 24% of growth. The routed lane and
-       pool grew by 19% and 17%, and the plan derives the outlines again
+       pool grew by 14% and 13% in the release run, and the plan derives the outlines again
        from their measured cell area (ASU plan, Outlines).
      - Utilization of the routed lane and pool in ``make check-targets``
        (50 to 54% and 43 to 47%), and the floorplan check of the placed

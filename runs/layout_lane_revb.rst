@@ -130,17 +130,41 @@ The in-place repair was run once in a copy of the scripts with a setup
 margin of 20 ps. It resized 9 cells, moved none, routed 33 nets again and
 brought the worst setup from 14.6 to 20.6 ps.
 
+Sign-off
+--------
+
+The release run on commit e3e9b22 rebuilt revision A and this change from a
+clean checkout and gave SIGNOFF PASS on revision B's lane with ``--release``.
+Its frozen check found no change of ports, pins, pin order, outline, clock
+tree or placement outside the cells that the change added and the one it
+swept, and its goal counted 70 cells added, moved or resized (at most 400).
+The final netlist passed the command's equivalence and RTL checks against
+revision B's RTL, and the project's proof of it passed in the build
+(``make eco-equiv-final``).
+
+=========================================== ============ ============
+Sign-off figure (ps)                        Revision A   Revision B
+=========================================== ============ ============
+Func setup, slow corner                     +17.7        +17.7
+Func hold, fast corner                      +7.6         +7.6
+Shift setup, slow corner                    +3,413.7     +3,413.7
+Shift hold, fast corner                     +7.6         +7.6
+=========================================== ============ ============
+
+The lane's worst paths do not pass through the change, so its worst slack
+stays as it was.
+
 Not done
 --------
 
-- The sign-off command was not run on revision B. ``make check-reserve``
-  will fail on revision B by design, because the change takes the reserve
-  (44.1 ps is left against its 80 ps).
+- ``make check-reserve`` fails on revision B by design, because the change
+  takes the reserve (44.1 ps is left against its 80 ps), so it runs on
+  revision A alone.
 - The router's stop on untouched nets (DRT-1231) did not occur, so the
   stage's handling of it (their wires are taken off and the route run
   again, up to three times) has not run.
 - The proof pairs registers by name and cuts the netlists there, so it
-  covers the combinational logic between registers. It does not replace the
-  equivalence check of the final netlist with revision B's RTL.
+  covers the combinational logic between registers. The equivalence of the
+  final netlist with revision B's RTL is the separate check named above.
 - The carries are not buffered. Their nets keep positive slack, but a
   buffer tree would take the worst path back by some picoseconds.

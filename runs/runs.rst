@@ -51,6 +51,10 @@ Lane  Wired budgets, take-back  GDS     +12.8         0     10.2  0        0    
 Pool  Wired budgets, take-back  GDS     +51.9         0     10.1  0        0     46.1% 0792340 ``layout_hold_buffers.rst``
 Top   Wired budgets, take-back  GDS     +36.3         0     10.2  0        0     80.4% 0792340 ``layout_hold_buffers.rst``
 Lane  Revision B by ECO         GDS     +12.8         0     10.2  0        0     53.1% 0792340 ``layout_lane_revb.rst``
+Lane  Release run               GDS     +12.8         0     10.2  0        0     53.0% e3e9b22 ``layout_lane.rst``
+Pool  Release run               GDS     +51.9         0     10.1  0        0     46.1% e3e9b22 ``layout_pool.rst``
+Top   Release run, hold 20 ps   GDS     +35.1         0     20.0  0        0     80.5% e3e9b22 ``layout_top.rst``
+Lane  Release run, revision B   GDS     +12.8         0     10.2  0        0     53.1% e3e9b22 ``layout_lane_revb.rst``
 ===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
 
 Up to commit 2c6ebfe the layout's logs printed the worst setup slack only
@@ -62,7 +66,9 @@ commit 2c6ebfe on the logs print the signed worst slack. In that run the lane's 
 through three hold buffers into a scan input (+10.8 ps), and its worst data
 path from ``cfg_wdata[29]`` (+14.8 ps). The sign-off runs of the same
 layouts read 16.9, 74.3 and 65.1 ps on their own extraction (Sign-off
-report excerpts, Timing).
+report excerpts, Timing). The release run's layouts are those of the wired budgets and the
+take-back, but for the top, which keeps 20 ps of hold margin since commit
+6feba52 (run record "Hold buffers and the clocks that the repairs read").
 
 The lane's ``MAX_GROUP`` went from 64 to 80 (RTL commit 5dd6988) between
 the runs at c24c084 and 3f5376d. Each run was made on the working tree that
