@@ -911,15 +911,17 @@ its clock as early as the macros' 50 ps lead, so the macros gained nothing.
 The member table is therefore tapped 120 ps and the counters' read port
 90 ps ahead of the registers' mean, and from the clock tree on the layout
 gives the paths into the sum register 80 ps less than the period, so that
-its repairs keep the reserve. The routed lane then keeps, at sign-off's slow
-corner with its extracted wires (``make check-reserve``):
+its repairs keep the reserve. The routed lane of the release run on commit
+e3e9b22 then keeps, at sign-off's slow corner with its extracted wires
+(``make check-reserve``):
 
 ============================================================= ================
 Path into the sum register                                    Slack
 ============================================================= ================
-Sum register, operand select, adder (the loop)                189.3 ps
-Counter macro, bank and forward select, adder                 134.4 ps
-Member macro, addend and clamp, adder                         104.9 ps
+Sum register, operand select, adder (the loop)                195.5 ps
+Counter macro, bank and forward select, adder                 141.1 ps
+Member macro, addend and clamp, adder                         112.4 ps
+Any start (from ``stage_length``)                             102.5 ps
 ============================================================= ================
 
 The strip between the counter columns keeps a placement density of about
