@@ -156,8 +156,11 @@ level, proves each netlist equal to its RTL, takes the lane through
 placement with its floorplan check and the flow's failing cases, runs the
 sign-off command's early constraint check on every level, and runs its lock,
 design, bench and mutant checks on every level; it also applies revision B's
-patches and runs the design and bench checks on revision B's lane. It took 11 minutes 48 seconds and 13 minutes 17 seconds on clean
-checkouts of commits 51317e7 and e3e9b22 with an empty home folder.
+patches and runs the design and bench checks on revision B's lane. It took 11 minutes 58 seconds on a clean checkout of commit f5f4155 with
+an empty home folder (11:48 and 13:17 on commits 51317e7 and e3e9b22). A
+checkout that stands alone, as CI's does, has nothing for the sign-off
+command's lock comparison to compare with, so that check reads not
+applicable there; it passed in every configuration of the release run.
 
 | Target | Work |
 |---|---|
