@@ -312,6 +312,8 @@ has up to 1,167 ps of setup against ``clk`` at the slow corner, which the
 shift period of 10 ns covers and which does not apply in func mode, where
 ``scan_en`` is held low. The raw resets ``rst_n`` and ``hresetn`` have setup
 arcs from their bound of one core period and no hold arcs.
+``ahb_htrans[0]`` has no arc, because a transfer starts on ``ahb_htrans[1]``
+alone (NONSEQ and SEQ), so synthesis leaves that bit unconnected.
 
 Revisions
 ---------
