@@ -112,7 +112,7 @@ count in bits 35:0. A hit adds one to the packet count and
 member's signed byte overhead. Hits on one member are legal in consecutive
 cycles. Each lane has its own member and counter tables.
 
-The two revisions differ only in what a count does at its end. In revision A
+Revisions A and B differ only in what a count does at its end. In revision A
 both counts wrap modulo 2^28 and 2^36. In revision B each count saturates on
 its own: a hit whose sum would pass the count's all-ones value (2^28 - 1
 packets, 2^36 - 1 bytes) leaves that count at all ones, and the other count
@@ -127,6 +127,41 @@ contents through the reset (Resets, Core reset), so a count at all ones
 still reads all ones after it, whichever of the hits in flight at the fall
 were counted, and every later hit leaves it there. Only a counter write
 makes it count again.
+
+Saturation flag
+---------------
+
+Revision C counts as revision B and adds one flag per lane, ``SATURATED``
+in bit 8 of ``LANE_INFO``. It tells software that some count of the lane
+has stopped at all ones since the flag was last cleared.
+
+The flag is set by every hit whose sum would pass the all-ones value of
+either of its counts. That is exactly the case in which revision B leaves
+the count at all ones instead of adding. A hit that brings a count exactly
+to all ones does not set it, nor does a hit that adds 0 bytes to a byte
+count already at all ones, because neither sum passes all ones. A hit on a
+packet count already at all ones sets it again. The operation must be a
+hit. A counter read or a counter write from the configuration port never
+sets the flag, whatever value it reads or writes, and an idle cycle never
+sets it.
+
+The flag is set on the ``clk`` edge that loads the hit's sum into the
+counter's sum register. For a hit presented in cycle ``t`` that is the edge
+at the end of cycle ``t + 10``, two edges before the counter is written
+back. Reads and writes of ``LANE_INFO`` are ordered against hits by that
+edge, as follows, where edge ``E`` is the ``clk`` edge on which the lane
+serves the access.
+
+- A read returns the flag as set by hits whose sums loaded before ``E``.
+- A write with bit 8 set clears the flag on ``E``. A hit whose sum loads on
+  an earlier edge is cleared. A hit whose sum loads on ``E`` itself leaves
+  the flag set, so a set wins over a clear on the same edge.
+- A write with bit 8 clear changes nothing. Every other written bit is
+  ignored, and every write to ``LANE_INFO`` answers OKAY.
+
+A core reset clears the flag, and it reads 0 from the first access served
+after the release. A fabric reset leaves it as it is. In revisions A and B
+bit 8 reads 0, and a write to ``LANE_INFO`` gets ERROR.
 
 Pool read
 ---------
@@ -203,13 +238,16 @@ Registers:
 ============== =========== ==== ========== ==============================================
 Name           Address     Type Reset      Contents
 ============== =========== ==== ========== ==============================================
-``LANE_INFO``  lane 0x3000 RO   MAX_GROUP  Bits 7:0 hold ``MAX_GROUP``, the rest read zero
+``LANE_INFO``  lane 0x3000 RO   MAX_GROUP  Bits 7:0 hold ``MAX_GROUP``, the rest read zero.
+                                           In revision C bit 8 is ``SATURATED``, cleared
+                                           by writing 1 (Saturation flag)
 ``ASU_ID``     0x18000     RO   0x41535501 Block identifier and revision
 ``POOL_ALLOT`` 0x18004     RW   0x000000E4 Bits ``2p+1:2p`` hold the lane that owns pair
                                            ``p``, bits 31:8 read zero
 ============== =========== ==== ========== ==============================================
 
-A write to a read-only register gets ERROR and changes nothing.
+A write to a read-only register gets ERROR and changes nothing. In revision C
+``LANE_INFO`` is not read-only, and every write to it answers OKAY.
 
 Transfers
 ---------
@@ -295,6 +333,10 @@ Counter read or write against hits on the same member
    the count. Hits presented before it are lost in the new value, and hits
    after it add to it. No hit is ever half-applied.
 
+Clearing write to ``LANE_INFO`` against a saturating hit (revision C)
+   Ordered by the edge that loads the hit's sum (Saturation flag). A hit
+   whose sum loads on the edge that serves the write leaves the flag set.
+
 Staged group, pool and counter writes against lookups
    A commit writes the whole entry in one cycle. A lookup sees either all of
    the old entry or all of the new one. A pool entry that spans two pool
@@ -339,7 +381,8 @@ Core reset
    the fall is not. Results presented while ``rst_n`` is low never appear,
    and every result presented from the eighth ``clk`` cycle after ``rst_n``
    rises is served. Tables keep their contents. ``POOL_ALLOT`` returns to
-   0xE4, and every staging mask and snapshot is cleared.
+   0xE4, and every staging mask and snapshot is cleared. In revision C the
+   saturation flag of every lane is cleared.
 
    While the core domain is in reset, the slave answers every transfer with
    the two-cycle ERROR at once, with no wait state before it. A transfer in
@@ -366,8 +409,8 @@ Fabric reset
    access has ended and it has seen the request low, and the slave answers
    ERROR to any transfer while the core domain is not ready. A transfer that
    starts in the first ``hclk`` cycle after ``hresetn`` rises is served (OKAY,
-   and carried out) or refused (ERROR, and not carried out). Lookups are not
-   affected by a fabric reset.
+   and carried out) or refused (ERROR, and not carried out). Lookups and the
+   saturation flags of revision C are not affected by a fabric reset.
 
 Scan
 ----
