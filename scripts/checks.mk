@@ -183,7 +183,7 @@ check-correlation:
 	@$(MAKE) --no-print-directory -k $(foreach level,$(CHECK_LEVELS),check-correlation-$(level))
 
 $(foreach level,$(CHECK_LEVELS),check-correlation-$(level)): check-correlation-%:
-	@python3 scripts/correlation.py --design $(CHECK_DESIGN_$*) --name layout/$(CHECK_RUN_$*) --level $* \
+	@python3 scripts/correlation.py --design $(CHECK_DESIGN_$*) --name $(CHECK_RUN_$*) --level $* \
 	  --signoff $(SIGNOFF_OUT)/$(CHECK_RUN_$*) \
 	  --layout-db $(CHECK_LAYOUT_$*)/8_final.odb \
 	  --layout-spef $(or $(CORRELATION_SPEF),$(CHECK_LAYOUT_$*)/$(CHECK_DESIGN_$*).spef) \

@@ -62,13 +62,14 @@ def layout_slacks(args, corner, ends, folder):
 
 
 def read_pending(path, name):
-    """{item: reason} of the rows NAME:correlation:ITEM in the pending list"""
+    """{item: reason} of the rows correlation/NAME/ITEM in the pending list"""
     rows = {}
+    prefix = f"correlation/{name}/"
     if Path(path).exists():
         for line in Path(path).read_text().splitlines():
             words = line.split(None, 1)
-            if words and words[0].startswith(f"{name}:correlation:"):
-                rows[words[0].split(":", 2)[2]] = words[1] if len(words) > 1 else ""
+            if words and words[0].startswith(prefix):
+                rows[words[0][len(prefix):]] = words[1] if len(words) > 1 else ""
     return rows
 
 
