@@ -119,3 +119,19 @@ $(BUILD)/eco/layout/top/%: $(LAYOUT_DIR)/top/%
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "eco: revision B takes $< as it is"
+
+# Revision C changes only the lane's metal, and keeps the same pool and top
+REVC_FROZEN_FILES := $(BUILD)/revc/layout/pool/asu_pool.def $(BUILD)/revc/layout/pool/asu_pool.gds \
+  $(BUILD)/revc/layout/top/asu.def
+.PHONY: layout-revc-frozen
+layout-revc-frozen: $(REVC_FROZEN_FILES)
+
+$(BUILD)/revc/layout/pool/%: $(LAYOUT_DIR)/pool/%
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "eco: revision C takes $< as it is"
+
+$(BUILD)/revc/layout/top/%: $(LAYOUT_DIR)/top/%
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "eco: revision C takes $< as it is"

@@ -5,10 +5,12 @@ HANDOFF_MODES := func shift
 HANDOFF_CLOCK_PINS := lane:clk pool:clk top:clk top:hclk
 HANDOFF_ECO_LANE := $(BUILD)/eco/layout/lane
 HANDOFF_TOP_B := $(HANDOFF_DIR)/revB_top
+HANDOFF_REVC_LANE := $(BUILD)/revc/layout/lane
+HANDOFF_TOP_C := $(HANDOFF_DIR)/revC_top
 HANDOFF_SDC_JOBS := 4
 SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: handoff handoff-revb
+.PHONY: handoff handoff-revb handoff-revc
 
 # Views of level $(1): GDS, LEF and Liberty from folder $(2), netlist and
 # parasitics from folder $(3), each as level:design:file:log of its run
@@ -26,6 +28,9 @@ HANDOFF_revA := $(foreach level,$(LAYOUT_LEVELS),$(call handoff_views,$(level),$
 HANDOFF_revB := $(call handoff_views,lane,$(HANDOFF_ECO_LANE),$(HANDOFF_ECO_LANE),eco.log) \
   $(call handoff_views,pool,$(LAYOUT_DIR)/pool,$(LAYOUT_DIR)/pool) \
   $(call handoff_views,top,$(HANDOFF_TOP_B),$(LAYOUT_DIR)/top)
+HANDOFF_revC := $(call handoff_views,lane,$(HANDOFF_REVC_LANE),$(HANDOFF_REVC_LANE),eco.log) \
+  $(call handoff_views,pool,$(LAYOUT_DIR)/pool,$(LAYOUT_DIR)/pool) \
+  $(call handoff_views,top,$(HANDOFF_TOP_C),$(LAYOUT_DIR)/top)
 
 # Sessions of the hand-off SDC: level, design, mode, corner and partitions
 HANDOFF_SDC_SESSIONS = $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(LAYOUT_CORNERS),\
@@ -106,56 +111,67 @@ handoff-revb: $(call handoff_layout,pool) $(LAYOUT_DIR)/top/8_final.odb $(HANDOF
   $(addprefix $(HANDOFF_TOP_B)/,asu.gds asu.lef $(foreach corner,$(LAYOUT_CORNERS),asu_$(corner).lib))
 	$(call handoff_gather,revB)
 
-# Revision B's lane comes only from the ECO flow
+handoff-revc: $(call handoff_layout,pool) $(LAYOUT_DIR)/top/8_final.odb $(HANDOFF_SEQ_LIBS) \
+  $(addprefix $(HANDOFF_TOP_C)/,asu.gds asu.lef $(foreach corner,$(LAYOUT_CORNERS),asu_$(corner).lib))
+	$(call handoff_gather,revC)
+
+# Revision B's lane comes only from the ECO flow, and revision C's from its metal-only change
 $(HANDOFF_ECO_LANE)/%:
 	@echo "handoff: $@ is missing; revision B's lane is built by the ECO flow"; exit 1
 
-# Revision B's top: revision A's database and parasitics, timed on revision
-# B's lane views and streamed with its GDS
-HANDOFF_BLOCK_LEFS_B := $(HANDOFF_ECO_LANE)/asu_lane.lef $(LAYOUT_DIR)/pool/asu_pool.lef
-HANDOFF_BLOCK_LIBS_B := $(HANDOFF_ECO_LANE)/asu_lane_slow.lib $(LAYOUT_DIR)/pool/asu_pool_slow.lib
-HANDOFF_BLOCK_GDS_B := $(HANDOFF_ECO_LANE)/asu_lane.gds $(LAYOUT_DIR)/pool/asu_pool.gds
+$(HANDOFF_REVC_LANE)/%:
+	@echo "handoff: $@ is missing; revision C's lane is built by its metal-only change"; exit 1
 
-# Revision B keeps revision A's frozen pool and top databases, so the
-# lane's abstract must keep revision A's outline and pins
-$(HANDOFF_TOP_B)/lane_frame.lef: $(LAYOUT_DIR)/lane/asu_lane.lef $(HANDOFF_ECO_LANE)/asu_lane.lef
-	@mkdir -p $(@D)
-	@lef_frame() { sed -n '/^MACRO/,/^  OBS/p' $$1 | grep -v '^  OBS'; }; \
-	  lef_frame $(HANDOFF_ECO_LANE)/asu_lane.lef > $@.new; \
-	  if ! diff <(lef_frame $(LAYOUT_DIR)/lane/asu_lane.lef) $@.new > $@.diff; then \
-	    head -6 $@.diff; echo "handoff: revB: the lane's LEF outline or pins differ from revision A's"; exit 1; \
+# Top of revision $(1) with the lane in folder $(2), in folder $(3): revision
+# A's database and parasitics, timed on that lane's views and streamed with its
+# GDS. Revisions B and C keep revision A's frozen pool and top databases, so
+# the lane's abstract must keep revision A's outline and pins.
+define handoff_top_rules
+$(3)/lane_frame.lef: $(LAYOUT_DIR)/lane/asu_lane.lef $(2)/asu_lane.lef
+	@mkdir -p $$(@D)
+	@lef_frame() { sed -n '/^MACRO/,/^  OBS/p' $$$$1 | grep -v '^  OBS'; }; \
+	  lef_frame $(2)/asu_lane.lef > $$@.new; \
+	  if ! diff <(lef_frame $(LAYOUT_DIR)/lane/asu_lane.lef) $$@.new > $$@.diff; then \
+	    head -6 $$@.diff; echo "handoff: rev$(1): the lane's LEF outline or pins differ from revision A's"; exit 1; \
 	  fi; \
-	  rm $@.diff; mv $@.new $@
+	  rm $$@.diff; mv $$@.new $$@
 
-# Write revision B's top view at corner $(1). The view script reads the
-# database from its output folder, so links there stand for revision A's.
-define handoff_top_view
-	@mkdir -p $(HANDOFF_TOP_B)
-	@ln -sfn $(abspath $(LAYOUT_DIR)/top/8_final.odb) $(HANDOFF_TOP_B)/8_final.odb
-	@ln -sfn $(abspath $(LAYOUT_DIR)/top/asu.spef) $(HANDOFF_TOP_B)/asu.spef
-	@echo "handoff: revB top view at $(1), log in $(HANDOFF_TOP_B)/9_view_$(1).log"
-	@LEVEL=top OUT=$(HANDOFF_TOP_B) THREADS=$(THREADS) CORNER=$(1) SDC=$(BUILD)/synth/asu/asu.sdc \
-	  BLOCK_LEFS="$(HANDOFF_BLOCK_LEFS_B)" BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_B)" \
-	  $(LAYOUT) -exit flow/common/abstract.tcl > $(HANDOFF_TOP_B)/9_view_$(1).log 2>&1 \
-	  || { grep -v "^read " $(HANDOFF_TOP_B)/9_view_$(1).log | tail -15; echo "handoff: revB top view at $(1) failed"; exit 1; }
-	@grep "^abstract:" $(HANDOFF_TOP_B)/9_view_$(1).log
+$(3)/asu.lef $(3)/asu_slow.lib &: $(LAYOUT_DIR)/top/8_final.odb flow/common/abstract.tcl \
+  $(3)/lane_frame.lef $(2)/asu_lane.lef $(2)/asu_lane_slow.lib $(LAYOUT_DIR)/pool/asu_pool.lef $(LAYOUT_DIR)/pool/asu_pool_slow.lib
+	$$(call handoff_top_view,$(1),$(2),$(3),slow)
+
+$(3)/asu_%.lib: $(LAYOUT_DIR)/top/8_final.odb flow/common/abstract.tcl $(3)/lane_frame.lef \
+  $(2)/asu_lane_%.lib $(LAYOUT_DIR)/pool/asu_pool_%.lib
+	$$(call handoff_top_view,$(1),$(2),$(3),$$*)
+
+$(3)/asu.gds: $(LAYOUT_DIR)/top/8_final.odb flow/common/stream.py $(3)/lane_frame.lef \
+  $(2)/asu_lane.gds $(LAYOUT_DIR)/pool/asu_pool.gds $(2)/asu_lane.lef $(LAYOUT_DIR)/pool/asu_pool.lef
+	@mkdir -p $(3)
+	@echo "handoff: rev$(1) top GDS, log in $(3)/stream.log"
+	@$$(KLAYOUT) -zz -r flow/common/stream.py -rd def=$(LAYOUT_DIR)/top/8_final.def -rd out=$$@ \
+	  -rd tech_file=$$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty='fake.*' \
+	  -rd lefs="$$(abspath $$(LAYOUT_CELL_LEFS) $(2)/asu_lane.lef $(LAYOUT_DIR)/pool/asu_pool.lef)" \
+	  -rd cell_gds="$$(LAYOUT_CELL_GDS)" -rd block_gds="$(2)/asu_lane.gds $(LAYOUT_DIR)/pool/asu_pool.gds" \
+	  > $(3)/stream.log 2>&1 \
+	  || { tail -5 $(3)/stream.log; rm -f $$@; echo "handoff: rev$(1) top GDS failed"; exit 1; }
+	@grep "^stream: wrote" $(3)/stream.log
 endef
 
-$(HANDOFF_TOP_B)/asu.lef $(HANDOFF_TOP_B)/asu_slow.lib &: $(LAYOUT_DIR)/top/8_final.odb flow/common/abstract.tcl \
-  $(HANDOFF_TOP_B)/lane_frame.lef $(HANDOFF_BLOCK_LEFS_B) $(HANDOFF_BLOCK_LIBS_B)
-	$(call handoff_top_view,slow)
+# Write the top view of revision $(1), lane folder $(2), in folder $(3) at
+# corner $(4). The view script reads the database from its output folder, so
+# links there stand for revision A's.
+define handoff_top_view
+	@mkdir -p $(3)
+	@ln -sfn $(abspath $(LAYOUT_DIR)/top/8_final.odb) $(3)/8_final.odb
+	@ln -sfn $(abspath $(LAYOUT_DIR)/top/asu.spef) $(3)/asu.spef
+	@echo "handoff: rev$(1) top view at $(4), log in $(3)/9_view_$(4).log"
+	@LEVEL=top OUT=$(3) THREADS=$(THREADS) CORNER=$(4) SDC=$(BUILD)/synth/asu/asu.sdc \
+	  BLOCK_LEFS="$(2)/asu_lane.lef $(LAYOUT_DIR)/pool/asu_pool.lef" \
+	  BLOCK_LIBS="$(2)/asu_lane_slow.lib $(LAYOUT_DIR)/pool/asu_pool_slow.lib" \
+	  $(LAYOUT) -exit flow/common/abstract.tcl > $(3)/9_view_$(4).log 2>&1 \
+	  || { grep -v "^read " $(3)/9_view_$(4).log | tail -15; echo "handoff: rev$(1) top view at $(4) failed"; exit 1; }
+	@grep "^abstract:" $(3)/9_view_$(4).log
+endef
 
-$(HANDOFF_TOP_B)/asu_%.lib: $(LAYOUT_DIR)/top/8_final.odb flow/common/abstract.tcl $(HANDOFF_TOP_B)/lane_frame.lef \
-  $(HANDOFF_ECO_LANE)/asu_lane_%.lib $(LAYOUT_DIR)/pool/asu_pool_%.lib
-	$(call handoff_top_view,$*)
-
-$(HANDOFF_TOP_B)/asu.gds: $(LAYOUT_DIR)/top/8_final.odb flow/common/stream.py $(HANDOFF_TOP_B)/lane_frame.lef \
-  $(HANDOFF_BLOCK_GDS_B) $(HANDOFF_BLOCK_LEFS_B)
-	@mkdir -p $(HANDOFF_TOP_B)
-	@echo "handoff: revB top GDS, log in $(HANDOFF_TOP_B)/stream.log"
-	@$(KLAYOUT) -zz -r flow/common/stream.py -rd def=$(LAYOUT_DIR)/top/8_final.def -rd out=$@ \
-	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty='fake.*' \
-	  -rd lefs="$(abspath $(LAYOUT_CELL_LEFS) $(HANDOFF_BLOCK_LEFS_B))" -rd cell_gds="$(LAYOUT_CELL_GDS)" \
-	  -rd block_gds="$(HANDOFF_BLOCK_GDS_B)" > $(HANDOFF_TOP_B)/stream.log 2>&1 \
-	  || { tail -5 $(HANDOFF_TOP_B)/stream.log; rm -f $@; echo "handoff: revB top GDS failed"; exit 1; }
-	@grep "^stream: wrote" $(HANDOFF_TOP_B)/stream.log
+$(eval $(call handoff_top_rules,B,$(HANDOFF_ECO_LANE),$(HANDOFF_TOP_B)))
+$(eval $(call handoff_top_rules,C,$(HANDOFF_REVC_LANE),$(HANDOFF_TOP_C)))

@@ -4,13 +4,13 @@ include tools/sim.mk
 include scripts/cell_kinds.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CONFIGS := asu_lane asu_pool asu asu_lane_revb asu_pool_revb asu_revb
+SIGNOFF_CONFIGS := asu_lane asu_pool asu asu_lane_revb asu_pool_revb asu_revb asu_lane_revc asu_pool_revc asu_revc
 CHECK_LEVELS := lane pool top
 CHECK_DESIGN_lane := asu_lane
 CHECK_DESIGN_pool := asu_pool
 CHECK_DESIGN_top := asu
 
-# Revision of the own checks: A, or B with the patched sources, revision B's lane and its sign-off runs
+# Revision of the own checks: A, or B or C with the patched sources, that revision's lane and its sign-off runs
 REVISION ?= A
 ifeq ($(REVISION),B)
 CHECKS := $(BUILD)/checks/revb
@@ -18,6 +18,12 @@ CHECK_RUN_SUFFIX := _revb
 CHECK_RTL = $(addprefix $(BUILD)/eco/src/,$(RTL))
 CHECK_SYNTH_lane := $(BUILD)/eco/synth/asu_lane/asu_lane.v
 CHECK_LAYOUT_lane := $(BUILD)/eco/layout/lane
+else ifeq ($(REVISION),C)
+CHECKS := $(BUILD)/checks/revc
+CHECK_RUN_SUFFIX := _revc
+CHECK_RTL = $(addprefix $(BUILD)/revc/src/,$(RTL))
+CHECK_SYNTH_lane := $(BUILD)/revc/synth/asu_lane/asu_lane.v
+CHECK_LAYOUT_lane := $(BUILD)/revc/layout/lane
 else
 CHECKS := $(BUILD)/checks
 CHECK_RUN_SUFFIX :=
@@ -41,7 +47,8 @@ SEED ?= 1
 export SIM_RUN SEED
 
 # What make signoff rebuilds before the sign-off runs
-SIGNOFF_BUILD ?= synth layout handoff eco layout-lane-revb eco-equiv-final layout-revb-frozen handoff-revb
+SIGNOFF_BUILD ?= synth layout handoff eco layout-lane-revb eco-equiv-final layout-revb-frozen handoff-revb \
+  layout-lane-revc layout-revc-frozen handoff-revc
 
 # The checks read the sign-off runs' views by default. CHECK_SOURCE=layout gives them the
 # layout's own hand-off views, and CHECK_SOURCE=placed the placed layouts with estimated
@@ -327,7 +334,10 @@ check-case-handoff_sdc_before_tree: $(HANDOFF_SEQ_LIBS)
 
 # Every level from its sources to GDS, the sign-off command on each, then the checks above
 # Every run is a release run, which leaves nothing open; SIGNOFF_RELEASE= runs without the release bars
+# Three configurations run side by side with five jobs each, which fills the machine's 15 cores
 SIGNOFF_RELEASE ?= --release
+SIGNOFF_RUNS ?= 3
+SIGNOFF_RUN_JOBS ?= 5
 signoff:
 	@MAKE="$(MAKE) --no-print-directory" SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" RELEASE="$(SIGNOFF_RELEASE)" \
-	  JOBS=$(or $(SIGNOFF_JOBS),4) LOGS=$(CHECKS)/signoff scripts/run_signoff.sh
+	  RUNS=$(SIGNOFF_RUNS) JOBS=$(SIGNOFF_RUN_JOBS) LOGS=$(CHECKS)/signoff scripts/run_signoff.sh
