@@ -926,8 +926,9 @@ Any start (from ``stage_length``)                             102.5 ps
 
 The strip between the counter columns keeps a placement density of about
 45%, which leaves several hundred square microns beside the adders. Revision
-B's gates need about 10 um2 with their buffers. No spare cells are added,
-because every cell must serve revision A's function.
+B's gates need about 10 um2 with their buffers. Revision B places new cells,
+so it needs no spare cells. The spare cells of the base (Spare cells) are
+for later changes that may touch only metal and vias.
 
 The ECO on the routed lane (``make layout-lane-revb``) adds 70 cells (63
 two-input ORs, the carry logic and an inverter), moves and resizes none, and
@@ -938,3 +939,43 @@ revision B on the routed lane gives the method and the figures.
 
 .. image:: img/lane_revb.png
    :width: 360
+
+Revision C
+----------
+
+Revision C adds the saturation flag ``SATURATED`` in bit 8 of ``LANE_INFO``
+to revision B (ASU interface, Saturation flag). It is made as a metal-only
+change on revision B's routed lane, with spare cells of the base alone. No
+cell is added, removed, moved or resized, and the pool and the top stay as
+they are in revision B, signed off again with revision C's lane views.
+
+The flag needs one register and about ten gates.
+
+================================= =================================================================
+Signal                            Logic
+================================= =================================================================
+Set                               ``s10_valid & (s10_byte_carry | s10_packet_carry)``
+Clear                             LANE_INFO write served in the idle state with ``wdata_q[8]`` set
+Next flag                         ``~reset & (set | (flag & ~clear))``
+Read data bit 8                   The flag, for a LANE_INFO read
+Error response                    Low for every LANE_INFO write
+================================= =================================================================
+
+The set takes revision B's carries, which are high exactly when a sum would
+pass all ones, so the flag follows the clamp. Stage 10 keeps its operands
+in idle cycles, so the carries of a saturating hit stay high after it, and
+the set is therefore qualified by ``s10_valid``. A configuration access
+adds zero to both counts, so it never carries and never sets the flag. The
+register is on the ungated ``clk`` and loads on the edge that loads the sum
+register, which orders it against reads and clearing writes on that edge.
+Setting the flag when the counter is written back, two edges later, would
+lose a clear served in between.
+
+The register is a spare scan flop beside the counter loop. It is already
+clocked and stitched into a chain, so the change touches neither the clock
+tree nor the chains. Its data input moves from its tie to the new logic,
+and its output keeps driving the next scan input and also feeds the flag
+logic and the read data. The set path starts at the carries inside the
+loop and adds one load to each carry net, so the gates come from the spare
+clusters beside the loop, and the loop keeps positive slack.
+
