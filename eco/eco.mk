@@ -15,22 +15,27 @@ eco-src: $(ECO_SRC)/patched.txt
 eco-synth: $(ECO_SYNTH)/asu_lane.v $(ECO_SYNTH)/asu_lane.sdc $(foreach mode,func shift layout,$(ECO_SYNTH)/sta_$(mode).txt)
 eco-equiv: $(ECO_EQUIV)/result.txt
 
-# Copy the sources and apply every patch in name order
+# Copy the sources into $(1) and apply the patches $(2) in order, with messages marked $(3)
 # Fuzz is off and reversed patches are refused, so a patch made against other sources fails here.
+define patch_copy
+	@echo "$(3): copying $(ECO_FOLDERS) into $(1)"
+	@rm -rf $(addprefix $(1)/,$(ECO_FOLDERS)) $@ $@.new
+	@cp -r $(ECO_FOLDERS) $(1)/
+	@: > $@.new
+	@for patch in $(2); do \
+	  echo "$(3): applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 --reject-file=- -d $(1) -i $(CURDIR)/$$patch \
+	    || { echo "$(3): $$patch does not apply"; exit 1; }; \
+	  sha256sum $$patch >> $@.new; \
+	done
+endef
+
+# Copy the sources and apply every patch of this folder in name order
 $(ECO_SRC)/inputs.sha256: FORCE
 	$(call input_hash,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_FOLDERS))
 
 $(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.sha256
-	@echo "eco: copying $(ECO_FOLDERS) into $(ECO_SRC)"
-	@rm -rf $(addprefix $(ECO_SRC)/,$(ECO_FOLDERS)) $@ $@.new
-	@cp -r $(ECO_FOLDERS) $(ECO_SRC)/
-	@: > $@.new
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 --reject-file=- -d $(ECO_SRC) -i $(CURDIR)/$$patch \
-	    || { echo "eco: $$patch does not apply"; exit 1; }; \
-	  sha256sum $$patch >> $@.new; \
-	done
+	$(call patch_copy,$(ECO_SRC),$(ECO_PATCHES),eco)
 	@test -n "$(ECO_PATCHES)" || echo "eco: no patch in eco/, the copy is revision A"
 	@mv $@.new $@
 
