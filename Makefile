@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/revc.mk
 
 LEVELS := asu_lane asu_pool asu
 RTL := $(sort $(wildcard rtl/*.sv))
