@@ -174,3 +174,63 @@ These limits remain:
 - The reset falls at one phase of the traffic, on one member and one row
   of one counter bank. On revision A's RTL 30 of the 40 hits were counted,
   so lane 3's saturating hit is the last one that the reset keeps.
+
+Revision C
+==========
+
+Revision C keeps revision B's counting and adds the saturation flag of each
+lane, ``SATURATED`` in bit 8 of ``LANE_INFO`` (ASU interface, Saturation
+flag). Only the lane changes. It is meant to be made with spare cells as a
+metal-only change on revision B's routed lane, so it adds one register and
+a few gates and leaves every other register as it is.
+
+Its patches are in ``eco/revc/``. Make copies the sources into
+``build/revc/src/`` and applies revision B's patches (``eco/*.patch``) and
+then revision C's (``eco/revc/*.patch``), each group in name order, with the
+same hashes and the same refusal of a patch that does not apply exactly as
+for revision B. Revision B's copy never takes the patches in ``eco/revc/``.
+
+================= ====================================================================
+Patch             Change
+================= ====================================================================
+``rtl.patch``     ``asu_counter.sv`` reports a hit whose sum passes all ones
+                  (``s10_saturate``): the saturation carries of revision B, taken
+                  only with stage 10's valid bit, so the report falls on the edge
+                  that loads the sum register. ``asu_lane_config.sv`` holds the flag
+                  in ``saturated``, reads it in bit 8 of ``LANE_INFO`` and clears
+                  it on a served write with bit 8 set, and every write to
+                  ``LANE_INFO`` answers OKAY. ``asu_lane.sv`` connects the two.
+``bench.patch``   The model and the testbench of revision C. While it is missing,
+                  the copy holds revision B's model and testbench.
+================= ====================================================================
+
+The flag is a plain flop on ``clk`` without a clock gate. Its core reset and
+its clear are part of its data logic, and a set on the same edge wins over
+the clear. It only reads the saturation carries, so nothing in the loop from
+the sum register back to itself changes.
+
+``eco/revc.mk`` is included from the Makefile and gives these targets:
+
+=============== ======================================================================
+Target          Work
+=============== ======================================================================
+``revc-src``    Copies ``rtl/``, ``model/`` and ``tb/`` into ``build/revc/src/`` and
+                applies revision B's patches, then revision C's
+``revc-bench``  Every run of the patched bench that ``designs/asu_lane_revc.json``
+                lists, on the simulator, with logs in ``build/revc/bench/sim/``
+``revc-synth``  Synthesis of the lane from revision C's RTL into
+                ``build/revc/synth/asu_lane/``, with revision A's script, libraries
+                and settings, and the constraint check in each mode
+``revc-equiv``  Equivalence of that netlist with revision C's RTL, in
+                ``build/revc/equiv/asu_lane/``
+``revc``        ``revc-synth`` and ``revc-equiv``
+``clean-revc``  Removes ``build/revc/``
+=============== ======================================================================
+
+The sign-off command's descriptions of revision C are
+``designs/asu_lane_revc.json``, ``designs/asu_pool_revc.json`` and
+``designs/asu_revc.json``. They read the RTL, the model and the testbench
+from ``build/revc/src/``, so you run ``make revc-src`` first. Their bench
+runs are revision B's and ``+test=saturation_flag``. Revision B's bench has
+no such test and fails that run, so ``make revc-bench`` can pass only once
+revision C's bench patch is in ``eco/revc/``.
