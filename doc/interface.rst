@@ -150,7 +150,7 @@ counter's sum register. For a hit presented in cycle ``t`` that is the edge
 at the end of cycle ``t + 10``, two edges before the counter is written
 back. Reads and writes of ``LANE_INFO`` are ordered against hits by that
 edge, as follows, where edge ``E`` is the ``clk`` edge on which the lane
-serves the access.
+serves the access, the edge that registers the lane's response to it.
 
 - A read returns the flag as set by hits whose sums loaded before ``E``.
 - A write with bit 8 set clears the flag on ``E``. A hit whose sum loads on
@@ -235,19 +235,21 @@ at ``+ 4j``. ``W[10:9]`` is the pair and ``W[8:0]`` the word ``k`` within it.
 
 Registers:
 
-============== =========== ==== ========== ==============================================
-Name           Address     Type Reset      Contents
-============== =========== ==== ========== ==============================================
-``LANE_INFO``  lane 0x3000 RO   MAX_GROUP  Bits 7:0 hold ``MAX_GROUP``, the rest read zero.
-                                           In revision C bit 8 is ``SATURATED``, cleared
-                                           by writing 1 (Saturation flag)
-``ASU_ID``     0x18000     RO   0x41535501 Block identifier and revision
-``POOL_ALLOT`` 0x18004     RW   0x000000E4 Bits ``2p+1:2p`` hold the lane that owns pair
-                                           ``p``, bits 31:8 read zero
-============== =========== ==== ========== ==============================================
+============== =========== ====== ========== ==============================================
+Name           Address     Type   Reset      Contents
+============== =========== ====== ========== ==============================================
+``LANE_INFO``  lane 0x3000 RO     MAX_GROUP  Bits 7:0 hold ``MAX_GROUP``, the rest read zero
+                           (A, B)
+``LANE_INFO``  lane 0x3000 RW1C   MAX_GROUP  Bits 7:0 hold ``MAX_GROUP``, bit 8 is
+                           (C)               ``SATURATED`` (Saturation flag), cleared by
+                                             writing 1, the rest read zero
+``ASU_ID``     0x18000     RO     0x41535501 Block identifier and revision
+``POOL_ALLOT`` 0x18004     RW     0x000000E4 Bits ``2p+1:2p`` hold the lane that owns pair
+                                             ``p``, bits 31:8 read zero
+============== =========== ====== ========== ==============================================
 
 A write to a read-only register gets ERROR and changes nothing. In revision C
-``LANE_INFO`` is not read-only, and every write to it answers OKAY.
+every write to ``LANE_INFO`` answers OKAY.
 
 Transfers
 ---------
