@@ -40,12 +40,14 @@ SIGNOFF_EARLY_asu := $(BUILD)/synth/asu/asu.v
 # Lock, design description, bench, coverage and mutants
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: ci-early ci-function ci-bench function-asu_lane_revb $(addprefix early-,$(LEVELS)) $(addprefix function-,$(LEVELS))
+.PHONY: ci-early ci-function ci-bench ci-bench-revc function-asu_lane_revb function-asu_lane_revc \
+  $(addprefix early-,$(LEVELS)) $(addprefix function-,$(LEVELS))
 ci-early: $(addprefix early-,$(LEVELS))
-ci-function: $(addprefix function-,$(LEVELS)) function-asu_lane_revb ci-bench
+ci-function: $(addprefix function-,$(LEVELS)) function-asu_lane_revb function-asu_lane_revc ci-bench ci-bench-revc
 
-# Revision B's bench on the simulator, and the bench's failing cases
+# Revision B's and revision C's benches on the simulator, and the benches' failing cases
 ci-bench: eco-bench $(addprefix check-case-,$(BENCH_CASES))
+ci-bench-revc: revc-bench $(addprefix check-case-,$(REVC_BENCH_CASES))
 
 early-asu_lane: layout-lane-place
 early-asu_pool: synth-asu_pool
@@ -62,6 +64,11 @@ $(addprefix function-,$(LEVELS)): function-%:
 function-asu_lane_revb: eco-src
 	@echo "signoff: asu_lane_revb lock,design,bench"
 	signoff run signoff/asu_lane_revb.toml --only lock,design,bench --out $(BUILD)/signoff/asu_lane_revb.function -j $(SIGNOFF_JOBS)
+
+# Revision C's lane in the same way
+function-asu_lane_revc: revc-src
+	@echo "signoff: asu_lane_revc lock,design,bench"
+	signoff run signoff/asu_lane_revc.toml --only lock,design,bench --out $(BUILD)/signoff/asu_lane_revc.function -j $(SIGNOFF_JOBS)
 
 synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
