@@ -68,7 +68,7 @@ $(LAYOUT_DIR)/$(1)/1_floorplan.odb: $$(LAYOUT_INPUTS_$(1)) $(LAYOUT_FLOORPLAN)
 $(LAYOUT_DIR)/$(1)/2_gplace.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb flow/common/place.tcl
 	$$(call layout_stage,$(1),place,2_gplace,1_floorplan)
 
-$(LAYOUT_DIR)/$(1)/3_place.odb: $(LAYOUT_DIR)/$(1)/2_gplace.odb flow/common/place.tcl \
+$(LAYOUT_DIR)/$(1)/3_place.odb: $(LAYOUT_DIR)/$(1)/2_gplace.odb flow/common/place.tcl flow/common/spares.tcl \
   flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl $(LAYOUT_REPORT_HOOKS)
 	$$(call layout_stage,$(1),place,3_place,2_gplace)
 

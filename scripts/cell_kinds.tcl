@@ -9,7 +9,8 @@ puts "cell kinds: $level, from $::env(ODB)"
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Kinds in report order. Taps, macros and fill are not placed cells.
+# Kinds in report order. Spares, taps, macros and fill are not placed cells,
+# since the cell estimates count only the cells that serve the function.
 set kinds {
   logic        "Logic"
   tie          "Tie cells"
@@ -20,6 +21,7 @@ set kinds {
   repeater     "Repeaters"
   hold_buffer  "Hold buffers"
   clock_buffer "Clock tree and trim buffers"
+  spare        "Spare cells"
   tap          "Taps"
   macro        "Macros"
   filler       "Fillers"
@@ -103,6 +105,8 @@ foreach inst [$block getInsts] {
   set kind ""
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[regexp {^spare_[0-9]+_[a-z]+$} $name]} {
+    set kind spare
   } elseif {$type eq "CORE_SPACER"} {
     set kind filler
   } elseif {$type eq "CORE_WELLTAP"} {
@@ -169,7 +173,7 @@ puts $file "level $level"
 puts $file "database $::env(ODB)"
 puts $file [format "%-28s %8s %10s %10s" Kind Cells Synthesis "Area um2"]
 foreach {kind label} $kinds {
-  if {$kind eq "tap"} {
+  if {$kind eq "spare"} {
     puts $file [format "%-28s %8d %10d %10.1f" "Placed cells" $placed $from_synthesis $placed_area]
   }
   set named [expr {$kind in $placed_kinds ? $synthesized($kind) : "-"}]

@@ -395,6 +395,42 @@ if {$kept != $SYNCHRONIZER_STAGES} {
 verdict "scan flops ($scan_flops, and $kept synchronizer stages kept;\
  up to $deepest buffers from scan_en)" $problems
 
+# Spare clusters of the settings, each with its twelve cells and its flop
+# in the chains. Their outputs are open by design, so no other check reads them.
+set problems {}
+set clusters {}
+set spare_area 0.0
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(spare_[0-9]+)_([a-z]+)$} [$inst getName] -> cluster kind]} {
+    dict lappend clusters $cluster $kind
+    set spare_area [expr {$spare_area + $area}]
+    if {$kind eq "flop" && [[$inst findITerm SI] getNet] eq "NULL"} {
+      lappend problems "[$inst getName] is on no chain"
+    }
+  }
+}
+if {[dict size $clusters] == 0} {
+  lappend problems "no spare cluster, though the settings ask for one within $SPARE_LIMIT um of every row"
+}
+dict for {cluster kinds} $clusters {
+  if {[llength [lsort -unique $kinds]] != 12} {
+    lappend problems "$cluster has [llength [lsort -unique $kinds]] of the 12 cells of a cluster"
+  }
+}
+set spare_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]
+if {$spare_share > 2.0} {
+  lappend problems [format "spares take %.2f%% of the standard-cell area, over 2%%" $spare_share]
+}
+verdict [format "spare clusters (%d, %.1f um2, %.2f%% of the standard-cell area)" \
+  [dict size $clusters] $spare_area $spare_share] $problems
+
 # Routing layers of the settings and of every wire and pin
 set problems {}
 foreach {name value} [list MAX_ROUTING_LAYER $MAX_ROUTING_LAYER PDN_TOP_LAYER $PDN_TOP_LAYER] {

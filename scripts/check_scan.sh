@@ -41,6 +41,10 @@ done
 for reference in "${references[@]}"; do
   arguments+=(--reference "$reference")
 done
+# Registers that a metal-only change moved onto spare flops, as OLD=NEW
+for pair in ${SCAN_RENAMES:-}; do
+  arguments+=(--rename "$pair")
+done
 rm -f "$out/scan_bench.sv" "$out/reference.v"
 python3 scripts/scan_check.py "${arguments[@]}" > "$out/trace.log" 2>&1
 trace=$?

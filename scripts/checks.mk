@@ -229,9 +229,23 @@ check-handoff-sdc: $(HANDOFF_SEQ_LIBS)
 	@SEQ_LIBS=$(HANDOFF_LIBERTY) MODES="$(HANDOFF_CHECK_MODES)" JOBS=$(HANDOFF_SDC_JOBS) OPENROAD="$(OPENROAD)" \
 	  scripts/check_handoff_sdc.sh $(HANDOFF_CHECK_FOLDER) top asu $(HANDOFF_CHECK_LOGS) $(LAYOUT_BLOCKS_top)
 
+# Spare clusters of every level on its final layout
+SPARE_LOGS ?= $(CHECKS)/spares
+.PHONY: check-spares $(foreach level,$(CHECK_LEVELS),check-spares-$(level))
+check-spares:
+	@$(MAKE) --no-print-directory -k $(foreach level,$(CHECK_LEVELS),check-spares-$(level))
+
+$(foreach level,$(CHECK_LEVELS),check-spares-$(level)): check-spares-%:
+	@mkdir -p $(SPARE_LOGS)
+	@LEVEL=$* REVISION=$(REVISION) DEF=$(or $(SPARE_DEF),$(call check_def,$*)) \
+	  BLOCK_LEFS="$(if $(filter top,$*),$(CHECK_BLOCK_LEFS))" \
+	  $(OPENROAD) -no_init -exit scripts/check_spares.tcl > $(SPARE_LOGS)/$*.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|note|  |check_spares|Error)" $(SPARE_LOGS)/$*.log; exit $$status
+
 # Bad inputs, on which each check must fail
 BENCH_CASES := bench_reset_clears_saturated_count bench_reset_steps_back_saturated_count
-CASES := timing_loaded_request reset_floating_valid scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
+SPARE_CASES := spares_missing_clusters spares_gate_on_logic spares_flop_gated_clock
+CASES := $(SPARE_CASES) timing_loaded_request reset_floating_valid scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
   targets_swapped_action_pins targets_ir_over_split reserve_loaded_member_read correlation_heavy_clock_nets \
   handoff_sdc_sourced_helper handoff_sdc_before_tree $(BENCH_CASES)
 check-cases:
@@ -291,6 +305,15 @@ check-case-scan_capture_inverted_gate: $(CELL_MODELS) $(if $(filter placed,$(CHE
 	@scripts/expect_failure.sh tests/cases/scan_capture_inverted_gate $(CASE_DIR)/scan_capture_inverted_gate.log \
 	  scripts/check_scan.sh asu_lane $(CASE_DIR)/inverted_gate.v $(call scan_chains,lane) $(CASE_DIR)/inverted_gate \
 	  $(CELL_MODELS) -- $(call scan_reference,lane)
+
+# Each spare case edits the lane's final layout and runs the spare check on it
+$(addprefix check-case-,$(SPARE_CASES)): check-case-%:
+	@mkdir -p $(CASE_DIR)
+	@DEF=$(call check_def,lane) BAD_DEF=$(CASE_DIR)/$*.def \
+	  $(OPENROAD) -no_init -exit tests/cases/$*/mutate.tcl > $(CASE_DIR)/$*_mutate.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/$*_mutate.log; exit 1; }
+	@scripts/expect_failure.sh tests/cases/$* $(CASE_DIR)/$*.log \
+	  $(MAKE) --no-print-directory check-spares-lane SPARE_DEF=$(CASE_DIR)/$*.def SPARE_LOGS=$(CASE_DIR)/$*_spares
 
 check-case-targets_swapped_action_pins:
 	@mkdir -p $(CASE_DIR)

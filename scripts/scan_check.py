@@ -20,6 +20,7 @@ LOADABLE_FLOP = re.compile(r"^DFFHQN")
 HELD_INPUTS = ("clk", "hclk", "rst_n", "hresetn", "test_mode", "scan_en", "scan_in")
 EXCLUDED_SHARE = 0.01
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+SPARE_FLOP = re.compile(r"^spare_[0-9]+_flop$")
 
 
 class Chain:
@@ -285,6 +286,36 @@ def write_reference(paths, names, output):
         count += found
     Path(output).write_text("// Reference netlists with renamed modules, written by scan_check.py\n" + "".join(text))
     return count
+
+
+def add_spares(paths, spares, renames, folder):
+    """Reference netlists with each chained spare flop that the reference lacks added as a flop whose data
+    input is tied low, as the base ties it, and with renamed registers under their layout names. spares
+    maps each module to the names of the spare flops in it."""
+    result = []
+    added = 0
+    for path in paths:
+        text = Path(path).read_text()
+        for old, new in renames:
+            pattern = re.compile(r"(\s)(?:\\" + re.escape(old) + r" |" + re.escape(old) + r"\b)(?=\s*\()")
+            text, found = pattern.subn(lambda found_match: f"{found_match.group(1)}{new} ", text, count=1)
+            if found == 1:
+                print(f"scan check: reference register {old} renamed {new}")
+        for name, flops in sorted(spares.items()):
+            match = re.search(r"^\s*module\s+" + re.escape(name) + r"\b", text, re.M)
+            if not match:
+                continue
+            end = text.index("endmodule", match.end())
+            present = set(re.findall(r"^\s*\S+\s+\\?([^\s(]+)\s*\(", text[match.end():end], re.M))
+            missing = sorted(flop for flop in flops if flop not in present)
+            lines = "".join(f"  wire {flop}_out;\n  DFFHQNx1_ASAP7_75t_R {flop} (.CLK(clk), .D(1'b0), .QN({flop}_out));\n"
+                            for flop in missing)
+            text = text[:end] + lines + text[end:]
+            added += len(missing)
+        copy = Path(folder) / f"{Path(path).stem}_spares.v"
+        copy.write_text(text)
+        result.append(str(copy))
+    return result, added
 
 
 class Capture:
@@ -629,6 +660,8 @@ def main():
                            help="synthesized NETLIST of the level or of a block inside it, for the capture")
     arguments.add_argument("--reference-copy", help="where the bench's renamed copy of the reference goes")
     arguments.add_argument("--seed", type=int, default=1)
+    arguments.add_argument("--rename", action="append", default=[],
+                           help="OLD=NEW: the reference register OLD is the layout's NEW, a spare flop that a change took")
     options = arguments.parse_args()
     problems = []
 
@@ -716,8 +749,20 @@ def main():
     if not options.reference or not options.reference_copy:
         problems.append("no reference netlist, so no capture can be checked")
     elif bench_chains:
+        # Spare flops are in the chains but not in the synthesized netlist
+        renames = [tuple(pair.split("=", 1)) for pair in options.rename]
+        cells = {instance.name: instance.cell for instance in module.instances}
+        spares = {}
+        for chain in bench_chains:
+            for flop in chain.flops:
+                parent, _, leaf = flop.rpartition("/")
+                if SPARE_FLOP.match(leaf):
+                    owner = cells.get(parent, "?") if parent else options.top
+                    spares.setdefault(owner, set()).add(leaf)
+        reference_paths, added = add_spares(options.reference, spares, renames, Path(options.reference_copy).parent)
+        print(f"scan check: {added} spare flops added to the reference modules with their data inputs low")
         reference = {}
-        for path in options.reference:
+        for path in reference_paths:
             print(f"scan check: reading reference {path}")
             reference.update(read_modules(path))
         if options.top not in reference:
@@ -735,7 +780,7 @@ def main():
               f"{capture.behind_memories} chained registers behind them")
         expected_names = len(reference) + sum(1 for name in reference for instance in reference[name].instances
                                               if instance.cell in reference)
-        renamed = write_reference(options.reference, reference, options.reference_copy)
+        renamed = write_reference(reference_paths, reference, options.reference_copy)
         if renamed != expected_names:
             problems.append(f"renamed {renamed} module names in the reference copy, not {expected_names}")
 

@@ -35,6 +35,9 @@ if {$::env(STAGE) eq "2_gplace"} {
   exit
 }
 
+# Place the spare clusters, whose flops then join the chains
+source $flow_dir/common/spares.tcl
+
 # Stitch the scan chains by where the flops stand
 source $flow_dir/common/scan_stitch.tcl
 

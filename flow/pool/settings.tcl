@@ -69,6 +69,15 @@ set PIN_EDGES [list \
 
 source [file join [file dirname [info script]] .. common boundary.tcl]
 
+# Spare clusters: every row sample within 21 um of a cluster's centre,
+# which leaves room below the 25 um bar for the space between samples and
+# for a cluster set a few rows off its site (plan, Spare cells). Rows count
+# within 40 um of a placed cell or a pin.
+set SPARE_SAMPLE 3
+set SPARE_REACH 40
+set SPARE_LIMIT 21
+set SPARE_ANCHORS {}
+
 # Placement
 set PLACE_DENSITY 0.60
 
