@@ -4,9 +4,10 @@ ASU design review
 The plan was checked against the requirements before any design work, by
 working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
-the design's own hazards. Findings R1 to R12 come from that check. Findings
-from later work are numbered F1 onwards and get the same treatment, and so
-does any later change to the architecture.
+the design's own hazards. Findings R1 to R12 come from that check, and R13
+to R17 from the same check of the spare cells and revision C when they were
+added to the plan. Findings from later work are numbered F1 onwards and get
+the same treatment.
 
 Each row gives the failing case, its severity, the fix now in the ASU plan or
 the ASU interface, and the bench run or sign-off check that covers it. A
@@ -145,6 +146,71 @@ passes is recorded with the runs, not here.
      - Utilization of the routed lane and pool in ``make check-targets``
        (50 to 54% and 43 to 47%), and the floorplan check of the placed
        lane in CI (``make check-floorplan``, at most 54%)
+   * - R13
+     - A hit presented in cycle t saturates its packet count. The clamp's
+       select is high in stage 10, the sum register loads at the end of
+       t+10 and the counter is written at the end of t+12. A clearing write
+       to ``LANE_INFO`` served in t+11 clears a flag set "when the sum is
+       written", so the flag reads 0 although the hit saturated after the
+       clear. One flop can't carry the set to the write-back edge.
+     - Serious
+     - The flag is set on the edge that loads the sum register, and reads
+       and clearing writes are ordered against hits by that edge (ASU
+       interface, Saturation flag). A hit whose sum loads on the edge of the
+       clear leaves the flag set.
+     - ``test=saturation_flag`` cases ``same_edge`` (clears swept over the
+       edges around the sum load), ``idle_clear`` and ``distance``; the
+       failing copies ``bench_flag_clear_wins_same_edge`` and
+       ``bench_flag_set_after_sum_load``
+   * - R14
+     - The last hit before traffic stops saturates. Stage 10's operands load
+       only with a valid operation, so in every idle cycle the adders repeat
+       that addition and the select stays high. A clearing write then meets
+       a set in the same cycle, the set wins, and the flag stays 1 with no
+       hit after the clear.
+     - Serious
+     - The set is the clamp's condition qualified by stage 10's valid bit.
+     - ``test=saturation_flag`` case ``idle_clear``
+   * - R15
+     - A byte count at all ones gets a hit that adds 0 bytes: the count stays
+       at all ones, which could be read as held by the clamp, though no adder
+       carries. A write to ``LANE_INFO`` with bit 8 clear could answer OKAY
+       or ERROR.
+     - Minor
+     - Only a hit whose sum would pass all ones in either count sets the
+       flag. Every write to ``LANE_INFO`` answers OKAY and clears the flag
+       when bit 8 is set.
+     - ``test=saturation_flag`` cases ``zero_bytes``, ``exact``, ``written``
+       and ``bit_clear``; the failing copy
+       ``bench_flag_cleared_by_any_write``
+   * - R16
+     - Revision A rebuilt with spare cells holds gates with tied inputs and
+       flip-flops outside every chain, against "every cell serves the
+       function" and full scan, and against R11. The alternative of no
+       spares leaves a change after tapeout with nothing to connect by
+       metal alone.
+     - Serious
+     - Spares are kept, because a change after tapeout can only be
+       metal-only and needs cells in the base. Their function is that
+       change. They are their own kind, never counted toward the cell
+       estimates, and bounded at 2% of each level's standard-cell area
+       (ASU plan, Spare cells). Every spare flop is a working scan flop on
+       the ungated clock and in a chain, so full scan holds for every flop.
+       R11 holds for revision B alone.
+     - ``make check-spares`` on every routed level (area, reach, ties, flops;
+       cases ``spares_missing_clusters``, ``spares_gate_on_logic`` and
+       ``spares_flop_gated_clock``), ``make cell-kinds``, and the scan shift
+       and capture through every chain with the spare flops in it
+       (``make check-scan``)
+   * - R17
+     - The lane's four chains differ by at most one flop, and stitching the
+       flag's flop into one of them after the base is built breaks that.
+     - Minor
+     - Spare flops are in the chains from the base, which is balanced with
+       them, so revision C's flop is already stitched and the change touches
+       no chain.
+     - The scan check's chain lengths on every level, and the sign-off
+       command's frozen ``clock_tree`` and ``placement`` in revision C
    * - F1
      - After the power-up reset, and after a core reset, ``action_data`` was
        non-zero with every ``action_valid`` low. The data registers of stages

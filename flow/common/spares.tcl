@@ -237,20 +237,26 @@ if {$scan_enable eq "NULL"} {
   error "spares: no net scan_en"
 }
 
-# Find a place for a strip of cells of the given width in the row nearest
-# the point, clear of fixed cells (taps and macros) and of strips already
-# taken, on the row's site grid
+# Find a place for a strip of cells of the given width near the point, on a
+# row's site grid and clear of fixed cells (taps and macros) and of strips
+# already taken. Of the places within max_move, take the one that displaces
+# the least logic, each micron of logic under the strip weighing as four of
+# distance, so that detailed placement pushes few cells aside.
 set row_list {}
 foreach row [$block getRows] {
   lappend row_list [list [$row getBBox] [[$row getSite] getWidth] [$row getOrient]]
 }
 set fixed_boxes {}
 set fixed_by_row {}
+set logic_by_row {}
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
-    lappend fixed_boxes [$inst getBBox]
+    lappend fixed_boxes $box
   } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    dict lappend fixed_by_row [[$inst getBBox] yMin] [$inst getBBox]
+    dict lappend fixed_by_row [$box yMin] $box
+  } elseif {![[$inst getMaster] isFiller]} {
+    dict lappend logic_by_row [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
 set taken {}
@@ -263,36 +269,43 @@ proc overlaps {x_min y_min x_max y_max boxes} {
   }
   return 0
 }
-proc strip_place {x y width {window 4}} {
-  upvar row_list row_list fixed_boxes fixed_boxes fixed_by_row fixed_by_row taken taken
-  set options {}
+proc strip_place {x y width max_move} {
+  upvar row_list row_list fixed_boxes fixed_boxes fixed_by_row fixed_by_row logic_by_row logic_by_row taken taken
+  set best {}
   foreach entry $row_list {
     lassign $entry box site orient
     set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($row_y - $y) > $window * [$box dy]} {
+    if {abs($row_y - $y) > $max_move} {
       continue
     }
-    foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8} {
-      set left [expr {$x - $width / 2 + $shift * $width / 2}]
+    set in_row [expr {[dict exists $fixed_by_row [$box yMin]] ? [dict get $fixed_by_row [$box yMin]] : {}}]
+    set logic [expr {[dict exists $logic_by_row [$box yMin]] ? [dict get $logic_by_row [$box yMin]] : {}}]
+    for {set left [expr {$x - $width / 2 - $max_move}]} {$left <= $x - $width / 2 + $max_move} {incr left [expr {4 * $site}]} {
       set left [expr {[$box xMin] + (($left - [$box xMin]) / $site) * $site}]
       set right [expr {$left + $width}]
-      if {$left < [$box xMin] || $right > [$box xMax]} {
+      set distance [expr {hypot(($left + $right) / 2 - $x, $row_y - $y)}]
+      if {$left < [$box xMin] || $right > [$box xMax] || $distance > $max_move} {
         continue
       }
-      set in_row [expr {[dict exists $fixed_by_row [$box yMin]] ? [dict get $fixed_by_row [$box yMin]] : {}}]
       if {[overlaps $left [$box yMin] $right [$box yMax] $fixed_boxes]
           || [overlaps $left [$box yMin] $right [$box yMax] $in_row]
           || [overlaps $left [$box yMin] $right [$box yMax] $taken]} {
         continue
       }
-      lappend options [list [expr {hypot(($left + $right) / 2 - $x, $row_y - $y)}] $left [$box yMin] $right [$box yMax] $orient]
-      break
+      set covered 0
+      foreach span $logic {
+        lassign $span cell_left cell_right
+        incr covered [expr {max(0, min($right, $cell_right) - max($left, $cell_left))}]
+      }
+      set cost [expr {$distance + 4 * $covered}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $left [$box yMin] $right [$box yMax] $orient]
+      }
     }
   }
-  if {[llength $options] == 0} {
-    return [expr {$window < 20 ? [strip_place $x $y $width 20] : {}}]
+  if {$best eq ""} {
+    return {}
   }
-  set best [lindex [lsort -real -index 0 $options] 0]
   lappend taken [lrange $best 1 4]
   return [list [lindex $best 1] [lindex $best 2] [lindex $best 5]]
 }
@@ -343,7 +356,10 @@ foreach site $sites {
   foreach inst $members {
     incr width [[$inst getMaster] getWidth]
   }
-  set place [strip_place $x $y $width]
+  # Let the clusters beside named registers move aside from that logic,
+  # and hold the covering ones near their sites
+  set max_move [expr {round(($origin eq "cover" ? 2.5 : 12.0) * $dbu)}]
+  set place [strip_place $x $y $width $max_move]
   if {[llength $place] == 0} {
     error "spares: no room in the rows near $cluster"
   }
@@ -365,7 +381,8 @@ foreach site $sites {
     }
   }
   $low setDoNotTouch 1
-  puts [format "spares: %s at (%.1f, %.1f) um, %s" $cluster \
+  puts [format "spares: %s at (%.1f, %.1f) um for its site at (%.1f, %.1f) um, %s" $cluster \
+    [ord::dbu_to_microns [expr {$left - $width / 2}]] [ord::dbu_to_microns $bottom] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $origin]
 }
 puts [format "spares: %d clusters, %d cells, %.1f um2" [llength $sites] $count $area]
