@@ -44,8 +44,8 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 ci-early: $(addprefix early-,$(LEVELS))
 ci-function: $(addprefix function-,$(LEVELS)) function-asu_lane_revb ci-bench
 
-# Revision B's bench on the simulator, and the bench's failing cases
-ci-bench: eco-bench $(addprefix check-case-,$(BENCH_CASES))
+# Revision B's and revision C's benches on the simulator, and their failing cases
+ci-bench: eco-bench revc-bench $(addprefix check-case-,$(BENCH_CASES))
 
 early-asu_lane: layout-lane-place
 early-asu_pool: synth-asu_pool

@@ -230,7 +230,9 @@ check-handoff-sdc: $(HANDOFF_SEQ_LIBS)
 	  scripts/check_handoff_sdc.sh $(HANDOFF_CHECK_FOLDER) top asu $(HANDOFF_CHECK_LOGS) $(LAYOUT_BLOCKS_top)
 
 # Bad inputs, on which each check must fail
-BENCH_CASES := bench_reset_clears_saturated_count bench_reset_steps_back_saturated_count
+REVB_BENCH_CASES := bench_reset_clears_saturated_count bench_reset_steps_back_saturated_count
+REVC_BENCH_CASES := bench_flag_clear_wins_same_edge bench_flag_set_after_sum_load bench_flag_cleared_by_any_write
+BENCH_CASES := $(REVB_BENCH_CASES) $(REVC_BENCH_CASES)
 CASES := timing_loaded_request reset_floating_valid scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
   targets_swapped_action_pins targets_ir_over_split reserve_loaded_member_read correlation_heavy_clock_nets \
   handoff_sdc_sourced_helper handoff_sdc_before_tree $(BENCH_CASES)
@@ -303,15 +305,29 @@ check-case-targets_swapped_action_pins:
 	  python3 scripts/check_targets.py --figures $(filter-out %/top.txt,$(TARGET_FIGURES)) $(CASE_DIR)/swapped_pins.txt \
 	  --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING)
 
-# Revision B's bench on a copy of the patched sources whose core reset alters a saturated count
-$(addprefix check-case-,$(BENCH_CASES)): check-case-%: eco-src
+# Copy a revision's patched sources from $(1), apply the case's RTL patch and expect the bench run $(3)
+# of the design description $(2) to fail
+define bench_case
 	@rm -rf $(CASE_DIR)/$*
 	@mkdir -p $(CASE_DIR)/$*
-	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_FOLDERS)) $(CASE_DIR)/$*/
+	@cp -r $(addprefix $(1)/,$(ECO_FOLDERS)) $(CASE_DIR)/$*/
 	@patch -p1 -s --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(CASE_DIR)/$* -i $(CURDIR)/tests/cases/$*/rtl.patch \
 	  || { echo "case $*: rtl.patch does not apply"; exit 1; }
 	@scripts/expect_failure.sh tests/cases/$* $(CASE_DIR)/$*.log \
-	  scripts/run_bench.sh $(CASE_DIR)/$* $(CASE_DIR)/$*/bench designs/asu_lane_revb.json test=saturation,case=core_reset
+	  scripts/run_bench.sh $(CASE_DIR)/$* $(CASE_DIR)/$*/bench $(2) $(3)
+endef
+
+# Revision B's bench on a copy of the patched sources whose core reset alters a saturated count
+BENCH_RUN_REVB := test=saturation,case=core_reset
+$(addprefix check-case-,$(REVB_BENCH_CASES)): check-case-%: eco-src
+	$(call bench_case,$(ECO_SRC),designs/asu_lane_revb.json,$(BENCH_RUN_REVB))
+
+# Revision C's bench on a copy of revision C's sources whose saturation flag is altered, with the case that must catch it
+BENCH_RUN_bench_flag_clear_wins_same_edge := test=saturation_flag,case=same_edge
+BENCH_RUN_bench_flag_set_after_sum_load := test=saturation_flag,case=same_edge
+BENCH_RUN_bench_flag_cleared_by_any_write := test=saturation_flag,case=bit_clear
+$(addprefix check-case-,$(REVC_BENCH_CASES)): check-case-%: revc-src
+	$(call bench_case,$(REVC_SRC),designs/asu_lane_revc.json,$(BENCH_RUN_$*))
 
 check-case-targets_ir_over_split:
 	@scripts/expect_failure.sh tests/cases/targets_ir_over_split $(CASE_DIR)/targets_ir_over_split.log \

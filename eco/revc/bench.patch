@@ -154,11 +154,11 @@
 +        saturation_certain[lane][earlier_entries] = 1'b0;
 +    endfunction
 +
-+    // Flag as a LANE_INFO access served on edge sees it: 0, 1, or 2 when it is open
++    // Flag as a LANE_INFO access served on clk_edge sees it: 0, 1, or 2 when it is open
 +    function int flag_at(int lane, longint clk_edge);
 +      int flag;
 +      flag = 0;
-+      foreach (saturation_edges[lane][index]) begin
++      for (int index = 0; index < saturation_edges[lane].size(); index++) begin
 +        if (saturation_edges[lane][index] < flag_cleared[lane] || saturation_edges[lane][index] >= clk_edge)
 +          continue;
 +        if (saturation_certain[lane][index])
@@ -168,12 +168,12 @@
 +      return flag;
 +    endfunction
 +
-+    // Clear the flag on clk_edge; a set on the same clk_edge wins
++    // Clear the flag on clk_edge; a set on the same edge wins
 +    function void clear_flag(int lane, longint clk_edge);
 +      int kept;
 +      flag_cleared[lane] = clk_edge;
 +      kept = 0;
-+      foreach (saturation_edges[lane][index]) begin
++      for (int index = 0; index < saturation_edges[lane].size(); index++) begin
 +        if (saturation_edges[lane][index] < clk_edge)
 +          continue;
 +        saturation_edges[lane][kept] = saturation_edges[lane][index];
@@ -205,9 +205,9 @@
 -          response.error = write;
 -          response.rdata_known = !write;
 -          response.rdata = 32'(max_group);
-+          if (REVISION == REVISION_C)
++          if (REVISION == REVISION_C) begin
 +            lane_info_access(lane, write, wdata, response);
-+          else begin
++          end else begin
 +            response.error = write;
 +            response.rdata_known = !write;
 +            response.rdata = 32'(max_group);
