@@ -200,8 +200,8 @@ Patch             Change
                   in ``saturated``, reads it in bit 8 of ``LANE_INFO`` and clears
                   it on a served write with bit 8 set, and every write to
                   ``LANE_INFO`` answers OKAY. ``asu_lane.sv`` connects the two.
-``bench.patch``   The model and the testbench of revision C. While it is missing,
-                  the copy holds revision B's model and testbench.
+``bench.patch``   The model, the testbench and the testbench guide of revision C:
+                  the model's flag, the ``saturation_flag`` test and its cases
 ================= ====================================================================
 
 The flag is a plain flop on ``clk`` without a clock gate. Its core reset and
@@ -231,6 +231,110 @@ The sign-off command's descriptions of revision C are
 ``designs/asu_lane_revc.json``, ``designs/asu_pool_revc.json`` and
 ``designs/asu_revc.json``. They read the RTL, the model and the testbench
 from ``build/revc/src/``, so you run ``make revc-src`` first. Their bench
-runs are revision B's and ``+test=saturation_flag``. Revision B's bench has
-no such test and fails that run, so ``make revc-bench`` can pass only once
-revision C's bench patch is in ``eco/revc/``.
+runs are revision B's and ``+test=saturation_flag``.
+
+Revision C's bench
+------------------
+
+``bench.patch`` sets the model's ``REVISION`` to ``REVISION_C``, which counts
+as revision B. For each lane the model keeps the edge on which every
+saturating hit loads its sum, the end of cycle ``t + 10`` for a hit presented
+in cycle ``t``, and the edge of the last clear. The bench takes the edge that
+serves each ``LANE_INFO`` access from the lane's ``cfg_done`` at the top's
+partition port, and the model answers the access for that edge, so a read
+returns the sets before it and a clear keeps a set on its own edge. Every
+write to ``LANE_INFO`` answers OKAY. The other eight tests run unchanged,
+and ``make revc-bench`` runs all nine on the simulator. The testbench guide
+lists the cases of the ``saturation_flag`` test, which ``+case=NAME`` runs
+one at a time.
+
+The results below come from the simulator through ``make revc-bench`` and
+``scripts/run_bench.sh``, and from Verilator 5.046 on the same copies.
+Revision C's RTL is ``eco/revc/rtl.patch`` as committed in cfe6978, and
+revision B's is the copy of ``make eco-src`` with this bench. Each case was
+run alone, and both simulators gave the same counts.
+
+================ ============== ==============================================
+Case             Revision C RTL Revision B RTL
+================ ============== ==============================================
+``packets``      Passes         Fails (12 checks)
+``bytes``        Passes         Fails (12 checks)
+``both``         Passes         Fails (12 checks)
+``distance``     Passes         Fails, stopped at 40 checks
+``at_all_ones``  Passes         Fails (36 checks)
+``zero_bytes``   Passes         Fails (12 checks)
+``exact``        Passes         Fails (8 checks)
+``written``      Passes         Fails (12 checks)
+``same_edge``    Passes         Fails, stopped at 40 checks
+``idle_clear``   Passes         Fails (24 checks)
+``bit_clear``    Passes         Fails (24 checks)
+``max_group``    Passes         Fails (8 checks)
+``core_reset``   Passes         Fails (12 checks)
+``fabric_reset`` Passes         Fails (8 checks)
+================ ============== ==============================================
+
+On revision B every clearing write answers ERROR and bit 8 always reads 0.
+The cases whose flag must stay clear (``exact``, ``max_group``) therefore
+fail there only on the ERROR answers.
+
+On revision C's RTL all nine runs pass in both simulators. The workload
+gives 4.00 lookups per cycle and a latency of 18 cycles. In the
+``same_edge`` case the clear was served 8 to 14 edges after the hit's cycle
+on each lane, and the flag stayed set for a clear served up to 10 edges
+after it and was cleared from 11 on. The sum of a hit presented in cycle
+``t`` therefore loads at the end of cycle ``t + 10``, as the interface
+gives. The first ``LANE_INFO`` read after the core reset was served 34.7 ns
+after the release.
+
+Failing copies
+--------------
+
+Three cases in ``tests/cases/`` patch a copy of revision C's sources
+(``build/checks/cases/NAME/``) in the lane's configuration unit. ``make
+check-case-NAME`` runs the one ``saturation_flag`` case that must catch the
+fault and passes when it fails with the lines of the case's
+``expected.txt``. ``make check-cases`` runs them with the other cases, and
+``make ci`` runs them and ``revc-bench`` in ``ci-bench``.
+
+=================================== =========================================== ======================================
+Case                                Change to the flag                          Failing case
+=================================== =========================================== ======================================
+``bench_flag_clear_wins_same_edge`` A clear wins over a set on the same edge    ``same_edge``, on every lane, stopped
+                                                                                at 40 checks
+``bench_flag_set_after_sum_load``   Set from a register one edge after the      ``same_edge``, stopped at 40 checks on
+                                    sum loads                                   lane 0
+``bench_flag_cleared_by_any_write`` Every ``LANE_INFO`` write clears it,        ``bit_clear``, lanes 0 and 2 (4 checks)
+                                    whatever bit 8 holds
+=================================== =========================================== ======================================
+
+Each copy passes the other 21 runs: the eight other tests and the 13 other
+cases of ``saturation_flag``. Two broader faults were also tried and are
+not kept as cases, because each fails several cases. A set taken from the
+saturation carries without stage 10's valid bit fails ``distance``,
+``at_all_ones``, ``exact``, ``same_edge``, ``idle_clear`` and
+``core_reset``. A counter write of all ones in packets that sets the flag
+fails nine cases.
+
+These limits remain:
+
+- Every run uses one seed. The seed changes the data, not the timing of the
+  clocks or of the transfers, so the ``same_edge`` sweep reaches the same
+  serve edges in every run.
+- The sweep races one isolated hit on a packet count at all ones, from the
+  counter macro. A clear on the sum-load edge of a hit whose sum comes from
+  a forwarding path, or whose byte count alone passes all ones, is not
+  swept.
+- The cases use members 40, 300, 430 and 511 in counter banks 0, 2 and 3.
+  Bank 1 and the odd members of a row are not used by the flag cases.
+- The bench shows that counter reads and writes leave the flag alone only
+  while the lane is idle. A counter write under same-member traffic leaves
+  the flag open in the model, so the ``saturation`` and ``counters`` tests
+  do not check it.
+- The core reset falls at one phase, with no lookup in the cycles after the
+  release that may or may not be served. The fabric reset cuts no
+  ``LANE_INFO`` access.
+- The bench reads the serve edge from the top's ``cfg_done``, ``cfg_valid``
+  and ``cfg_addr`` nets, so it depends on those names.
+- No failing copy covers a set lost to a core reset, a fabric reset that
+  clears the flag or a counter write that sets it alone.
+- Coverage and mutants of revision C have not been measured.
