@@ -40,14 +40,13 @@ SIGNOFF_EARLY_asu := $(BUILD)/synth/asu/asu.v
 # Lock, design description, bench, coverage and mutants
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: ci-early ci-function ci-bench ci-bench-revc function-asu_lane_revb function-asu_lane_revc \
+.PHONY: ci-early ci-function ci-bench function-asu_lane_revb function-asu_lane_revc \
   $(addprefix early-,$(LEVELS)) $(addprefix function-,$(LEVELS))
 ci-early: $(addprefix early-,$(LEVELS))
-ci-function: $(addprefix function-,$(LEVELS)) function-asu_lane_revb function-asu_lane_revc ci-bench ci-bench-revc
+ci-function: $(addprefix function-,$(LEVELS)) function-asu_lane_revb function-asu_lane_revc ci-bench
 
-# Revision B's and revision C's benches on the simulator, and the benches' failing cases
-ci-bench: eco-bench $(addprefix check-case-,$(BENCH_CASES))
-ci-bench-revc: revc-bench $(addprefix check-case-,$(REVC_BENCH_CASES))
+# Revision B's and revision C's benches on the simulator, and their failing cases
+ci-bench: eco-bench revc-bench $(addprefix check-case-,$(BENCH_CASES))
 
 early-asu_lane: layout-lane-place
 early-asu_pool: synth-asu_pool
