@@ -157,10 +157,12 @@ serves the access, the edge that registers the lane's response to it.
   an earlier edge is cleared. A hit whose sum loads on ``E`` itself leaves
   the flag set, so a set wins over a clear on the same edge.
 - A write with bit 8 clear changes nothing. Every other written bit is
-  ignored, and every write to ``LANE_INFO`` answers OKAY.
+  ignored, and every write to ``LANE_INFO`` that the lane serves answers
+  OKAY. A transfer that the slave refuses while the core domain is not
+  ready still gets ERROR (Resets).
 
-A core reset clears the flag, and it reads 0 from the first access served
-after the release. A fabric reset leaves it as it is. In revisions A and B
+A core reset clears the flag, so after the release it holds only what the
+hits presented since then have set. A fabric reset leaves it as it is. In revisions A and B
 bit 8 reads 0, and a write to ``LANE_INFO`` gets ERROR.
 
 Pool read
