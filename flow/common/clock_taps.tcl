@@ -378,6 +378,30 @@ proc rehome_far_registers {clock reach} {
     }
   }
   puts "clock: $moved registers moved to a nearer leaf buffer"
+
+  # Take out the tree buffers that the moves left driving nothing. A leaf
+  # that the tree builder made for one far register, such as a spare flop,
+  # stays behind empty otherwise.
+  set removed 0
+  set empty 1
+  while {$empty} {
+    set empty 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set empty 1
+      }
+    }
+  }
+  puts "clock: $removed tree buffers left without loads taken out"
   estimate_parasitics -placement
 }
 
