@@ -160,8 +160,19 @@ proc repair_setup {margin} {
 # too, and keep the setup margin while doing so. Without it, a hold buffer
 # on the lane's first scan flop took that path's setup slack from 10.8 to
 # 3.8 ps.
+# Setup from the test inputs is left out meanwhile, as no sign-off mode
+# times it at the functional period. Where those paths looked within reach,
+# the hold repair's own setup pass rebuffered the lane's whole shift enable
+# tree (268 buffers), and the faster tree then took 120 more hold buffers.
 proc repair_hold {hold_margin setup_margin} {
+  set test_inputs [get_ports -quiet {scan_en test_mode}]
+  if {[llength $test_inputs] > 0} {
+    set_false_path -setup -from $test_inputs
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+  if {[llength $test_inputs] > 0} {
+    sta::unset_path_exceptions -setup -from $test_inputs
+  }
 }
 
 # Take back the hold buffers that neither corner needs. At each corner the
