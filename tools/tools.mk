@@ -37,6 +37,9 @@ EQUIV_WALL_S := 3600
 
 TOOLS_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck.sh
 
+# Mapping of a change's cone onto the masters of the spare cells, from the cell libraries in SPARE_LIBS
+SPARE_CONE := tools/spare_cone.sh
+
 # Synthesis of level $(1) into folder $(2), with parameter overrides $(3), from the RTL $(4) (else $(RTL))
 define synthesize
 	@test -n "$(CELL_LIBS)" || { echo "synth: no cell library under $(ASAP7)"; exit 1; }
