@@ -1,0 +1,1074 @@
+#!/usr/bin/env python3
+"""Functional change mapped onto spare cells"""
+
+import argparse
+import itertools
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import eco_cones  # noqa: E402
+from eco_cones import (CONSTANTS, TEST_INPUTS, Change, Design, Loaded, compare, matches_any, prove,  # noqa: E402
+                       read_cells, set_words)
+from netlist import Instance, Module, Netlist, NetlistError, read_modules  # noqa: E402
+
+CLOCK_PORT = "clk"
+TIE_LOW = "TIELO"
+TIE_HIGH = "TIEHI"
+
+# Rounds of mapping and proof, each failed proof adding its pattern to the signatures
+MAX_ROUNDS = 12
+
+# Cells around an endpoint, in both netlists, whose routed nets may stand in for its new logic, and the
+# pairs of them that a search of three gates tries against each other
+LOCAL_DEPTH = 8
+LOCAL_PAIRS = 400
+LOCAL_LEAVES = 40
+
+# Most cells of the new netlist that the other side of the old data input may take
+AFTER_LIMIT = 40
+
+# Patterns near each failed proof's own, and the share of cut points that each flips
+NEIGHBOURS = 64
+FLIP = 1 / 32
+
+# Passes of moves and swaps over the gates' spares
+IMPROVE_PASSES = 20
+
+# A routed net with more loads than this pulls a spare towards its driver alone
+FEW_LOADS = 4
+
+
+class Shortage(Exception):
+    """Too few free spares of a master and of the masters that can stand in for it"""
+
+
+def truth_table(cell, inputs, tied):
+    """Output bits of a single-output cell over every value of the given inputs, the tied ones low"""
+    rows = 1 << len(inputs)
+    values = {}
+    for index, pin in enumerate(inputs):
+        values[pin] = sum(1 << row for row in range(rows) if row >> index & 1)
+    for pin in tied:
+        values[pin] = 0
+    output = cell.evaluate(values)[cell.outputs[0]]
+    return output & ((1 << rows) - 1)
+
+
+def emulations(cells, masters):
+    """{(master, spare master): {pin: spare pin}} where the spare master, with its other inputs low, does
+    what the master does"""
+    result = {}
+    for master in masters:
+        cell = cells[master]
+        if len(cell.outputs) != 1:
+            continue
+        target = truth_table(cell, cell.inputs, [])
+        for spare_master in masters:
+            spare = cells[spare_master]
+            if len(spare.outputs) != 1 or len(spare.inputs) < len(cell.inputs):
+                continue
+            for chosen in itertools.permutations(spare.inputs, len(cell.inputs)):
+                tied = [pin for pin in spare.inputs if pin not in chosen]
+                if truth_table(spare, list(chosen), tied) == target:
+                    pins = dict(zip(cell.inputs, chosen))
+                    pins[cell.outputs[0]] = spare.outputs[0]
+                    result[(master, spare_master)] = pins
+                    break
+    return result
+
+
+def read_placement(path):
+    """{component: (master, x, y)} of a DEF file in its database units, and the units in a micron"""
+    placement = {}
+    inside = False
+    entry = ""
+    units = None
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        if line.startswith("COMPONENTS"):
+            inside = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if not inside:
+            continue
+        entry += " " + line.strip()
+        if not entry.rstrip().endswith(";"):
+            continue
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if match:
+            name = match.group(1).replace("\\", "")
+            placement[name] = (match.group(2), int(match.group(3)), int(match.group(4)))
+        entry = ""
+    if not placement or units is None:
+        raise NetlistError(f"{path} places no component or gives no units")
+    return placement, units
+
+
+class Spares:
+    """Spare gates and flops of a routed netlist: combinational cells whose inputs all sit on tie nets and
+    whose outputs drive nothing, and flops whose data input is tied low"""
+
+    def __init__(self, design, placement):
+        self.design = design
+        netlist = design.netlist
+        self.tie_nets = {}
+        for net, drivers in netlist.drivers.items():
+            if len(drivers) == 1 and drivers[0][0] != "port":
+                cell = drivers[0][0].cell
+                if cell.startswith(TIE_LOW):
+                    self.tie_nets[net] = 0
+                elif cell.startswith(TIE_HIGH):
+                    self.tie_nets[net] = 1
+        self.gates = {}
+        self.flops = {}
+        for instance in design.module.instances:
+            cell = design.cells[instance.cell]
+            inputs = [netlist.pins.get((instance.name, pin)) for pin in cell.inputs]
+            if cell.combinational:
+                outputs = [netlist.pins.get((instance.name, pin)) for pin in cell.outputs]
+                if (inputs and all(net in self.tie_nets for net in inputs)
+                        and all(net is None or not netlist.loads.get(net) for net in outputs)):
+                    self.gates[instance.name] = instance
+            elif "D" in cell.inputs and "QN" in cell.outputs:
+                if self.tie_nets.get(netlist.pins.get((instance.name, "D"))) == 0:
+                    self.flops[instance.name] = instance
+        missing = [name for name in list(self.gates) + list(self.flops) if name not in placement]
+        if missing:
+            raise NetlistError(f"spare {missing[0]} is not placed in the DEF")
+        self.placement = placement
+        self.used = set()
+
+    def masters(self):
+        return sorted({instance.cell for instance in self.gates.values()})
+
+    def location(self, name):
+        return self.placement[name][1:]
+
+    def nearest(self, candidates, points):
+        """The free candidate with the least Manhattan distance to all the points, then by name"""
+        free = [name for name in candidates if name not in self.used]
+        if not free:
+            return None
+
+        def cost(name):
+            x, y = self.location(name)
+            return (sum(abs(x - px) + abs(y - py) for px, py in points), name)
+        return min(free, key=cost)
+
+
+def net_points(design, placement, net, skip=(), every_load=False):
+    """Places of the cells on a routed net: its driver, and its loads where they are few or all are asked for"""
+    points = []
+    loads = design.netlist.loads.get(net, [])
+    for instance, _ in design.netlist.drivers.get(net, []) + (loads if every_load or len(loads) <= FEW_LOADS else []):
+        if instance != "port" and instance.name not in skip and instance.name in placement:
+            points.append(placement[instance.name][1:])
+    return points
+
+
+def new_registers(before_modules, after_modules):
+    """Flops of the new netlist that the routed one lacks"""
+    before = {instance.name for module in before_modules.values() for instance in module.instances}
+    result = []
+    for module in after_modules.values():
+        for instance in module.instances:
+            if instance.name not in before and "CLK" in instance.connections:
+                result.append(instance)
+    return result
+
+
+def top_module(modules, path):
+    tops = [module for module in modules.values() if module.instances]
+    if len(tops) != 1:
+        raise NetlistError(f"{path}: expected one module with instances, found {len(tops)}")
+    return tops[0]
+
+
+def register_anchors(module, cells, register):
+    """Names of the registers and macros that a new register reads through logic or that it feeds"""
+    netlist = Netlist(module, cells)
+    anchors = set()
+    pending = [netlist.pins[(register.name, "D")]]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, _ in netlist.drivers.get(net, []):
+            if instance == "port":
+                continue
+            cell = cells[instance.cell]
+            if not cell.combinational:
+                anchors.add(instance.name)
+                continue
+            pending.extend(netlist.pins[(instance.name, pin)] for pin in cell.inputs
+                           if (instance.name, pin) in netlist.pins)
+    pending = [netlist.pins[(register.name, pin)] for pin in ("QN", "Q") if (register.name, pin) in netlist.pins]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, _ in netlist.loads.get(net, []):
+            if instance == "port":
+                continue
+            cell = cells[instance.cell]
+            if not cell.combinational:
+                anchors.add(instance.name)
+                continue
+            pending.extend(netlist.pins[(instance.name, pin)] for pin in cell.outputs
+                           if (instance.name, pin) in netlist.pins)
+    anchors.discard(register.name)
+    return anchors
+
+
+class Cone:
+    """The logic of the changed endpoints that no routed net gives, cut at routed nets. A net without a
+    match whose driver reads unmatched nets first tries up to three two-input ANDs and ORs of the routed nets
+    near its endpoint, and is otherwise taken as its driver's logic."""
+
+    def __init__(self, change):
+        self.change = change
+        self.after = change.after
+        self.leaves = {}
+        self.gates = {}
+        self.instances = {}
+        self.outputs = {}
+        self.sources = {}
+
+    def walk(self):
+        for key, net in sorted(self.change.changed.items()):
+            self.outputs[key] = net
+            sources = self.sources.setdefault(key, set())
+            pending = [net]
+            seen = set()
+            while pending:
+                current = pending.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if current in self.leaves:
+                    if self.leaves[current][0] == "routed":
+                        sources.add(self.leaves[current][1])
+                    continue
+                if current in self.gates:
+                    sources.update(self.tree_nets(self.gates[current]))
+                    pending.extend(self.tree_after_nets(self.gates[current]))
+                    continue
+                if current in self.instances:
+                    instance = self.instances[current]
+                    pending.extend(self.after.netlist.pins[(instance.name, pin)]
+                                   for pin in self.after.cells[instance.cell].inputs
+                                   if (instance.name, pin) in self.after.netlist.pins)
+                    continue
+                source = self.after.sources.get(current)
+                if source is not None and source[0] == "constant":
+                    self.leaves[current] = ("constant", CONSTANTS[current])
+                    continue
+                found = self.change.match(current)
+                if found is not None:
+                    self.leaves[current] = ("routed",) + found
+                    sources.add(found[0])
+                    continue
+                if source is not None:
+                    raise NetlistError(f"net {current} of {self.after.path} starts at {source} and has no "
+                                       f"routed net of its function")
+                instance = self.after.netlist.drivers[current][0][0]
+                inputs = [self.after.netlist.pins[(instance.name, pin)]
+                          for pin in self.after.cells[instance.cell].inputs
+                          if (instance.name, pin) in self.after.netlist.pins]
+                if not all(self.after.sources.get(other, ("",))[0] == "constant" or other in self.leaves
+                           or self.change.match(other) is not None for other in inputs):
+                    if current == net:
+                        tree = self.endpoint_tree(key, current)
+                    else:
+                        tree = self.find(self.after.values[current], self.after.values[current],
+                                         self.local_candidates(key, current))[0]
+                    if tree is not None:
+                        self.gates[current] = tree
+                        seen.discard(current)
+                        pending.append(current)
+                        continue
+                self.instances[current] = instance
+                seen.discard(current)
+                pending.append(current)
+
+    def local_candidates(self, key, net):
+        """(value, (routed net, inverted)) of the routed nets near an endpoint: the routed matches of the new
+        netlist's nets within LOCAL_DEPTH cells of it, and the routed netlist's own nets as near its old
+        data input, each also inverted"""
+        mask = eco_cones.MASK
+        before = self.change.before
+        nets = set()
+        frontier = [net]
+        for _ in range(LOCAL_DEPTH):
+            following = []
+            for current in frontier:
+                found = self.change.match(current)
+                if found is not None:
+                    nets.add(found[0])
+                drivers = self.after.netlist.drivers.get(current, [])
+                if self.after.source(current) is None and drivers:
+                    instance = drivers[0][0]
+                    following += [self.after.netlist.pins[(instance.name, pin)]
+                                  for pin in self.after.cells[instance.cell].inputs
+                                  if (instance.name, pin) in self.after.netlist.pins]
+            frontier = following
+        old = before.endpoints().get(key)
+        frontier = [old] if old is not None else []
+        for _ in range(LOCAL_DEPTH):
+            following = []
+            for current in frontier:
+                if current in before.values and before.netlist.drivers.get(current):
+                    nets.add(current)
+                if before.source(current) is None and before.netlist.drivers.get(current):
+                    instance = before.netlist.drivers[current][0][0]
+                    following += [before.netlist.pins[(instance.name, pin)]
+                                  for pin in before.cells[instance.cell].inputs
+                                  if (instance.name, pin) in before.netlist.pins]
+            frontier = following
+        result = {}
+        for routed in sorted(nets):
+            value = before.values.get(routed)
+            if value is None or value in (0, mask) or routed in CONSTANTS:
+                continue
+            result.setdefault(value, (routed, False))
+            result.setdefault(value ^ mask, (routed, True))
+        return result
+
+    def find(self, low, high, leaves, most=3):
+        """The smallest tree of at most three two-input ANDs and ORs over the leaves whose value lies
+        between low and high, with its gate count"""
+        mask = eco_cones.MASK
+
+        def fits(value, lower, upper):
+            return value & lower == lower and value & ~upper & mask == 0
+
+        items = list(leaves.items())
+        for value, leaf in items:
+            if fits(value, low, high):
+                return leaf, 0
+        if most == 0:
+            return None, None
+        pairs = {}
+        for index, (first, first_leaf) in enumerate(items):
+            for second, second_leaf in items[index + 1:]:
+                pairs.setdefault(first & second, ("and", first_leaf, second_leaf))
+                pairs.setdefault(first | second, ("or", first_leaf, second_leaf))
+        for value, tree in pairs.items():
+            if fits(value, low, high):
+                return tree, 1
+        if most == 1:
+            return None, None
+
+        # Two gates: a leaf with a pair
+        inside = [(value, tree) for value, tree in pairs.items() if value & ~high & mask == 0]
+        around = [(value, tree) for value, tree in pairs.items() if value & low == low]
+        ones = lambda value: bin(value).count("1")  # noqa: E731
+        small = sorted([(value, leaf) for value, leaf in items if value & ~high & mask == 0 and value & low],
+                       key=lambda item: -ones(item[0] & low))[:LOCAL_LEAVES]
+        large = sorted([(value, leaf) for value, leaf in items if value & low == low],
+                       key=lambda item: ones(item[0] & ~high & mask))[:LOCAL_LEAVES]
+        for value, leaf in small:
+            residue = low & ~value & mask
+            for other, tree in inside:
+                if other & residue == residue:
+                    return ("or", leaf, tree), 2
+        for value, leaf in large:
+            outside = high | (~value & mask)
+            for other, tree in around:
+                if other & ~outside & mask == 0:
+                    return ("and", leaf, tree), 2
+        if most == 2:
+            return None, None
+
+        # Three gates: two pairs
+        inside = sorted(inside, key=lambda item: -ones(item[0] & low))[:LOCAL_PAIRS]
+        around = sorted(around, key=lambda item: ones(item[0] & ~high & mask))[:LOCAL_PAIRS]
+        for index, (value, tree) in enumerate(inside):
+            residue = low & ~value & mask
+            for other, other_tree in inside[index:]:
+                if other & residue == residue:
+                    return ("or", tree, other_tree), 3
+        for index, (value, tree) in enumerate(around):
+            outside = high | (~value & mask)
+            for other, other_tree in around[index:]:
+                if other & ~outside & mask == 0:
+                    return ("and", tree, other_tree), 3
+        return None, None
+
+    def endpoint_tree(self, key, net):
+        """The cheapest of: the new function from the nearby routed nets, or the old data input ORed or
+        ANDed with such a function"""
+        mask = eco_cones.MASK
+        value = self.after.values[net]
+        leaves = self.local_candidates(key, net)
+        best, cost = self.find(value, value, leaves)
+        if best is None:
+            cost = self.cone_size(net, AFTER_LIMIT)
+        old_net = self.change.before.endpoints().get(key)
+        old = self.change.before.values.get(old_net)
+        if old is None or old_net in CONSTANTS or old in (0, mask):
+            return best
+        for kind, low, high in (("or", value & ~old & mask, value), ("and", value, value | (~old & mask))):
+            if (kind == "or" and old & ~value & mask) or (kind == "and" and value & ~old & mask):
+                continue
+            most = 2 if cost is None else cost - 2
+            if most >= 0:
+                tree, gates = self.find(low, high, leaves, most)
+                if tree is not None:
+                    best, cost = (kind, (old_net, False), tree), gates + 1
+
+            # The other side may be a net of the new netlist, built from its own cone
+            for other in sorted(self.change.fanin(net)):
+                other_value = self.after.values[other]
+                for inverted in (False, True):
+                    candidate = other_value ^ mask if inverted else other_value
+                    if candidate & low != low or candidate & ~high & mask:
+                        continue
+                    size = self.cone_size(other, AFTER_LIMIT) + 1 + inverted
+                    if cost is None or size < cost:
+                        best, cost = (kind, (old_net, False), ("after", other, inverted)), size
+        return best
+
+    def tree_nets(self, tree):
+        """Routed nets of a tree"""
+        if tree[0] in ("and", "or"):
+            return self.tree_nets(tree[1]) | self.tree_nets(tree[2])
+        if tree[0] == "after":
+            return set()
+        return {tree[0]}
+
+    def tree_after_nets(self, tree):
+        """Nets of the new netlist that a tree takes as they are, to be built from their own cones"""
+        if tree[0] in ("and", "or"):
+            return self.tree_after_nets(tree[1]) | self.tree_after_nets(tree[2])
+        if tree[0] == "after":
+            return {tree[1]}
+        return set()
+
+    def cone_size(self, net, limit):
+        """Cells of the new netlist that a net's cone takes down to routed nets, up to the limit"""
+        seen = set()
+        pending = [net]
+        cells = set()
+        while pending and len(cells) <= limit:
+            current = pending.pop()
+            if current in seen or current in self.leaves or self.after.source(current) is not None:
+                continue
+            seen.add(current)
+            if current != net and self.change.match(current) is not None:
+                continue
+            instance = self.after.netlist.drivers[current][0][0]
+            cells.add(instance.name)
+            pending.extend(self.after.netlist.pins[(instance.name, pin)]
+                           for pin in self.after.cells[instance.cell].inputs
+                           if (instance.name, pin) in self.after.netlist.pins)
+        return len(cells)
+
+    def routed_inputs(self):
+        nets = {leaf[1] for leaf in self.leaves.values() if leaf[0] == "routed"}
+        for tree in self.gates.values():
+            nets |= self.tree_nets(tree)
+        return sorted(nets)
+
+    def verilog(self, name):
+        """The cone as a module of plain logic, with each routed net an input and each endpoint an output"""
+        inputs = self.routed_inputs()
+        ports = {net: f"in_{index}" for index, net in enumerate(inputs)}
+        outputs = {key: f"out_{index}" for index, key in enumerate(sorted(self.outputs))}
+        lines = [f"module {name} ("]
+        lines.append(",\n".join([f"  input {ports[net]}" for net in inputs] +
+                                [f"  output {outputs[key]}" for key in sorted(self.outputs)]))
+        lines.append(");")
+        wires = {}
+
+        def wire(net):
+            if net not in wires:
+                wires[net] = f"w_{len(wires)}"
+                lines.append(f"  wire {wires[net]};")
+            return wires[net]
+
+        def routed(found):
+            net, inverted = found
+            return f"{'~' if inverted else ''}{ports[net]}"
+
+        for net, leaf in sorted(self.leaves.items()):
+            if leaf[0] == "constant":
+                lines.append(f"  assign {wire(net)} = 1'b{leaf[1]};")
+            else:
+                lines.append(f"  assign {wire(net)} = {routed(leaf[1:])};")
+        def expression(tree):
+            if tree[0] == "after":
+                return f"{'~' if tree[2] else ''}{wire(tree[1])}"
+            if tree[0] in ("and", "or"):
+                return f"({expression(tree[1])} {'&' if tree[0] == 'and' else '|'} {expression(tree[2])})"
+            return routed(tree)
+
+        for net, tree in sorted(self.gates.items()):
+            lines.append(f"  assign {wire(net)} = {expression(tree)};")
+        operators = {"and": "&", "nand": "&", "or": "|", "nor": "|", "xor": "^", "xnor": "^"}
+        done = set()
+        for net, instance in sorted(self.instances.items()):
+            if instance.name in done:
+                continue
+            done.add(instance.name)
+            cell = self.after.cells[instance.cell]
+            local = {}
+            for pin in cell.inputs:
+                local[pin] = wire(self.after.netlist.pins.get((instance.name, pin), "1'b0"))
+            for pin in cell.outputs:
+                output = self.after.netlist.pins.get((instance.name, pin))
+                local[pin] = wire(output) if output is not None else wire(f"{instance.name}/{pin}")
+            for kind, output, gate_inputs in cell.gates:
+                for signal in [output] + gate_inputs:
+                    if signal not in local and signal not in CONSTANTS:
+                        local[signal] = wire(f"{instance.name}/{signal}")
+                terms = [local.get(signal, signal) for signal in gate_inputs]
+                expression = terms[0] if kind in ("not", "buf") else f" {operators[kind]} ".join(terms)
+                if kind in ("nand", "nor", "xnor", "not"):
+                    expression = f"~({expression})"
+                lines.append(f"  assign {local[output]} = {expression};")
+        for key in sorted(self.outputs):
+            lines.append(f"  assign {outputs[key]} = {wire(self.outputs[key])};")
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n", ports, outputs
+
+
+class Mapping:
+    """The mapped cone on spare cells: which spare takes each gate, and every pin that moves"""
+
+    def __init__(self, before, spares, placement, change, mapped, ports, outputs, stand_ins):
+        self.stand_ins = stand_ins
+        self.pin_maps = {}
+        self.before = before
+        self.spares = spares
+        self.placement = placement
+        self.change = change
+        self.mapped = mapped
+        self.inputs = {port: net for net, port in ports.items()}
+        self.outputs = {port: key for key, port in outputs.items()}
+        self.netlist = Netlist(mapped, before.cells)
+        self.assigned = {}
+        self.owner = {}
+        self.mapped_cells = {}
+
+    def routed(self, net):
+        """The routed net that a net of the mapped cone is, if it is one"""
+        if net in self.inputs:
+            return self.inputs[net]
+        return None
+
+    def endpoints_of(self, net):
+        return [self.outputs[load[1]] for load in self.netlist.loads.get(net, []) if load[0] == "port"]
+
+    def assign(self):
+        """Give each mapped gate the free spare of its master nearest to the cells that it connects to,
+        taking first the gates with the most placed neighbours"""
+        pending = list(self.mapped.instances)
+        while pending:
+            ranked = []
+            for instance in pending:
+                points = self.points(instance)
+                ranked.append((-len(points), instance.name, instance, points))
+            ranked.sort(key=lambda item: item[:2])
+            _, _, instance, points = ranked[0]
+            if not points:
+                raise NetlistError(f"mapped gate {instance.name} connects to no placed cell")
+            exact = [name for name, spare in self.spares.gates.items() if spare.cell == instance.cell]
+            spare = self.spares.nearest(exact, points)
+            if spare is None:
+                others = [name for name, spare in self.spares.gates.items()
+                          if spare.cell != instance.cell and (instance.cell, spare.cell) in self.stand_ins]
+                spare = self.spares.nearest(others, points)
+            if spare is None:
+                raise Shortage(instance.cell)
+            self.spares.used.add(spare)
+            self.assigned[instance.name] = spare
+            self.owner[spare] = instance.name
+            self.mapped_cells[instance.name] = instance.cell
+            self.pin_maps[instance.name] = self.stand_ins[(instance.cell, self.before.instances[spare].cell)]
+            pending.remove(instance)
+
+    def cost(self, names=None):
+        """Estimated wire of the nets of the given gates (all by default): a new net's half perimeter,
+        and for a routed net the distance from each spare on it to the nearest pin that it has now"""
+        if names is None:
+            nets = set(self.net_pins)
+        else:
+            nets = set()
+            for name in names:
+                nets.update(self.gate_nets[name])
+        total = 0
+        for net in nets:
+            points = [self.spares.location(self.assigned[name]) for name in self.net_pins[net]]
+            anchors = self.anchors.get(net)
+            if anchors is not None:
+                for x, y in points:
+                    total += min(abs(x - ax) + abs(y - ay) for ax, ay in anchors)
+            else:
+                points += self.fixed.get(net, [])
+                if points:
+                    xs = [x for x, _ in points]
+                    ys = [y for _, y in points]
+                    total += max(xs) - min(xs) + max(ys) - min(ys)
+        return total
+
+    def improve(self):
+        """Move gates to other free spares, or swap them, while the estimated wire shrinks"""
+        self.net_pins = {}
+        self.gate_nets = {}
+        self.anchors = {}
+        self.fixed = {}
+        for instance in self.mapped.instances:
+            cell = self.before.cells[instance.cell]
+            for pin in cell.inputs + cell.outputs:
+                net = self.netlist.pins.get((instance.name, pin))
+                if net is None or net in CONSTANTS:
+                    continue
+                self.net_pins.setdefault(net, []).append(instance.name)
+                self.gate_nets.setdefault(instance.name, set()).add(net)
+                routed = self.routed(net)
+                if routed is not None and net not in self.anchors:
+                    self.anchors[net] = net_points(self.before, self.placement, routed, skip=set(self.spares.gates),
+                                                   every_load=True) or [(0, 0)]
+                for key in self.endpoints_of(net):
+                    self.fixed.setdefault(net, []).append(self.placement[key[1]][1:])
+        start = self.cost()
+        names = sorted(self.assigned)
+        for _ in range(IMPROVE_PASSES):
+            better = False
+            for name in names:
+                master = self.mapped_cells[name]
+                current = self.cost([name])
+                best = (0, None, None)
+                for spare, instance in self.spares.gates.items():
+                    if (master, instance.cell) not in self.stand_ins:
+                        continue
+                    if spare not in self.spares.used:
+                        old = self.assigned[name]
+                        self.assigned[name] = spare
+                        delta = self.cost([name]) - current
+                        self.assigned[name] = old
+                        if delta < best[0]:
+                            best = (delta, spare, None)
+                    else:
+                        other = self.owner.get(spare)
+                        if other is None or other == name or \
+                                (self.mapped_cells[other], self.before.instances[self.assigned[name]].cell) \
+                                not in self.stand_ins:
+                            continue
+                        both = [name, other]
+                        before_cost = self.cost(both)
+                        self.assigned[name], self.assigned[other] = self.assigned[other], self.assigned[name]
+                        delta = self.cost(both) - before_cost
+                        self.assigned[name], self.assigned[other] = self.assigned[other], self.assigned[name]
+                        if delta < best[0]:
+                            best = (delta, spare, other)
+                delta, spare, other = best
+                if spare is None:
+                    continue
+                better = True
+                if other is None:
+                    self.spares.used.discard(self.assigned[name])
+                    del self.owner[self.assigned[name]]
+                    self.spares.used.add(spare)
+                    self.assigned[name] = spare
+                    self.owner[spare] = name
+                else:
+                    self.assigned[name], self.assigned[other] = self.assigned[other], self.assigned[name]
+                    self.owner[self.assigned[name]] = name
+                    self.owner[self.assigned[other]] = other
+            if not better:
+                break
+        for name in names:
+            spare_master = self.before.instances[self.assigned[name]].cell
+            self.pin_maps[name] = self.stand_ins[(self.mapped_cells[name], spare_master)]
+        return start, self.cost()
+
+    def points(self, instance):
+        cell = self.before.cells[instance.cell]
+        points = []
+        for pin in cell.inputs + cell.outputs:
+            net = self.netlist.pins.get((instance.name, pin))
+            if net is None:
+                continue
+            routed = self.routed(net)
+            if routed is not None:
+                points += net_points(self.before, self.placement, routed, skip=set(self.spares.gates))
+            for key in self.endpoints_of(net):
+                points.append(self.placement[key[1]][1:])
+            for other, _ in self.netlist.drivers.get(net, []) + self.netlist.loads.get(net, []):
+                if other != "port" and other is not instance and other.name in self.assigned:
+                    points.append(self.spares.location(self.assigned[other.name]))
+        return points
+
+    def net_name(self, net):
+        """Routed net, constant tie net or new net of a net of the mapped cone"""
+        routed = self.routed(net)
+        if routed is not None:
+            return routed
+        if net in CONSTANTS:
+            return net
+        for instance, pin in self.netlist.drivers.get(net, []):
+            if instance != "port":
+                return f"eco_{self.assigned[instance.name]}_{self.pin_maps[instance.name][pin]}"
+        raise NetlistError(f"net {net} of the mapped cone has no driver")
+
+    def pin_changes(self):
+        """(instance, pin, old net, new net) of every spare pin and endpoint pin that moves"""
+        changes = []
+        before_pins = self.before.netlist.pins
+        for instance in self.mapped.instances:
+            spare = self.assigned[instance.name]
+            pin_map = self.pin_maps[instance.name]
+            cell = self.before.cells[instance.cell]
+            for pin in cell.inputs:
+                spare_pin = pin_map[pin]
+                old = before_pins.get((spare, spare_pin))
+                net = self.netlist.pins.get((instance.name, pin))
+                if net is None:
+                    continue
+                new = self.net_name(net)
+                if new in CONSTANTS:
+                    if self.spares.tie_nets.get(old) == CONSTANTS[new]:
+                        continue
+                    raise NetlistError(f"{spare}/{spare_pin} must be {new}, and its tie is not")
+                changes.append((spare, spare_pin, old, new))
+            for pin in cell.outputs:
+                net = self.netlist.pins.get((instance.name, pin))
+                if net is not None and (self.netlist.loads.get(net) or self.endpoints_of(net)):
+                    spare_pin = pin_map[pin]
+                    changes.append((spare, spare_pin, before_pins.get((spare, spare_pin)), self.net_name(net)))
+        before_ends = self.before.endpoints()
+        for port, key in sorted(self.outputs.items()):
+            net = self.netlist.net(port)
+            new = self.net_name(net)
+            if new in CONSTANTS:
+                raise NetlistError(f"endpoint {'/'.join(key[1:])} becomes the constant {new}")
+            changes.append((key[1], key[2], before_ends[key], new))
+        return changes
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def patched_module(before, changes):
+    """The routed module with the pins moved"""
+    patched = Module(before.module.name)
+    patched.port_order = before.module.port_order
+    patched.directions = before.module.directions
+    patched.ranges = before.module.ranges
+    patched.assigns = before.module.assigns
+    for instance in before.module.instances:
+        copy = Instance(instance.cell, instance.name)
+        copy.connections = {pin: list(bits) for pin, bits in instance.connections.items()}
+        patched.instances.append(copy)
+    by_name = {instance.name: instance for instance in patched.instances}
+    for name, pin, old, new in changes:
+        by_name[name].connections[pin] = [new] if new is not None else []
+    return patched
+
+
+def write_tcl(path, changes, spares_used, registers, ends, before_path, after_path):
+    lines = [f"# Spare change written by scripts/spare_map.py from {after_path} onto {before_path}"]
+    lines.append("set spare_cells {")
+    for name, master, role in spares_used:
+        lines.append(f"  {{{{{name}}} {master} {role}}}")
+    lines.append("}")
+    lines.append("set spare_registers {")
+    for register, spare in registers:
+        lines.append(f"  {{{{{register}}} {{{spare}}}}}")
+    lines.append("}")
+    lines.append("set spare_pins {")
+    for name, pin, old, new in changes:
+        lines.append(f"  {{{{{name}}} {pin} {{{plain(old or '')}}} {{{plain(new)}}}}}")
+    lines.append("}")
+    lines.append("set spare_ends {")
+    for name, pin, sources in ends:
+        lines.append(f"  {{{{{name}}} {pin} {{{' '.join('{' + plain(net) + '}' for net in sources)}}}}}")
+    lines.append("}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def rename_registers(module, renames):
+    for instance in module.instances:
+        if instance.name in renames:
+            instance.name = renames[instance.name]
+
+
+def read_renames(path):
+    renames = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2:
+            renames[fields[0]] = fields[1]
+    return renames
+
+
+class Patterned(Loaded):
+    """A design whose signatures begin with given patterns: bit i of each cut point's value is its value in
+    pattern i, where the pattern names it"""
+
+    def __init__(self, module, cells, seed, path, patterns):
+        self.patterns = patterns
+        super().__init__(module, cells, seed, path)
+
+    def source_value(self, net, source):
+        value = super().source_value(net, source)
+        if source[0] in ("cut", "port", "undriven") and value not in (0, eco_cones.MASK):
+            for index, pattern in enumerate(self.patterns):
+                if source in pattern:
+                    value = value & ~(1 << index) | (pattern[source] << index)
+        return value
+
+
+def proof_inputs(reference, design):
+    """Cut points of a proof, in the order that the proof numbers them"""
+    keys = set()
+    for item in (reference, design):
+        for source in item.sources.values():
+            if source[0] in ("cut", "port", "undriven"):
+                keys.add(source)
+    return sorted(key for key in keys
+                  if not (key[0] == "port" and matches_any(key[1], [f"{n}*" for n in TEST_INPUTS])))
+
+
+def counterexample(log_path, inputs):
+    """{cut point: bit} of the pattern on which a failed proof found the netlists apart"""
+    text = Path(log_path).read_text()
+    match = re.search(r"INPUT:(.*?)OUTPUT:", text, re.S)
+    if not match:
+        return None
+    return {inputs[int(index)]: int(bit) for index, bit in re.findall(r"\bi(\d+) = 1'h([01])", match.group(1))}
+
+
+def map_cone(options, work, masters):
+    """The cone of work/cone.v mapped onto the given masters by the synthesis command"""
+    (work / "masters.txt").write_text("\n".join(masters) + "\n")
+    command = options.synth.split() + [str(work / "cone.v"), str(work / "masters.txt"), str(work / "mapped.v")]
+    log_path = work / "map.log"
+    (work / "mapped.v").unlink(missing_ok=True)
+    with open(log_path, "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not (work / "mapped.v").exists():
+        raise NetlistError(f"the cone could not be mapped onto {len(masters)} spare kinds, see {log_path}")
+    mapped = read_modules(str(work / "mapped.v")).get("spare_cone")
+    if mapped is None:
+        raise NetlistError(f"{work / 'mapped.v'} has no module spare_cone")
+    foreign = sorted({instance.cell for instance in mapped.instances} - set(masters))
+    if foreign:
+        raise NetlistError(f"the mapped cone uses {', '.join(foreign)}, which no spare is")
+    return mapped
+
+
+def module_copy(path):
+    return top_module(read_modules(path), path)
+
+
+def command_map(options):
+    cells = read_cells(options.models)
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+    print(f"spares: reading {options.before} and {options.after}", flush=True)
+    placement, units = read_placement(options.def_file)
+    before = Design(options.before, cells, options.seed)
+    spares = Spares(before, placement)
+    print(f"spares: {len(spares.gates)} spare gates of {len(spares.masters())} kinds and {len(spares.flops)} "
+          f"spare flops in {options.before}")
+    for master in spares.masters():
+        count = sum(1 for spare in spares.gates.values() if spare.cell == master)
+        print(f"spares:   {count} {master}")
+    if not spares.gates and not spares.flops:
+        raise NetlistError(f"{options.before} has no spare cells")
+
+    # Give each new register the nearest spare flop to what it reads and feeds
+    after_modules = read_modules(options.after)
+    after_module = top_module(after_modules, options.after)
+    renames = {}
+    for register in new_registers({before.module.name: before.module}, after_modules):
+        cell = cells[register.cell]
+        if cell.combinational or "QN" not in cell.outputs:
+            raise NetlistError(f"new register {register.name} is a {register.cell}, not a flop with QN like the spares")
+        clock = Netlist(after_module, cells).pins.get((register.name, "CLK"))
+        if clock != CLOCK_PORT:
+            raise NetlistError(f"new register {register.name} is clocked by {clock}, the spare flops by {CLOCK_PORT}")
+        anchors = [name for name in register_anchors(after_module, cells, register) if name in placement]
+        if not anchors:
+            raise NetlistError(f"new register {register.name} reads and feeds no placed cell")
+        spare = spares.nearest(list(spares.flops), [placement[name][1:] for name in anchors])
+        if spare is None:
+            raise NetlistError(f"no spare flop is left for {register.name}")
+        spares.used.add(spare)
+        renames[register.name] = spare
+        print(f"spares: new register {register.name} takes spare flop {spare} "
+              f"({spares.flops[spare].cell}), beside {len(anchors)} registers that it reads or feeds")
+    (work / "renames.txt").write_text("".join(f"{old} {new}\n" for old, new in renames.items()))
+    flops_used = set(spares.used)
+    stand_ins = emulations(cells, spares.masters())
+    others = sorted(f"{master} by {spare}" for master, spare in stand_ins if master != spare)
+    print(f"spares: {len(others)} kinds can stand in for others with inputs held low"
+          f"{', such as ' + others[0] if others else ''}")
+
+    # Map, patch and prove; a failed proof's pattern joins the signatures and the round starts again
+    patterns = []
+    for round_number in range(1, MAX_ROUNDS + 1):
+        print(f"spares: round {round_number}, signatures of {eco_cones.WIDTH} patterns, {len(patterns)} of them "
+              f"from failed proofs", flush=True)
+        before = Patterned(module_copy(options.before), cells, options.seed, options.before, patterns)
+        after_module = module_copy(options.after)
+        rename_registers(after_module, renames)
+        after = Patterned(after_module, cells, options.seed, options.after, patterns)
+        spares.design = before
+        spares.used = set(flops_used)
+
+        # Cones of the changed endpoints, cut at routed nets
+        change = Change(before, after, {})
+        change.find_changed()
+        if not change.changed:
+            raise NetlistError("no endpoint changes")
+        clocks = [key for key in change.changed if key[0] == "pin" and key[2] == "CLK"]
+        if clocks:
+            raise NetlistError(f"the clock of {clocks[0][1]} differs from its register's in {options.after}")
+        print(f"spares: {len(change.changed)} endpoints change: "
+              f"{', '.join('/'.join(key[1:]) for key in sorted(change.changed))}")
+        cone = Cone(change)
+        cone.walk()
+        print(f"spares: the cones hold {len(cone.instances)} cells of new logic and {len(cone.gates)} two-input "
+              f"gates over {len(cone.routed_inputs())} routed nets")
+        text, ports, outputs = cone.verilog("spare_cone")
+        (work / "cone.v").write_text(text)
+        mapping = None
+        barred = set()
+        while mapping is None:
+            masters = [master for master in spares.masters() if master not in barred]
+            mapped = map_cone(options, work, masters)
+            kinds = {}
+            for instance in mapped.instances:
+                kinds[instance.cell] = kinds.get(instance.cell, 0) + 1
+            print(f"spares: the cone maps onto {len(mapped.instances)} gates: "
+                  f"{', '.join(f'{count} {master}' for master, count in sorted(kinds.items()))}")
+            # Take the nearest free spares, of the master or of one that can stand in for it, then
+            # move and swap them while the estimated wire shrinks
+            spares.used = set(flops_used)
+            mapping = Mapping(before, spares, placement, change, mapped, ports, outputs, stand_ins)
+            try:
+                mapping.assign()
+                start, end = mapping.improve()
+                print(f"spares: estimated wire {start / units:.1f} um as placed nearest, {end / units:.1f} um "
+                      f"after moves and swaps")
+            except Shortage as shortage:
+                master = shortage.args[0]
+                if master not in masters or len(masters) == 1:
+                    raise NetlistError(f"too few spares for the mapped cone, even without {', '.join(sorted(barred))}")
+                barred.add(master)
+                mapping = None
+                print(f"spares: too few spares can take {master}; mapping again without it")
+        changes = mapping.pin_changes()
+
+        # Check the changed netlist against the new one, by fresh patterns and by a proof
+        patched = patched_module(before, changes)
+        changed = Loaded(patched, cells, options.seed + round_number, "changed netlist")
+        reference_module = module_copy(options.after)
+        rename_registers(reference_module, renames)
+        reference = Loaded(reference_module, cells, options.seed + round_number, options.after)
+        differ = compare(reference, changed)
+        if differ:
+            print(f"spares: {len(differ)} endpoints of the changed netlist simulate apart, such as "
+                  f"{'/'.join(differ[0][0][1:])}")
+        proved, count, inputs = prove(reference, changed, work / "proof", options)
+        if proved and not differ:
+            print(f"spares: proved equal at {count} endpoints over {inputs} cut points")
+            break
+        if proved:
+            raise NetlistError("the changed netlist is proved equal but simulates apart")
+        pattern = counterexample(work / "proof" / "proof.log", proof_inputs(reference, changed))
+        if pattern is None:
+            raise NetlistError(f"no proof of the changed netlist and no pattern to learn from, "
+                               f"see {work}/proof/proof.log")
+        print(f"spares: the proof fails on a pattern of {len(pattern)} cut points; it and {NEIGHBOURS - 1} "
+              f"patterns near it join the signatures")
+        rng = random.Random(f"{options.seed}/{round_number}")
+        patterns.append(pattern)
+        for _ in range(NEIGHBOURS - 1):
+            patterns.append({key: bit ^ (rng.random() < FLIP) for key, bit in pattern.items()})
+    else:
+        raise NetlistError(f"no proof after {MAX_ROUNDS} rounds")
+
+    spares_used = [(spare, before.instances[spare].cell, "gate") for spare in sorted(mapping.assigned.values())]
+    spares_used += [(spare, before.instances[spare].cell, "flop") for spare in sorted(renames.values())]
+    for name, master, role in spares_used:
+        x, y = spares.location(name)
+        print(f"spares: uses {role} {name} ({master}) at {x / units:.3f} {y / units:.3f} um")
+    ends = [(key[1], key[2], sorted(cone.sources[key])) for key in sorted(change.changed)]
+    write_tcl(options.tcl, changes, spares_used, sorted(renames.items()), ends, options.before, options.after)
+    print(f"spares: {len(changes)} pins move; wrote {options.tcl}")
+    return 0
+
+
+def command_prove(options):
+    cells = read_cells(options.models)
+    renames = read_renames(options.renames)
+    print(f"spare proof: {options.netlist} against {options.reference}, "
+          f"{len(renames)} registers on spare flops")
+    reference_module = top_module(read_modules(options.reference), options.reference)
+    rename_registers(reference_module, renames)
+    reference = Loaded(reference_module, cells, options.seed, options.reference)
+    design = Design(options.netlist, cells, options.seed)
+    differ = compare(reference, design)
+    for key, what in differ[:10]:
+        print(f"spare proof: FAIL endpoint {'/'.join(key[1:])} {what}")
+    if differ:
+        print(f"spare proof: {len(differ)} endpoints differ in simulation")
+    else:
+        print(f"spare proof: {len(reference.endpoints())} endpoints simulate equal")
+    proved, outputs, inputs = prove(reference, design, Path(options.work), options)
+    if not proved or differ:
+        print(f"spare proof: FAIL, {'no proof' if not proved else 'proved but simulated apart'}, "
+              f"see {options.work}/proof.log")
+        return 1
+    print(f"spare proof: PASS, {outputs} endpoints proved equal over {inputs} cut points")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--models", action="append", required=True, help="cell and memory models")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--words", type=int, default=80, help="64-pattern words in each signature")
+    parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--abc", default="yosys-abc")
+    commands = parser.add_subparsers(dest="command", required=True)
+    mapping = commands.add_parser("map", help="map the new netlist's change onto the routed netlist's spares")
+    mapping.add_argument("--before", required=True, help="routed netlist with spares")
+    mapping.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the cells' places")
+    mapping.add_argument("--after", required=True, help="synthesized netlist of the new revision")
+    mapping.add_argument("--synth", required=True, help="command that maps CONE MASTERS OUTPUT")
+    mapping.add_argument("--work", required=True)
+    mapping.add_argument("--tcl", required=True, help="change to write, as Tcl lists")
+    check = commands.add_parser("prove", help="prove a netlist equal to the reference at every endpoint")
+    check.add_argument("--reference", required=True)
+    check.add_argument("--netlist", required=True)
+    check.add_argument("--renames", required=True, help="file of new registers and the spare flops they took")
+    check.add_argument("--work", required=True)
+    options = parser.parse_args()
+    set_words(options.words)
+    try:
+        status = command_map(options) if options.command == "map" else command_prove(options)
+    except NetlistError as error:
+        print(f"spares: FAIL, {error}")
+        status = 1
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()
