@@ -163,3 +163,4 @@ check-flow-cases: $(LAYOUT_DIR)/lane/1_floorplan.odb
 # What CI runs: the lane through placement, then the checks and their cases
 layout-ci: layout-lane-place check-floorplan check-floorplan-cases check-flow-cases
 include flow/eco.mk
+include flow/eco_revc.mk

@@ -1,0 +1,51 @@
+# Metal-only change on spare cells: reconnection and routing
+
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/eco_steps.tcl
+source $flow_dir/common/spare_steps.tcl
+
+source_hooks EFFORT_HOOKS
+read_physical
+read_corner_libraries {slow fast}
+
+# Read the base lane from its DEF, since holding wires on a database read
+# from the .odb crashes the router
+read_def $::env(BASE_DEF)
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+check_endpoints $out/revc_unconstrained.rpt
+set reports $out/reports
+file mkdir $reports
+source $::env(CHANGES)
+puts "eco: [lift_loop_reserve] loop endpoints timed at the whole period"
+
+# Time the base lane on its own extracted wires
+read_extracted revc_before
+report_stage_timing revc_before
+report_loop before
+report_ends before $spare_ends
+set ::before_timing [timing_summary]
+save_figures $out/revc_before.tcl
+
+# Reconnect the spares and the changed endpoints
+set records [net_records]
+apply_spare_pins $spare_pins
+set changed [changed_nets $records]
+set file [open $out/revc_nets.txt w]
+puts $file [join $changed \n]
+close $file
+puts "eco: [llength $changed] nets change: [join [lrange $changed 0 9] {, }][expr {[llength $changed] > 10 ? ", ..." : ""}]"
+
+# Route the changed nets alone, every other wire held as it is
+hold_other_nets $changed [grown_nets $records $changed]
+global_route
+route_in_detail $reports/revc_drc.rpt
+if {[detailed_route_num_drvs] > 0} {
+  error "eco: the router left [detailed_route_num_drvs] violations on the changed nets"
+}
+write_def $out/revc_routed.def
+puts "eco: routed the changed nets into $out/revc_routed.def"
