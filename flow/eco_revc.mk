@@ -58,7 +58,7 @@ $(REVC_LAYOUT_DIR)/8_final.odb: $(REVC_LAYOUT_DIR)/spare_changes.tcl $(REVC_BASE
 	$(call revc_stage,spare_route,eco_route)
 	@python3 scripts/held_wires.py splice --base $(REVC_BASE_DIR)/8_final.def --routed $(REVC_LAYOUT_DIR)/revc_routed.def \
 	  --nets $(REVC_LAYOUT_DIR)/revc_nets.txt --out $(REVC_LAYOUT_DIR)/revc_patched.def
-	$(call revc_stage,spare_final,eco_final)
+	$(call revc_stage,spare_final,eco)
 	@cp $(REVC_LAYOUT_DIR)/8_final.def $(REVC_LAYOUT_DIR)/asu_lane.def
 
 # Every net but the changed ones keeps its wiring, and cells, fill, pins and supplies stay as they are
@@ -117,5 +117,5 @@ $(REVC_FINAL)/asu_lane.v: $(REVC_LAYOUT_DIR)/8_final.odb $(REVC_LAYOUT_NETLIST)
 	@cp -r $(dir $(REVC_LAYOUT_NETLIST))stages $(@D)/stages
 	@cp $(REVC_LAYOUT_DIR)/asu_lane.v $@
 
-$(REVC_FINAL)/equiv/result.txt: $(REVC_FINAL)/asu_lane.v
+$(REVC_FINAL)/equiv/result.txt: $(REVC_FINAL)/asu_lane.v $(BUILD)/revc/src/patched.txt
 	$(call prove_equivalence,asu_lane,$(REVC_FINAL)/asu_lane.v,$(BUILD_REAL)/revc/final/asu_lane/equiv,$(addprefix $(BUILD_REAL)/revc/src/,$(RTL)),scan_out)

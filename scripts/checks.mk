@@ -48,7 +48,7 @@ export SIM_RUN SEED
 
 # What make signoff rebuilds before the sign-off runs
 SIGNOFF_BUILD ?= synth layout handoff eco layout-lane-revb eco-equiv-final layout-revb-frozen handoff-revb \
-  layout-lane-revc layout-revc-frozen handoff-revc
+  layout-lane-revc revc-equiv-final layout-revc-frozen handoff-revc
 
 # The checks read the sign-off runs' views by default. CHECK_SOURCE=layout gives them the
 # layout's own hand-off views, and CHECK_SOURCE=placed the placed layouts with estimated

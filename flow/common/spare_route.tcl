@@ -9,8 +9,6 @@ source_hooks EFFORT_HOOKS
 read_physical
 read_corner_libraries {slow fast}
 
-# Read the base lane from its DEF, since holding wires on a database read
-# from the .odb crashes the router
 read_def $::env(BASE_DEF)
 set ::clock_tree_built 1
 read_timing
