@@ -166,7 +166,7 @@ def command_compare(options):
                 extended.append(name)
         if (old_pins != new_pins or old_wiring != new_wiring) and name not in changed:
             faults.append(f"net {name} is not a changed net but its "
-                          f"{'pins' if old_pins != new_pins else 'wiring'} differ")
+                          f"{'pins differ' if old_pins != new_pins else 'wiring differs'}")
     unrouted = [name for name in changed if name in after.nets and not net_parts(after.nets[name])[2]]
     faults.extend(f"changed net {name} has no wiring" for name in unrouted)
 

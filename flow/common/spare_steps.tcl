@@ -1,10 +1,11 @@
 # Steps of a metal-only change on spare cells
 
-# Move each listed pin from its old net to its new one. An empty old net
-# stands for an open pin; new nets are made on first use.
+# Move each listed pin from its old net to its new one, once every pin is
+# found on its old net. An empty old net stands for an open pin; new nets are
+# made on first use.
 proc apply_spare_pins {pins} {
   set block [ord::get_db_block]
-  set made 0
+  set iterms {}
   foreach change $pins {
     lassign $change inst_name pin old new
     set inst [$block findInst $inst_name]
@@ -20,7 +21,12 @@ proc apply_spare_pins {pins} {
     if {$current ne $old} {
       error "eco: $inst_name/$pin is on net '$current', not '$old', so the change was made for another lane"
     }
-    if {$net ne "NULL"} {
+    lappend iterms $iterm
+  }
+  set made 0
+  foreach change $pins iterm $iterms {
+    set new [lindex $change 3]
+    if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
     }
     if {$new eq ""} {
