@@ -35,8 +35,10 @@ AFTER_LIMIT = 40
 NEIGHBOURS = 64
 FLIP = 1 / 32
 
-# Passes of moves and swaps over the gates' spares
+# Passes of moves and swaps over the gates' spares, and the logic depth that doubles the weight of a
+# net's wire, so that late nets get the shorter wires
 IMPROVE_PASSES = 20
+DEPTH_SCALE = 8
 
 # A routed net with more loads than this pulls a spare towards its driver alone
 FEW_LOADS = 4
@@ -611,19 +613,40 @@ class Mapping:
         for net in nets:
             points = [self.spares.location(self.assigned[name]) for name in self.net_pins[net]]
             anchors = self.anchors.get(net)
+            length = 0
             if anchors is not None:
                 for x, y in points:
-                    total += min(abs(x - ax) + abs(y - ay) for ax, ay in anchors)
+                    length += min(abs(x - ax) + abs(y - ay) for ax, ay in anchors)
             else:
                 points += self.fixed.get(net, [])
                 if points:
                     xs = [x for x, _ in points]
                     ys = [y for _, y in points]
-                    total += max(xs) - min(xs) + max(ys) - min(ys)
+                    length = max(xs) - min(xs) + max(ys) - min(ys)
+            total += length * self.weights.get(net, 1)
         return total
 
+    def arrival_depths(self):
+        """Logic depth at which each net of the mapped cone switches: a routed net's own depth in the
+        routed netlist, a new one's one more than its gate's latest input"""
+        depths = {}
+        for port, routed in self.inputs.items():
+            depths[self.netlist.net(port)] = self.before.depths.get(routed, 0)
+        for _ in range(len(self.mapped.instances)):
+            for instance in self.mapped.instances:
+                cell = self.before.cells[instance.cell]
+                inputs = [self.netlist.pins.get((instance.name, pin)) for pin in cell.inputs]
+                depth = 1 + max([depths.get(net, 0) for net in inputs if net is not None], default=0)
+                for pin in cell.outputs:
+                    net = self.netlist.pins.get((instance.name, pin))
+                    if net is not None:
+                        depths[net] = depth
+        return depths
+
     def improve(self):
-        """Move gates to other free spares, or swap them, while the estimated wire shrinks"""
+        """Move gates to other free spares, or swap them, while the estimated wire, weighted by each net's
+        logic depth, shrinks"""
+        self.weights = {}
         self.net_pins = {}
         self.gate_nets = {}
         self.anchors = {}
@@ -642,6 +665,7 @@ class Mapping:
                                                    every_load=True) or [(0, 0)]
                 for key in self.endpoints_of(net):
                     self.fixed.setdefault(net, []).append(self.placement[key[1]][1:])
+        self.weights = {net: 1 + depth / DEPTH_SCALE for net, depth in self.arrival_depths().items()}
         start = self.cost()
         names = sorted(self.assigned)
         for _ in range(IMPROVE_PASSES):
