@@ -49,36 +49,37 @@ class Shortage(Exception):
 
 
 def truth_table(cell, inputs, tied):
-    """Output bits of a single-output cell over every value of the given inputs, the tied ones low"""
+    """Output bits of a single-output cell over every value of the given inputs, the others at their tie"""
     rows = 1 << len(inputs)
     values = {}
     for index, pin in enumerate(inputs):
         values[pin] = sum(1 << row for row in range(rows) if row >> index & 1)
-    for pin in tied:
-        values[pin] = 0
+    for pin, value in tied.items():
+        values[pin] = value * ((1 << rows) - 1)
     output = cell.evaluate(values)[cell.outputs[0]]
     return output & ((1 << rows) - 1)
 
 
-def emulations(cells, masters):
-    """{(master, spare master): {pin: spare pin}} where the spare master, with its other inputs low, does
-    what the master does"""
+def emulations(cells, masters, kinds):
+    """{(master, spare kind): {pin: spare pin}} where a spare of that kind, a master with the tie values of
+    its inputs, does what the master does with its other inputs left on their ties"""
     result = {}
     for master in masters:
         cell = cells[master]
         if len(cell.outputs) != 1:
             continue
-        target = truth_table(cell, cell.inputs, [])
-        for spare_master in masters:
+        target = truth_table(cell, cell.inputs, {})
+        for kind in kinds:
+            spare_master, ties = kind
             spare = cells[spare_master]
             if len(spare.outputs) != 1 or len(spare.inputs) < len(cell.inputs):
                 continue
             for chosen in itertools.permutations(spare.inputs, len(cell.inputs)):
-                tied = [pin for pin in spare.inputs if pin not in chosen]
+                tied = {pin: tie for pin, tie in zip(spare.inputs, ties) if pin not in chosen}
                 if truth_table(spare, list(chosen), tied) == target:
                     pins = dict(zip(cell.inputs, chosen))
                     pins[cell.outputs[0]] = spare.outputs[0]
-                    result[(master, spare_master)] = pins
+                    result[(master, kind)] = pins
                     break
     return result
 
@@ -128,6 +129,7 @@ class Spares:
                 elif cell.startswith(TIE_HIGH):
                     self.tie_nets[net] = 1
         self.gates = {}
+        self.kinds = {}
         self.flops = {}
         for instance in design.module.instances:
             cell = design.cells[instance.cell]
@@ -137,6 +139,7 @@ class Spares:
                 if (inputs and all(net in self.tie_nets for net in inputs)
                         and all(net is None or not netlist.loads.get(net) for net in outputs)):
                     self.gates[instance.name] = instance
+                    self.kinds[instance.name] = (instance.cell, tuple(self.tie_nets[net] for net in inputs))
             elif "D" in cell.inputs and "QN" in cell.outputs:
                 if self.tie_nets.get(netlist.pins.get((instance.name, "D"))) == 0:
                     self.flops[instance.name] = instance
@@ -589,7 +592,7 @@ class Mapping:
             spare = self.spares.nearest(exact, points)
             if spare is None:
                 others = [name for name, spare in self.spares.gates.items()
-                          if spare.cell != instance.cell and (instance.cell, spare.cell) in self.stand_ins]
+                          if spare.cell != instance.cell and (instance.cell, self.spares.kinds[name]) in self.stand_ins]
                 spare = self.spares.nearest(others, points)
             if spare is None:
                 raise Shortage(instance.cell)
@@ -597,7 +600,7 @@ class Mapping:
             self.assigned[instance.name] = spare
             self.owner[spare] = instance.name
             self.mapped_cells[instance.name] = instance.cell
-            self.pin_maps[instance.name] = self.stand_ins[(instance.cell, self.before.instances[spare].cell)]
+            self.pin_maps[instance.name] = self.stand_ins[(instance.cell, self.spares.kinds[spare])]
             pending.remove(instance)
 
     def cost(self, names=None):
@@ -675,7 +678,7 @@ class Mapping:
                 current = self.cost([name])
                 best = (0, None, None)
                 for spare, instance in self.spares.gates.items():
-                    if (master, instance.cell) not in self.stand_ins:
+                    if (master, self.spares.kinds[spare]) not in self.stand_ins:
                         continue
                     if spare not in self.spares.used:
                         old = self.assigned[name]
@@ -687,7 +690,7 @@ class Mapping:
                     else:
                         other = self.owner.get(spare)
                         if other is None or other == name or \
-                                (self.mapped_cells[other], self.before.instances[self.assigned[name]].cell) \
+                                (self.mapped_cells[other], self.spares.kinds[self.assigned[name]]) \
                                 not in self.stand_ins:
                             continue
                         both = [name, other]
@@ -714,8 +717,7 @@ class Mapping:
             if not better:
                 break
         for name in names:
-            spare_master = self.before.instances[self.assigned[name]].cell
-            self.pin_maps[name] = self.stand_ins[(self.mapped_cells[name], spare_master)]
+            self.pin_maps[name] = self.stand_ins[(self.mapped_cells[name], self.spares.kinds[self.assigned[name]])]
         return start, self.cost()
 
     def points(self, instance):
@@ -938,9 +940,9 @@ def command_map(options):
               f"({spares.flops[spare].cell}), beside {len(anchors)} registers that it reads or feeds")
     (work / "renames.txt").write_text("".join(f"{old} {new}\n" for old, new in renames.items()))
     flops_used = set(spares.used)
-    stand_ins = emulations(cells, spares.masters())
-    others = sorted(f"{master} by {spare}" for master, spare in stand_ins if master != spare)
-    print(f"spares: {len(others)} kinds can stand in for others with inputs held low"
+    stand_ins = emulations(cells, spares.masters(), set(spares.kinds.values()))
+    others = sorted(f"{master} by {kind[0]}" for master, kind in stand_ins if master != kind[0])
+    print(f"spares: {len(others)} kinds can stand in for others with their other inputs on their ties"
           f"{', such as ' + others[0] if others else ''}")
 
     # Map, patch and prove; a failed proof's pattern joins the signatures and the round starts again
