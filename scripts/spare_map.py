@@ -20,7 +20,7 @@ TIE_LOW = "TIELO"
 TIE_HIGH = "TIEHI"
 
 # Rounds of mapping and proof, each failed proof adding its pattern to the signatures
-MAX_ROUNDS = 12
+MAX_ROUNDS = 20
 
 # Cells around an endpoint, in both netlists, whose routed nets may stand in for its new logic, and the
 # pairs of them that a search of three gates tries against each other
@@ -31,9 +31,11 @@ LOCAL_LEAVES = 40
 # Most cells of the new netlist that the other side of the old data input may take
 AFTER_LIMIT = 40
 
-# Patterns near each failed proof's own, and the share of cut points that each flips
+# Patterns near each failed proof's own and near each pattern on which an endpoint changes, the share of
+# cut points that each flips, and the changing patterns taken for each endpoint
 NEIGHBOURS = 64
 FLIP = 1 / 32
+SEEDS = 4
 
 # Passes of moves and swaps over the gates' spares, and the logic depth that doubles the weight of a
 # net's wire, so that late nets get the shorter wires
@@ -295,8 +297,7 @@ class Cone:
                     if current == net:
                         tree = self.endpoint_tree(key, current)
                     else:
-                        tree = self.find(self.after.values[current], self.after.values[current],
-                                         self.local_candidates(key, current))[0]
+                        tree = self.cheapest(key, current, self.after.values[current], self.after.values[current])[0]
                     if tree is not None:
                         self.gates[current] = tree
                         seen.discard(current)
@@ -410,13 +411,77 @@ class Cone:
                     return ("and", tree, other_tree), 3
         return None, None
 
+    def every_candidate(self):
+        """(value, (routed net, inverted)) of every routed signature and its complement"""
+        if not hasattr(self, "_every"):
+            mask = eco_cones.MASK
+            result = []
+            for value, nets in self.change.index.items():
+                net = self.change.candidate(nets)
+                if net is None or value in (0, mask):
+                    continue
+                result.append((value, (net, False)))
+                result.append((value ^ mask, (net, True)))
+            self._every = result
+        return self._every
+
+    def cover(self, low, high, most):
+        """A chain of ANDs of routed nets that each hold wherever low does, or of ORs of routed nets that
+        each lie inside high, taken greedily, whose value lies between low and high, with its gate count"""
+        mask = eco_cones.MASK
+        best, cost = None, None
+        for kind in ("and", "or"):
+            if kind == "and":
+                pool = [(value, leaf) for value, leaf in self.every_candidate() if value & low == low]
+                result = mask
+            else:
+                pool = [(value, leaf) for value, leaf in self.every_candidate() if value & ~high & mask == 0]
+                result = 0
+            chosen = []
+            while len(chosen) <= most + 1:
+                left = result & ~high & mask if kind == "and" else low & ~result
+                if not left:
+                    break
+                if kind == "and":
+                    value, leaf = min(pool, key=lambda item: ((result & item[0] & ~high & mask).bit_count(), item[1]),
+                                      default=(None, None))
+                    if value is None or (result & value & ~high & mask) == left:
+                        chosen = None
+                        break
+                    result &= value
+                else:
+                    value, leaf = max(pool, key=lambda item: ((left & item[0]).bit_count(), item[1]),
+                                      default=(None, None))
+                    if value is None or not left & value:
+                        chosen = None
+                        break
+                    result |= value
+                chosen.append(leaf)
+            if not chosen or len(chosen) > most + 1 or result & low != low or result & ~high & mask:
+                continue
+            tree = chosen[0]
+            for leaf in chosen[1:]:
+                tree = (kind, leaf, tree)
+            if cost is None or len(chosen) - 1 < cost:
+                best, cost = tree, len(chosen) - 1
+        return best, cost
+
+    def cheapest(self, key, net, low, high):
+        """The cheaper of a small tree over nearby routed nets and a greedy chain over all of them"""
+        best, cost = self.find(low, high, self.local_candidates(key, net))
+        limit = cost if cost is not None else self.cone_size(net, AFTER_LIMIT)
+        tree, gates = self.cover(low, high, limit - 1)
+        if tree is not None and (cost is None or gates < cost):
+            best, cost = tree, gates
+        return best, cost
+
     def endpoint_tree(self, key, net):
         """The cheapest of: the new function from the nearby routed nets, or the old data input ORed or
         ANDed with such a function"""
         mask = eco_cones.MASK
         value = self.after.values[net]
         leaves = self.local_candidates(key, net)
-        best, cost = self.find(value, value, leaves)
+        best, cost = self.cheapest(key, net, value, value)
         if best is None:
             cost = self.cone_size(net, AFTER_LIMIT)
         old_net = self.change.before.endpoints().get(key)
@@ -431,6 +496,9 @@ class Cone:
                 tree, gates = self.find(low, high, leaves, most)
                 if tree is not None:
                     best, cost = (kind, (old_net, False), tree), gates + 1
+            tree, gates = self.cover(low, high, cost - 2)
+            if tree is not None and gates + 1 < cost:
+                best, cost = (kind, (old_net, False), tree), gates + 1
 
             # The other side may be a net of the new netlist, built from its own cone
             for other in sorted(self.change.fanin(net)):
@@ -461,11 +529,13 @@ class Cone:
         return set()
 
     def cone_size(self, net, limit):
-        """Cells of the new netlist that a net's cone takes down to routed nets, up to the limit"""
+        """Two-input gates, about, that a net's cone takes down to routed nets: each cell of the new
+        netlist counts one less than its inputs. The count stops past the limit."""
         seen = set()
         pending = [net]
         cells = set()
-        while pending and len(cells) <= limit:
+        size = 0
+        while pending and size <= limit:
             current = pending.pop()
             if current in seen or current in self.leaves or self.after.source(current) is not None:
                 continue
@@ -473,11 +543,13 @@ class Cone:
             if current != net and self.change.match(current) is not None:
                 continue
             instance = self.after.netlist.drivers[current][0][0]
+            if instance.name in cells:
+                continue
             cells.add(instance.name)
-            pending.extend(self.after.netlist.pins[(instance.name, pin)]
-                           for pin in self.after.cells[instance.cell].inputs
-                           if (instance.name, pin) in self.after.netlist.pins)
-        return len(cells)
+            inputs = [pin for pin in self.after.cells[instance.cell].inputs if (instance.name, pin) in self.after.netlist.pins]
+            size += max(1, len(inputs) - 1)
+            pending.extend(self.after.netlist.pins[(instance.name, pin)] for pin in inputs)
+        return size
 
     def routed_inputs(self):
         nets = {leaf[1] for leaf in self.leaves.values() if leaf[0] == "routed"}
@@ -947,9 +1019,10 @@ def command_map(options):
 
     # Map, patch and prove; a failed proof's pattern joins the signatures and the round starts again
     patterns = []
+    seeded = set()
     for round_number in range(1, MAX_ROUNDS + 1):
         print(f"spares: round {round_number}, signatures of {eco_cones.WIDTH} patterns, {len(patterns)} of them "
-              f"from failed proofs", flush=True)
+              f"near changes and failed proofs", flush=True)
         before = Patterned(module_copy(options.before), cells, options.seed, options.before, patterns)
         after_module = module_copy(options.after)
         rename_registers(after_module, renames)
@@ -967,6 +1040,28 @@ def command_map(options):
             raise NetlistError(f"the clock of {clocks[0][1]} differs from its register's in {options.after}")
         print(f"spares: {len(change.changed)} endpoints change: "
               f"{', '.join('/'.join(key[1:]) for key in sorted(change.changed))}")
+
+        # Before the first cone of an endpoint, add patterns near those on which it changes, because
+        # a change in a rare case (one address, say) leaves too few of them to tell nets apart
+        fresh = sorted(key for key in change.changed if key not in seeded)
+        if fresh:
+            rng = random.Random(f"{options.seed}/seeds/{round_number}")
+            before_ends = before.endpoints()
+            for key in fresh:
+                seeded.add(key)
+                differ = after.values[change.changed[key]] ^ before.values[before_ends[key]]
+                bits = [bit for bit in range(eco_cones.WIDTH) if differ >> bit & 1][:SEEDS]
+                for bit in bits:
+                    pattern = {source: value >> bit & 1 for net, source in after.sources.items()
+                               if source[0] in ("cut", "port", "undriven")
+                               for value in [after.values[net]]}
+                    patterns.append(pattern)
+                    for _ in range(NEIGHBOURS - 1):
+                        patterns.append({source: bit_value ^ (rng.random() < FLIP)
+                                         for source, bit_value in pattern.items()})
+            print(f"spares: {len(fresh)} endpoints change in few patterns; {len(patterns)} patterns near "
+                  f"theirs join the signatures")
+            continue
         cone = Cone(change)
         cone.walk()
         print(f"spares: the cones hold {len(cone.instances)} cells of new logic and {len(cone.gates)} two-input "
