@@ -15,6 +15,9 @@ from eco_cones import (CONSTANTS, TEST_INPUTS, Change, Design, Loaded, compare, 
                        read_cells, set_words)
 from netlist import Instance, Module, Netlist, NetlistError, read_modules  # noqa: E402
 
+# Revision B's change search leaves the spare cells out; this one maps onto them, so it must see them
+eco_cones.SPARE = re.compile(r"(?!)")
+
 CLOCK_PORT = "clk"
 TIE_LOW = "TIELO"
 TIE_HIGH = "TIEHI"
