@@ -45,6 +45,10 @@ SEEDS = 4
 IMPROVE_PASSES = 20
 DEPTH_SCALE = 8
 
+# New nets longer than this, in microns, are driven by a spare buffer within BUFFER_REACH of their gate
+LONG_NET = 20
+BUFFER_REACH = 4
+
 # A routed net with more loads than this pulls a spare towards its driver alone
 FEW_LOADS = 4
 
@@ -170,6 +174,21 @@ class Spares:
             x, y = self.location(name)
             return (sum(abs(x - px) + abs(y - py) for px, py in points), name)
         return min(free, key=cost)
+
+
+def half_perimeter(points):
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def buffer_master(cells, masters):
+    """A spare master that passes its one input through unchanged, if the spares have one"""
+    for master in masters:
+        cell = cells[master]
+        if len(cell.inputs) == 1 and len(cell.outputs) == 1 and truth_table(cell, cell.inputs, {}) == 0b10:
+            return master
+    return None
 
 
 def net_points(design, placement, net, skip=(), every_load=False):
@@ -795,6 +814,45 @@ class Mapping:
             self.pin_maps[name] = self.stand_ins[(self.mapped_cells[name], self.spares.kinds[self.assigned[name]])]
         return start, self.cost()
 
+    def buffer_long_nets(self, buffer_master, limit, reach):
+        """Drive each new net longer than the limit from a free spare buffer within reach of its gate,
+        since a spare gate is weak beside a buffer; a gate that stands in for a buffer would be as weak,
+        so only buffers count. Return how many nets took one."""
+        count = 0
+        for instance in list(self.mapped.instances):
+            cell = self.before.cells[instance.cell]
+            for pin in cell.outputs:
+                net = self.netlist.pins.get((instance.name, pin))
+                if net is None:
+                    continue
+                source = self.spares.location(self.assigned[instance.name])
+                sinks = [self.spares.location(self.assigned[load.name])
+                         for load, _ in self.netlist.loads.get(net, []) if load != "port"]
+                sinks += [self.placement[key[1]][1:] for key in self.endpoints_of(net)]
+                if not sinks or half_perimeter([source] + sinks) <= limit:
+                    continue
+                candidates = [name for name, spare in self.spares.gates.items() if name not in self.spares.used
+                              and spare.cell == buffer_master
+                              and half_perimeter([source, self.spares.location(name)]) <= reach]
+                if not candidates:
+                    continue
+                spare = min(candidates, key=lambda name: (half_perimeter([source, self.spares.location(name)]), name))
+                wire = f"{net}_to_buffer"
+                for connection_pin, bits in instance.connections.items():
+                    instance.connections[connection_pin] = [wire if bit == net else bit for bit in bits]
+                buffer_cell = self.before.cells[buffer_master]
+                buffer = Instance(buffer_master, f"buffer_{len(self.mapped.instances)}")
+                buffer.connections = {buffer_cell.inputs[0]: [wire], buffer_cell.outputs[0]: [net]}
+                self.mapped.instances.append(buffer)
+                self.netlist = Netlist(self.mapped, self.before.cells)
+                self.spares.used.add(spare)
+                self.assigned[buffer.name] = spare
+                self.owner[spare] = buffer.name
+                self.mapped_cells[buffer.name] = buffer_master
+                self.pin_maps[buffer.name] = self.stand_ins[(buffer_master, self.spares.kinds[spare])]
+                count += 1
+        return count
+
     def points(self, instance):
         cell = self.before.cells[instance.cell]
         points = []
@@ -1090,6 +1148,10 @@ def command_map(options):
                 start, end = mapping.improve()
                 print(f"spares: estimated wire {start / units:.1f} um as placed nearest, {end / units:.1f} um "
                       f"after moves and swaps")
+                master = buffer_master(cells, spares.masters())
+                if master is not None:
+                    buffers = mapping.buffer_long_nets(master, LONG_NET * units, BUFFER_REACH * units)
+                    print(f"spares: {buffers} new nets over {LONG_NET} um driven by a spare buffer beside their gate")
             except Shortage as shortage:
                 master = shortage.args[0]
                 if master not in masters or len(masters) == 1:
