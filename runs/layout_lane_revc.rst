@@ -43,8 +43,9 @@ Spare                 Kind           Place (um)   Logic
 ===================== ============== ============ ==================
 
 Fifteen gates and one flop were used, the cluster beside the
-configuration unit in full but for its inverter, NAND and XOR. The buffer drives
-the one new net over 20 um, from the configuration unit to the loop.
+configuration unit in full but for its inverter, NAND and XOR. Two new nets are longer than 20 um. The
+cluster's one buffer went to the first of them, so the other, the clear's
+crossing to the loop, is driven by an ``OAI21xp5``.
 
 Wires
 -----
@@ -150,8 +151,8 @@ Open
 - The flag's clear misses setup by 207.6 ps. The mapping is not yet timed:
   it chooses the cheapest logic, here an existing late net of the error
   logic, and places it by wire length. Mapping the clear from the address
-  and write registers beside the configuration unit, with the buffer on the
-  crossing, is the next step.
+  and write registers beside the configuration unit, and giving the buffer
+  to the net whose crossing is on the worst path, is the next step.
 - The base is a trial, and the change must be mapped again on the base that
   is released.
 - ``make revc-equiv-final`` was not run on this trial.
