@@ -818,8 +818,8 @@ class Mapping:
         """Drive each new net longer than the limit from a free spare buffer within reach of its gate,
         since a spare gate is weak beside a buffer; a gate that stands in for a buffer would be as weak,
         so only buffers count. Return how many nets took one."""
-        count = 0
-        for instance in list(self.mapped.instances):
+        long_nets = []
+        for instance in self.mapped.instances:
             cell = self.before.cells[instance.cell]
             for pin in cell.outputs:
                 net = self.netlist.pins.get((instance.name, pin))
@@ -829,28 +829,32 @@ class Mapping:
                 sinks = [self.spares.location(self.assigned[load.name])
                          for load, _ in self.netlist.loads.get(net, []) if load != "port"]
                 sinks += [self.placement[key[1]][1:] for key in self.endpoints_of(net)]
-                if not sinks or half_perimeter([source] + sinks) <= limit:
-                    continue
-                candidates = [name for name, spare in self.spares.gates.items() if name not in self.spares.used
-                              and spare.cell == buffer_master
-                              and half_perimeter([source, self.spares.location(name)]) <= reach]
-                if not candidates:
-                    continue
-                spare = min(candidates, key=lambda name: (half_perimeter([source, self.spares.location(name)]), name))
-                wire = f"{net}_to_buffer"
-                for connection_pin, bits in instance.connections.items():
-                    instance.connections[connection_pin] = [wire if bit == net else bit for bit in bits]
-                buffer_cell = self.before.cells[buffer_master]
-                buffer = Instance(buffer_master, f"buffer_{len(self.mapped.instances)}")
-                buffer.connections = {buffer_cell.inputs[0]: [wire], buffer_cell.outputs[0]: [net]}
-                self.mapped.instances.append(buffer)
-                self.netlist = Netlist(self.mapped, self.before.cells)
-                self.spares.used.add(spare)
-                self.assigned[buffer.name] = spare
-                self.owner[spare] = buffer.name
-                self.mapped_cells[buffer.name] = buffer_master
-                self.pin_maps[buffer.name] = self.stand_ins[(buffer_master, self.spares.kinds[spare])]
-                count += 1
+                if sinks and half_perimeter([source] + sinks) > limit:
+                    long_nets.append((-half_perimeter([source] + sinks), net, instance, source))
+
+        # Take the longest nets first, since they lose most to a weak driver
+        count = 0
+        for _, net, instance, source in sorted(long_nets, key=lambda item: item[:2]):
+            candidates = [name for name, spare in self.spares.gates.items() if name not in self.spares.used
+                          and spare.cell == buffer_master
+                          and half_perimeter([source, self.spares.location(name)]) <= reach]
+            if not candidates:
+                continue
+            spare = min(candidates, key=lambda name: (half_perimeter([source, self.spares.location(name)]), name))
+            wire = f"{net}_to_buffer"
+            for connection_pin, bits in instance.connections.items():
+                instance.connections[connection_pin] = [wire if bit == net else bit for bit in bits]
+            buffer_cell = self.before.cells[buffer_master]
+            buffer = Instance(buffer_master, f"buffer_{len(self.mapped.instances)}")
+            buffer.connections = {buffer_cell.inputs[0]: [wire], buffer_cell.outputs[0]: [net]}
+            self.mapped.instances.append(buffer)
+            self.netlist = Netlist(self.mapped, self.before.cells)
+            self.spares.used.add(spare)
+            self.assigned[buffer.name] = spare
+            self.owner[spare] = buffer.name
+            self.mapped_cells[buffer.name] = buffer_master
+            self.pin_maps[buffer.name] = self.stand_ins[(buffer_master, self.spares.kinds[spare])]
+            count += 1
         return count
 
     def points(self, instance):
