@@ -43,15 +43,15 @@ Spare                 Kind           Place (um)   Logic
 ===================== ============== ============ ==================
 
 Fifteen gates and one flop were used, the cluster beside the
-configuration unit in full but for its inverter, NAND and XOR. Two new nets are longer than 20 um. The
-cluster's one buffer went to the first of them, so the other, the clear's
-crossing to the loop, is driven by an ``OAI21xp5``.
+configuration unit in full but for its inverter, NAND and XOR. Two new nets
+are longer than 20 um, and the cluster's one buffer drives the longer, the
+clear's 36 um crossing to the loop.
 
 Wires
 -----
 
 The route session held 7,004 nets as fixed metal and routed the 34 changed
-ones with no violation, in 15 s with its timing. The comparison of revision B's and revision
+ones with no violation, in 22 s with its timing. The comparison of revision B's and revision
 C's final DEF found cells, fill, pins, supplies and every other net
 unchanged:
 
@@ -77,33 +77,35 @@ lifted as for revision B.
 ============================================= ======== ========
 Figure (ps)                                   Before   After
 ============================================= ======== ========
-Loop into the sum register, from the loop     171.5    166.0
-From the member table                         90.3     82.3
-From the counter banks                        106.2    102.6
-From any start                                79.5     74.7
+Loop into the sum register, from the loop     171.5    166.6
+From the member table                         90.3     80.5
+From the counter banks                        106.2    101.5
+From any start                                79.5     71.3
 Hold into the sum register                    51.5     51.6
-Flag's data input, setup                      tied     -207.6
-Flag's data input, hold                       tied     83.3
-``cfg_error`` data input, setup               167.3    23.9
+Flag's data input, setup                      tied     -104.8
+Flag's data input, hold                       tied     84.9
+``cfg_error`` data input, setup               167.3    24.0
 ``cfg_rdata[8]`` data input, setup            186.4    100.2
-Worst hold of the lane, fast corner           10.2     9.8
+Worst hold of the lane, fast corner           10.2     9.5
 ============================================= ======== ========
 
 The flag's set path, from the carries through ``spare_loop_0_oai`` and
-``spare_loop_0_mux``, meets the period, and the loop keeps 74.7 ps. The
+``spare_loop_0_mux``, meets the period, and the loop keeps 71.3 ps. The
 flag's worst path is its clear. It reads an existing net of the error logic
-that switches 590 ps into the cycle, passes three spares beside the
-configuration unit and crosses 36 um to the loop cluster from an
-``OAI21xp5``:
+that switches 670 ps into the cycle, 77 ps later than before the change
+because its own net and those before it took new loads, passes three spares
+beside the configuration unit and crosses 36 um to the loop cluster from
+the cluster's buffer:
 
 ::
 
-     2    4.5   80.2   78.3  947.9 ^ _08539_/Y (AO331x1_ASAP7_75t_R)
-     1    0.9   54.4   36.9  984.8 v spare_config_0_mux/Y (AOI22xp5_ASAP7_75t_R)
-     1    1.0   20.0   47.8 1032.6 v spare_config_0_or/Y (OR2x2_ASAP7_75t_R)
-     1   17.8  539.1  239.5 1272.1 ^ spare_config_0_oai/Y (OAI21xp5_ASAP7_75t_R)
-     1    0.6  109.6  112.7 1384.7 v spare_loop_0_mux/Y (AOI22xp5_ASAP7_75t_R)
-                              -207.6   slack (VIOLATED)
+     2    4.5   62.3   84.1 1025.5 v _08539_/Y (AO331x1_ASAP7_75t_R)
+     1    0.9   53.6   41.3 1066.8 ^ spare_config_0_mux/Y (AOI22xp5_ASAP7_75t_R)
+     1    1.1   21.4   44.1 1110.9 ^ spare_config_0_or/Y (OR2x2_ASAP7_75t_R)
+     1    0.7   53.8   19.9 1130.8 v spare_config_0_oai/Y (OAI21xp5_ASAP7_75t_R)
+     1   18.3  114.6   77.2 1208.0 v spare_config_0_buffer/Y (BUFx2_ASAP7_75t_R)
+     1    0.6   49.0   70.1 1278.1 ^ spare_loop_0_mux/Y (AOI22xp5_ASAP7_75t_R)
+                              -104.8   slack (VIOLATED)
 
 Sign-off
 --------
@@ -118,11 +120,11 @@ Check        Result Items
 ``equiv``    PASS   6 of 6
 ``rtl``      PASS   7 of 7, 45 of 5,305 points on random cycles
 ``routing``  PASS   6 of 6, no router violation
-``slack``    FAIL   35 of 36: func setup at SS -207.05 ps, ``u_config.addr_q[0]`` to
+``slack``    FAIL   35 of 36: func setup at SS -104.14 ps, ``u_config.addr_q[0]`` to
                     ``spare_loop_0_flop/D``, the only endpoint that misses
 ============ ====== ==============================================================
 
-Hold is 9.8 ps at the fast corner, both modes.
+Hold is 9.5 ps or more at every corner, both modes.
 
 What failed on the way
 ----------------------
@@ -137,10 +139,12 @@ What failed on the way
   that to 14.
 - A buffer stood in by an ``XOR2xp5`` with one input low was as weak as the
   gate it was to relieve, and the flag was 28 ps worse, so only spare buffers
-  are used.
+  are used. With the one buffer on the first long net found rather than the
+  longest, the clear's crossing stayed on its ``OAI21xp5`` (239.5 ps into
+  17.8 fF) and the flag missed by 207.6 ps.
 - Leaving routed nets deeper than six cells out of the trees took the flag
-  to -157.5 ps but ``cfg_rdata[8]`` to -139.7 ps and the loop to 62.9 ps,
-  and was dropped.
+  from -207.6 to -157.5 ps but ``cfg_rdata[8]`` to -139.7 ps and the loop to
+  62.9 ps, and was dropped.
 - Holding the wires from a database read from the ``.odb`` also routed with
   no violation in the layout tool; the stage reads the DEF because the
   splice keeps the DEF's text.
@@ -148,11 +152,11 @@ What failed on the way
 Open
 ----
 
-- The flag's clear misses setup by 207.6 ps. The mapping is not yet timed:
+- The flag's clear misses setup by 104.8 ps. The mapping is not yet timed:
   it chooses the cheapest logic, here an existing late net of the error
   logic, and places it by wire length. Mapping the clear from the address
-  and write registers beside the configuration unit, and giving the buffer
-  to the net whose crossing is on the worst path, is the next step.
+  and write registers beside the configuration unit, which switch 100 to
+  300 ps into the cycle, is the next step.
 - The base is a trial, and the change must be mapped again on the base that
   is released.
 - ``make revc-equiv-final`` was not run on this trial.

@@ -63,7 +63,7 @@ Lane  Release 1.1 run           GDS     +18.3         0     10.1  0        0    
 Pool  Release 1.1 run           GDS     +44.4         0     10.0  0        0     46.1% 4b2b3f3 ``layout_extraction.rst``
 Top   Release 1.1 run           GDS     +23.3         0     10.0  0        0     80.4% 4b2b3f3 ``layout_extraction.rst``
 Lane  Release 1.1, revision B   GDS     +18.3         0     10.1  0        0     53.1% 4b2b3f3 ``layout_lane_revb.rst``
-Lane  Revision C on spares      GDS     -207.6        -208  9.8   0        0           none    ``layout_lane_revc.rst``
+Lane  Revision C on spares      GDS     -104.8        -105  9.5   0        0           none    ``layout_lane_revc.rst``
 ===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
 
 Up to commit 2c6ebfe the layout's logs printed the worst setup slack only
