@@ -311,6 +311,57 @@ proc build_partition_trunk {iterms} {
   }
 }
 
+# Take the spare flops off the clock before the tree is built, where the
+# level asks for it. The top's spares stand in channels far from its
+# registers, and as sinks of the registers' tree they stretched it over the
+# whole die.
+proc detach_spare_clocks {} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+      set iterm [$inst findITerm CLK]
+      lappend iterms $iterm
+      $iterm disconnect
+    }
+  }
+  return $iterms
+}
+
+# Mean arrival at the given clock pins at the slow corner
+proc mean_pin_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [pin_arrival [iterm_name $iterm]]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Clock the spare flops from a tree of their own that starts at the clock
+# port, and delay it until the spares meet the registers' mean arrival
+proc build_spare_trunk {iterms} {
+  global CTS_ROOT_BUFFER CTS_BUFFERS
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set target [mean_register_arrival]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $CTS_ROOT_BUFFER] clock_spare_root]
+  set trunk [odb::dbNet_create $block clock_spare_trunk]
+  [$root findITerm A] connect [$port getNet]
+  [$root findITerm Y] connect $trunk
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $root setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm connect $trunk
+  }
+  clock_tree_synthesis -clk_nets clock_spare_trunk -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set before [mean_pin_arrival $iterms]
+  lassign [pad_loads [list [$root findITerm A]] $target [list mean_pin_arrival $iterms] clock_spare_pad] count value
+  puts [format "clock: %d spare flops on a tree of their own, mean %.1f ps, after %d pad buffers %.1f ps against the registers' %.1f ps" \
+    [llength $iterms] $before $count $value $target]
+}
+
 # Partitions' mean arrival less the registers' mean
 proc partition_lead {iterms} {
   set sum 0.0

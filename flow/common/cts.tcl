@@ -17,6 +17,7 @@ check_macros
 # Build the tree on the registers, clock gates and memories, with the
 # memories early
 set partition_clocks [detach_partition_clocks]
+set spare_clocks [expr {[info exists SPARE_CLOCK_TRUNK] && $SPARE_CLOCK_TRUNK ? [detach_spare_clocks] : {}}]
 
 # Hold the slew at register clock pins to sign-off's limit at the typical
 # corner, in ps. The tree is timed at the slow corner, where slews run higher,
@@ -43,6 +44,11 @@ if {[llength $partition_clocks] > 0} {
 # Pad the root up to the insertion delay that the partitions share
 if {$CLOCK_PAD_BUFFER ne ""} {
   pad_clock_root clk $CLOCK_INSERTION_TARGET $CLOCK_PAD_BUFFER
+}
+
+# Clock the spares that the level keeps off the registers' tree
+if {[llength $spare_clocks] > 0} {
+  build_spare_trunk $spare_clocks
 }
 detailed_placement
 hold_clock_tree

@@ -93,6 +93,8 @@ set SPARE_SAMPLE 2.5
 set SPARE_REACH 10
 set SPARE_LIMIT 37.5
 set SPARE_ANCHORS {}
+# The spare flops get a clock tree of their own, level with the registers
+set SPARE_CLOCK_TRUNK 1
 
 # Placement
 set PLACE_DENSITY 0.60
