@@ -33,6 +33,10 @@ if {$::env(STAGE) eq "7_eco"} {
   report_stage_timing 7_eco_before
   set before [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
+
+  # Take back, on the extracted wires, the hold buffers that the estimates
+  # of the earlier stages asked for and neither corner needs
+  take_back_hold_buffers $HOLD_MARGIN 3
   repair_design
   repair_setup $SETUP_MARGIN
   repair_hold $HOLD_MARGIN $SETUP_MARGIN
