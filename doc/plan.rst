@@ -862,6 +862,70 @@ serve the staging registers, the snapshot and the configuration input
 registers, each enabled by its own load. Valid bits and state registers are
 never gated, because their reset must always take effect.
 
+Spare cells
+-----------
+
+Every level carries spare cells in its base, so that a fault found after
+tapeout can be fixed by a change of metal and vias alone. That change is
+their function. Spares are their own kind of cell: they are not counted
+toward the cell estimates, and they are not logic added to reach a size.
+
+A cluster holds one cell of each kind that a small control fix needs, all
+at the smallest size of the kind, and a tie cell whose output holds every
+spare input low.
+
+============ ====================== =================================================
+Kind         Cell                   Used as
+============ ====================== =================================================
+Inverter     ``INVx1``              Inversion, the mux's select
+Buffer       ``BUFx2``              Driving a long new net
+NAND, NOR    ``NAND2xp5``,          Decodes, gating
+             ``NOR2xp33``
+AND, OR      ``AND2x2``, ``OR2x2``  Qualifying and merging conditions
+XOR          ``XOR2xp5``            Comparisons, parity
+AOI21, OAI21 ``AOI21xp5``,          A set-hold-clear term of a register in one cell
+             ``OAI21xp5``
+Mux          ``AOI22xp5``           An inverting two-input mux, with the inverter on its select
+Flop         ``SDFHx1``             A new register, already clocked and in a chain
+Tie          ``TIELOx1``            Holds the spare inputs low
+============ ====================== =================================================
+
+A cluster takes 1.18 um2. The spare flop is a working scan flop of the kind
+that the registers use. Its clock pin is on the ungated ``clk``, so the tree
+builder balances it like any other register, its data input is on the tie,
+and it is stitched into a chain, which the chain step balances with the
+spares in it. Every flop of the base is therefore in a chain, and a change
+that takes a spare flop touches neither the tree nor the chains. The gates
+and the tie are kept from every repair, and no repair may use a spare.
+
+Clusters are placed after global placement and before the clock tree,
+because the tree must see the spare flops and the rows must still have
+room. The placement script samples the rows every few microns where logic
+is or can come and the pins, and takes clusters until every sample lies
+within the level's limit of a cluster. The limit keeps a margin below the
+bar, which is measured from every standard cell of the routed layout to
+the centre of the nearest whole cluster. A cluster stands as one locked
+strip of cells in one row, so that it stays whole through the later stages.
+
+========== ============== ================ ================== ========================
+Level      Bar            Placement limit  Extra clusters     Clusters
+========== ============== ================ ================== ========================
+Lane       25 um          21 um            Two beside the     12 (three of them extra)
+                                           counter loop, one
+                                           beside the
+                                           configuration unit
+Pool       25 um          21 um            None               42
+Top        40 um          37.5 um          None               24, in the channels
+========== ============== ================ ================== ========================
+
+Revisions B and C both changed the lane's counter update loop, and the
+saturation flag also changes the configuration unit's register answer, so
+the lane has extra clusters at the centre of the loop's sum registers and of
+the configuration unit's registers. The spares take at most 2% of each
+level's standard-cell area and keep the lane and the pool within their
+utilization targets (54% and 47%). The run record of the spare cells gives
+the measured area, reach and utilization of each level.
+
 Revision B
 ----------
 
