@@ -5,6 +5,10 @@ REVC_BASE_DIR := $(BUILD)/eco/layout/lane
 REVC_LAYOUT_NETLIST := $(BUILD)/revc/synth/asu_lane/asu_lane.v
 REVC_LAYOUT_SDC = $(dir $(REVC_LAYOUT_NETLIST))asu_lane.sdc
 REVC_MODELS = $(REVC_LAYOUT_DIR)/cell_models.v $(addprefix tb/models/,fakeram_256x128.v fakeram_256x64.v fakeregfile_128x64.v)
+# The change takes its cells from the clusters that the lane's settings place
+# first, two beside the counter loop and one beside the configuration unit's
+# response registers, so that its new nets stay short
+REVC_CLUSTERS := ^spare_0[0-2]_
 REVC_SPARES = python3 scripts/spare_map.py $(addprefix --models ,$(REVC_MODELS)) --yosys $(YOSYS) --abc $(YOSYS)-abc
 REVC_STAGE_FILES := flow/common/spare_route.tcl flow/common/spare_final.tcl flow/common/spare_steps.tcl \
   flow/common/eco_steps.tcl $(LAYOUT_COMMON) flow/lane/settings.tcl flow/common/boundary.tcl \
@@ -45,6 +49,7 @@ $(REVC_LAYOUT_DIR)/spare_changes.tcl: $(REVC_BASE_DIR)/asu_lane.v $(REVC_BASE_DI
 	@rm -f $@
 	@SPARE_LIBS="$(CELL_LIBS)" $(REVC_SPARES) map --before $(REVC_BASE_DIR)/asu_lane.v --def $(REVC_BASE_DIR)/8_final.def \
 	  --after $(REVC_LAYOUT_NETLIST) --synth $(SPARE_CONE) --work $(REVC_LAYOUT_DIR)/spares --tcl $@.new \
+	  --clusters '$(REVC_CLUSTERS)' \
 	  > $(REVC_LAYOUT_DIR)/spare_map.log 2>&1 \
 	  || { tail -12 $(REVC_LAYOUT_DIR)/spare_map.log; rm -f $@.new; echo "eco: revision C does not map onto the spares"; exit 1; }
 	@mv $@.new $@

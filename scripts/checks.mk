@@ -24,6 +24,9 @@ CHECK_RUN_SUFFIX := _revc
 CHECK_RTL = $(addprefix $(BUILD)/revc/src/,$(RTL))
 CHECK_SYNTH_lane := $(BUILD)/revc/synth/asu_lane/asu_lane.v
 CHECK_LAYOUT_lane := $(BUILD)/revc/layout/lane
+# The flag's register stands on a spare flop of the base, under the spare's name
+SCAN_RENAMES = $(shell awk '{print $$1 "=" $$2}' $(BUILD)/revc/layout/lane/spares/renames.txt 2>/dev/null)
+export SCAN_RENAMES
 else
 CHECKS := $(BUILD)/checks
 CHECK_RUN_SUFFIX :=

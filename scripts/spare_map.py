@@ -1046,6 +1046,13 @@ def command_map(options):
     placement, units = read_placement(options.def_file)
     before = Design(options.before, cells, options.seed)
     spares = Spares(before, placement)
+    if options.clusters:
+        # Keep to the clusters that the base placed for such changes
+        allowed = re.compile(options.clusters)
+        spares.gates = {name: spare for name, spare in spares.gates.items() if allowed.search(name)}
+        spares.kinds = {name: kind for name, kind in spares.kinds.items() if name in spares.gates}
+        spares.flops = {name: spare for name, spare in spares.flops.items() if allowed.search(name)}
+        print(f"spares: keeping to the cells that match {options.clusters}")
     print(f"spares: {len(spares.gates)} spare gates of {len(spares.masters())} kinds and {len(spares.flops)} "
           f"spare flops in {options.before}")
     for master in spares.masters():
@@ -1245,6 +1252,7 @@ def main():
     mapping.add_argument("--synth", required=True, help="command that maps CONE MASTERS OUTPUT")
     mapping.add_argument("--work", required=True)
     mapping.add_argument("--tcl", required=True, help="change to write, as Tcl lists")
+    mapping.add_argument("--clusters", help="pattern of the spare cells that the change may take")
     check = commands.add_parser("prove", help="prove a netlist equal to the reference at every endpoint")
     check.add_argument("--reference", required=True)
     check.add_argument("--netlist", required=True)
