@@ -161,6 +161,12 @@ on its own (ASU interface, Counting). A count that reads all ones has
 therefore saturated, and differences taken after that point are no longer
 exact. Clear or rewrite a saturated counter to count again.
 
+Revision C adds ``SATURATED`` in bit 8 of each lane's ``LANE_INFO``, set by
+any hit that saturates a count of that lane (ASU interface, Saturation
+flag). Poll it, and write 1 to bit 8 to clear it. Read the lane's counters
+after the flag is seen, and clear the flag before the counters that you
+rewrite, so that a saturation after the clear sets it again.
+
 Changing the allotment
 ----------------------
 
@@ -240,8 +246,8 @@ Each level is delivered as the views below, for the top ``asu`` and the two
 partitions ``asu_lane`` and ``asu_pool``. ``make handoff`` gathers revision
 A's views into ``build/handoff/revA/<level>/`` (``lane``, ``pool`` and
 ``top``), and builds any view that is missing or out of date first.
-``make handoff-revb`` does the same for revision B in
-``build/handoff/revB/<level>/``.
+``make handoff-revb`` and ``make handoff-revc`` do the same for revisions
+B and C in ``build/handoff/revB/<level>/`` and ``build/handoff/revC/<level>/``.
 
 =========== ================================ ================================================================
 View        Files                            Contents
@@ -439,6 +445,22 @@ It expects ``asu_lane.gds``, ``asu_lane.lef``, ``asu_lane_slow.lib``,
 layout flow's names (``stream.log``, ``9_view_<corner>.log`` and
 ``8_final.log``). The top's views for revision B are built in
 ``build/handoff/revB_top/``.
+
+Revision C changes only the lane's metal and vias, by the saturation flag
+on spare cells of revision B's lane (ASU plan, Revision C). Its views follow
+revision B's table with revision C's lane, which ``make handoff-revc`` takes
+from ``build/revc/layout/lane/`` (the log of the routed stage is
+``eco.log``), and the top's views are built in ``build/handoff/revC_top/``.
+Every base layer of revision C's lane is revision B's, so the change needs
+new masks for metal and vias only.
+
+Every level carries spare clusters for such changes (ASU plan, Spare
+cells). Their cells are named ``spare_NN_KIND`` (``spare_NN_tie`` for the
+cluster's tie cell, whose net ``spare_NN_low`` holds every free spare input
+low). A free spare gate has its inputs on that net and its output open. A
+free spare flop has its data input on that net and sits in a scan chain, so
+keep it in its chain when you use it. ``make check-spares`` lists the spares
+that a change has taken.
 
 The SRAM figures behind these views rest on abstract macros with a typical
 view only, so their timing and power are estimates.

@@ -84,14 +84,14 @@ set PIN_EDGES [list \
            ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*
            ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
-# Spare clusters: every row sample within 37.5 um of a cluster's centre,
+# Spare clusters: every row sample within 37 um of a cluster's centre,
 # which leaves room below the 40 um bar for the space between samples and
 # for a cluster set a few rows off its site (plan, Spare cells). Rows count
-# within 10 um of a placed cell or a pin, since the top's rows reach far
+# within 12 um of a placed cell or a pin, since the top's rows reach far
 # beyond its logic and the spares' area is bounded.
 set SPARE_SAMPLE 2.5
-set SPARE_REACH 10
-set SPARE_LIMIT 37.5
+set SPARE_REACH 12
+set SPARE_LIMIT 37
 set SPARE_ANCHORS {}
 # The spare flops get a clock tree of their own, level with the registers
 set SPARE_CLOCK_TRUNK 1
