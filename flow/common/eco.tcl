@@ -46,18 +46,28 @@ place_changed $base_cells
 global_route -end_incremental
 route_changed $base_nets $reports/eco_drc.rpt
 
-# Repair what the change left short, on the routed database
+# Repair what the change left short, on the routed database. Where the
+# routed database itself holds less than a margin, the change is held to
+# what it had, less 0.5 ps for the extraction of the rerouted nets, since a
+# repair of the base would move its cells.
 read_extracted eco_routed
 report_stage_timing eco_routed
+set eco_setup_margin $SETUP_MARGIN
+set eco_hold_margin $HOLD_MARGIN
+foreach corner $::timing_corners {
+  set eco_setup_margin [expr {min($eco_setup_margin, [dict get $before_timing setup_$corner] - 0.5)}]
+  set eco_hold_margin [expr {min($eco_hold_margin, [dict get $before_timing hold_$corner] - 0.5)}]
+}
+puts [format "eco: margins %.1f ps of setup and %.1f ps of hold" $eco_setup_margin $eco_hold_margin]
 set round 0
-while {[timing_short $SETUP_MARGIN $HOLD_MARGIN] && $round < 2} {
+while {[timing_short $eco_setup_margin $eco_hold_margin] && $round < 2} {
   incr round
   puts "eco: repair round $round"
   set nets_before [net_records]
   global_route -start_incremental
   repair_design
-  repair_setup $SETUP_MARGIN
-  repair_hold $HOLD_MARGIN $SETUP_MARGIN
+  repair_setup $eco_setup_margin
+  repair_hold $eco_hold_margin $eco_setup_margin
   place_changed $base_cells
   global_route -end_incremental
   route_changed $nets_before $reports/eco_drc.rpt
