@@ -50,12 +50,12 @@ source [file join [file dirname [info script]] .. common boundary.tcl]
 # which leaves room below the 25 um bar for the space between samples and
 # for a cluster set a few rows off its site (plan, Spare cells). Rows count
 # within 40 um of a placed cell or a pin.
-# Two clusters beside the counter loop and one beside the configuration
-# unit's response registers
+# Two clusters beside the counter loop and one amid the configuration unit's
+# registers
 set SPARE_SAMPLE 3
 set SPARE_REACH 40
 set SPARE_LIMIT 21
-set SPARE_ANCHORS {loop u_counter.s11_sum* 2 config u_config.cfg_* 1}
+set SPARE_ANCHORS {loop u_counter.s11_sum* 2 config u_config.* 1}
 
 # Placement
 set PLACE_DENSITY 0.60
