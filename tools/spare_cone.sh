@@ -5,8 +5,9 @@ set -euo pipefail
 cone=$1
 masters=$2
 netlist=$3
+constraints=${4:-}
 
-# Bar every cell of the libraries but the spares' own masters, and build for area
+# Bar every cell of the libraries but the spares' own masters, and time the cone by its constraints where given
 allowed=" $(tr '\n' ' ' < "$masters") "
 options=()
 for lib in $SPARE_LIBS; do
@@ -19,4 +20,7 @@ for cell in $(zcat -f $SPARE_LIBS | sed -n 's/^[[:space:]]*cell[[:space:]]*([[:s
     esac
 done
 echo "spare cone: $(wc -w < "$masters") masters allowed, $(( (${#options[@]} - $(wc -w <<< "$SPARE_LIBS") * 2) / 2 )) barred"
+if [ -n "$constraints" ]; then
+    options+=(--sdc "$constraints")
+fi
 gatesyn --top spare_cone "${options[@]}" -o "$netlist" "$cone"
