@@ -7,8 +7,9 @@ REVC_LAYOUT_SDC = $(dir $(REVC_LAYOUT_NETLIST))asu_lane.sdc
 REVC_MODELS = $(REVC_LAYOUT_DIR)/cell_models.v $(addprefix tb/models/,fakeram_256x128.v fakeram_256x64.v fakeregfile_128x64.v)
 # The change takes its cells from the clusters that the lane's settings place
 # first, two beside the counter loop and one beside the configuration unit's
-# response registers, so that its new nets stay short
-REVC_CLUSTERS := ^spare_0[0-2]_
+# response registers, and from the grid cluster spare_06, which lies beside the
+# address decode and the error register, so that its new nets stay short
+REVC_CLUSTERS := ^spare_0[0-26]_
 REVC_SPARES = python3 scripts/spare_map.py $(addprefix --models ,$(REVC_MODELS)) --yosys $(YOSYS) --abc $(YOSYS)-abc
 REVC_STAGE_FILES := flow/common/spare_route.tcl flow/common/spare_final.tcl flow/common/spare_steps.tcl \
   flow/common/eco_steps.tcl $(LAYOUT_COMMON) flow/lane/settings.tcl flow/common/boundary.tcl \
@@ -29,7 +30,8 @@ define revc_stage
 	@mkdir -p $(REVC_LAYOUT_DIR)
 	@echo "layout: lane revision C $(2), log in $(REVC_LAYOUT_DIR)/$(2).log"
 	@start=$$(date +%s); LEVEL=lane OUT=$(REVC_LAYOUT_DIR) THREADS=$(THREADS) STAGE=$(2) CORNER=$(3) \
-	  BASE_DEF=$(REVC_BASE_DIR)/8_final.def CHANGES=$(REVC_LAYOUT_DIR)/spare_changes.tcl SDC=$(REVC_LAYOUT_SDC) \
+	  BASE_DEF=$(REVC_BASE_DIR)/8_final.def BASE_SPEF=$(REVC_BASE_DIR)/asu_lane.spef \
+	  CHANGES=$(REVC_LAYOUT_DIR)/spare_changes.tcl SDC=$(REVC_LAYOUT_SDC) \
 	  BLOCK_LEFS= BLOCK_LIBS= EFFORT_HOOKS="$(LAYOUT_EFFORT_HOOKS)" EXTRACT="$(EXTRACT)" \
 	  $(LAYOUT) -exit flow/common/$(1).tcl > $(REVC_LAYOUT_DIR)/$(2).log 2>&1 \
 	  || { grep -v "^read " $(REVC_LAYOUT_DIR)/$(2).log | tail -15; echo "layout: lane revision C $(2) failed"; exit 1; }; \
@@ -41,15 +43,21 @@ $(REVC_LAYOUT_DIR)/cell_models.v: scripts/cell_models.py
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py $(ASAP7)/verilog/stdcell $@
 
+# Arrival of each of the base's nets at the slow corner, which times the mapping
+$(REVC_LAYOUT_DIR)/base_arrivals.txt: $(REVC_BASE_DIR)/8_final.def $(REVC_BASE_DIR)/asu_lane.spef $(REVC_LAYOUT_SDC) \
+  flow/common/spare_arrivals.tcl $(LAYOUT_COMMON) flow/common/eco_steps.tcl flow/lane/settings.tcl
+	$(call revc_stage,spare_arrivals,arrivals)
+
 # Pins that carry revision C's change onto the spares, from the two netlists, with the changed
 # netlist proved equal to revision C's before the layout is touched
 $(REVC_LAYOUT_DIR)/spare_changes.tcl: $(REVC_BASE_DIR)/asu_lane.v $(REVC_BASE_DIR)/8_final.def $(REVC_LAYOUT_NETLIST) \
-  $(REVC_MODELS) scripts/spare_map.py scripts/eco_cones.py scripts/netlist.py $(SPARE_CONE)
+  $(REVC_MODELS) scripts/spare_map.py scripts/eco_cones.py scripts/netlist.py $(SPARE_CONE) flow/eco_revc.mk \
+  $(REVC_LAYOUT_DIR)/base_arrivals.txt
 	@echo "eco: revision C on the spares, log in $(REVC_LAYOUT_DIR)/spare_map.log"
 	@rm -f $@
 	@SPARE_LIBS="$(CELL_LIBS)" $(REVC_SPARES) map --before $(REVC_BASE_DIR)/asu_lane.v --def $(REVC_BASE_DIR)/8_final.def \
 	  --after $(REVC_LAYOUT_NETLIST) --synth $(SPARE_CONE) --work $(REVC_LAYOUT_DIR)/spares --tcl $@.new \
-	  --clusters '$(REVC_CLUSTERS)' \
+	  --arrivals $(REVC_LAYOUT_DIR)/base_arrivals.txt --clusters '$(REVC_CLUSTERS)' \
 	  > $(REVC_LAYOUT_DIR)/spare_map.log 2>&1 \
 	  || { tail -12 $(REVC_LAYOUT_DIR)/spare_map.log; rm -f $@.new; echo "eco: revision C does not map onto the spares"; exit 1; }
 	@mv $@.new $@

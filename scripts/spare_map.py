@@ -31,6 +31,9 @@ LOCAL_DEPTH = 8
 LOCAL_PAIRS = 400
 LOCAL_LEAVES = 40
 
+# Gates that a chain over shallower routed nets may add to the cheapest chain
+COVER_EXTRA = 0
+
 # Most cells of the new netlist that the other side of the old data input may take
 AFTER_LIMIT = 40
 
@@ -44,6 +47,17 @@ SEEDS = 4
 # net's wire, so that late nets get the shorter wires
 IMPROVE_PASSES = 20
 DEPTH_SCALE = 8
+
+# Delay of a level of routed logic at the slow corner (ps), and the time that the cone's constraints
+# leave after the latest input
+LEVEL_DELAY = 45
+CONE_BUDGET = 150
+
+# Estimated delay of a level of routed logic and of a spare gate, in microns of new wire, and the weight
+# of the endpoints' arrivals against the total wire in the spares' assignment
+PATH_LEVEL = 8
+PATH_GATE = 6
+PATH_WEIGHT = 4
 
 # New nets longer than this, in microns, are driven by a spare buffer within BUFFER_REACH of their gate
 LONG_NET = 20
@@ -189,6 +203,14 @@ def buffer_master(cells, masters):
         if len(cell.inputs) == 1 and len(cell.outputs) == 1 and truth_table(cell, cell.inputs, {}) == 0b10:
             return master
     return None
+
+
+def drive(master):
+    """Drive strength of a master from its name (x2 is 2, xp5 is 0.5), 0 where the name gives none"""
+    found = re.search(r"x(p?)(\d+)_", master)
+    if found is None:
+        return 0
+    return float(f"0.{found.group(2)}") if found.group(1) else float(found.group(2))
 
 
 def net_points(design, placement, net, skip=(), every_load=False):
@@ -451,42 +473,62 @@ class Cone:
         """A chain of ANDs of routed nets that each hold wherever low does, or of ORs of routed nets that
         each lie inside high, taken greedily, whose value lies between low and high, with its gate count"""
         mask = eco_cones.MASK
-        best, cost = None, None
+        best, cost, depth = None, None, None
+        depths = self.change.before.depths
         for kind in ("and", "or"):
             if kind == "and":
                 pool = [(value, leaf) for value, leaf in self.every_candidate() if value & low == low]
-                result = mask
             else:
                 pool = [(value, leaf) for value, leaf in self.every_candidate() if value & ~high & mask == 0]
-                result = 0
-            chosen = []
-            while len(chosen) <= most + 1:
-                left = result & ~high & mask if kind == "and" else low & ~result
-                if not left:
-                    break
-                if kind == "and":
-                    value, leaf = min(pool, key=lambda item: ((result & item[0] & ~high & mask).bit_count(), item[1]),
-                                      default=(None, None))
-                    if value is None or (result & value & ~high & mask) == left:
-                        chosen = None
-                        break
-                    result &= value
-                else:
-                    value, leaf = max(pool, key=lambda item: ((left & item[0]).bit_count(), item[1]),
-                                      default=(None, None))
-                    if value is None or not left & value:
-                        chosen = None
-                        break
-                    result |= value
-                chosen.append(leaf)
-            if not chosen or len(chosen) > most + 1 or result & low != low or result & ~high & mask:
+            tree, gates = self.chain(kind, pool, low, high, most)
+            if tree is None:
                 continue
-            tree = chosen[0]
-            for leaf in chosen[1:]:
-                tree = (kind, leaf, tree)
-            if cost is None or len(chosen) - 1 < cost:
-                best, cost = tree, len(chosen) - 1
+
+            # Keep the shallowest chain of no more gates than COVER_EXTRA allows, since a deep routed net switches
+            # late and the new logic only adds to it
+            for limit in sorted({depths.get(leaf[0], 0) for _, leaf in pool}):
+                if depth is not None and limit >= depth:
+                    break
+                shallow = [item for item in pool if depths.get(item[1][0], 0) <= limit]
+                tree, shallow_gates = self.chain(kind, shallow, low, high, min(most, gates + COVER_EXTRA))
+                if tree is not None:
+                    best, cost, depth = tree, shallow_gates, limit
+                    break
         return best, cost
+
+    def chain(self, kind, pool, low, high, most):
+        """Greedy chain of one kind over the pool, with its gate count, or None"""
+        mask = eco_cones.MASK
+        depths = self.change.before.depths
+        result = mask if kind == "and" else 0
+        chosen = []
+        while len(chosen) <= most + 1:
+            left = result & ~high & mask if kind == "and" else low & ~result
+            if not left:
+                break
+            if kind == "and":
+                value, leaf = min(pool, key=lambda item: ((result & item[0] & ~high & mask).bit_count(),
+                                                          depths.get(item[1][0], 0), item[1]),
+                                  default=(None, None))
+                if value is None or (result & value & ~high & mask) == left:
+                    chosen = None
+                    break
+                result &= value
+            else:
+                value, leaf = max(pool, key=lambda item: ((left & item[0]).bit_count(),
+                                                          -depths.get(item[1][0], 0)),
+                                  default=(None, None))
+                if value is None or not left & value:
+                    chosen = None
+                    break
+                result |= value
+            chosen.append(leaf)
+        if not chosen or len(chosen) > most + 1 or result & low != low or result & ~high & mask:
+            return None, None
+        tree = chosen[0]
+        for leaf in chosen[1:]:
+            tree = (kind, leaf, tree)
+        return tree, len(chosen) - 1
 
     def cheapest(self, key, net, low, high):
         """The cheaper of a small tree over nearby routed nets and a greedy chain over all of them"""
@@ -645,8 +687,9 @@ class Cone:
 class Mapping:
     """The mapped cone on spare cells: which spare takes each gate, and every pin that moves"""
 
-    def __init__(self, before, spares, placement, change, mapped, ports, outputs, stand_ins):
+    def __init__(self, before, spares, placement, change, mapped, ports, outputs, stand_ins, units):
         self.stand_ins = stand_ins
+        self.units = units
         self.pin_maps = {}
         self.before = before
         self.spares = spares
@@ -740,9 +783,47 @@ class Mapping:
                         depths[net] = depth
         return depths
 
+    def path_cost(self):
+        """Sum over the endpoints of the latest arrival, in wire lengths: a routed net switches after
+        PATH_LEVEL for each level of its depth, each gate adds PATH_GATE, and each new wire its length
+        from driver to load, so that a path that crosses between clusters twice costs twice"""
+        level, gate_delay = PATH_LEVEL * self.units, PATH_GATE * self.units
+        depths = self.before.depths
+        arrivals = {}
+
+        def distance(first, second):
+            return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+        def arrival(net, place):
+            routed = self.routed(net)
+            if routed is not None:
+                anchors = self.anchors.get(net) or [place]
+                return depths.get(routed, 0) * level + min(distance(place, anchor) for anchor in anchors)
+            drivers = [driver for driver, _ in self.netlist.drivers.get(net, []) if driver != "port"]
+            if not drivers:
+                return 0
+            driver = drivers[0]
+            source = self.spares.location(self.assigned[driver.name])
+            if driver.name not in arrivals:
+                arrivals[driver.name] = 0
+                cell = self.before.cells[driver.cell]
+                inputs = [self.netlist.pins.get((driver.name, pin)) for pin in cell.inputs]
+                arrivals[driver.name] = gate_delay + max(
+                    [arrival(other, source) for other in inputs if other is not None and other not in CONSTANTS],
+                    default=0)
+            return arrivals[driver.name] + distance(source, place)
+
+        total = 0
+        for port, key in self.outputs.items():
+            total += arrival(self.netlist.net(port), self.placement[key[1]][1:])
+        return total
+
+    def total_cost(self):
+        return self.cost() + PATH_WEIGHT * self.path_cost()
+
     def improve(self):
         """Move gates to other free spares, or swap them, while the estimated wire, weighted by each net's
-        logic depth, shrinks"""
+        logic depth, and the endpoints' estimated arrivals shrink"""
         self.weights = {}
         self.net_pins = {}
         self.gate_nets = {}
@@ -769,7 +850,7 @@ class Mapping:
             better = False
             for name in names:
                 master = self.mapped_cells[name]
-                current = self.cost([name])
+                current = self.total_cost()
                 best = (0, None, None)
                 for spare, instance in self.spares.gates.items():
                     if (master, self.spares.kinds[spare]) not in self.stand_ins:
@@ -777,7 +858,7 @@ class Mapping:
                     if spare not in self.spares.used:
                         old = self.assigned[name]
                         self.assigned[name] = spare
-                        delta = self.cost([name]) - current
+                        delta = self.total_cost() - current
                         self.assigned[name] = old
                         if delta < best[0]:
                             best = (delta, spare, None)
@@ -787,10 +868,8 @@ class Mapping:
                                 (self.mapped_cells[other], self.spares.kinds[self.assigned[name]]) \
                                 not in self.stand_ins:
                             continue
-                        both = [name, other]
-                        before_cost = self.cost(both)
                         self.assigned[name], self.assigned[other] = self.assigned[other], self.assigned[name]
-                        delta = self.cost(both) - before_cost
+                        delta = self.total_cost() - current
                         self.assigned[name], self.assigned[other] = self.assigned[other], self.assigned[name]
                         if delta < best[0]:
                             best = (delta, spare, other)
@@ -816,8 +895,11 @@ class Mapping:
 
     def buffer_long_nets(self, buffer_master, limit, reach):
         """Drive each new net longer than the limit from a free spare buffer within reach of its gate,
-        since a spare gate is weak beside a buffer; a gate that stands in for a buffer would be as weak,
-        so only buffers count. Return how many nets took one."""
+        since a spare gate is weak beside a buffer. A gate of at least a buffer's drive that stands in for
+        it (an OR2x2 with its other input on the tie) counts as one; weaker stand-ins do not. Return how
+        many nets took one."""
+        strength = drive(buffer_master)
+        kinds = {kind for master, kind in self.stand_ins if master == buffer_master and drive(kind[0]) >= strength}
         long_nets = []
         for instance in self.mapped.instances:
             cell = self.before.cells[instance.cell]
@@ -836,11 +918,12 @@ class Mapping:
         count = 0
         for _, net, instance, source in sorted(long_nets, key=lambda item: item[:2]):
             candidates = [name for name, spare in self.spares.gates.items() if name not in self.spares.used
-                          and spare.cell == buffer_master
+                          and self.spares.kinds[name] in kinds
                           and half_perimeter([source, self.spares.location(name)]) <= reach]
             if not candidates:
                 continue
-            spare = min(candidates, key=lambda name: (half_perimeter([source, self.spares.location(name)]), name))
+            spare = min(candidates, key=lambda name: (self.spares.gates[name].cell != buffer_master,
+                                                      half_perimeter([source, self.spares.location(name)]), name))
             wire = f"{net}_to_buffer"
             for connection_pin, bits in instance.connections.items():
                 instance.connections[connection_pin] = [wire if bit == net else bit for bit in bits]
@@ -1015,10 +1098,33 @@ def counterexample(log_path, inputs):
     return {inputs[int(index)]: int(bit) for index, bit in re.findall(r"\bi(\d+) = 1'h([01])", match.group(1))}
 
 
+def read_arrivals(path):
+    """{net: latest arrival in ps} of the base, one net a line"""
+    arrivals = {}
+    for line in Path(path).read_text().splitlines():
+        net, value = line.split()
+        arrivals[net] = float(value)
+    return arrivals
+
+
+def write_cone_constraints(path, ports, depths, arrivals):
+    """Constraints that time the cone from each routed input's arrival in the base, or from its logic depth
+    where the base gives none, so that synthesis puts the late inputs next to the outputs"""
+    delays = {port: round(arrivals[net]) if net in arrivals else depths.get(net, 0) * LEVEL_DELAY
+              for net, port in ports.items()}
+    period = max(delays.values(), default=0) + CONE_BUDGET
+    lines = [f"create_clock -name virtual -period {period}"]
+    lines += [f"set_input_delay -clock virtual {delay} [get_ports {port}]" for port, delay in sorted(delays.items())]
+    lines.append("set_output_delay -clock virtual 0 [get_ports out_*]")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def map_cone(options, work, masters):
-    """The cone of work/cone.v mapped onto the given masters by the synthesis command"""
+    """The cone of work/cone.v mapped onto the given masters by the synthesis command, timed by
+    work/cone.sdc"""
     (work / "masters.txt").write_text("\n".join(masters) + "\n")
-    command = options.synth.split() + [str(work / "cone.v"), str(work / "masters.txt"), str(work / "mapped.v")]
+    command = options.synth.split() + [str(work / "cone.v"), str(work / "masters.txt"), str(work / "mapped.v"),
+                                       str(work / "cone.sdc")]
     log_path = work / "map.log"
     (work / "mapped.v").unlink(missing_ok=True)
     with open(log_path, "w") as log:
@@ -1044,6 +1150,7 @@ def command_map(options):
     work.mkdir(parents=True, exist_ok=True)
     print(f"spares: reading {options.before} and {options.after}", flush=True)
     placement, units = read_placement(options.def_file)
+    arrivals = read_arrivals(options.arrivals) if options.arrivals else {}
     before = Design(options.before, cells, options.seed)
     spares = Spares(before, placement)
     if options.clusters:
@@ -1140,6 +1247,7 @@ def command_map(options):
               f"gates over {len(cone.routed_inputs())} routed nets")
         text, ports, outputs = cone.verilog("spare_cone")
         (work / "cone.v").write_text(text)
+        write_cone_constraints(work / "cone.sdc", ports, before.depths, arrivals)
         mapping = None
         barred = set()
         while mapping is None:
@@ -1153,7 +1261,7 @@ def command_map(options):
             # Take the nearest free spares, of the master or of one that can stand in for it, then
             # move and swap them while the estimated wire shrinks
             spares.used = set(flops_used)
-            mapping = Mapping(before, spares, placement, change, mapped, ports, outputs, stand_ins)
+            mapping = Mapping(before, spares, placement, change, mapped, ports, outputs, stand_ins, units)
             try:
                 mapping.assign()
                 start, end = mapping.improve()
@@ -1252,6 +1360,7 @@ def main():
     mapping.add_argument("--synth", required=True, help="command that maps CONE MASTERS OUTPUT")
     mapping.add_argument("--work", required=True)
     mapping.add_argument("--tcl", required=True, help="change to write, as Tcl lists")
+    mapping.add_argument("--arrivals", help="latest arrival of each routed net in ps, one net a line")
     mapping.add_argument("--clusters", help="pattern of the spare cells that the change may take")
     check = commands.add_parser("prove", help="prove a netlist equal to the reference at every endpoint")
     check.add_argument("--reference", required=True)
