@@ -7,65 +7,101 @@ lane (ASU plan, Revision C). You run it with ``make layout-lane-revc
 THREADS=4``. The flow guide's section Metal-only changes describes the
 stage.
 
-The run below is a trial on a base with spare cells: revision A's lane with
-ten spare clusters (three beside named logic and seven of a grid), built by
-the flow of commit df63902, and revision B's change made on it by ``make
-layout-lane-revb`` (70 cells added, one swept, the loop's worst start at
-79.5 ps). Revision C's RTL is that of commit 163d50a. The base is not yet
-the one that will be released, so the figures must be taken again on it.
+The run below is on the spare-cell base in the build folder, with revision
+B's change made on it, and on the mapping of commit 3518835. It replaces the
+trial recorded earlier, whose figures were taken on another base.
 
 The change
 ----------
 
-The flag's register took ``spare_loop_0_flop``, the spare flop of the
-cluster beside the counter loop, which keeps its clock leaf and its place in
-the scan chain. Three endpoints change: the flag's data input, the data
-input of ``cfg_rdata[8]`` and that of ``cfg_error``. Their cones were cut at
-routed nets, mapped onto the spare kinds and proved equal to revision C's
-netlist at all 3,888 endpoints in seven rounds: three added patterns near
-the cases in which an endpoint changes, and three near a failed proof's
-counterexample. The change moves 47 pins.
+The flag's register takes ``spare_00_flop`` beside the counter loop, which
+keeps its clock leaf and its place in the scan chain. Three endpoints change:
+the flag's data input, the data input of ``cfg_rdata[8]`` and that of
+``cfg_error``. Their cones were cut at routed nets, mapped onto the spare
+kinds and proved equal to revision C's netlist at all 3,888 endpoints. The
+change moves 44 pins and makes 14 new nets.
 
-===================== ============== ============ ==================
-Spare                 Kind           Place (um)   Logic
-===================== ============== ============ ==================
-``spare_loop_0_flop`` SDFHx1         65.5, 32.1   The flag
-``spare_loop_0_mux``  AOI22xp5       65.2, 32.1   The flag's set and hold
-``spare_loop_0_oai``  OAI21xp5       64.5, 31.9   The flag's set
-``spare_config_0_*``  AND2, AOI21,   29.3, 38.5   The clear, the read data bit
-                      AOI22, BUFx2,
-                      NOR2, OAI21,
-                      OR2
-``spare_grid_0_2_*``  AOI21, INVx1,  19.2, 61.3   The error response
-                      NOR2
-``spare_grid_1_0_*``  AOI21, INVx1,  40.5, 12.5   The read data bit
-                      NOR2
-===================== ============== ============ ==================
+===================== ========== ============== ==================================
+Spare                 Kind       Place (um)     Logic
+===================== ========== ============== ==================================
+``spare_00_flop``     SDFHx1     66.5, 33.2     The flag
+``spare_01_oai``      OAI21xp5   65.9, 37.3     The flag's set, from the carries
+``spare_01_mux``      AOI22xp5   66.2, 37.3     The flag's data input
+``spare_06_mux``      AOI22xp5   21.1, 52.9     The clear, from the address decode
+``spare_06_aoi``      AOI21xp5   20.6, 52.9     The clear
+``spare_06_or``       OR2x2      19.8, 52.9     The clear
+``spare_06_nor``      NOR2xp33   19.2, 52.9     The flag's hold, with the reset
+``spare_06_oai``      OAI21xp5   20.8, 52.9     The flag's hold and clear
+``spare_06_buffer``   BUFx2      18.7, 52.9     The crossing to the loop
+``spare_06_and``      AND2x2     19.4, 52.9     ``cfg_error``
+``spare_02_or``       OR2x2      31.5, 14.3     The clear's write data and write
+``spare_02_buffer``   BUFx2      30.5, 14.3     The crossing to ``spare_06_oai``
+``spare_02_nor``      NOR2xp33   31.0, 14.3     The flag for the read data
+``spare_02_aoi``      AOI21xp5   32.3, 14.3     ``cfg_rdata[8]``
+``spare_02_inverter`` INVx1      30.3, 14.3     ``cfg_rdata[8]``
+===================== ========== ============== ==================================
 
-Fifteen gates and one flop were used, the cluster beside the
-configuration unit in full but for its inverter, NAND and XOR. Two new nets
-are longer than 20 um, and the cluster's one buffer drives the longer, the
-clear's 36 um crossing to the loop.
+The first run took 17 gates and the flop from ``spare_00`` to ``spare_02``.
+This one takes 14 gates and the flop, and ``spare_00`` keeps all its gates.
+
+Cause of the misses
+-------------------
+
+In the first run the flag's data input missed setup by 519.8 ps and
+``cfg_error``'s by 338.4 ps. The mapping chose its cut points and its spares
+by wire length alone. The clear was read from ``net1884`` (``remap2155``,
+1048 ps into the cycle), which the cheapest chain of ANDs took because it
+covers most of the clear's cases. It then passed three gates beside the
+response registers, and the last of them, an ``OAI21xp5``, drove the 54 um net
+to the loop with no buffer:
+
+::
+
+     2   10.8  174.5  119.1 1048.7 ^ remap2155/Y (AO331x1_ASAP7_75t_R)
+     1    0.6   42.7   43.9 1092.6 v spare_02_nand/Y (NAND2xp5_ASAP7_75t_R)
+     1    0.8   17.8   44.7 1137.3 v spare_02_or/Y (OR2x2_ASAP7_75t_R)
+     1   27.5  839.3  351.4 1488.7 ^ spare_02_oai/Y (OAI21xp5_ASAP7_75t_R)
+     1    0.6  157.1  178.8 1667.5 v spare_00_mux/Y (AOI22xp5_ASAP7_75t_R)
+                              -519.8   slack (VIOLATED)
+
+The address decode and ``cfg_error`` do not lie beside the response
+registers but near (24, 52) um, 40 um from ``spare_02``. The error logic
+therefore took spares at the loop, and its taps on ``_08540_`` and the decode
+net ``_02926_`` loaded those nets with long wires (16 to 18 fF), which slowed
+them for the other paths too.
+
+The fix
+-------
+
+The mapping is timed now, in four steps:
+
+- A layout step writes the arrival of every routed net of the base at the
+  slow corner (``base_arrivals.txt``). The cone goes to synthesis with those
+  arrivals as input delays, so that the late inputs enter next to the
+  outputs.
+- Among the chains of routed nets that cost the fewest gates, the one with
+  the shallowest nets is kept.
+- Spares are placed by the estimated arrival at each endpoint as well as by
+  wire, so that a path that crosses between clusters twice costs twice.
+- A long new net may be driven by an ``OR2x2`` with its other input on the
+  tie where no spare buffer is free, since its drive equals the buffer's.
+
+The change may also take ``spare_06``, the grid cluster at (21.4, 52.9) um
+beside the address decode and ``cfg_error``. The clear is now built there
+from ``net1893`` (``remap2142``, 904 ps in the base) and crosses to the loop
+once, from ``spare_06_buffer``.
 
 Wires
 -----
 
-The route session held 7,004 nets as fixed metal and routed the 34 changed
-ones with no violation, in 22 s with its timing. The comparison of revision B's and revision
-C's final DEF found cells, fill, pins, supplies and every other net
-unchanged:
+The route session held 7,177 nets as fixed metal and routed the 32 changed
+ones with no violation. The comparison of revision B's and revision C's final
+DEF found cells, fill, pins, supplies and every other net unchanged:
 
 ::
 
-    held wires: COMPONENTS unchanged (124179 lines)
-    held wires: SPECIALNETS unchanged (18590 lines)
-    held wires: 7023 nets before, 7038 after; 7004 with the same wiring, 34 rerouted, 9 of them only by new wire beside the old, 19 reconnected
+    held wires: 7195 nets before, 7209 after; 7177 with the same wiring, 32 rerouted, 8 of them only by new wire beside the old, 18 reconnected
     held wires: PASS, every other net keeps its pins and wiring
-
-Of the 34 nets, 15 are new, 19 existing nets gained or lost pins, and 9 of
-those kept every old wire and only gained new ones. The sign-off command
-counts the same 34 nets rerouted. Its frozen check passed on all seven items, base
-layers included, with no cell added, removed, moved or resized.
 
 Timing
 ------
@@ -74,89 +110,86 @@ Slack is the layout's own on its extracted wires, setup at the slow corner
 with the test inputs low and hold at the fast corner. The loop's reserve is
 lifted as for revision B.
 
-============================================= ======== ========
-Figure (ps)                                   Before   After
-============================================= ======== ========
-Loop into the sum register, from the loop     171.5    166.6
-From the member table                         90.3     80.5
-From the counter banks                        106.2    101.5
-From any start                                79.5     71.3
-Hold into the sum register                    51.5     51.6
-Flag's data input, setup                      tied     -104.8
-Flag's data input, hold                       tied     84.9
-``cfg_error`` data input, setup               167.3    24.0
-``cfg_rdata[8]`` data input, setup            186.4    100.2
-Worst hold of the lane, fast corner           10.2     9.5
-============================================= ======== ========
+============================================= ======== ========== ========
+Figure (ps)                                   Base     First run  Now
+============================================= ======== ========== ========
+Loop into the sum register, from the loop     117.8    109.8      113.2
+From the member table                         91.1     84.0       87.9
+From the counter banks                        96.2     90.3       87.9
+From any start                                59.8     51.0       55.7
+Hold into the sum register                    58.1     58.0       57.5
+Flag's data input, setup (the clear)          tied     -519.8     -19.8
+Flag's set path, setup                        tied     not timed  20.9
+Flag's data input, hold                       tied     89.2       96.3
+``cfg_error`` data input, setup               94.1     -338.4     40.1
+``cfg_rdata[8]`` data input, setup            132.9    76.4       82.9
+Worst hold of the lane, fast corner           8.6      8.4        8.6
+============================================= ======== ========== ========
 
-The flag's set path, from the carries through ``spare_loop_0_oai`` and
-``spare_loop_0_mux``, meets the period, and the loop keeps 71.3 ps. The
-flag's worst path is its clear. It reads an existing net of the error logic
-that switches 670 ps into the cycle, 77 ps later than before the change
-because its own net and those before it took new loads, passes three spares
-beside the configuration unit and crosses 36 um to the loop cluster from
-the cluster's buffer:
+The flag's set path runs from the carries through ``spare_01_oai`` and
+``spare_01_mux``. Its worst path is still the clear:
 
 ::
 
-     2    4.5   62.3   84.1 1025.5 v _08539_/Y (AO331x1_ASAP7_75t_R)
-     1    0.9   53.6   41.3 1066.8 ^ spare_config_0_mux/Y (AOI22xp5_ASAP7_75t_R)
-     1    1.1   21.4   44.1 1110.9 ^ spare_config_0_or/Y (OR2x2_ASAP7_75t_R)
-     1    0.7   53.8   19.9 1130.8 v spare_config_0_oai/Y (OAI21xp5_ASAP7_75t_R)
-     1   18.3  114.6   77.2 1208.0 v spare_config_0_buffer/Y (BUFx2_ASAP7_75t_R)
-     1    0.6   49.0   70.1 1278.1 ^ spare_loop_0_mux/Y (AOI22xp5_ASAP7_75t_R)
-                              -104.8   slack (VIOLATED)
+     2    2.4   29.8   42.9  913.2 v remap2142/Y (AO331x1_ASAP7_75t_SL)
+     1    0.8   38.6   31.8  945.0 ^ spare_06_mux/Y (AOI22xp5_ASAP7_75t_R)
+     2    1.2   16.6   38.5  983.5 ^ spare_06_or/Y (OR2x2_ASAP7_75t_R)
+     1    0.8   36.9   19.9 1003.5 v spare_06_oai/Y (OAI21xp5_ASAP7_75t_R)
+     1   18.9  117.7   72.8 1076.3 v spare_06_buffer/Y (BUFx2_ASAP7_75t_R)
+     1    1.4   73.9   89.0 1165.3 ^ spare_01_mux/Y (AOI22xp5_ASAP7_75t_R)
+                              -19.8   slack (VIOLATED)
+
+The address register is clocked at 404 ps on a gated branch and the spare
+flop at 302 ps on an ungated leaf, so the clear has 242 ps from
+``remap2142`` for three gates, the 60 um crossing and the last gate.
 
 Sign-off
 --------
 
-``signoff run signoff/asu_lane_revc.toml --only frozen,equiv,rtl,slack,routing``
-on the trial gave SIGNOFF FAIL:
+``signoff run signoff/asu_lane_revc.toml --only
+frozen,equiv,rtl,slack,routing,goals`` gave SIGNOFF FAIL:
 
 ============ ====== ==============================================================
 Check        Result Items
 ============ ====== ==============================================================
-``frozen``   PASS   7 of 7, cells added, removed, resized and moved 0, 34 nets rerouted
+``frozen``   PASS   7 of 7, base layers included, no cell added, removed, moved or
+                    resized, 32 nets rerouted
 ``equiv``    PASS   6 of 6
-``rtl``      PASS   7 of 7, 45 of 5,305 points on random cycles
+``rtl``      PASS   7 of 7
 ``routing``  PASS   6 of 6, no router violation
-``slack``    FAIL   35 of 36: func setup at SS -104.14 ps, ``u_config.addr_q[0]`` to
-                    ``spare_loop_0_flop/D``, the only endpoint that misses
+``slack``    FAIL   35 of 36: func setup at SS -19.0 ps, ``u_config.addr_q[1]`` to
+                    ``spare_00_flop/D``, the only endpoint of 3,527 that misses
+``goals``    ERROR  1 of 2: the die area is measured by the placement check, which
+                    this selection leaves out
 ============ ====== ==============================================================
 
-Hold is 9.5 ps or more at every corner, both modes.
+Hold is 9.6 ps or more at every corner, both modes.
 
 What failed on the way
 ----------------------
 
-- Endpoints that change in a rare case were missed by signatures alone:
-  ``cfg_error`` changes only for a write to one address, which 5,120
-  patterns hit once. The proof's counterexamples and the patterns near the
-  changing ones find them now.
-- Cutting the cones only where a net of revision C matches a routed net
-  took 26 to 34 gates, most of them for the address decode that the routed
-  lane has only in pieces. The AND and OR chains over every routed net took
-  that to 14.
-- A buffer stood in by an ``XOR2xp5`` with one input low was as weak as the
-  gate it was to relieve, and the flag was 28 ps worse, so only spare buffers
-  are used. With the one buffer on the first long net found rather than the
-  longest, the clear's crossing stayed on its ``OAI21xp5`` (239.5 ps into
-  17.8 fF) and the flag missed by 207.6 ps.
-- Leaving routed nets deeper than six cells out of the trees took the flag
-  from -207.6 to -157.5 ps but ``cfg_rdata[8]`` to -139.7 ps and the loop to
-  62.9 ps, and was dropped.
-- Holding the wires from a database read from the ``.odb`` also routed with
-  no violation in the layout tool; the stage reads the DEF because the
-  splice keeps the DEF's text.
+- Keeping the shallowest chain even at one more gate than the cheapest took
+  33 routed nets and more gates of one kind than the three clusters hold.
+- With the first three clusters alone, the flag came to -16.1 ps but
+  ``cfg_error`` stayed at -230.1 ps, because its logic found no free gate
+  nearer than the loop.
+- Barring ``NOR2xp33`` from the cone moved ``cfg_error``'s logic to
+  ``spare_06`` (+37.5 ps) but sent the clear through ``spare_02`` twice
+  (-41.1 ps).
+- Input delays from logic depth read ``net1893`` as early (depth 7, 315 ps)
+  and the carries as late (945 ps). The base's arrivals correct that, though
+  on this change both gave the same cone. Tighter constraints (40 and 80 ps
+  after the latest input rather than 150) gave a cone that missed by 241 ps.
+- A stronger weight on the estimated arrivals (12 and 30 against 4) left
+  the assignment as it was.
 
 Open
 ----
 
-- The flag's clear misses setup by 104.8 ps. The mapping is not yet timed:
-  it chooses the cheapest logic, here an existing late net of the error
-  logic, and places it by wire length. Mapping the clear from the address
-  and write registers beside the configuration unit, which switch 100 to
-  300 ps into the cycle, is the next step.
-- The base is a trial, and the change must be mapped again on the base that
-  is released.
-- ``make revc-equiv-final`` was not run on this trial.
+- The flag's data input misses setup by 19.8 ps, and the goal is 20 ps of
+  margin. The next steps are to place the flag's hold gates beside the loop,
+  which the moves of single gates do not reach, and to time the mapping on
+  the layout's own delays rather than on estimates.
+- ``spare_06`` is a grid cluster, not one of those that the lane's settings
+  place for such changes.
+- ``make revc-equiv-final`` had not finished when this record was written.
