@@ -20,17 +20,11 @@ lift_loop_reserve
 # Write the latest arrival at the slow corner of each net's driver, in ps
 set file [open $out/base_arrivals.txt w]
 set count 0
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "output"} {
-    continue
+foreach net [get_nets *] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    puts $file "[get_full_name $net] [get_property $pin arrival_max]"
+    incr count
   }
-  # Skip open outputs and pins that no timed path reaches, such as the spares' own
-  if {[catch {get_full_name [get_nets -of_objects $pin]} net] || [catch {get_property $pin arrival_max} arrival]
-      || $arrival eq ""} {
-    continue
-  }
-  puts $file "$net $arrival"
-  incr count
 }
 close $file
 puts "arrivals: $count nets in $out/base_arrivals.txt"
