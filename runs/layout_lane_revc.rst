@@ -160,7 +160,9 @@ Check        Result Items
 ``slack``    FAIL   35 of 36: func setup at SS -19.0 ps, ``u_config.addr_q[1]`` to
                     ``spare_00_flop/D``, the only endpoint of 3,527 that misses
 ``goals``    ERROR  1 of 2: the die area is measured by the placement check, which
-                    this selection leaves out
+                    this selection leaves out. A run of ``placement,goals`` passed
+                    placement (die 8,189.4 um2) and missed the other goal's
+                    figure, which the frozen check measures.
 ============ ====== ==============================================================
 
 Hold is 9.6 ps or more at every corner, both modes.
