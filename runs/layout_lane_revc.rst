@@ -195,8 +195,8 @@ Open
 - ``spare_06`` is a grid cluster, not one of those that the lane's settings
   place for such changes.
 - ``make revc-equiv-final`` ended inconclusive after 316 s. The checker
-  paired no registers of the memories' enables and the spare flops, found no
-  difference and no proof, and asks for the reset to be named. The sign-off
+  left the spare flops unpaired, suspected registers stored inverted at the
+  memories' enables, and found neither a difference nor a proof. The sign-off
   ``rtl`` check, which proves the final netlist against the RTL and
   simulates it where the proof is incomplete, passed. Whether the first run
   gives the same verdict was not checked.
