@@ -6,10 +6,11 @@ REVC_LAYOUT_NETLIST := $(BUILD)/revc/synth/asu_lane/asu_lane.v
 REVC_LAYOUT_SDC = $(dir $(REVC_LAYOUT_NETLIST))asu_lane.sdc
 REVC_MODELS = $(REVC_LAYOUT_DIR)/cell_models.v $(addprefix tb/models/,fakeram_256x128.v fakeram_256x64.v fakeregfile_128x64.v)
 # The change takes its cells from the clusters that the lane's settings place
-# first, two beside the counter loop and one beside the configuration unit's
-# response registers, and from the grid cluster spare_06, which lies beside the
-# address decode and the error register, so that its new nets stay short
-REVC_CLUSTERS := ^spare_0[0-26]_
+# first, two beside the counter loop (spare_00, spare_01) and one amid the
+# configuration unit (spare_02), and from the clusters beside the address
+# decode and the error register (spare_09) and beside the response registers
+# (spare_04, spare_11), so that its new nets stay short
+REVC_CLUSTERS := ^spare_(0[0-24]|09|11)_
 REVC_SPARES = python3 scripts/spare_map.py $(addprefix --models ,$(REVC_MODELS)) --yosys $(YOSYS) --abc $(YOSYS)-abc
 REVC_STAGE_FILES := flow/common/spare_route.tcl flow/common/spare_final.tcl flow/common/spare_steps.tcl \
   flow/common/eco_steps.tcl $(LAYOUT_COMMON) flow/lane/settings.tcl flow/common/boundary.tcl \
