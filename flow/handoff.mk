@@ -125,13 +125,12 @@ $(HANDOFF_REVC_LANE)/%:
 # Top of revision $(1) with the lane in folder $(2), in folder $(3): revision
 # A's database and parasitics, timed on that lane's views and streamed with its
 # GDS. Revisions B and C keep revision A's frozen pool and top databases, so
-# the lane's abstract must keep revision A's outline and pins.
+# the lane's abstract must keep revision A's outline and pins, in any order.
 define handoff_top_rules
-$(3)/lane_frame.lef: $(LAYOUT_DIR)/lane/asu_lane.lef $(2)/asu_lane.lef
+$(3)/lane_frame.lef: $(LAYOUT_DIR)/lane/asu_lane.lef $(2)/asu_lane.lef scripts/lef_frame.py
 	@mkdir -p $$(@D)
-	@lef_frame() { sed -n '/^MACRO/,/^  OBS/p' $$$$1 | grep -v '^  OBS'; }; \
-	  lef_frame $(2)/asu_lane.lef > $$@.new; \
-	  if ! diff <(lef_frame $(LAYOUT_DIR)/lane/asu_lane.lef) $$@.new > $$@.diff; then \
+	@python3 scripts/lef_frame.py $(2)/asu_lane.lef > $$@.new; \
+	  if ! diff <(python3 scripts/lef_frame.py $(LAYOUT_DIR)/lane/asu_lane.lef) $$@.new > $$@.diff; then \
 	    head -6 $$@.diff; echo "handoff: rev$(1): the lane's LEF outline or pins differ from revision A's"; exit 1; \
 	  fi; \
 	  rm $$@.diff; mv $$@.new $$@
