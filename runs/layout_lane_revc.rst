@@ -200,3 +200,55 @@ Open
   ``rtl`` check, which proves the final netlist against the RTL and
   simulates it where the proof is incomplete, passed. Whether the first run
   gives the same verdict was not checked.
+
+On the base of this checkout
+----------------------------
+
+The runs above were made on an earlier spare base, whose configuration
+cluster stood beside the unit's response registers. That cluster pushed
+the configuration unit's input registers apart and broke the lane's port
+register skew in sign-off, so the base now has it amid the configuration
+unit, at (28.6, 42.9) um, and the grid clusters are numbered otherwise. On
+this base the change may take ``spare_00`` to ``spare_02``, ``spare_04``
+(26.0, 4.6 um), ``spare_09`` (20.6, 52.9 um) and ``spare_11`` (32.0, 4.9
+um), the clusters beside the loop and beside the unit's decode, error and
+response registers. ``make layout-lane-revc THREADS=4`` then took the flop
+and 18 gates:
+
+============= ==================================================================================
+Cluster       Spares taken
+============= ==================================================================================
+``spare_00``  ``flop`` (the flag), ``buffer``, ``nor``
+``spare_01``  ``mux``, ``oai``
+``spare_02``  ``aoi``, ``buffer``, ``inverter``, ``mux``, ``nand``, ``nor``, ``oai``
+``spare_04``  ``buffer``, ``nor``
+``spare_09``  ``aoi``, ``nor``
+``spare_11``  ``aoi``, ``inverter``, ``nor``
+============= ==================================================================================
+
+The route held 7,063 nets and rerouted 39 (8 of them only by new wire beside
+the old, 21 reconnected). The wire comparison and the proof pass, and the
+sign-off command's frozen check passes with 0 cells added, moved or resized.
+
+================================================ ======== ========
+Figure (ps)                                      Base     Now
+================================================ ======== ========
+Loop into the sum register, from the loop        155.7    147.8
+From any start                                   73.5     64.5
+Hold into the sum register                       57.2     57.2
+Flag's data input, setup                         tied     20.3
+Flag's data input, hold                          tied     92.1
+``cfg_error`` data input, setup                  94.8     -31.2
+``cfg_rdata[8]`` data input, setup               149.2    60.6
+Worst hold, fast corner                          10.0     7.7
+================================================ ======== ========
+
+The sign-off command reads the same miss: setup at the slow corner
+-31.2 ps from ``u_config.addr_q[8]`` to ``u_config.cfg_error``, the only
+one of 3,529 endpoints. The mapping cuts the error register's cone at a
+late net of the base's response logic (``remap1921``, 1,145.5 ps) and adds
+a NOR2 and an AOI21 behind it, where gating the old data input with one
+gate would have kept most of its 94.8 ps. This stays open in
+``signoff/pending``. The sign-off command's design check also fails on
+revision C's bench, which reads the lanes' configuration handshake inside
+the top to find each ``LANE_INFO`` access's serve edge.
