@@ -125,11 +125,14 @@ $(REVC_LAYOUT_DIR)/lane_revc.png: $(REVC_LAYOUT_DIR)/8_final.odb flow/common/eco
 REVC_FINAL := $(BUILD)/revc/final/asu_lane
 revc-equiv-final: $(REVC_FINAL)/equiv/result.txt
 
-$(REVC_FINAL)/asu_lane.v: $(REVC_LAYOUT_DIR)/8_final.odb $(REVC_LAYOUT_NETLIST)
+# The flag's register stands on a spare flop, so the netlist's copy gives that
+# flop the register's name, for the proof to pair it with the RTL's
+$(REVC_FINAL)/asu_lane.v: $(REVC_LAYOUT_DIR)/8_final.odb $(REVC_LAYOUT_NETLIST) $(REVC_LAYOUT_DIR)/spares/renames.txt \
+  scripts/rename_registers.py
 	@mkdir -p $(@D)
 	@rm -rf $(@D)/stages
 	@cp -r $(dir $(REVC_LAYOUT_NETLIST))stages $(@D)/stages
-	@cp $(REVC_LAYOUT_DIR)/asu_lane.v $@
+	@python3 scripts/rename_registers.py $(REVC_LAYOUT_DIR)/asu_lane.v $(REVC_LAYOUT_DIR)/spares/renames.txt $@
 
 $(REVC_FINAL)/equiv/result.txt: $(REVC_FINAL)/asu_lane.v $(BUILD)/revc/src/patched.txt
 	$(call prove_equivalence,asu_lane,$(REVC_FINAL)/asu_lane.v,$(BUILD_REAL)/revc/final/asu_lane/equiv,$(addprefix $(BUILD_REAL)/revc/src/,$(RTL)),scan_out)
