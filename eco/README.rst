@@ -334,7 +334,10 @@ These limits remain:
   release that may or may not be served. The fabric reset cuts no
   ``LANE_INFO`` access.
 - The bench reads the serve edge from the top's ``cfg_done``, ``cfg_valid``
-  and ``cfg_addr`` nets, so it depends on those names.
+  and ``cfg_addr`` nets, so it depends on those names, and the sign-off
+  command's design check fails on revision C's configurations because a
+  portable bench may not reach inside the design. The ports alone do not
+  show that edge, because an access crosses a synchronizer on its way in.
 - No failing copy covers a set lost to a core reset, a fabric reset that
   clears the flag or a counter write that sets it alone.
 - Coverage and mutants of revision C have not been measured.
