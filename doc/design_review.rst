@@ -132,8 +132,9 @@ passes is recorded with the runs, not here.
        no function in revision A.
      - Minor
      - The loop keeps at least 80 ps of setup slack at sign-off in revision
-       A. The placement density beside the counter adder is kept low in
-       place of spare cells.
+       A. The placement density beside the counter adder is kept low, so
+       that revision B places its gates there. Spare cells came later, for
+       metal-only changes (R16).
      - ``make check-reserve`` (``scripts/sum_reserve.tcl``) on the lane's
        final netlist and extracted parasitics
    * - R12
