@@ -64,6 +64,10 @@ Pool  Release 1.1 run           GDS     +44.4         0     10.0  0        0    
 Top   Release 1.1 run           GDS     +23.3         0     10.0  0        0     80.4% 4b2b3f3 ``layout_extraction.rst``
 Lane  Release 1.1, revision B   GDS     +18.3         0     10.1  0        0     53.1% 4b2b3f3 ``layout_lane_revb.rst``
 Lane  Revision C on spares      GDS     -104.8        -105  9.5   0        0           none    ``layout_lane_revc.rst``
+Lane  Spare base                GDS     +29.6         0     10.0  0        0     53.3% e68b419 ``layout_spares.rst``
+Pool  Spare base                GDS     +47.4         0     10.2  0        0     46.5% e68b419 ``layout_spares.rst``
+Top   Spare base                GDS     +61.4         0     10.1  0        0     80.5% e68b419 ``layout_spares.rst``
+Lane  Revision C on the base    GDS     -31.2         -31   7.7   0        0     53.4% e68b419 ``layout_lane_revc.rst``
 ===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
 
 Up to commit 2c6ebfe the layout's logs printed the worst setup slack only
