@@ -32,14 +32,15 @@ and their builds are described in [eco/README.rst](eco/README.rst).
 Main holds release 1.2's design: spare cells in the base of every level,
 revisions A and B rebuilt on that base, and revision C. Release 1.2 is not
 signed off yet: its `make signoff` from a clean checkout has not been run,
-and three items below still fail. Release 1.1 (commit 4b2b3f3) remains the
+and the checks named below still fail. Release 1.1 (commit 4b2b3f3) remains the
 last signed-off release, and release 1.0 is commit e3e9b22; `make signoff`
 on a checkout of either rebuilds it.
 
 The figures below come from whole runs of the sign-off command, without
 its release bars, one for each of the nine configurations, on the layouts
-that this checkout builds (flow inputs as of commit e68b419). Those
-runs gave:
+that this checkout builds (flow inputs as of commit cfb32f9). A
+check that fails on a row of `signoff/pending` is listed as failed here too.
+Those runs gave:
 
 | Configuration | Checks passed | Failed |
 |---|---|---|
@@ -47,17 +48,18 @@ runs gave:
 | `asu_pool` | 28 | record |
 | `asu` | 28 | levels, record |
 | `asu_lane_revb` | 29 | record |
-| `asu_pool_revb` | not run in this build | |
-| `asu_revb` | not run in this build | |
+| `asu_pool_revb` | 29 | record |
+| `asu_revb` | 29 | levels, record |
 | `asu_lane_revc` | 27 | design, slack, record |
-| `asu_pool_revc` | not run in this build | |
+| `asu_pool_revc` | 28 | design (listed open), record |
 | `asu_revc` | not run in this build | |
 
 `record` compares each run's main figures with `runs/signoff.csv`, which
 still holds release 1.1's. The spare cells changed every level's layout, so
 the figures moved by more than 2% and must be recorded again before the
-release run. The revision C items stand in `signoff/pending` with their
-figures and causes.
+release run. At the tops, `levels` fails only because it reads their
+partitions' runs, which fail on `record`. The revision C items stand in
+`signoff/pending` with their figures and causes.
 
 ### Spare cells
 
@@ -77,17 +79,31 @@ cell estimates ([plan](doc/plan.rst), Spare cells;
 
 | Target | Limit | Lane A | Lane B | Lane C | Pool | Top A | Top B | Top C |
 |---|---|---|---|---|---|---|---|---|
-| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +30.9 ps | +30.9 ps | -31.2 ps | +59.4 ps | +61.4 ps | not run | not run |
-| Hold slack, FF (func) | at least 0 | +10.2 ps | +10.2 ps | +7.7 ps | +10.2 ps | +9.9 ps | not run | not run |
-| Setup slack, FF (func) | at least 0 | +157.0 ps | +157.0 ps | +156.8 ps | +193.7 ps | +293.8 ps | not run | not run |
-| Hold slack, SS (func) | at least 0 | +34.4 ps | +34.4 ps | +35.2 ps | +15.8 ps | +23.5 ps | not run | not run |
-| Setup slack, SS (shift, 10 ns) | at least 0 | +3,490.0 ps | +3,489.1 ps | +3,484.6 ps | +3,285.3 ps | +688.6 ps | not run | not run |
-| Hold slack, FF (shift) | at least 0 | +10.2 ps | +10.2 ps | +7.7 ps | +10.2 ps | +9.9 ps | not run | not run |
-| Static IR drop | 1% per level | 0.91% | 0.91% | 0.91% | 0.47% | 0.31% | not run | not run |
-| Die area (locked outline goal) | 8,190 / 31,280 / 81,990 um2 | 8,189.4 um2 | 8,189.4 um2 | 8,189.4 um2 | 31,274.9 um2 | 81,982.4 um2 | not run | not run |
-| Placed cells, spares apart | about 105,000 in all | 6,214 | 6,283 | 6,283 | 18,540 | 10,519 | not run | not run |
-| Power, TT, workload run (memory power estimated) |  | 50.6 mW | 50.6 mW | 50.6 mW | 60.7 mW | 265.7 mW | not run | not run |
-| Cells added, moved or resized by the change | 400 (B), 0 (C) | not run | 70 | 0 | not run | not run | not run | not run |
+| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +30.9 ps | +30.9 ps | -31.2 ps | +59.4 ps | +61.4 ps | +61.4 ps | not run |
+| Hold slack, FF (func) | at least 0 | +10.2 ps | +10.2 ps | +7.7 ps | +10.2 ps | +9.9 ps | +9.9 ps | not run |
+| Setup slack, FF (func) | at least 0 | +157.0 ps | +157.0 ps | +156.8 ps | +193.7 ps | +293.8 ps | +293.8 ps | not run |
+| Hold slack, SS (func) | at least 0 | +34.4 ps | +34.4 ps | +35.2 ps | +15.8 ps | +23.5 ps | +23.5 ps | not run |
+| Setup slack, SS (shift, 10 ns) | at least 0 | +3,490.0 ps | +3,489.1 ps | +3,484.6 ps | +3,285.3 ps | +688.6 ps | +688.6 ps | not run |
+| Hold slack, FF (shift) | at least 0 | +10.2 ps | +10.2 ps | +7.7 ps | +10.2 ps | +9.9 ps | +9.9 ps | not run |
+| Static IR drop | 1% per level | 0.91% | 0.91% | 0.91% | 0.47% | 0.31% | 0.31% | not run |
+| Die area (locked outline goal) | 8,190 / 31,280 / 81,990 um2 | 8,189.4 um2 | 8,189.4 um2 | 8,189.4 um2 | 31,274.9 um2 | 81,982.4 um2 | 81,982.4 um2 | not run |
+| Placed cells, spares apart (spare cells) | about 105,000 in all | 6,070 (144) | 6,139 (144) | 6,139 (144) | 18,036 (504) | 10,243 (276) | 10,243 (276) | not run |
+| Power, TT, workload run (memory power estimated) |  | 50.6 mW | 50.6 mW | 50.6 mW | 60.7 mW | 265.7 mW | 265.7 mW | not run |
+| Cells added, moved or resized by the change | 400 (B), 0 (C) |  | 70 | 0 |  |  |  |  |
+| Lookups per cycle, workload run | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | not run |
+| Latency, match_valid to action_valid | 18 cycles | 18 | 18 | 18 | 18 | 18 | 18 | not run |
+| Hold buffers (make cell-kinds) |  | 498 | 498 | 498 | 1,263 | 1,165 | 1,165 | 1,165 |
+| Utilization of the routed core | 54% lane, 47% pool | 53.3% | 53.4% | 53.4% | 46.5% | 80.5% with partitions | 80.5% | 80.5% |
+| Spare area, share of the standard-cell area | at most 2% | 1.36% | 1.36% | 1.36% | 1.59% | 1.78% | 1.78% | 1.78% |
+| Farthest standard cell from a whole cluster | 25 um (lane, pool), 40 um (top) | 21.7 um | 21.7 um | 21.7 um | 21.4 um | 37.4 um | 37.4 um | 37.4 um |
+| Reserve into the counter sum register (revision A) | at least 80 ps | 109.6 ps |  |  |  |  |  |  |
+| Drop of top and partition together | at most 2% a rail |  |  |  |  | top and lane 1.23%, top and pool 0.79% |  |  |
+| Port registers of all levels, from their mean clock arrival (flat) | at most 30 ps |  |  |  |  | 29.7 ps SS, 20.2 ps FF |  |  |
+| SLVT share of placed cells | at most 35% | 4.9% |  |  | 0.2% | 8.1% |  |  |
+
+The flat port-register spread is 29.7 ps at the slow corner, just within
+its 30 ps, and the lane's static drop rose to 0.91% of its 1% share
+(0.43% in release 1.1); neither is traced yet.
 
 Power is almost all memory power: in the lane 49.5 mW of 50.6 mW, in the
 pool 57.4 mW of 60.7 mW, and the top counts each partition at its own
@@ -106,12 +122,18 @@ bench's `saturation_flag` test checks 14 cases on all four lanes and passes
 on revision C's RTL in the simulator and in Verilator, with every other test
 of revision B; three failing copies of the RTL each fail their case, and CI
 runs them. `make layout-lane-revc` maps the change onto spares of revision
-B's routed lane (the flop beside the loop and 16 gates), reconnects them by
-metal, routes only the 36 changed nets with every other wire held, and
-proves the final netlist equal to revision C's. The sign-off command's
+B's routed lane (the flop beside the loop and 18 gates), reconnects them by
+metal, routes only the 39 changed nets with every other wire held, and
+proves the final netlist equal to revision C's synthesized netlist and, in
+the project's equivalence step, to its RTL. The sign-off command's
 frozen check confirms that every base layer, cell, fill cell, pin and
 clock tree branch is revision B's, with 0 cells added, moved or resized
 ([run record](runs/layout_lane_revc.rst)).
+
+![Revision C's lane](doc/img/lane_revc.png)
+
+Revision C's lane: the spares that the change took and its 39 rerouted nets
+in orange, every other wire as revision B routed it.
 
 ### Closed
 
@@ -123,15 +145,22 @@ clock tree branch is revision B's, with 0 cells added, moved or resized
   The floorplan check, the scan check and `make cell-kinds` know them.
 - Revisions A and B rebuilt on the spare base: every check of the sign-off
   command passes on the lane, the pool and the top of both revisions except
-  `record`, and revision B's change was remade by its own scripts with 70
-  cells added and none moved or resized.
+  `record` (and, at the tops, `levels`, which reads the partitions'
+  verdicts), and revision B's change was remade by its own scripts with 70
+  cells added and none moved or resized. The project's own checks of both
+  revisions pass on these layouts (flat timing, four-state reset, scan
+  shift and capture through every chain with the spare flops, spares,
+  targets, correlation with the rows listed open, hand-off SDC), and so do
+  revision A's reserve (109.6 ps) and all 19 failing cases.
 - Revision C's specification (interface, Saturation flag), plan, review
   findings R13 to R17, RTL, model, bench (14 cases of the flag) and three
   failing RTL copies, all run by CI.
 - Revision C's metal-only change as a scripted stage (`make
   layout-lane-revc`): spares only, every other wire held, the base layers
   frozen as the sign-off command confirms, and the final netlist proved
-  equal to revision C's synthesized netlist.
+  equal to revision C's synthesized netlist and, by the project's
+  equivalence step (`make revc-equiv-final`), to its RTL. The flag's spare
+  flop takes its register's name in the copy that the step reads.
 - The sign-off configurations of revision C, the hand-off views of revision
   C (`make handoff-revc`), own checks with `REVISION=C`, and `make signoff`
   running the nine configurations three side by side.
@@ -145,30 +174,35 @@ clock tree branch is revision B's, with 0 cells added, moved or resized
   `runs/signoff.csv` still holds release 1.1's figures, so the sign-off
   command's `record` check fails on every configuration until the new
   figures are recorded.
-- Revision C's error register misses setup by 31.2 ps at the slow corner:
+- Revision C's error register misses setup by 31.2 ps at the slow corner
+  (sign-off's and the layout's figure), and its hold at the fast corner is
+  7.7 ps, positive but under the 10 ps that the base keeps:
   the mapping cuts its cone at a late net of the base and adds two weak
   spare gates behind it. Three mappings were tried, with the clear path
   and then the error path failing ([run record](runs/layout_lane_revc.rst)).
 - Revision C's bench finds the serve edge of each `LANE_INFO` access on the
   lanes' configuration handshake inside the top, which the sign-off
   command's design check refuses for a portable bench. The model needs that
-  edge for the case of a clear and a saturating hit on the same edge.
+  edge for the case of a clear and a saturating hit on the same edge. On
+  the top's netlists those nets do not exist, so the bench does not build
+  there, and `asu_revc`'s gate-level simulation, power, IR drop and mutants
+  cannot run. The top of revision C also carries the lane's setup miss as
+  a minimum period of the lane view's clock pin (31.2 ps).
 - The spares cost hold buffers: the top has 1,165, over release 1.1's 958
   and the 1,000 that it was held to; the lane has 498 and the pool 1,263
   ([run record](runs/layout_spares.rst)). The lane's static drop rose from
   0.43% to 0.91% of its 1% share, not yet traced.
 - The layout tool's timer reads some setup ends worse than sign-off, so the
   layout's setup at sign-off's 100 worst ends is not all within 2 ps
-  (`signoff/pending`, rows `correlation/NAME/ITEM`; not yet measured on the
-  spare base).
+  (`signoff/pending`, rows `correlation/NAME/ITEM`). On the spare base the
+  lane's and the pool's output ports read up to 22 and 41 ps worse and a
+  few register ends up to 6.5 ps worse at every level; the top's outputs
+  now agree, so their rows are gone.
 - Entries over 160 bits can't start at every 32-bit offset (review finding
   R6); memory timing and power rest on typical-only views; the mutant
   survivors in [tb/README.rst](tb/README.rst); revision B's core reset case
   covers one phase, member and seed; the hand-off SDC files are checked in
   OpenSTA alone; revision B's carries drive up to 23 gates unbuffered.
-- `make revc-equiv-final`, the project's equivalence step on revision C's
-  final netlist, ended undecided in an earlier trial, with the spare flops
-  left unpaired; on this base it is proved equal (the flag's spare flop takes its register's name in the proof's copy).
 
 ### Release 1.1
 
@@ -189,9 +223,11 @@ failing cases, runs the sign-off command's early constraint check on every
 level, and runs its lock, design, bench and mutant checks on every level;
 it also applies the patches of revisions B and C, runs the design and bench
 checks on both revisions' lanes, and runs both revisions' benches on the
-simulator with their five failing bench cases. It took @CITIME@ on a clean
-checkout of commit @CICOMMIT@ with an empty home folder, while sign-off runs
-shared the machine (12 minutes 43 seconds for release 1.1). A checkout that
+simulator with their five failing bench cases. It took 18 minutes 36 seconds on a clean
+checkout of commit 1b60a1b with an empty home folder, while sign-off runs
+shared the machine (12 minutes 43 seconds for release 1.1). Later commits
+change no file that CI reads but the own checks' rows in
+`signoff/pending`, which the sign-off command leaves to the project. A checkout that
 stands alone, as CI's does, has nothing for the sign-off command's lock
 comparison to compare with, so that check reads not applicable there.
 Because revision C's bench reaches inside the top (Open, above), the design
