@@ -52,7 +52,7 @@ Those runs gave:
 | `asu_revb` | 29 | levels, record |
 | `asu_lane_revc` | 27 | design, slack, record |
 | `asu_pool_revc` | 28 | design (listed open), record |
-| `asu_revc` | not run in this build | |
+| `asu_revc` | 23 | design (listed open), mutants, gatesim, power, ir, slack, levels, record |
 
 `record` compares each run's main figures with `runs/signoff.csv`, which
 still holds release 1.1's. The spare cells changed every level's layout, so
@@ -79,19 +79,19 @@ cell estimates ([plan](doc/plan.rst), Spare cells;
 
 | Target | Limit | Lane A | Lane B | Lane C | Pool | Top A | Top B | Top C |
 |---|---|---|---|---|---|---|---|---|
-| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +30.9 ps | +30.9 ps | -31.2 ps | +59.4 ps | +61.4 ps | +61.4 ps | not run |
-| Hold slack, FF (func) | at least 0 | +10.2 ps | +10.2 ps | +7.7 ps | +10.2 ps | +9.9 ps | +9.9 ps | not run |
-| Setup slack, FF (func) | at least 0 | +157.0 ps | +157.0 ps | +156.8 ps | +193.7 ps | +293.8 ps | +293.8 ps | not run |
-| Hold slack, SS (func) | at least 0 | +34.4 ps | +34.4 ps | +35.2 ps | +15.8 ps | +23.5 ps | +23.5 ps | not run |
-| Setup slack, SS (shift, 10 ns) | at least 0 | +3,490.0 ps | +3,489.1 ps | +3,484.6 ps | +3,285.3 ps | +688.6 ps | +688.6 ps | not run |
-| Hold slack, FF (shift) | at least 0 | +10.2 ps | +10.2 ps | +7.7 ps | +10.2 ps | +9.9 ps | +9.9 ps | not run |
-| Static IR drop | 1% per level | 0.91% | 0.91% | 0.91% | 0.47% | 0.31% | 0.31% | not run |
-| Die area (locked outline goal) | 8,190 / 31,280 / 81,990 um2 | 8,189.4 um2 | 8,189.4 um2 | 8,189.4 um2 | 31,274.9 um2 | 81,982.4 um2 | 81,982.4 um2 | not run |
-| Placed cells, spares apart (spare cells) | about 105,000 in all | 6,070 (144) | 6,139 (144) | 6,139 (144) | 18,036 (504) | 10,243 (276) | 10,243 (276) | not run |
-| Power, TT, workload run (memory power estimated) |  | 50.6 mW | 50.6 mW | 50.6 mW | 60.7 mW | 265.7 mW | 265.7 mW | not run |
+| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +30.9 ps | +30.9 ps | -31.2 ps | +59.4 ps | +61.4 ps | +61.4 ps | +63.7 ps |
+| Hold slack, FF (func) | at least 0 | +10.2 ps | +10.2 ps | +7.7 ps | +10.2 ps | +9.9 ps | +9.9 ps | +9.9 ps |
+| Setup slack, FF (func) | at least 0 | +157.0 ps | +157.0 ps | +156.8 ps | +193.7 ps | +293.8 ps | +293.8 ps | +293.8 ps |
+| Hold slack, SS (func) | at least 0 | +34.4 ps | +34.4 ps | +35.2 ps | +15.8 ps | +23.5 ps | +23.5 ps | +23.5 ps |
+| Setup slack, SS (shift, 10 ns) | at least 0 | +3,490.0 ps | +3,489.1 ps | +3,484.6 ps | +3,285.3 ps | +688.6 ps | +688.6 ps | +688.6 ps |
+| Hold slack, FF (shift) | at least 0 | +10.2 ps | +10.2 ps | +7.7 ps | +10.2 ps | +9.9 ps | +9.9 ps | +9.9 ps |
+| Static IR drop | 1% per level | 0.91% | 0.91% | 0.91% | 0.47% | 0.31% | 0.31% | no figure |
+| Die area (locked outline goal) | 8,190 / 31,280 / 81,990 um2 | 8,189.4 um2 | 8,189.4 um2 | 8,189.4 um2 | 31,274.9 um2 | 81,982.4 um2 | 81,982.4 um2 | 81,982.4 um2 |
+| Placed cells, spares apart (spare cells) | about 105,000 in all | 6,070 (144) | 6,139 (144) | 6,139 (144) | 18,036 (504) | 10,243 (276) | 10,243 (276) | 10,243 (276) |
+| Power, TT, workload run (memory power estimated) |  | 50.6 mW | 50.6 mW | 50.6 mW | 60.7 mW | 265.7 mW | 265.7 mW | no figure |
 | Cells added, moved or resized by the change | 400 (B), 0 (C) |  | 70 | 0 |  |  |  |  |
-| Lookups per cycle, workload run | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | not run |
-| Latency, match_valid to action_valid | 18 cycles | 18 | 18 | 18 | 18 | 18 | 18 | not run |
+| Lookups per cycle, workload run | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
+| Latency, match_valid to action_valid | 18 cycles | 18 | 18 | 18 | 18 | 18 | 18 | 18 |
 | Hold buffers (make cell-kinds) |  | 498 | 498 | 498 | 1,263 | 1,165 | 1,165 | 1,165 |
 | Utilization of the routed core | 54% lane, 47% pool | 53.3% | 53.4% | 53.4% | 46.5% | 80.5% with partitions | 80.5% | 80.5% |
 | Spare area, share of the standard-cell area | at most 2% | 1.36% | 1.36% | 1.36% | 1.59% | 1.78% | 1.78% | 1.78% |
@@ -180,6 +180,15 @@ in orange, every other wire as revision B routed it.
   the mapping cuts its cone at a late net of the base and adds two weak
   spare gates behind it. Three mappings were tried, with the clear path
   and then the error path failing ([run record](runs/layout_lane_revc.rst)).
+- Revision C's own checks: the four-state reset, the scan shift and capture
+  (the flag's register compared under its spare flop's name, 1,487 lane
+  flops, 0 wrong), the spares (19 in use), correlation with its rows open
+  and the hand-off SDC pass. Flat timing fails on the lane's setup miss at
+  the error register, and its port-register spread of 35.9 ps (30 ps bar,
+  29.7 ps in revisions A and B) was measured without the top's slow-corner
+  SPEF, which revision C's top run did not write, so that figure is not
+  trusted. `check-targets` fails on the same spread and on the top's drop,
+  which revision C's top run could not measure (below).
 - Revision C's bench finds the serve edge of each `LANE_INFO` access on the
   lanes' configuration handshake inside the top, which the sign-off
   command's design check refuses for a portable bench. The model needs that
