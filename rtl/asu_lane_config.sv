@@ -100,6 +100,7 @@ module asu_lane_config #(
   logic [3:0]  stage_load;
   logic [3:0][31:0] stage_data;
   logic [63:0] row;
+  logic [63:0] merged_row;
   logic        high_valid;
   logic [8:0]  high_index;
   logic [31:0] high_data;
@@ -135,7 +136,9 @@ module asu_lane_config #(
   assign slot_member   = in_member;
   assign slot_write    = in_member ? write_phase : write_q;
   assign slot_index    = in_member ? member : counter;
-  assign member_wdata  = row;
+  // The write's slot can follow the read's at once, when the row is still
+  // on the member table's read data and not yet in the row register
+  assign member_wdata  = member_return[1] ? merged_row : row;
   assign counter_wdata = {high_data, wdata_q};
 
   always_comb begin
@@ -148,7 +151,6 @@ module asu_lane_config #(
     stage_high       = 1'b0;
     clear_high       = 1'b0;
     take_snapshot    = 1'b0;
-    take_row         = 1'b0;
 
     case (state)
       // Serve registers and staging at once, or ask for a port
@@ -194,13 +196,16 @@ module asu_lane_config #(
         end
       end
 
-      // Finish on the grant, or give up after 256 cycles without one
+      // Finish on the grant, or give up after 256 cycles without one. A
+      // member write asks for its write slot from the cycle after the read's.
       REQUEST: begin
         if (grant) begin
           if (in_group && write_q) begin
             finish = 1'b1;
           end else if (in_member && write_phase) begin
             finish = 1'b1;
+          end else if (in_member && write_q) begin
+            next_write_phase = 1'b1;
           end else begin
             next_state = RETURN;
           end
@@ -215,10 +220,6 @@ module asu_lane_config #(
         if (in_group && group_return[1]) begin
           finish      = 1'b1;
           finish_data = group_rdata[32*word +: 32];
-        end else if (in_member && member_return[1] && write_q) begin
-          take_row         = 1'b1;
-          next_write_phase = 1'b1;
-          next_state       = REQUEST;
         end else if (in_member && member_return[1]) begin
           finish      = 1'b1;
           finish_data = member[0] ? member_rdata[63:32] : member_rdata[31:0];
@@ -240,6 +241,9 @@ module asu_lane_config #(
     if (finish) begin
       next_state = CLOSE;
     end
+
+    // Keep the row of a member write when it leaves the table, whatever the state
+    take_row = in_member & write_q & member_return[1];
   end
 
   // State, write phase and time-out
@@ -381,12 +385,10 @@ module asu_lane_config #(
     .gated_clk (row_clk)
   );
 
+  assign merged_row = member[0] ? {wdata_q, member_rdata[31:0]} : {member_rdata[63:32], wdata_q};
+
   always_ff @(posedge row_clk) begin
-    if (member[0]) begin
-      row <= {wdata_q, member_rdata[31:0]};
-    end else begin
-      row <= {member_rdata[63:32], wdata_q};
-    end
+    row <= merged_row;
   end
 
   // Response registers
