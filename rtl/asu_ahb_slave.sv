@@ -39,6 +39,7 @@ module asu_ahb_slave (
   state_t      state;
   state_t      state_next;
 
+  logic        reset;
   logic        ack_sync;
   logic        ready_sync;
 
@@ -56,6 +57,11 @@ module asu_ahb_slave (
   logic        clk_accept;
   logic        clk_data;
   logic        clk_answer;
+
+  // Retime the synchronized fabric reset, so that it is also asserted on a clock edge
+  always_ff @(posedge hclk) begin
+    reset <= !hresetn;
+  end
 
   // Synchronize the core side's levels
   asu_sync u_ack_sync (
@@ -129,11 +135,11 @@ module asu_ahb_slave (
   end
 
   // Control state and response
-  // A transfer that arrives while the synchronized reset is still held after
+  // A transfer that arrives while the retimed reset is still held after
   // hresetn has risen gets the full two-cycle ERROR, because the slave can't
   // take it yet. Masters drive IDLE while hresetn is low.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (reset) begin
       req <= 1'b0;
       if (state == ERROR_FIRST) begin
         state         <= ERROR_SECOND;

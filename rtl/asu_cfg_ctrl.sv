@@ -35,6 +35,7 @@ module asu_cfg_ctrl (
   } state_t;
 
   state_t      state;
+  logic        reset;
   logic        req_sync;
   logic        fabric_rst_n_sync;
   logic        fabric_reset;
@@ -64,6 +65,11 @@ module asu_cfg_ctrl (
   logic        served;
   logic [31:0] served_rdata;
   logic        served_error;
+
+  // Retime the synchronized core reset, so that it is also asserted on a clock edge
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
 
   // Synchronize the request and the fabric reset
   asu_sync u_req_sync (
@@ -131,7 +137,7 @@ module asu_cfg_ctrl (
 
   // Control state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       state     <= IDLE;
       ack       <= 1'b0;
       ready     <= 1'b0;

@@ -14,15 +14,22 @@ module asu_top_action_reg (
   output logic [255:0] data_s18
 );
 
+  logic reset;
   logic load;
   logic enable;
   logic gated_clk;
 
-  assign load = valid_s17 && rst_n;
+  // Retime the synchronized core reset, so that every register of the lane
+  // sees it on the same clock edge
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  assign load = valid_s17 && !reset;
 
   // Stage 18 valid, error and context
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       valid_s18   <= 1'b0;
       error_s18   <= 1'b0;
       context_s18 <= '0;
@@ -34,7 +41,7 @@ module asu_top_action_reg (
   end
 
   // Clock the data on a new or a leaving entry, and through reset
-  assign enable = valid_s17 | valid_s18 | !rst_n;
+  assign enable = valid_s17 | valid_s18 | reset;
 
   asu_clock_gate u_gate (
     .clk       (clk),

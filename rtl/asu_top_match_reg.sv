@@ -10,11 +10,17 @@ module asu_top_match_reg (
   output logic [63:0] data_s1
 );
 
+  logic reset;
   logic gated_clk;
+
+  // Retime the synchronized core reset, so that it is also asserted on a clock edge
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
 
   // Stage 1 valid
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (reset)
       valid_s1 <= 1'b0;
     else
       valid_s1 <= match_valid;
