@@ -82,9 +82,9 @@ set_false_path -hold -from $raw_resets
 # Crossings between hclk and clk
 # Every crossing is bounded to one core period, the shorter clock, so that held data arrive no later than the synchronized request or acknowledge that qualifies them. None has a hold check, since each ends in a synchronizer or in a register that loads only after such a synchronizer.
 
-# Request and fabric reset into the core domain, each through two flops
-set core_synchronizers [get_cells {u_cfg.u_req_sync.meta* u_cfg.u_fabric_reset_sync.meta*}]
-# Bound the request and the synchronized fabric reset into their synchronizers
+# Request, fabric reset and the returned ready level into the core domain, each through two flops
+set core_synchronizers [get_cells {u_cfg.u_req_sync.meta* u_cfg.u_fabric_reset_sync.meta* u_cfg.u_ready_return.meta*}]
+# Bound the request, the synchronized fabric reset and the returned ready into their synchronizers
 set_max_delay -ignore_clock_latency 889 -from [get_clocks hclk] -to $core_synchronizers
 # Take no hold check at the core-side synchronizers
 set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers

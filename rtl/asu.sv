@@ -57,6 +57,7 @@ module asu (
   logic                cfg_ack_error;
   logic [31:0]         cfg_ack_rdata;
   logic                cfg_ready;
+  logic                cfg_ready_seen;
 
   logic [4:0]          cfg_valid;
   logic                cfg_write;
@@ -251,7 +252,8 @@ module asu (
     .ack           (cfg_ack),
     .ack_error     (cfg_ack_error),
     .ack_rdata     (cfg_ack_rdata),
-    .ready         (cfg_ready)
+    .ready         (cfg_ready),
+    .ready_seen    (cfg_ready_seen)
   );
 
   // Configuration controller on the core clock
@@ -268,6 +270,7 @@ module asu (
     .ack_error    (cfg_ack_error),
     .ack_rdata    (cfg_ack_rdata),
     .ready        (cfg_ready),
+    .ready_seen   (cfg_ready_seen),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),

@@ -23,7 +23,8 @@ module asu_ahb_slave (
   input  logic        ack,
   input  logic        ack_error,
   input  logic [31:0] ack_rdata,
-  input  logic        ready
+  input  logic        ready,
+  output logic        ready_seen
 );
 
   typedef enum logic [2:0] {
@@ -75,6 +76,9 @@ module asu_ahb_slave (
     .d   (ready),
     .q   (ready_sync)
   );
+
+  // The core side raises ready only once it has seen this level low
+  assign ready_seen = ready_sync;
 
   // Decode the address phase
   assign transfer    = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);

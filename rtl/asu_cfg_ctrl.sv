@@ -14,6 +14,7 @@ module asu_cfg_ctrl (
   output logic            ack_error,
   output logic [31:0]     ack_rdata,
   output logic            ready,
+  input  logic            ready_seen,
 
   output logic [4:0]      cfg_valid,
   output logic            cfg_write,
@@ -37,6 +38,9 @@ module asu_cfg_ctrl (
   state_t      state;
   logic        reset;
   logic        req_sync;
+  logic        ready_returned;
+  logic        ready_returned_q;
+  logic        ready_crossed_low;
   logic        fabric_rst_n_sync;
   logic        fabric_reset;
   logic        orphan;
@@ -86,7 +90,26 @@ module asu_cfg_ctrl (
 
   assign fabric_reset = !fabric_rst_n_sync;
 
-  // Take a request only once req has been seen low since the last reset
+  // Return the slave's synchronized ready level. Neither these flops nor the
+  // request's synchronizer are cleared by a core reset, so after any reset,
+  // however short, the level read back low shows that the slave has seen
+  // ready low. The third flop waits out one cycle of metastable settling, so
+  // that a request raised on the slave's last edge with ready high is seen
+  // here before ready can rise again.
+  asu_sync u_ready_return (
+    .clk (clk),
+    .d   (ready_seen),
+    .q   (ready_returned)
+  );
+
+  always_ff @(posedge clk) begin
+    ready_returned_q <= ready_returned;
+  end
+
+  assign ready_crossed_low = !ready_returned && !ready_returned_q;
+
+  // Take a request only while ready, which the slave has seen low and then
+  // high since the last reset
   assign take = (state == IDLE) && ready && req_sync && !fabric_reset;
 
   // Decode the word address
@@ -186,10 +209,11 @@ module asu_cfg_ctrl (
       // Release each partition as it answers
       if (state != DECODE)
         cfg_valid <= cfg_valid & ~cfg_done;
-      // An access cut off by a fabric reset keeps the slave out until it has ended
+      // An access cut off by a fabric reset keeps the slave out until it has ended.
+      // Ready rises only once the slave has seen it low and the request is low.
       if (fabric_reset && (state != IDLE || req_sync))
         ready <= 1'b0;
-      else if (state == IDLE && !req_sync && !fabric_reset)
+      else if (state == IDLE && !req_sync && !fabric_reset && ready_crossed_low)
         ready <= 1'b1;
     end
   end

@@ -109,8 +109,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Crossings between the fabric and core domains (ASU plan, Configuration path)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_cfg.ack", "u_cfg.ready"]
-reason = "four-phase handshake levels, each through a two-flop synchronizer in the receiving domain"
+from = ["u_ahb.req", "u_cfg.ack", "u_cfg.ready", "u_ahb.u_ready_sync.q"]
+reason = "four-phase handshake levels and the ready level returned to the core side, each through a two-flop synchronizer in the receiving domain"
 
 [[crossing]]
 scheme = "reset"

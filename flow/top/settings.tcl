@@ -40,7 +40,7 @@ set LOOP_PATHS {}
 # Scan: the two stages of each synchronizer stay plain flops, and each
 # clock port has its own chains
 set SCAN_CHAINS {clk {0 1 2} hclk {3}}
-set SYNCHRONIZER_STAGES 12
+set SYNCHRONIZER_STAGES 14
 
 # Taps
 set TAP_DISTANCE 25
