@@ -130,6 +130,23 @@ $(eval $(call flat_timing_rules,func,fast,FF))
 $(eval $(call flat_timing_rules,shift,slow,SS))
 $(eval $(call flat_timing_rules,shift,fast,FF))
 
+# Serve-edge window of the request crossing on the routed top, one corner a session.
+# A measurement for the ASU interface (Transfers), not a check.
+CROSSING_LOGS ?= $(CHECKS)/crossing
+define crossing_window_rules
+.PHONY: crossing-window-$(1)
+crossing-window-$(1):
+	@mkdir -p $$(CROSSING_LOGS)
+	@CORNER=$(1) TOP_NETLIST=$(call check_netlist,top) TOP_SPEF=$(call check_spef,top,$(2)) \
+	  LANE_LIB=$(CHECK_LAYOUT_lane)/asu_lane_$(1).lib POOL_LIB=$(LAYOUT_DIR)/pool/asu_pool_$(1).lib \
+	  $(FLAT_TIMER) -exit scripts/crossing_window.tcl > $$(CROSSING_LOGS)/$(1).log 2>&1; \
+	  status=$$$$?; grep "^crossing window" $$(CROSSING_LOGS)/$(1).log; exit $$$$status
+endef
+$(eval $(call crossing_window_rules,slow,SS))
+$(eval $(call crossing_window_rules,fast,FF))
+.PHONY: crossing-window
+crossing-window: crossing-window-slow crossing-window-fast
+
 # Revision B's reserve on every path into the lane's counter sum register, at the slow corner
 RESERVE_LOG ?= $(CHECKS)/reserve/lane.log
 check-reserve: $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))
@@ -153,6 +170,26 @@ check-reset-netlist: $(CELL_MODELS)
 check-reset-final: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))
 	@scripts/check_reset.sh final $(CHECKS)/reset $(CELL_MODELS) $(MEMORY_MODELS) \
 	  $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+
+# Registers behind an asynchronously asserted reset, in the RTL flattened with its partitions
+.PHONY: check-reset-structure
+RESET_STRUCTURE = python3 scripts/reset_structure.py --yosys $(or $(YOSYS),yosys) \
+  $(addprefix --model ,$(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_R.v)
+check-reset-structure:
+	@mkdir -p $(CHECKS)/reset_structure
+	@set -o pipefail; $(RESET_STRUCTURE) --out $(CHECKS)/reset_structure $(CHECK_RTL) \
+	  | tee $(CHECKS)/reset_structure/check.log
+
+# A copy of revision A's RTL whose action registers load on the synchronized core reset before it is retimed
+RAW_RESET_CASE = $(CASE_DIR)/reset_raw_into_data
+check-case-reset_raw_into_data:
+	@rm -rf $(RAW_RESET_CASE)
+	@mkdir -p $(RAW_RESET_CASE)
+	@cp -r rtl $(RAW_RESET_CASE)/
+	@patch -p1 -s --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(RAW_RESET_CASE) \
+	  -i $(CURDIR)/tests/cases/reset_raw_into_data/rtl.patch || { echo "case reset_raw_into_data: rtl.patch does not apply"; exit 1; }
+	@scripts/expect_failure.sh tests/cases/reset_raw_into_data $(RAW_RESET_CASE).log \
+	  $(RESET_STRUCTURE) --out $(RAW_RESET_CASE)/check $(addprefix $(RAW_RESET_CASE)/,$(RTL))
 
 # Stitched copies of the placed netlists, the scan check's known good input until the layouts stitch their own
 $(CHECKS)/scan/example/asu_lane.v $(CHECKS)/scan/example/asu_lane_chains.txt &: \
@@ -250,7 +287,7 @@ REVB_BENCH_CASES := bench_reset_clears_saturated_count bench_reset_steps_back_sa
 REVC_BENCH_CASES := bench_flag_clear_wins_same_edge bench_flag_set_after_sum_load bench_flag_cleared_by_any_write
 BENCH_CASES := $(REVB_BENCH_CASES) $(REVC_BENCH_CASES)
 SPARE_CASES := spares_missing_clusters spares_gate_on_logic spares_flop_gated_clock
-CASES := $(SPARE_CASES) timing_loaded_request reset_floating_valid scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
+CASES := $(SPARE_CASES) timing_loaded_request reset_floating_valid reset_raw_into_data scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
   targets_swapped_action_pins targets_ir_over_split reserve_loaded_member_read correlation_heavy_clock_nets \
   handoff_sdc_sourced_helper handoff_sdc_before_tree $(BENCH_CASES)
 check-cases:

@@ -94,9 +94,9 @@ own_checks() {
     fi
   done
 }
-checks_A="check-timing check-reset check-scan check-spares check-targets check-reserve check-correlation check-handoff-sdc check-cases"
-checks_B="check-timing check-reset check-scan check-spares check-targets check-correlation check-handoff-sdc"
-checks_C="check-timing check-reset check-scan check-spares check-targets check-correlation check-handoff-sdc"
+checks_A="check-timing check-reset check-reset-structure check-scan check-spares check-targets check-reserve check-correlation check-handoff-sdc check-cases"
+checks_B="check-timing check-reset check-reset-structure check-scan check-spares check-targets check-correlation check-handoff-sdc"
+checks_C="check-timing check-reset check-reset-structure check-scan check-spares check-targets check-correlation check-handoff-sdc"
 revisions=A
 case " $SIGNOFF_CONFIGS " in *_revb*) revisions="$revisions B" ;; esac
 case " $SIGNOFF_CONFIGS " in *_revc*) revisions="$revisions C" ;; esac
