@@ -376,11 +376,76 @@ proc partition_lead {iterms} {
 # drives no memory. The tree builder puts a lone register in a cluster
 # across a memory now and then, and the router then takes its leaf wire
 # round the memory, which breaks the clock pin's slew limit.
+# Columns of memories, each as one box: macros that overlap in x and abut
+# in y join. A horizontal wire can't cross a column on the lane's layers.
+proc memory_columns {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set gap [ord::microns_to_dbu 1.0]
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set merged {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set kept {}
+      foreach other $merged {
+        lassign $other u0 v0 u1 v1
+        if {$x0 < $u1 && $u0 < $x1 && $y0 <= $v1 + $gap && $v0 <= $y1 + $gap} {
+          set x0 [expr {min($x0, $u0)}]
+          set y0 [expr {min($y0, $v0)}]
+          set x1 [expr {max($x1, $u1)}]
+          set y1 [expr {max($y1, $v1)}]
+          set joined 1
+        } else {
+          lappend kept $other
+        }
+      }
+      set merged [concat $kept [list [list $x0 $y0 $x1 $y1]]]
+    }
+    set boxes $merged
+  }
+  return $boxes
+}
+
+# Manhattan distance between two points, with the way round each memory
+# column that lies across it
+proc routed_distance {from to columns} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  set distance [expr {$right - $left + $high - $low}]
+  foreach column $columns {
+    lassign $column u0 v0 u1 v1
+    if {$left < $u0 && $u1 < $right && $v0 < $low && $high < $v1} {
+      set distance [expr {$distance + 2 * min($v1 - $high, $low - $v0)}]
+    }
+  }
+  return $distance
+}
+
+# Hang each register that lies farther than reach from its leaf buffer, by
+# way of the wire round any memory column between them, on a nearer leaf of
+# the same clock net with about the same arrival. Gated clocks count too: a
+# leaf of a gated clock once took two registers beyond a memory column, and
+# its wire went 90 um round it, to 81 ps of slew.
 proc rehome_far_registers {clock reach} {
   set block [ord::get_db_block]
+  set columns [memory_columns]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*_$clock" [$inst getName]]} {
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName]  -> root]} {
+      continue
+    }
+    if {$root ne $clock && ![string match _* $root]} {
       continue
     }
     set memory 0
@@ -390,30 +455,31 @@ proc rehome_far_registers {clock reach} {
       }
     }
     if {!$memory} {
-      dict set leaves $inst [pin_arrival "[$inst getName]/Y"]
+      dict set leaves $inst [list $root [pin_arrival "[$inst getName]/Y"]]
     }
   }
   set moved 0
-  dict for {inst arrival} $leaves {
+  dict for {inst leaf} $leaves {
+    lassign $leaf root arrival
     set driver [pin_center [$inst findITerm Y]]
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
           || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
-      lassign [pin_center $iterm] x y
-      set distance [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]
+      set sink [pin_center $iterm]
+      set distance [routed_distance $driver $sink $columns]
       if {$distance <= [ord::microns_to_dbu $reach]} {
         continue
       }
       set best ""
       set best_distance $distance
-      dict for {other other_arrival} $leaves {
-        if {abs($other_arrival - $arrival) > 5.0} {
+      dict for {other other_leaf} $leaves {
+        lassign $other_leaf other_root other_arrival
+        if {$other_root ne $root || abs($other_arrival - $arrival) > 5.0} {
           continue
         }
-        lassign [pin_center [$other findITerm Y]] other_x other_y
-        set trial [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        set trial [routed_distance [pin_center [$other findITerm Y]] $sink $columns]
         if {$trial < $best_distance} {
           set best $other
           set best_distance $trial
