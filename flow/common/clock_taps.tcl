@@ -376,12 +376,12 @@ proc partition_lead {iterms} {
 # drives no memory. The tree builder puts a lone register in a cluster
 # across a memory now and then, and the router then takes its leaf wire
 # round the memory, which breaks the clock pin's slew limit.
-# Columns of memories, each as one box: macros that overlap in x and abut
+# Columns of memories, each as one box: memories that overlap in x and abut
 # in y join. A horizontal wire can't cross a column on the lane's layers.
 proc memory_columns {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [string match fake* [[$inst getMaster] getName]]} {
       set box [$inst getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -410,7 +410,21 @@ proc memory_columns {} {
     }
     set boxes $merged
   }
-  return $boxes
+
+  # Close a column to the die's edge where the gap is too narrow to route round
+  set die [[ord::get_db_block] getDieArea]
+  set closed {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y0 - [$die yMin] < [ord::microns_to_dbu 2.0]} {
+      set y0 [expr {[$die yMin] - [ord::microns_to_dbu 1000.0]}]
+    }
+    if {[$die yMax] - $y1 < [ord::microns_to_dbu 2.0]} {
+      set y1 [expr {[$die yMax] + [ord::microns_to_dbu 1000.0]}]
+    }
+    lappend closed [list $x0 $y0 $x1 $y1]
+  }
+  return $closed
 }
 
 # Manhattan distance between two points, with the way round each memory
@@ -434,18 +448,23 @@ proc routed_distance {from to columns} {
 
 # Hang each register that lies farther than reach from its leaf buffer, by
 # way of the wire round any memory column between them, on a nearer leaf of
-# the same clock net with about the same arrival. Gated clocks count too: a
-# leaf of a gated clock once took two registers beyond a memory column, and
-# its wire went 90 um round it, to 81 ps of slew.
+# the same clock net, with about the same arrival where one is near enough.
+# Where the level sets CLOCK_ROUND_MEMORIES, gated clocks count too, and so
+# does the way round its memories. The tree builder hung registers beyond
+# the lane's counter memories on leaves on the other side, and their wires
+# went up to 90 um round the column, to 81 and 91 ps of slew. Only the lane
+# sets it: in the pool the moves shifted the output registers' clock, and
+# the top then took 2,159 hold buffers instead of 1,402.
 proc rehome_far_registers {clock reach} {
   set block [ord::get_db_block]
-  set columns [memory_columns]
+  set memories [expr {[info exists ::CLOCK_ROUND_MEMORIES] && $::CLOCK_ROUND_MEMORIES}]
+  set columns [expr {$memories ? [memory_columns] : {}}]
   set leaves {}
   foreach inst [$block getInsts] {
     if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName]  -> root]} {
       continue
     }
-    if {$root ne $clock && ![string match _* $root]} {
+    if {$root ne $clock && !($memories && [string match _* $root])} {
       continue
     }
     set memory 0
@@ -472,22 +491,31 @@ proc rehome_far_registers {clock reach} {
       if {$distance <= [ord::microns_to_dbu $reach]} {
         continue
       }
+      # Prefer a leaf within 5 ps of this one's arrival. Past twice the reach,
+      # where the wire's slew would break the limit, take the nearest leaf.
       set best ""
       set best_distance $distance
-      dict for {other other_leaf} $leaves {
-        lassign $other_leaf other_root other_arrival
-        if {$other_root ne $root || abs($other_arrival - $arrival) > 5.0} {
-          continue
+      set windows [expr {$memories && $distance > 2 * [ord::microns_to_dbu $reach] ? {5.0 1000.0} : {5.0}}]
+      foreach window $windows {
+        dict for {other other_leaf} $leaves {
+          lassign $other_leaf other_root other_arrival
+          if {$other_root ne $root || abs($other_arrival - $arrival) > $window} {
+            continue
+          }
+          set trial [routed_distance [pin_center [$other findITerm Y]] $sink $columns]
+          if {$trial < $best_distance} {
+            set best $other
+            set best_distance $trial
+          }
         }
-        set trial [routed_distance [pin_center [$other findITerm Y]] $sink $columns]
-        if {$trial < $best_distance} {
-          set best $other
-          set best_distance $trial
+        if {$best ne "" && $best_distance <= [ord::microns_to_dbu $reach]} {
+          break
         }
       }
       if {$best ne "" && $best_distance <= [ord::microns_to_dbu $reach]} {
-        puts [format "clock: %s moves from %s (%.1f um) to %s (%.1f um)" [iterm_name $iterm] [$inst getName] \
-          [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+        puts [format "clock: %s moves from %s (%.1f um) to %s (%.1f um, %+.1f ps)" [iterm_name $iterm] \
+          [$inst getName] [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance] \
+          [expr {[lindex [dict get $leaves $best] 1] - $arrival}]]
         $iterm disconnect
         $iterm connect [[$best findITerm Y] getNet]
         incr moved

@@ -78,6 +78,8 @@ set CLOCK_PAD_BUFFER BUFx2_ASAP7_75t_R
 # Only the root's nets take the clock's wider rule. With it on the lower
 # levels too, the router took some of them 150 um round the south pins.
 set CLOCK_NDR root_only
+# Rehome far registers of gated clocks too, measured round the memory columns
+set CLOCK_ROUND_MEMORIES 1
 
 # Repair margins. Both keep 10 ps in hand, because sign-off's flat timing
 # reads the lane 4 to 6 ps worse than its own run, on setup as on hold.
