@@ -12,8 +12,8 @@ gds = "build/eco/layout/lane/asu_lane.gds"
 [frozen]
 start = "build/layout/lane/asu_lane.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_06958_"]
-reason = "the saturation change sweeps the one OA21 whose output it replaces; every other cell, pin and clock tree branch stays where revision A placed it"
+except = ["_06978_", "_06998_"]
+reason = "the saturation change sweeps the OA21 and the XNOR2 whose outputs it replaces; every other cell, pin and clock tree branch stays where revision A placed it"
 
 # At most 400 cells added, moved or resized by the ECO
 [[goal]]
