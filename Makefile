@@ -45,7 +45,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 ci-early: $(addprefix early-,$(LEVELS))
 ci-function: $(addprefix function-,$(LEVELS)) function-asu_lane_revb function-asu_lane_revc ci-bench
 
-# Revision B's and revision C's benches on the simulator, and their failing cases
+# Revision B's and revision C's benches on the simulator, and the bench's failing cases of every revision
 ci-bench: eco-bench revc-bench $(addprefix check-case-,$(BENCH_CASES))
 
 early-asu_lane: layout-lane-place

@@ -59,7 +59,9 @@
       "+test=pool",
       "+test=config",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=short_reset",
+      "+test=member_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -54,7 +54,9 @@
       "+test=pool",
       "+test=config",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=short_reset",
+      "+test=member_write"
     ],
     "instance": "dut.u_lane0"
   },

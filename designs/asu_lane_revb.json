@@ -55,6 +55,8 @@
       "+test=config",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=short_reset",
+      "+test=member_write",
       "+test=saturation"
     ],
     "instance": "dut.u_lane0"

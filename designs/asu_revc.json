@@ -60,6 +60,8 @@
       "+test=config",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=short_reset",
+      "+test=member_write",
       "+test=saturation",
       "+test=saturation_flag"
     ]

@@ -165,15 +165,16 @@
  Running the bench
  -----------------
  
-@@ -40,6 +46,7 @@
+@@ -48,7 +54,7 @@
  ``+seed=N``               Seed of the random stimulus
  ``+window=N``             Cycles of the workload's measuring window (default 2,000)
  ``+watchdog_us=T``        Simulated time after which the run fails (default 200 us)
-+``+case=NAME``            One case of the ``saturation`` test (default all)
+-``+case=NAME``            One case of the ``short_reset`` test (default all)
++``+case=NAME``            One case of the ``short_reset`` or ``saturation`` test (default all)
  ========================= ==========================================================
  
  Tests
-@@ -61,13 +68,15 @@
+@@ -70,13 +76,15 @@
                   hashes 0 and 0xFFFF, bitmap bits above ``MAX_GROUP``, base
                   wrap past member 511, reserved pointer bits, on all lanes
  ``counters``     Hits on one member 1, 2, 3 and 4 cycles apart, members that
@@ -193,11 +194,11 @@
  ``pool``         Every offset and width at words 100, 101, 510 and 511, the
                   errors past the window and past word 511, every pair owned by
                   every lane in turn (including one lane owning all and one
-@@ -97,7 +106,43 @@
-                  throughout
- ================ ==================================================================
+@@ -147,7 +155,43 @@
+ that gives the pulse, its place and every answer, and each case prints how
+ the cut transfer ended and how many later transfers were refused and served.
  
--Together the seven runs simulate about 190,000 ``clk`` cycles, which take
+-Together the nine runs simulate about 240,000 ``clk`` cycles, which take
 +The ``saturation`` test runs these cases, each of which you can also run
 +alone with ``+case``. Each case reads its counter on every lane back over
 +AHB-Lite after the hits.
@@ -234,22 +235,22 @@
 +on its own line (``reads packets ... but a saturated count must stay at all
 +ones``) besides the model's check.
 +
-+Together the eight runs simulate about 200,000 ``clk`` cycles, which take
- about 5 s on RTL.
++Together the ten runs simulate about 250,000 ``clk`` cycles, which take
+ about 5 s on RTL in Verilator.
  
  The workload prints these figures:
-@@ -117,8 +162,10 @@
+@@ -167,8 +211,10 @@
  Coverage
  --------
  
--The seven runs together reach 761 of the 765 RTL lines (99.5%) and 253 of
--the 255 branches (99.2%) that the sign-off command counts. What stays
+-The nine runs together reach 768 of the 772 RTL lines (99.5%) and 255 of
+-the 257 branches (99.2%) that the sign-off command counts. What stays
 +Coverage was measured on revision A's RTL with revision A's bench, and not
-+yet for revision B. The seven runs of revision A together reach 761 of the
-+765 RTL lines (99.5%) and 253 of the 255 branches (99.2%) that the sign-off
++yet for revision B. The nine runs of revision A together reach 768 of the
++772 RTL lines (99.5%) and 255 of the 257 branches (99.2%) that the sign-off
 +command counts. What stays
  uncovered is the ``default`` item of two state machines
- (``rtl/asu_ahb_slave.sv:125`` and ``rtl/asu_pool_cfg.sv:142``), which only a
+ (``rtl/asu_ahb_slave.sv:135`` and ``rtl/asu_pool_cfg.sv:142``), which only a
  state code that no input leads to can reach.
 --- a/tb/asu_tb.sv
 +++ b/tb/asu_tb.sv
@@ -265,7 +266,7 @@
  
    string test_name = "workload";
    real   clk_period_ns = 0.889;
-@@ -1047,7 +1050,7 @@
+@@ -1050,7 +1053,7 @@
        if (int'(model.hit_log[position].lane) != lane || int'(model.hit_log[position].member) != member)
          continue;
        if (seen >= cut)
@@ -274,7 +275,7 @@
        seen++;
      end
      return value;
-@@ -1062,7 +1065,7 @@
+@@ -1065,7 +1068,7 @@
        if (int'(model.hit_log[position].lane) != lane || int'(model.hit_log[position].member) != member)
          continue;
        if (seen < cut)
@@ -283,7 +284,7 @@
        seen++;
      end
      return value;
-@@ -1093,7 +1096,7 @@
+@@ -1096,7 +1099,7 @@
        gap_after.push_back(index == stamps.size() - 1 || stamps[index + 1] > stamps[index] + 1);
    endfunction
  
@@ -292,7 +293,7 @@
      int first;
      int lowest;
      int highest;
-@@ -1112,11 +1115,11 @@
+@@ -1115,11 +1118,11 @@
          script_idle(1);
      end
      wait_cycles(40);
@@ -308,7 +309,7 @@
      drain();
      ahb_raw(counter_address(lane, member, 0), 1'b0, '0, item);
      value[31:0] = item.rdata;
-@@ -1126,10 +1129,10 @@
+@@ -1129,10 +1132,10 @@
                   lowest, highest, gap_after);
      found = 1'b0;
      for (int cut = lowest; cut <= highest; cut++)
@@ -322,7 +323,7 @@
      model.set_counter(lane, member, value);
    endtask
  
-@@ -1386,12 +1389,275 @@
+@@ -1389,12 +1392,275 @@
  
      for (int lane = 0; lane < 4; lane++) begin
        note($sformatf("lane %0d: counter clear and counter read under same-member traffic", lane));
@@ -599,7 +600,7 @@
    // Pool
    // ---------------------------------------------------------------------------
  
-@@ -2443,6 +2709,7 @@
+@@ -2973,6 +3239,7 @@
        "workload":     test_workload();
        "selection":    test_selection();
        "counters":     test_counters();

@@ -285,7 +285,8 @@ $(foreach level,$(CHECK_LEVELS),check-spares-$(level)): check-spares-%:
 # Bad inputs, on which each check must fail
 REVB_BENCH_CASES := bench_reset_clears_saturated_count bench_reset_steps_back_saturated_count
 REVC_BENCH_CASES := bench_flag_clear_wins_same_edge bench_flag_set_after_sum_load bench_flag_cleared_by_any_write
-BENCH_CASES := $(REVB_BENCH_CASES) $(REVC_BENCH_CASES)
+BASE_BENCH_CASES := bench_short_reset_stale_ready bench_member_write_late_slot
+BENCH_CASES := $(BASE_BENCH_CASES) $(REVB_BENCH_CASES) $(REVC_BENCH_CASES)
 SPARE_CASES := spares_missing_clusters spares_gate_on_logic spares_flop_gated_clock
 CASES := $(SPARE_CASES) timing_loaded_request reset_floating_valid reset_raw_into_data scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
   targets_swapped_action_pins targets_ir_over_split reserve_loaded_member_read correlation_heavy_clock_nets \
@@ -379,6 +380,12 @@ define bench_case
 	@scripts/expect_failure.sh tests/cases/$* $(CASE_DIR)/$*.log \
 	  scripts/run_bench.sh $(CASE_DIR)/$* $(CASE_DIR)/$*/bench $(2) $(3)
 endef
+
+# The bench on a copy of the repository's sources whose RTL brings back a mended fault, with the test that must catch it
+BENCH_RUN_bench_short_reset_stale_ready := test=short_reset,case=stale_ready
+BENCH_RUN_bench_member_write_late_slot := test=member_write
+$(addprefix check-case-,$(BASE_BENCH_CASES)): check-case-%:
+	$(call bench_case,.,designs/asu.json,$(BENCH_RUN_$*))
 
 # Revision B's bench on a copy of the patched sources whose core reset alters a saturated count
 BENCH_RUN_REVB := test=saturation,case=core_reset

@@ -21,9 +21,9 @@ module asu_tb;
 
   // Ports
   logic          clk = 1'b0;
-  logic          rst_n = 1'b0;
+  logic          rst_n = 1'b1;
   logic          hclk = 1'b0;
-  logic          hresetn = 1'b0;
+  logic          hresetn = 1'b1;
   logic [3:0]    match_valid = '0;
   logic [255:0]  match_data = '0;
   logic [3:0]    action_valid;
@@ -719,13 +719,16 @@ module asu_tb;
     lookup_hold_until = cycle + RELEASE_HOLD_CYCLES;
   endtask
 
-  // Power-up: both resets, then wait for the ready level to cross
+  // Power-up: both resets, then wait for the ready level to cross. The resets fall 0.1 ns
+  // after time 0, so that the synchronizers see a falling edge and clear at once, as in the
+  // chip. Low from time 0, they would clear only at their first clock edge.
   task automatic power_up();
       logic [31:0] rdata;
     transfer_t item;
+    #0.1;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    #23.1;
+    #23.0;
     hresetn = 1'b1;
     #4.2;
     core_reset_release();
@@ -2430,6 +2433,533 @@ module asu_tb;
         check_counter(lane, member);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Short core resets against transfers
+  // ---------------------------------------------------------------------------
+
+  // Where a transfer of a trial lay against the fall of rst_n
+  typedef enum {ENDED_BEFORE, CUT, STARTED_AFTER} reset_place_e;
+
+  string short_reset_case = "";
+  int    trials_broken = 0;
+  int    cut_okay = 0;
+  int    cut_error = 0;
+  int    after_refused = 0;
+  int    after_served = 0;
+
+  // Pulse widths in ns, taken in turn, twelve of them under 3.5 ns
+  real pulse_widths[$] = '{0.1, 0.4, 0.7, 1.0, 1.3, 1.8, 2.2, 2.6, 3.0, 3.4, 0.25, 1.55, 4.5, 9.0, 20.0, 60.0};
+
+  function automatic bit short_reset_selected(string name, string title);
+    if (short_reset_case != "" && short_reset_case != name)
+      return 1'b0;
+    note($sformatf("%s: %s", name, title));
+    trials_broken = 0;
+    cut_okay = 0;
+    cut_error = 0;
+    after_refused = 0;
+    after_served = 0;
+    return 1'b1;
+  endfunction
+
+  // Fall of rst_n after the first address phase of trial number trial out of count. The
+  // fall sweeps 0.4 to 24.4 ns and keeps 0.1 ns clear of the master's sample points, so
+  // that each transfer lies clearly before or after it.
+  function automatic real fall_delay(int trial, int count);
+    real delay;
+    real phase;
+    delay = 0.4 + 24.0 * real'(trial) / real'(count);
+    phase = delay - 2.5 * $floor(delay / 2.5);
+    if (phase < 0.1)
+      delay += 0.1;
+    if (phase > 2.4)
+      delay -= 0.1;
+    return delay;
+  endfunction
+
+  // Whether a served transfer answers OKAY when its ports are free
+  function automatic bit answers_okay(transfer_t item);
+    region_e region;
+    int lane;
+    int index;
+    int word;
+    model.decode(item.address, region, lane, index, word);
+    case (region)
+      REGION_GROUP, REGION_POOL:         return !item.write || word != 3;
+      REGION_MEMBER, REGION_POOL_ALLOT:  return 1'b1;
+      REGION_COUNTER:                    return item.write && word == 1;
+      REGION_LANE_INFO, REGION_ASU_ID:   return !item.write;
+      default:                           return 1'b0;
+    endcase
+  endfunction
+
+  // Whether a transfer only writes a staging register or POOL_ALLOT, which the core reset clears
+  function automatic bit cleared_by_reset(transfer_t item);
+    region_e region;
+    int lane;
+    int index;
+    int word;
+    model.decode(item.address, region, lane, index, word);
+    if (!item.write)
+      return 1'b0;
+    case (region)
+      REGION_GROUP, REGION_POOL: return word != 3;
+      REGION_COUNTER:            return word == 1;
+      REGION_POOL_ALLOT:         return 1'b1;
+      default:                   return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void check_served(transfer_t item);
+    check_response(item, model.access(item.address, item.write, item.wdata, item.size, busy_ports));
+  endfunction
+
+  // Run the transfers back to back and drop rst_n fall_ns after the first address phase
+  // for width_ns. Transfers that ended before the fall are checked against the model
+  // before its reset. After the fall, every transfer is refused with ERROR and changes
+  // nothing, or is served and answers as the model does. Returns where each one lay.
+  task automatic reset_trial(input string name, input int trial, input transfer_t items[$], input real fall_ns,
+                             input real width_ns, output transfer_t ran[$], output reset_place_e places[$]);
+    longint fall_ps;
+    longint release_ps;
+    longint second_edge_ps;
+    longint refused_at_once_ps;
+    int     checked;
+    int     failures_before;
+    bit     behind_cut;
+    bit     served_seen;
+    string  outcomes;
+
+    failures_before = failures;
+    transfers = items;
+    checked = 0;
+    fall_ps = 0;
+    release_ps = 0;
+    fork
+      ahb_execute(1'b0);
+      begin
+        @(address_accepted);
+        #(fall_ns);
+        while (checked < transfers.size() && transfers[checked].done) begin
+          check_served(transfers[checked]);
+          checked++;
+        end
+        fall_ps = now_ps();
+        core_reset_assert();
+        #(width_ns);
+        core_reset_release();
+        release_ps = now_ps();
+      end
+    join
+    ran = transfers;
+
+    // A transfer whose address phase ends by the second hclk edge after the release must be
+    // refused. The ready level falls at the second clk edge after the fall and needs three
+    // hclk edges to reach the slave, which from then on refuses without a wait state.
+    second_edge_ps = longint'(HCLK_FIRST_EDGE_NS * 1000.0);
+    while (second_edge_ps <= release_ps)
+      second_edge_ps += longint'(HCLK_PERIOD_NS * 1000.0);
+    second_edge_ps += longint'(HCLK_PERIOD_NS * 1000.0);
+    refused_at_once_ps = fall_ps + longint'((2.0 * clk_period_ns + 3.0 * HCLK_PERIOD_NS) * 1000.0);
+
+    places.delete();
+    outcomes = "";
+    behind_cut = 1'b0;
+    served_seen = 1'b0;
+    foreach (ran[index]) begin
+      transfer_t item;
+      string what;
+      item = ran[index];
+      what = describe(item.address, item.write);
+      outcomes = {outcomes, $sformatf(" %s %s", what, item.error === 1'b0 ? "OKAY" : "ERROR")};
+      if (index < checked) begin
+        places.push_back(ENDED_BEFORE);
+        continue;
+      end
+
+      // A transfer in progress at the fall may end OKAY only while its answer crosses
+      if (longint'(item.start_ps) <= fall_ps) begin
+        places.push_back(CUT);
+        behind_cut = 1'b1;
+        if (item.error === 1'b0) begin
+          cut_okay++;
+          check(longint'(item.end_ps) - fall_ps <= longint'(ACK_CROSSING_HCLK * HCLK_PERIOD_NS * 1000.0),
+                $sformatf("%s in progress %0.1f ns into a core reset answered OKAY", what,
+                          real'(longint'(item.end_ps) - fall_ps) / 1000.0));
+          check(!item.write || cleared_by_reset(item),
+                $sformatf("bench: %s that the reset does not undo was in progress at the fall", what));
+          if (!item.write)
+            check_served(item);
+        end else begin
+          cut_error++;
+        end
+        continue;
+      end
+
+      places.push_back(STARTED_AFTER);
+      if (behind_cut || longint'(item.start_ps) < second_edge_ps)
+        check(item.error === 1'b1, $sformatf("%s that started %0.1f ns after rst_n fell was answered OKAY", what,
+                                             real'(longint'(item.start_ps) - fall_ps) / 1000.0));
+      behind_cut = 1'b0;
+      if (longint'(item.start_ps) >= refused_at_once_ps && longint'(item.start_ps) < release_ps)
+        check(item.error === 1'b1 && transfer_ns(item) < 2.0 * HCLK_PERIOD_NS + 0.01,
+              $sformatf("%s during the core reset took %0.1f ns, so it was not refused at once", what,
+                        transfer_ns(item)));
+      if (item.error === 1'b0) begin
+        after_served++;
+        served_seen = 1'b1;
+        check_served(item);
+      end else begin
+        after_refused++;
+        check(!served_seen || !answers_okay(item),
+              $sformatf("%s answered ERROR after an earlier transfer was served", what));
+      end
+    end
+
+    // Wait until transfers are served again
+    forever begin
+      transfer_t item;
+      ahb_raw(17'h18000, 1'b0, '0, item);
+      if (item.error === 1'b0) begin
+        check(item.rdata === ASU_ID_VALUE, $sformatf("ASU_ID reads %h", item.rdata));
+        break;
+      end
+      check(!served_seen, "ASU_ID read answered ERROR after an earlier transfer was served");
+      if (now_ps() - release_ps > longint'(READY_BOUND_NS * 1000.0)) begin
+        fail($sformatf("transfers still answered ERROR %0.1f ns after the core reset",
+                       real'(now_ps() - release_ps) / 1000.0));
+        break;
+      end
+    end
+
+    if (failures > failures_before) begin
+      trials_broken++;
+      fail($sformatf("after a short core reset, case %s trial %0d: rst_n low for %0.1f ns from %0.1f ns after the first address phase, answers%s",
+                     name, trial, width_ns, fall_ns, outcomes));
+    end
+  endtask
+
+  // Return a staging register to a known state after a transfer into it that the reset cut
+  // and that ended with ERROR, which may or may not have been carried out. A staged write
+  // to another entry restarts it.
+  task automatic settle_staging(transfer_t item);
+    region_e region;
+    int lane;
+    int index;
+    int word;
+    model.decode(item.address, region, lane, index, word);
+    case (region)
+      REGION_GROUP:   cfg_write(group_address(lane, index ^ 1, 0), $urandom);
+      REGION_POOL:    cfg_write(pool_address(index ^ 1, 0), $urandom);
+      REGION_COUNTER: cfg_write(counter_address(lane, index ^ 1, 1), $urandom);
+      default:        ;
+    endcase
+  endtask
+
+  task automatic settle_cut(transfer_t ran[$], reset_place_e places[$]);
+    foreach (ran[index])
+      if (places[index] == CUT && ran[index].error === 1'b1 && cleared_by_reset(ran[index]))
+        settle_staging(ran[index]);
+  endtask
+
+  function automatic void short_reset_summary(string name, int count);
+    note($sformatf("%s: %0d trials, the cut transfer ended OKAY in %0d and ERROR in %0d, %0d later transfers refused and %0d served",
+                   name, count, cut_okay, cut_error, after_refused, after_served));
+    check(trials_broken == 0, $sformatf("%s: %0d of %0d trials broke a rule of the core reset", name, trials_broken, count));
+  endfunction
+
+  function automatic transfer_t bus_write(logic [16:0] address, logic [31:0] wdata);
+    return make_transfer(address, 1'b1, wdata, 3'b010, HTRANS_NONSEQ, 1'b1);
+  endfunction
+
+  function automatic transfer_t bus_read(logic [16:0] address);
+    return make_transfer(address, 1'b0, '0, 3'b010, HTRANS_NONSEQ, 1'b1);
+  endfunction
+
+  // A staging write is in progress at the fall, a counter high word and a member read follow
+  task automatic stale_ready_trials(int count);
+    for (int lane = 0; lane < 4; lane++)
+      for (int member = 200; member < 208; member++)
+        write_member(lane, member, {$urandom} | 32'h1);
+    for (int trial = 0; trial < count; trial++) begin
+      transfer_t items[$];
+      transfer_t ran[$];
+      reset_place_e places[$];
+      int lane;
+      int high_index;
+      lane = trial % 4;
+      high_index = 300 + trial;
+      if (trial % 2 == 0)
+        items.push_back(bus_write(group_address(lane, 20 + trial, trial % 3), $urandom));
+      else
+        items.push_back(bus_write(counter_address(lane, 100 + trial, 1), $urandom));
+      items.push_back(bus_write(counter_address(lane, high_index, 1), $urandom));
+      items.push_back(bus_read(member_address(lane, 200 + trial % 8)));
+      reset_trial("stale_ready", trial, items, fall_delay(trial, count), pulse_widths[trial % pulse_widths.size()],
+                  ran, places);
+
+      // A refused high word must leave nothing staged for its low word
+      settle_cut(ran, places);
+      cfg_write(counter_address(lane, high_index, 0), $urandom);
+    end
+  endtask
+
+  // Group entry staged in full before the trial, committed after the fall
+  task automatic commit_trials(int count);
+    for (int lane = 0; lane < 4; lane++) begin
+      write_group(lane, 40 + lane, random_128());
+      write_pool(lane * 512 + 20, random_128());
+    end
+    for (int trial = 0; trial < count; trial++) begin
+      transfer_t items[$];
+      transfer_t ran[$];
+      reset_place_e places[$];
+      int lane;
+      int group;
+      int pool_word;
+      int staged;
+      lane = trial % 4;
+      group = 40 + lane;
+      pool_word = lane * 512 + 20;
+      staged = trial % 3;
+      for (int word = 0; word < 3; word++)
+        cfg_write(group_address(lane, group, word), $urandom);
+      items.push_back(bus_write(counter_address(lane, 100 + trial, 1), $urandom));
+      items.push_back(bus_write(pool_address(pool_word, staged), $urandom));
+      items.push_back(bus_write(group_address(lane, group, 3), $urandom));
+      reset_trial("commit", trial, items, fall_delay(trial, count), pulse_widths[trial % pulse_widths.size()],
+                  ran, places);
+      settle_cut(ran, places);
+
+      // The commit found the mask cleared, so the entry is unchanged. The pool word commits
+      // only if its staged word was carried out.
+      read_group(lane, group);
+      for (int word = 0; word < 3; word++)
+        if (word != staged)
+          cfg_write(pool_address(pool_word, word), $urandom);
+      cfg_write(pool_address(pool_word, 3), $urandom);
+      read_pool(pool_word);
+    end
+  endtask
+
+  // POOL_ALLOT written and read after the fall
+  task automatic pool_allot_trials(int count);
+    for (int trial = 0; trial < count; trial++) begin
+      transfer_t items[$];
+      transfer_t ran[$];
+      reset_place_e places[$];
+      int lane;
+      logic [7:0] allotment;
+      lane = trial % 4;
+      allotment = 8'($urandom);
+      if (allotment == POOL_ALLOT_RESET)
+        allotment = ~allotment;
+      items.push_back(bus_write(group_address(lane, 60 + trial, trial % 3), $urandom));
+      items.push_back(bus_write(17'h18004, {24'($urandom), allotment}));
+      items.push_back(bus_read(17'h18004));
+      items.push_back(bus_read(lane_info_address(lane)));
+      reset_trial("pool_allot", trial, items, fall_delay(trial, count), pulse_widths[trial % pulse_widths.size()],
+                  ran, places);
+      settle_cut(ran, places);
+
+      // A cut write that ended with ERROR may have been carried out after the reset
+      if (places[1] == CUT && ran[1].error === 1'b1) begin
+        transfer_t item;
+        ahb_raw(17'h18004, 1'b0, '0, item);
+        check(item.error === 1'b0 && (item.rdata === {24'd0, POOL_ALLOT_RESET} || item.rdata === {24'd0, allotment}),
+              $sformatf("POOL_ALLOT reads %h (error %b) after a cut write of %02h", item.rdata, item.error, allotment));
+        model.pool_allot = item.rdata[7:0];
+      end
+      cfg_check(17'h18004);
+      cfg_write(17'h18004, {24'd0, POOL_ALLOT_RESET});
+    end
+  endtask
+
+  // Staging writes and register reads under lookups on every lane. The lookups name
+  // members whose counts the bench never wrote, so the reset leaves no count to settle.
+  task automatic mid_traffic_trials(int count);
+    int members[$];
+    logic [15:0] pointers[$];
+    members = '{10, 11, 12, 13, 30, 31, 40, 41};
+    pointers = '{16'd10, 16'd11, 16'd12, 16'd13, 16'd30, 16'd31, 16'd40, 16'd41};
+    for (int lane = 0; lane < 4; lane++) begin
+      load_members(lane, members, 3);
+      traffic_pointers(lane, pointers);
+    end
+    for (int trial = 0; trial < count; trial++) begin
+      transfer_t items[$];
+      transfer_t ran[$];
+      reset_place_e places[$];
+      int lane;
+      int high_index;
+      lane = trial % 4;
+      high_index = 300 + trial;
+      for (int traffic_lane = 0; traffic_lane < 4; traffic_lane++)
+        traffic_set(traffic_lane, 1'b1, 1, 100);
+      wait_cycles(LATENCY + 12);
+      items.push_back(bus_write(group_address(lane, 80 + trial, trial % 3), $urandom));
+      items.push_back(bus_write(counter_address(lane, high_index, 1), $urandom));
+      items.push_back(bus_read(lane_info_address(lane)));
+      items.push_back(bus_read(17'h18000));
+      items.push_back(bus_read(17'h18004));
+      reset_trial("mid_traffic", trial, items, fall_delay(trial, count), pulse_widths[trial % pulse_widths.size()],
+                  ran, places);
+      traffic_stop();
+      drain();
+      settle_cut(ran, places);
+      cfg_write(counter_address(lane, high_index, 0), $urandom);
+    end
+  endtask
+
+  task automatic test_short_reset();
+    void'($value$plusargs("case=%s", short_reset_case));
+    check(short_reset_case == "" || short_reset_case inside {"stale_ready", "commit", "pool_allot", "mid_traffic"},
+          $sformatf("unknown short_reset case %s", short_reset_case));
+
+    if (short_reset_selected("stale_ready", "a staging write cut by the reset, then a high word and a member read")) begin
+      stale_ready_trials(64);
+      short_reset_summary("stale_ready", 64);
+    end
+
+    if (short_reset_selected("commit", "a commit of a fully staged group entry after the fall")) begin
+      commit_trials(32);
+      short_reset_summary("commit", 32);
+    end
+
+    if (short_reset_selected("pool_allot", "POOL_ALLOT written and read after the fall")) begin
+      pool_allot_trials(32);
+      short_reset_summary("pool_allot", 32);
+    end
+
+    if (short_reset_selected("mid_traffic", "staging writes and register reads under lookups on every lane")) begin
+      mid_traffic_trials(24);
+      short_reset_summary("mid_traffic", 24);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Member writes in scattered free cycles
+  // ---------------------------------------------------------------------------
+
+  function automatic bit listed(int value, int values[$]);
+    foreach (values[index])
+      if (values[index] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Write a member while its lane looks up on every cycle but the idle ones at the offsets
+  // in pattern. The first idle cycle comes first_idle cycles after the write's address phase.
+  // The member is looked up just before the first idle cycle, between the idle cycles and
+  // right after the last, and its row partner on the other cycles.
+  task automatic member_write_trial(int lane, int member, int first_idle, int pattern[$], string layout);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] pointers[$];
+    transfer_t   item;
+    longint      first_cycle;
+    longint      write_cycle;
+    int          last;
+
+    old_value = model.member_table[lane][member];
+    new_value = member_entry(action_pointer(lane, $urandom_range(2), $urandom_range(3)), 3'($urandom_range(4)),
+                             8'($urandom), 8'($urandom));
+    if (new_value == old_value)
+      new_value[31:24] = ~new_value[31:24];
+    last = pattern[pattern.size() - 1];
+    pointers = '{16'(member ^ 1), 16'd10, 16'd11};
+    traffic_pointers(lane, pointers);
+    traffic_set(lane, 1'b1, 1, 100);
+    wait_cycles(4);
+
+    fork
+      ahb_raw(member_address(lane, member), 1'b1, new_value, item);
+      begin
+        @(address_accepted);
+        first_cycle = cycle + first_idle;
+        while (cycle < first_cycle - 4) begin
+          @(posedge clk);
+          #0.1;
+        end
+
+        // The script starts in this cycle, four cycles before the first idle one
+        for (int offset = -4; offset <= last + 6; offset++) begin
+          if (listed(offset, pattern))
+            script_idle(1);
+          else if (offset == -3 || offset == -1 || (offset > 0 && offset < last) || (offset > last && offset <= last + 3))
+            script_lookup(lane, 16'(member), 14'($urandom), 16'($urandom));
+          else
+            script_lookup(lane, 16'(member ^ 1), 14'($urandom), 16'($urandom));
+        end
+
+        // Lookups see the new row from the cycle after the second free one
+        write_cycle = first_cycle + pattern[1];
+        while (cycle < write_cycle) begin
+          @(posedge clk);
+          #0.1;
+        end
+        @(negedge clk);
+        #0.1;
+        model.set_member(lane, member, new_value);
+      end
+    join
+
+    check_response(item, model.access(member_address(lane, member), 1'b1, new_value, 3'b010, '0));
+    if (item.error !== 1'b0) begin
+      fail($sformatf("lane %0d member %0d write with %s answered ERROR after %0.1f ns", lane, member, layout,
+                     transfer_ns(item)));
+      model.set_member(lane, member, old_value);
+    end else begin
+      check(longint'(item.end_cycle) > write_cycle,
+            $sformatf("lane %0d member %0d write with %s answered before its second free cycle", lane, member, layout));
+    end
+
+    // Lookups on the member and its partner after the write, then both read back
+    pointers = '{16'(member), 16'(member ^ 1), 16'd10};
+    traffic_pointers(lane, pointers);
+    wait_cycles(30);
+    traffic_stop();
+    drain();
+    cfg_check(member_address(lane, member));
+    cfg_check(member_address(lane, member ^ 1));
+  endtask
+
+  task automatic test_member_write();
+    int members[$];
+    int spacings[$];
+    int bubbles[$];
+    spacings = '{1, 2, 3, 6, 41};
+    bubbles = '{3, 4};
+
+    note("loading members 10, 11 and 150 to 163 of all four lanes");
+    members = '{10, 11};
+    add_range(members, 150, 163);
+    for (int lane = 0; lane < 4; lane++)
+      load_members(lane, members, 4);
+
+    // Each write takes a row of its own, on the even member or the odd one in turn
+    for (int lane = 0; lane < 4; lane++) begin
+      int row;
+      note($sformatf("lane %0d: member writes under lookups on every cycle but two or a bubble", lane));
+      row = 75;
+      foreach (spacings[index]) begin
+        int pattern[$];
+        pattern = '{0, spacings[index]};
+        member_write_trial(lane, 2 * row + (row + lane) % 2, $urandom_range(20, 150 - spacings[index]), pattern,
+                           $sformatf("two free cycles %0d apart", spacings[index]));
+        row++;
+      end
+      foreach (bubbles[index]) begin
+        int pattern[$];
+        for (int offset = 0; offset < bubbles[index]; offset++)
+          pattern.push_back(offset);
+        member_write_trial(lane, 2 * row + (row + lane) % 2, $urandom_range(20, 150 - bubbles[index]), pattern,
+                           $sformatf("a bubble of %0d free cycles", bubbles[index]));
+        row++;
+      end
+    end
+  endtask
+
   initial begin : main
     int seed;
     model = new();
@@ -2447,6 +2977,8 @@ module asu_tb;
       "config":       test_config();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "short_reset":  test_short_reset();
+      "member_write": test_member_write();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     traffic_stop();

@@ -280,16 +280,16 @@
  
  Running the bench
  -----------------
-@@ -46,7 +64,7 @@
+@@ -54,7 +72,7 @@
  ``+seed=N``               Seed of the random stimulus
  ``+window=N``             Cycles of the workload's measuring window (default 2,000)
  ``+watchdog_us=T``        Simulated time after which the run fails (default 200 us)
--``+case=NAME``            One case of the ``saturation`` test (default all)
-+``+case=NAME``            One case of the ``saturation`` or ``saturation_flag`` test (default all)
+-``+case=NAME``            One case of the ``short_reset`` or ``saturation`` test (default all)
++``+case=NAME``            One case of the ``short_reset``, ``saturation`` or ``saturation_flag`` test (default all)
  ========================= ==========================================================
  
  Tests
-@@ -77,6 +95,8 @@
+@@ -85,6 +103,8 @@
                   under same-member traffic
  ``saturation``   Revision B's saturation on all four lanes, in the cases listed
                   below
@@ -298,12 +298,12 @@
  ``pool``         Every offset and width at words 100, 101, 510 and 511, the
                   errors past the window and past word 511, every pair owned by
                   every lane in turn (including one lane owning all and one
-@@ -142,8 +162,64 @@
+@@ -191,8 +211,64 @@
  on its own line (``reads packets ... but a saturated count must stay at all
  ones``) besides the model's check.
  
--Together the eight runs simulate about 200,000 ``clk`` cycles, which take
--about 5 s on RTL.
+-Together the ten runs simulate about 250,000 ``clk`` cycles, which take
+-about 5 s on RTL in Verilator.
 +The ``saturation_flag`` test runs these cases, also one at a time with
 +``+case``. Each case clears the flag, writes its counters and reads the flag
 +of every lane back as 0 before its hits. After them it reads every counter
@@ -360,14 +360,14 @@
 +which the flag survived the clear (``stayed set up to 10``), which is the
 +hit's sum-load edge seen at the pins.
 +
-+Together the nine runs simulate about 250,000 ``clk`` cycles, which take
++Together the eleven runs simulate about 290,000 ``clk`` cycles, which take
 +about 6 s on RTL in Verilator.
  
  The workload prints these figures:
  
-@@ -212,6 +288,16 @@
-   with OKAY up to five ``hclk`` cycles (12.5 ns) later, and must then have
-   been carried out. Ending later, it must be an ERROR.
+@@ -282,6 +358,16 @@
+   idle cycle. The bench places the idle cycles 20 or more cycles after the
+   address phase, by which time the access waits in the lane.
  - An address phase with ``ahb_hready`` low or ``ahb_hsel`` low is ignored.
 +- The interface leaves the serve edge of a register access one edge early
 +  or late where the ``hclk`` edge that ends the first data-phase cycle lies
@@ -543,7 +543,7 @@
    endfunction
  
    task automatic cfg_sequence(transfer_t items[$]);
-@@ -1134,6 +1236,11 @@
+@@ -1137,6 +1239,11 @@
      check(found, $sformatf("lane %0d counter %0d after a write of %h under traffic reads %h (packets %0d, bytes %0d), not the written value plus any run of last hits",
                             lane, member, written, value, value[63:36], value[35:0]));
      model.set_counter(lane, member, value);
@@ -555,7 +555,7 @@
    endtask
  
    task automatic read_under_traffic(int lane, int member);
-@@ -1658,6 +1765,414 @@
+@@ -1661,6 +1768,414 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -970,7 +970,7 @@
    // Pool
    // ---------------------------------------------------------------------------
  
-@@ -2710,6 +3225,7 @@
+@@ -3240,6 +3755,7 @@
        "selection":    test_selection();
        "counters":     test_counters();
        "saturation":   test_saturation();
