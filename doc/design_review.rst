@@ -367,3 +367,38 @@ passes is recorded with the runs, not here.
        sources another (ASU integration notes, Constraints).
      - ``make check-handoff-sdc``, and the case
        ``handoff_sdc_sourced_helper``
+   * - F14
+     - A staging write is acknowledged when ``rst_n`` pulses low for 0.4 to
+       3.4 ns. The slave sees the ready level low late or never, takes the
+       next write W2 on its stale ready, and the core side, ready again three
+       cycles after the release, serves W2. The slave then ends W2 with
+       ERROR, and W2's acknowledge ends the read behind it with OKAY and
+       W2's data.
+     - Serious
+     - The core side raises ready only once the slave's synchronized ready,
+       returned through a synchronizer that no core reset clears, reads low
+       with the request low (ASU plan, Configuration path). F4's fix covered
+       only a request still high at the release.
+     - ``test=short_reset`` (core-reset pulses of 0.1 to 60 ns at every
+       ``hclk`` edge of a transfer), and the case
+       ``bench_short_reset_stale_ready``
+   * - F15
+     - A member write under back-to-back lookups finds two free cycles 1 or
+       2 cycles apart, or a bubble of 2 or 3 idle cycles, and times out. The
+       write asked for its slot only three slots after the read's.
+     - Serious
+     - The write asks for its slot from the cycle after the read's grant,
+       and takes its row from the member table's read data when its slot
+       follows at once.
+     - ``test=member_write``, and the case ``bench_member_write_late_slot``
+   * - F16
+     - ``rst_n`` falls just before a ``clk`` edge. The synchronized reset,
+       asserted asynchronously, reaches the top's stage-18 data select and
+       its valid, error and context resets unretimed, so on that edge some
+       flops of a lane take the result and others zeros, and the
+       ``action_valid`` flop can go metastable. The slave takes the fabric
+       reset in the same way.
+     - Serious
+     - Every register that uses a reset synchronously gets it through a
+       retiming flop of its own clock domain (ASU plan, Clocks and resets).
+     - ``make check-reset-structure``, and the case ``reset_raw_into_data``

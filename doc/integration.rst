@@ -195,16 +195,16 @@ the block.
 =============================== ====================================================================================================================
 Event                           Behavior
 =============================== ====================================================================================================================
-``rst_n`` asserted              Every action output is zero from the second ``clk`` edge. Results in flight are lost and count no hits. The slave answers every transfer with ERROR at once, and a transfer in progress ends with ERROR, carried out or not.
-``rst_n`` released              Tables keep their contents. ``POOL_ALLOT`` reads 0xE4, and every staging register and snapshot is cleared. The first result presented after the release returns normally. Transfers get ERROR until the core side's ready level has crossed (a few ``hclk`` cycles).
+``rst_n`` asserted              Every action output is zero from the second ``clk`` edge. Results in flight are lost, and their hits are counted as ASU interface, Resets says. A transfer that starts after the fall gets ERROR and is not carried out, and a transfer in progress ends with ERROR, carried out or not.
+``rst_n`` released              Tables keep their contents. ``POOL_ALLOT`` reads 0xE4, and every staging register and snapshot is cleared. Results presented from the eighth ``clk`` cycle after the release return normally. Transfers get ERROR until the core side's ready level has crossed (a few ``hclk`` cycles).
 ``hresetn`` asserted            The slave returns to idle with ``ahb_hreadyout`` high. An access that the core side has taken completes or ends after 256 cycles, and its response is discarded. Lookups are not affected.
 ``hresetn`` released            The slave answers ERROR until the core side is ready again, then serves transfers normally.
 =============================== ====================================================================================================================
 
 The ready level is what keeps an old access from completing a new one. The
-core side holds it low in reset, after a core reset until it has seen the
-fabric's request low, and while an access cut by a fabric reset is still
-being served. If a transfer gets ERROR soon after either reset, retry it.
+core side holds it low in reset, after a core reset until the slave has seen
+it low and the core side has seen the fabric's request low, and while an
+access cut by a fabric reset is still being served. If a transfer gets ERROR soon after either reset, retry it.
 
 The table memories have no reset and hold unknown contents after power-up.
 Write every group, member, counter and pool word that lookups can reach

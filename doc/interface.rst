@@ -246,7 +246,9 @@ Name           Address     Type   Reset      Contents
 ``LANE_INFO``  lane 0x3000 RW1C   MAX_GROUP  Bits 7:0 hold ``MAX_GROUP``, bit 8 is
                            (C)               ``SATURATED`` (Saturation flag), cleared by
                                              writing 1, the rest read zero
-``ASU_ID``     0x18000     RO     0x41535501 Block identifier and revision
+``ASU_ID``     0x18000     RO     0x41535501 Block identifier (0x415355) and the top's
+                                             revision (0x01), the same in revisions A, B
+                                             and C
 ``POOL_ALLOT`` 0x18004     RW     0x000000E4 Bits ``2p+1:2p`` hold the lane that owns pair
                                              ``p``, bits 31:8 read zero
 ============== =========== ====== ========== ==============================================
@@ -268,9 +270,11 @@ takes several ``hclk`` cycles. An ERROR response is the usual two cycles:
 With no other access in progress, a lane serves an access to its registers
 on the fifth ``clk`` edge after the first ``clk`` edge that follows the
 ``hclk`` edge ending the transfer's first data-phase cycle. Where that
-``hclk`` edge lies closer to a ``clk`` edge than the delays of the clock
-trees and the synchronizing flops, the lane can serve the access one edge
-earlier or later.
+``hclk`` edge lies within 420 ps of a ``clk`` edge, the lane can serve the
+access one edge earlier or later. The figure covers the insertion delays of
+both clock trees to the crossing's flops and the synchronizers'
+clock-to-output and setup and hold, at the slow and fast corners. Right behind another transfer, the lane can serve an
+access up to one ``hclk`` cycle later.
 
 Reads return the addressed word. Writes behave by region:
 
@@ -390,38 +394,48 @@ Core reset
    Results in flight are lost. A hit presented more than 18 cycles before
    ``rst_n`` falls is counted; of the later hits, an unbroken run in
    presentation order may be counted, and a hit presented in the cycle of
-   the fall is not. Results presented while ``rst_n`` is low never appear,
-   and every result presented from the eighth ``clk`` cycle after ``rst_n``
-   rises is served. Tables keep their contents. ``POOL_ALLOT`` returns to
+   the fall is not. Results presented while ``rst_n`` is low never appear
+   and count no hit, and every result presented from the eighth ``clk``
+   cycle after ``rst_n`` rises is served. An earlier one is either served
+   and counted or lost and not counted, and no lost one follows a served
+   one. Tables keep their contents. ``POOL_ALLOT`` returns to
    0xE4, and every staging mask and snapshot is cleared. In revision C the
    saturation flag of every lane is cleared.
 
-   While the core domain is in reset, the slave answers every transfer with
-   the two-cycle ERROR at once, with no wait state before it. A transfer in
-   progress when the core reset arrives ends with ERROR, except that one
-   whose answer is already crossing into the fabric domain may still end
-   with OKAY within five ``hclk`` cycles of the fall, and was then carried
-   out. The bound follows from the crossing: the ready level falls at the
-   first ``clk`` edge of the reset, takes up to three ``hclk`` edges to
-   pass its synchronizer, and an answer seen just before that ends the
-   transfer within two more cycles. Whether a transfer that ends with ERROR was carried out is not
-   defined, because the reset is asynchronous to the fabric. After the
-   release the core domain accepts no access until it has seen the fabric's
-   request low and has signalled that it is ready, so an abandoned request
-   can never acknowledge a later one. A transfer that starts in the first
-   ``hclk`` cycle after ``rst_n`` rises gets ERROR. Once the ready level has
-   crossed, within 40 ``hclk`` cycles of the release with both clocks
-   running, transfers are served normally.
+   A transfer that starts after ``rst_n`` falls gets ERROR and is not
+   carried out. Until the ready level has crossed, the ERROR can follow
+   wait states. A transfer in progress when the core reset arrives ends
+   with ERROR, except that one whose answer is already crossing into the
+   fabric domain may still end with OKAY within five ``hclk`` cycles of the
+   fall, and was then carried out. The bound follows from the crossing: the
+   ready level falls at the second ``clk`` edge after the fall, takes up to
+   three ``hclk`` edges to pass its synchronizer, and an answer seen just
+   before that ends the transfer within two more cycles. Whether a transfer
+   in progress that ends with ERROR was carried out is not defined, because
+   the reset is asynchronous to the fabric. After the release the core
+   domain accepts no access until the slave has seen the ready level low
+   and the core domain has seen the fabric's request low and has signalled
+   that it is ready, so an abandoned request can never acknowledge a later
+   one. A transfer that starts in the first ``hclk`` cycle after ``rst_n``
+   rises gets ERROR. Once the ready level has crossed, within 40 ``hclk``
+   cycles of the release with both clocks running, transfers are served
+   normally. These rules hold for an ``rst_n`` pulse of any width.
+
+   ``hclk`` may stop only while no transfer is in progress. After a core
+   reset during a stop, the first transfer after ``hclk`` restarts is served
+   (OKAY, and carried out) or refused (ERROR, and not carried out), and
+   transfers are served normally within 40 ``hclk`` cycles of the restart.
 
 Fabric reset
-   The slave returns to idle with ``ahb_hreadyout`` high, and its request to
-   the core drops. An access that the core domain has not yet taken is
+   The slave returns to idle with ``ahb_hreadyout`` high, after completing an
+   ERROR response whose first cycle it has given, and its request to the
+   core drops. An access that the core domain has not yet taken is
    dropped. One that it has taken completes (or ends after 256 cycles), and
    its response is discarded. The core domain is not ready until that
    access has ended and it has seen the request low, and the slave answers
    ERROR to any transfer while the core domain is not ready. A transfer that
-   starts in the first ``hclk`` cycle after ``hresetn`` rises is served (OKAY,
-   and carried out) or refused (ERROR, and not carried out). Lookups and the
+   starts in the first four ``hclk`` cycles after ``hresetn`` rises is served
+   (OKAY, and carried out) or refused (ERROR, and not carried out). Lookups and the
    saturation flags of revision C are not affected by a fabric reset.
 
 Scan

@@ -52,7 +52,8 @@ clock. ``rst_n`` and ``hresetn`` each have a reset synchronizer in the top
 (asynchronous assertion, two-flop release). Everything behind them uses a
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 Each partition receives the synchronized core reset on its ``rst_n`` port and
-retimes it once. ``test_mode`` holds both synchronized resets inactive.
+retimes it once, and the top's registers retime it in the same way, so that
+every register sees the reset asserted on a clock edge of its own domain. ``test_mode`` holds both synchronized resets inactive.
 
 Pipeline
 --------
@@ -368,10 +369,13 @@ and the core side then drops ``ack``. The slave raises the next ``req`` only
 once it has seen ``ack`` low.
 
 The core side also drives a ``ready`` level to the slave. It is low while
-the core domain is in reset, after a core reset until the core side has seen
-``req`` low, and while an access whose fabric side was reset is still being
-served. The synchronizer that carries ``req`` into the core domain has no
-reset, so a core reset cannot make an old request look new. While the
+the core domain is in reset, and while an access whose fabric side was reset
+is still being served. It rises only when the core side has ``req`` low and
+reads the slave's synchronized ``ready`` low, returned through two more
+flops and held for one further cycle, so that the slave has seen every
+reset of the core side however short. The synchronizers that carry ``req``
+and the returned ``ready`` into the core domain have no reset, so a core
+reset cannot make an old request look new. While the
 synchronized ``ready`` is low, the slave answers every transfer with ERROR at
 once, and a transfer that is waiting on the core ends with ERROR. The
 synchronized fabric reset in the core domain drops an access that the core
@@ -761,8 +765,9 @@ of stages 4, 10 and 14 into logic) are the long ones, and they gain.
 
 The fabric clock ``hclk`` serves only the west channel, where the AHB-Lite
 slave and the fabric side of the crossing stand. Only the request,
-acknowledge and ready levels and the synchronized fabric reset cross between
-``clk`` and ``hclk``, each through a two-flop synchronizer. The address,
+acknowledge and ready levels, the ready level returned to the core side and
+the synchronized fabric reset cross between ``clk`` and ``hclk``, each
+through a two-flop synchronizer. The address,
 write flag, write data, read data and error flag cross without one, because
 the handshake holds them stable for at least two cycles of the receiving
 clock before they are copied. Their paths are bounded at one period of the
