@@ -5,12 +5,10 @@ REVC_BASE_DIR := $(BUILD)/eco/layout/lane
 REVC_LAYOUT_NETLIST := $(BUILD)/revc/synth/asu_lane/asu_lane.v
 REVC_LAYOUT_SDC = $(dir $(REVC_LAYOUT_NETLIST))asu_lane.sdc
 REVC_MODELS = $(REVC_LAYOUT_DIR)/cell_models.v $(addprefix tb/models/,fakeram_256x128.v fakeram_256x64.v fakeregfile_128x64.v)
-# The change takes its cells from the clusters that the lane's settings place
-# first, two beside the counter loop (spare_00, spare_01) and one amid the
-# configuration unit (spare_02), and from the clusters beside the address
-# decode and the error register (spare_09) and beside the response registers
-# (spare_04, spare_11), so that its new nets stay short
-REVC_CLUSTERS := ^spare_(0[0-24]|09|11)_
+# The change may take its cells from every cluster. The mapping places them by
+# the base's arrivals and the wires, and the clusters' numbers follow the
+# base's placement, so a list by name picked the clusters of an older base
+REVC_CLUSTERS := ^spare_[0-9]+_
 REVC_SPARES = python3 scripts/spare_map.py $(addprefix --models ,$(REVC_MODELS)) --yosys $(YOSYS) --abc $(YOSYS)-abc
 REVC_STAGE_FILES := flow/common/spare_route.tcl flow/common/spare_final.tcl flow/common/spare_steps.tcl \
   flow/common/eco_steps.tcl $(LAYOUT_COMMON) flow/lane/settings.tcl flow/common/boundary.tcl \

@@ -707,7 +707,8 @@ class Cone:
 class Mapping:
     """The mapped cone on spare cells: which spare takes each gate, and every pin that moves"""
 
-    def __init__(self, before, spares, placement, change, mapped, ports, outputs, stand_ins, units):
+    def __init__(self, before, spares, placement, change, mapped, ports, outputs, stand_ins, units, arrivals=None):
+        self.arrivals = arrivals or {}
         self.stand_ins = stand_ins
         self.units = units
         self.pin_maps = {}
@@ -804,9 +805,11 @@ class Mapping:
         return depths
 
     def path_cost(self):
-        """Sum over the endpoints of the latest arrival, in wire lengths: a routed net switches after
-        PATH_LEVEL for each level of its depth, each gate adds PATH_GATE, and each new wire its length
-        from driver to load, so that a path that crosses between clusters twice costs twice"""
+        """Sum over the endpoints of the latest arrival, in wire lengths: a routed net switches at its
+        arrival in the base, at PATH_LEVEL for each LEVEL_DELAY (or for each level of its depth where the
+        base gives no arrival), and reaches a tap along its own wire from its driver, each gate adds
+        PATH_GATE, and each new wire its length from driver to load, so that a path that crosses between
+        clusters twice costs twice"""
         level, gate_delay = PATH_LEVEL * self.units, PATH_GATE * self.units
         depths = self.before.depths
         arrivals = {}
@@ -814,11 +817,20 @@ class Mapping:
         def distance(first, second):
             return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
+        def routed_arrival(routed):
+            if routed in self.arrivals:
+                return self.arrivals[routed] / LEVEL_DELAY * level
+            return depths.get(routed, 0) * level
+
         def arrival(net, place):
             routed = self.routed(net)
             if routed is not None:
                 anchors = self.anchors.get(net) or [place]
-                return depths.get(routed, 0) * level + min(distance(place, anchor) for anchor in anchors)
+                source = self.sources.get(net)
+                if source is None:
+                    return routed_arrival(routed) + min(distance(place, anchor) for anchor in anchors)
+                return routed_arrival(routed) + min(distance(source, anchor) + distance(anchor, place)
+                                                    for anchor in anchors)
             drivers = [driver for driver, _ in self.netlist.drivers.get(net, []) if driver != "port"]
             if not drivers:
                 return 0
@@ -848,6 +860,7 @@ class Mapping:
         self.net_pins = {}
         self.gate_nets = {}
         self.anchors = {}
+        self.sources = {}
         self.fixed = {}
         for instance in self.mapped.instances:
             cell = self.before.cells[instance.cell]
@@ -861,6 +874,10 @@ class Mapping:
                 if routed is not None and net not in self.anchors:
                     self.anchors[net] = net_points(self.before, self.placement, routed, skip=set(self.spares.gates),
                                                    every_load=True) or [(0, 0)]
+                    drivers = [instance for instance, _ in self.before.netlist.drivers.get(routed, [])
+                               if instance != "port" and instance.name in self.placement]
+                    if drivers:
+                        self.sources[net] = self.placement[drivers[0].name][1:]
                 for key in self.endpoints_of(net):
                     self.fixed.setdefault(net, []).append(self.placement[key[1]][1:])
         self.weights = {net: 1 + depth / DEPTH_SCALE for net, depth in self.arrival_depths().items()}
@@ -1441,7 +1458,7 @@ def command_map(options):
             # Take the nearest free spares, of the master or of one that can stand in for it, then
             # move and swap them while the estimated wire shrinks
             spares.used = set(flops_used)
-            mapping = Mapping(before, spares, placement, change, mapped, ports, outputs, stand_ins, units)
+            mapping = Mapping(before, spares, placement, change, mapped, ports, outputs, stand_ins, units, arrivals)
             try:
                 mapping.assign()
                 start, end = mapping.improve()
