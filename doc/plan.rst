@@ -999,11 +999,11 @@ B's gates need about 10 um2 with their buffers. Revision B places new cells,
 so it needs no spare cells. The spare cells of the base (Spare cells) are
 for later changes that may touch only metal and vias.
 
-The ECO on the routed lane (``make layout-lane-revb``) adds 70 cells (63
-two-input ORs, the carry logic and an inverter), moves and resizes none, and
-sweeps the one cell that fed only an old data input. The loop into the sum
-register keeps 141.9 ps at the layout's slow corner, down from 190.5 ps, and
-the member table's path 60.4 ps, down from 108.5 ps. The run record of
+The ECO on the routed lane (``make layout-lane-revb``) adds 86 cells (62
+two-input ORs, the carry logic and inverters), moves and resizes none, and
+sweeps the two cells that fed only old data inputs. The loop into the sum
+register keeps 157.8 ps at the layout's slow corner, down from 226.9 ps, and
+the member table's path 97.3 ps, down from 128.6 ps. The run record of
 revision B on the routed lane gives the method and the figures.
 
 .. image:: img/lane_revb.png

@@ -243,10 +243,11 @@ in cycle ``t``, and the edge of the last clear. The bench takes the edge that
 serves each ``LANE_INFO`` access from the top's ports, by the rule of the ASU
 interface (Transfers), and the model answers the access for that edge, so a
 read returns the sets before it and a clear keeps a set on its own edge.
-Where the transfer's launch lies within 250 ps of a ``clk`` edge, the bench
-allows the edge before or after, and the model leaves bit 8 open only where
-the two differ. The ``same_edge`` case launches its clears 300 ps or more
-from a ``clk`` edge, so each has one serve edge. Every
+Where the transfer's launch lies within 420 ps of a ``clk`` edge, the
+interface's window, the bench allows the edge before or after, and the model
+leaves bit 8 open only where the two differ. The ``same_edge`` case launches
+its clears more than 420 ps from every ``clk`` edge, in the middle of the
+period, so each has one serve edge. Every
 write to ``LANE_INFO`` answers OKAY. The other eight tests run unchanged,
 and ``make revc-bench`` runs all nine on the simulator. The testbench guide
 lists the cases of the ``saturation_flag`` test, which ``+case=NAME`` runs
@@ -340,9 +341,14 @@ These limits remain:
   ``LANE_INFO`` access.
 - The serve edge comes from the port timing alone. On RTL and on the
   synthesized lane it agreed with the lane's ``cfg_done`` for every
-  ``LANE_INFO`` access, and no read was left open. A top netlist with
-  back-annotated delays has not been run, so the 250 ps allowance for the
-  clock trees and the synchronizing flops is not yet confirmed there.
+  ``LANE_INFO`` access, and no read was left open. The 420 ps window is the
+  interface's, measured by static timing on the routed top; no top netlist
+  has been simulated with back-annotated delays.
+- Right behind another transfer a lane can serve an access up to one
+  ``hclk`` cycle later (ASU interface, Transfers). The bench takes every
+  serve edge from the transfer's own first data phase and does not model
+  that delay, which could matter where a flag changes near back-to-back
+  ``LANE_INFO`` accesses.
 - No failing copy covers a set lost to a core reset, a fabric reset that
   clears the flag or a counter write that sets it alone.
 - Coverage and mutants of revision C were measured only by the sign-off

@@ -318,3 +318,59 @@ Flag's data input, hold                          tied     92.1        90.0
 Worst setup of the lane, slow corner             30.7     -31.2       20.3
 Worst hold, fast corner                          10.0     7.7         9.9
 ================================================ ======== =========== ========
+
+On the relaid base
+------------------
+
+The mended RTL relaid the lane (run record "Clock slew round the lane's
+memory columns"), and revision B's change was remade on it. The mapping of
+commit d06655d, run unchanged on that base, missed setup at
+``cfg_rdata[8]`` by 109.1 ps:
+
+::
+
+     3   26.9  222.7  107.1  907.6 ^ _06470_/Y (AND2x2_ASAP7_75t_R)
+     1    1.2   77.4  121.0 1028.5 v spare_00_aoi/Y (AOI21xp5_ASAP7_75t_R)
+     1    0.5   28.5   25.2 1053.7 ^ spare_00_inverter/Y (INVx1_ASAP7_75t_R)
+     1   22.4  188.5   73.0 1126.7 ^ spare_00_buffer/Y (BUFx2_ASAP7_75t_R)
+     1    4.1   68.3  158.1 1284.8 ^ _06495_/Y (OR3x1_ASAP7_75t_R)
+                              -109.1   slack (VIOLATED)
+
+The read data's two new gates stood beside the counter loop, 40 um from
+both the address decode (``_06470_``, 907 ps) and ``cfg_rdata[8]`` at
+(29.2, 6.2) um, while ``spare_10`` stood 3 um from that register. Three
+causes: the mapping's path cost timed a routed net by its logic depth, not
+by the base's arrival that the layout step already writes; it let a new gate
+tap a routed net at its farthest load as if the signal were there at the
+driver's time; and the list of clusters by name, chosen for the old base's
+placement, left out ``spare_08`` and ``spare_10``, which now stand beside the
+decode and the response registers. With the base's arrivals alone and the old
+list the miss was -129.5 ps. With the tap reached along the net's own wire
+as well, the mapping still took the same spares (its slack was not read).
+Opening every cluster then gave the mapping below.
+
+============= ==============================================================
+Cluster       Spares taken on the relaid base
+============= ==============================================================
+``spare_00``  ``flop`` (the flag), ``buffer``, ``nand``, ``nor``, ``oai``
+``spare_01``  ``oai``
+``spare_02``  ``aoi``, ``buffer``, ``inverter``, ``nand``, ``nor``
+``spare_08``  ``and``, ``aoi``, ``mux``, ``nand``, ``nor``, ``oai``
+``spare_10``  ``buffer``, ``nor``
+============= ==============================================================
+
+It moves 55 pins, and the route held 7,214 nets and rerouted 39 (3 of them
+only by new wire beside the old, 21 reconnected). The wire comparison and
+the proof pass.
+
+============================================= ======== ============ ========
+Figure (ps)                                   Base     Old mapping  Now
+============================================= ======== ============ ========
+Loop into the sum register, from the loop     157.8    153.0        153.1
+From any start                                79.0     74.2         74.2
+Flag's data input, setup                      tied     33.2         31.3
+``cfg_error`` data input, setup               92.4     91.7         92.1
+``cfg_rdata[8]`` data input, setup            173.9    -109.1       169.1
+Worst setup of the lane, slow corner          31.7     -109.1       31.3
+Worst hold, fast corner                       10.1     10.1         10.2
+============================================= ======== ============ ========
