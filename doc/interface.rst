@@ -429,7 +429,8 @@ Core reset
 Fabric reset
    The slave returns to idle with ``ahb_hreadyout`` high, after completing an
    ERROR response whose first cycle it has given, and its request to the
-   core drops. An access that the core domain has not yet taken is
+   core drops. It is idle from the third ``hclk`` edge after ``hresetn``
+   falls. An access that the core domain has not yet taken is
    dropped. One that it has taken completes (or ends after 256 cycles), and
    its response is discarded. The core domain is not ready until that
    access has ended and it has seen the request low, and the slave answers

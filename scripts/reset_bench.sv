@@ -77,9 +77,11 @@ module reset_bench;
     end
   end
 
-  // Judge the AHB-Lite response in the middle of every hclk cycle once the fabric reset has acted
+  // Judge the AHB-Lite response in the middle of every hclk cycle once the fabric reset has acted.
+  // The slave retimes its reset, so it acts on the second hclk edge, and a state unknown from
+  // power-up still sets the response on that edge; from the third the response is known.
   always @(negedge hclk) begin
-    if (fabric_edges >= 2) begin
+    if (fabric_edges >= 3) begin
       fabric_samples++;
       if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
         if (unknown_fabric < 5)
