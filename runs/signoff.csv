@@ -1,80 +1,80 @@
 name,figure,value
-asu,bench_cycles,20886
+asu,bench_cycles,20543
 asu,bench_latency_cycles,18
 asu,bench_lookups_per_cycle,4
-asu,bench_workload_end_ns,15926.7
-asu,bench_workload_start_ns,14147.8
-asu,cell_area_um2,1368.74
+asu,bench_workload_end_ns,15609.4
+asu,bench_workload_start_ns,13830.5
+asu,cell_area_um2,1401.05
 asu,core_area_um2,81478.1
 asu,die_area_um2,81982.4
-asu,excepted_endpoints,354
+asu,excepted_endpoints,358
 asu,exceptions,12
-asu,hold_slack_ns,0.009923
+asu,hold_slack_ns,0.008914
 asu,max_delays_ns,0.889
 asu,period_ns,0.889
-asu,power_mw,265.748
-asu,setup_slack_ns,0.06144
+asu,power_mw,265.71
+asu,setup_slack_ns,0.06869
 asu,synth_cells,4734
-asu,timed_endpoints,12601
-asu,wire_length_um,150800
-asu_lane,bench_cycles,20886
+asu,timed_endpoints,12653
+asu,wire_length_um,147435
+asu_lane,bench_cycles,20543
 asu_lane,bench_latency_cycles,18
 asu_lane,bench_lookups_per_cycle,4
-asu_lane,bench_workload_end_ns,15926.7
-asu_lane,bench_workload_start_ns,14147.8
-asu_lane,cell_area_um2,999.211
+asu_lane,bench_workload_end_ns,15609.4
+asu_lane,bench_workload_start_ns,13830.5
+asu_lane,cell_area_um2,1012.22
 asu_lane,core_area_um2,8011.94
 asu_lane,die_area_um2,8189.41
 asu_lane,excepted_endpoints,0
 asu_lane,exceptions,1
-asu_lane,hold_slack_ns,0.01017
+asu_lane,hold_slack_ns,0.010142
 asu_lane,period_ns,0.889
-asu_lane,power_mw,50.6285
-asu_lane,setup_slack_ns,0.030893
-asu_lane,synth_cells,4665
-asu_lane,timed_endpoints,8725
-asu_lane,wire_length_um,62651.6
-asu_lane_revb,bench_cycles,20886
+asu_lane,power_mw,50.7325
+asu_lane,setup_slack_ns,0.030193
+asu_lane,synth_cells,4760
+asu_lane,timed_endpoints,8722
+asu_lane,wire_length_um,68559.8
+asu_lane_revb,bench_cycles,20543
 asu_lane_revb,bench_latency_cycles,18
 asu_lane_revb,bench_lookups_per_cycle,4
-asu_lane_revb,bench_workload_end_ns,15926.7
-asu_lane_revb,bench_workload_start_ns,14147.8
-asu_lane_revb,cell_area_um2,1005.26
+asu_lane_revb,bench_workload_end_ns,15609.4
+asu_lane_revb,bench_workload_start_ns,13830.5
+asu_lane_revb,cell_area_um2,1019.3
 asu_lane_revb,core_area_um2,8011.94
 asu_lane_revb,die_area_um2,8189.41
-asu_lane_revb,eco_cells,70
+asu_lane_revb,eco_cells,86
 asu_lane_revb,excepted_endpoints,0
 asu_lane_revb,exceptions,1
-asu_lane_revb,hold_slack_ns,0.01017
+asu_lane_revb,hold_slack_ns,0.010142
 asu_lane_revb,period_ns,0.889
-asu_lane_revb,power_mw,50.6314
-asu_lane_revb,setup_slack_ns,0.030893
-asu_lane_revb,synth_cells,4788
-asu_lane_revb,timed_endpoints,8725
-asu_lane_revb,wire_length_um,63012.3
-asu_lane_revc,bench_cycles,20886
+asu_lane_revb,power_mw,50.7355
+asu_lane_revb,setup_slack_ns,0.030112
+asu_lane_revb,synth_cells,4729
+asu_lane_revb,timed_endpoints,8722
+asu_lane_revb,wire_length_um,69008.4
+asu_lane_revc,bench_cycles,20543
 asu_lane_revc,bench_latency_cycles,18
 asu_lane_revc,bench_lookups_per_cycle,4
-asu_lane_revc,bench_workload_end_ns,15926.7
-asu_lane_revc,bench_workload_start_ns,14147.8
-asu_lane_revc,cell_area_um2,1005.26
+asu_lane_revc,bench_workload_end_ns,15609.4
+asu_lane_revc,bench_workload_start_ns,13830.5
+asu_lane_revc,cell_area_um2,1019.3
 asu_lane_revc,core_area_um2,8011.94
 asu_lane_revc,die_area_um2,8189.41
 asu_lane_revc,eco_cells,0
 asu_lane_revc,excepted_endpoints,0
 asu_lane_revc,exceptions,1
-asu_lane_revc,hold_slack_ns,0.010164
+asu_lane_revc,hold_slack_ns,0.010181
 asu_lane_revc,period_ns,0.889
-asu_lane_revc,power_mw,50.6321
-asu_lane_revc,setup_slack_ns,0.021394
-asu_lane_revc,synth_cells,4729
-asu_lane_revc,timed_endpoints,8727
-asu_lane_revc,wire_length_um,63728.5
-asu_pool,bench_cycles,20886
+asu_lane_revc,power_mw,50.7361
+asu_lane_revc,setup_slack_ns,0.030264
+asu_lane_revc,synth_cells,4798
+asu_lane_revc,timed_endpoints,8724
+asu_lane_revc,wire_length_um,69749.2
+asu_pool,bench_cycles,20543
 asu_pool,bench_latency_cycles,18
 asu_pool,bench_lookups_per_cycle,4
-asu_pool,bench_workload_end_ns,15926.7
-asu_pool,bench_workload_start_ns,14147.8
+asu_pool,bench_workload_end_ns,15609.4
+asu_pool,bench_workload_start_ns,13830.5
 asu_pool,cell_area_um2,2922.81
 asu_pool,core_area_um2,30908.3
 asu_pool,die_area_um2,31274.9
@@ -82,16 +82,16 @@ asu_pool,excepted_endpoints,0
 asu_pool,exceptions,1
 asu_pool,hold_slack_ns,0.010166
 asu_pool,period_ns,0.889
-asu_pool,power_mw,60.7317
+asu_pool,power_mw,60.8015
 asu_pool,setup_slack_ns,0.059444
 asu_pool,synth_cells,14182
 asu_pool,timed_endpoints,25303
 asu_pool,wire_length_um,297946
-asu_pool_revb,bench_cycles,20886
+asu_pool_revb,bench_cycles,20543
 asu_pool_revb,bench_latency_cycles,18
 asu_pool_revb,bench_lookups_per_cycle,4
-asu_pool_revb,bench_workload_end_ns,15926.7
-asu_pool_revb,bench_workload_start_ns,14147.8
+asu_pool_revb,bench_workload_end_ns,15609.4
+asu_pool_revb,bench_workload_start_ns,13830.5
 asu_pool_revb,cell_area_um2,2922.81
 asu_pool_revb,core_area_um2,30908.3
 asu_pool_revb,die_area_um2,31274.9
@@ -99,16 +99,16 @@ asu_pool_revb,excepted_endpoints,0
 asu_pool_revb,exceptions,1
 asu_pool_revb,hold_slack_ns,0.010166
 asu_pool_revb,period_ns,0.889
-asu_pool_revb,power_mw,60.7317
+asu_pool_revb,power_mw,60.8015
 asu_pool_revb,setup_slack_ns,0.059444
 asu_pool_revb,synth_cells,14182
 asu_pool_revb,timed_endpoints,25303
 asu_pool_revb,wire_length_um,297946
-asu_pool_revc,bench_cycles,20886
+asu_pool_revc,bench_cycles,20543
 asu_pool_revc,bench_latency_cycles,18
 asu_pool_revc,bench_lookups_per_cycle,4
-asu_pool_revc,bench_workload_end_ns,15926.7
-asu_pool_revc,bench_workload_start_ns,14147.8
+asu_pool_revc,bench_workload_end_ns,15609.4
+asu_pool_revc,bench_workload_start_ns,13830.5
 asu_pool_revc,cell_area_um2,2922.81
 asu_pool_revc,core_area_um2,30908.3
 asu_pool_revc,die_area_um2,31274.9
@@ -116,44 +116,44 @@ asu_pool_revc,excepted_endpoints,0
 asu_pool_revc,exceptions,1
 asu_pool_revc,hold_slack_ns,0.010166
 asu_pool_revc,period_ns,0.889
-asu_pool_revc,power_mw,60.7317
+asu_pool_revc,power_mw,60.8015
 asu_pool_revc,setup_slack_ns,0.059444
 asu_pool_revc,synth_cells,14182
 asu_pool_revc,timed_endpoints,25303
 asu_pool_revc,wire_length_um,297946
-asu_revb,bench_cycles,20886
+asu_revb,bench_cycles,20543
 asu_revb,bench_latency_cycles,18
 asu_revb,bench_lookups_per_cycle,4
-asu_revb,bench_workload_end_ns,15926.7
-asu_revb,bench_workload_start_ns,14147.8
-asu_revb,cell_area_um2,1368.74
+asu_revb,bench_workload_end_ns,15609.4
+asu_revb,bench_workload_start_ns,13830.5
+asu_revb,cell_area_um2,1401.05
 asu_revb,core_area_um2,81478.1
 asu_revb,die_area_um2,81982.4
-asu_revb,excepted_endpoints,354
+asu_revb,excepted_endpoints,358
 asu_revb,exceptions,12
-asu_revb,hold_slack_ns,0.009923
+asu_revb,hold_slack_ns,0.008914
 asu_revb,max_delays_ns,0.889
 asu_revb,period_ns,0.889
-asu_revb,power_mw,265.748
-asu_revb,setup_slack_ns,0.06144
+asu_revb,power_mw,265.71
+asu_revb,setup_slack_ns,0.06869
 asu_revb,synth_cells,4734
-asu_revb,timed_endpoints,12601
-asu_revb,wire_length_um,150800
-asu_revc,bench_cycles,20886
+asu_revb,timed_endpoints,12653
+asu_revb,wire_length_um,147435
+asu_revc,bench_cycles,20543
 asu_revc,bench_latency_cycles,18
 asu_revc,bench_lookups_per_cycle,4
-asu_revc,bench_workload_end_ns,15926.7
-asu_revc,bench_workload_start_ns,14147.8
-asu_revc,cell_area_um2,1368.74
+asu_revc,bench_workload_end_ns,15609.4
+asu_revc,bench_workload_start_ns,13830.5
+asu_revc,cell_area_um2,1401.05
 asu_revc,core_area_um2,81478.1
 asu_revc,die_area_um2,81982.4
-asu_revc,excepted_endpoints,354
+asu_revc,excepted_endpoints,358
 asu_revc,exceptions,12
-asu_revc,hold_slack_ns,0.009923
+asu_revc,hold_slack_ns,0.008914
 asu_revc,max_delays_ns,0.889
 asu_revc,period_ns,0.889
-asu_revc,power_mw,265.748
-asu_revc,setup_slack_ns,0.06184
+asu_revc,power_mw,265.71
+asu_revc,setup_slack_ns,0.06869
 asu_revc,synth_cells,4734
-asu_revc,timed_endpoints,12601
-asu_revc,wire_length_um,150800
+asu_revc,timed_endpoints,12653
+asu_revc,wire_length_um,147435
