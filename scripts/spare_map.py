@@ -59,6 +59,12 @@ PATH_LEVEL = 8
 PATH_GATE = 6
 PATH_WEIGHT = 4
 
+# A spare gate that taps a routed net driven more weakly than a buffer (drive 2) further than LONG_NET
+# from its pins adds that much again, times this weight, to the estimated wire, since the longer net
+# then breaks the slew limit for all its loads
+WEAK_DRIVE = 2
+WEAK_TAP_WEIGHT = 10
+
 # New nets longer than this, in microns, are driven by a spare buffer within BUFFER_REACH of their gate
 LONG_NET = 20
 BUFFER_REACH = 4
@@ -777,7 +783,10 @@ class Mapping:
             length = 0
             if anchors is not None:
                 for x, y in points:
-                    length += min(abs(x - ax) + abs(y - ay) for ax, ay in anchors)
+                    tap = min(abs(x - ax) + abs(y - ay) for ax, ay in anchors)
+                    if net in self.weak and tap > LONG_NET * self.units:
+                        tap += (tap - LONG_NET * self.units) * WEAK_TAP_WEIGHT
+                    length += tap
             else:
                 points += self.fixed.get(net, [])
                 if points:
@@ -861,6 +870,7 @@ class Mapping:
         self.gate_nets = {}
         self.anchors = {}
         self.sources = {}
+        self.weak = set()
         self.fixed = {}
         for instance in self.mapped.instances:
             cell = self.before.cells[instance.cell]
@@ -878,6 +888,8 @@ class Mapping:
                                if instance != "port" and instance.name in self.placement]
                     if drivers:
                         self.sources[net] = self.placement[drivers[0].name][1:]
+                    if not drivers or drive(drivers[0].cell) < WEAK_DRIVE:
+                        self.weak.add(net)
                 for key in self.endpoints_of(net):
                     self.fixed.setdefault(net, []).append(self.placement[key[1]][1:])
         self.weights = {net: 1 + depth / DEPTH_SCALE for net, depth in self.arrival_depths().items()}
