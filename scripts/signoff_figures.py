@@ -4,7 +4,7 @@
 Usage: signoff_figures.py BUILD OUTPUT
 
 BUILD is the run's build folder. The script reads report.json of every
-configuration of both revisions under BUILD/signoff/ and writes, for each, the
+configuration of the three revisions under BUILD/signoff/ and writes, for each, the
 figures named in FIGURES that its report holds, as rows of level, figure
 and value. FIGURES are the main figures that the sign-off command prints
 at the end of a run and holds the table to in its record check; that check
@@ -18,7 +18,8 @@ import json
 import sys
 from pathlib import Path
 
-LEVELS = ["asu", "asu_lane", "asu_pool", "asu_lane_revb", "asu_pool_revb", "asu_revb"]
+LEVELS = ["asu", "asu_lane", "asu_pool", "asu_lane_revb", "asu_pool_revb", "asu_revb",
+          "asu_lane_revc", "asu_pool_revc", "asu_revc"]
 FIGURES = [
     "bench_cycles", "bench_latency_cycles", "bench_lookups_per_cycle",
     "bench_workload_end_ns", "bench_workload_start_ns", "cell_area_um2",
