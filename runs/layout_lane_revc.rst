@@ -347,30 +347,44 @@ placement, left out ``spare_08`` and ``spare_10``, which now stand beside the
 decode and the response registers. With the base's arrivals alone and the old
 list the miss was -129.5 ps. With the tap reached along the net's own wire
 as well, the mapping still took the same spares (its slack was not read).
-Opening every cluster then gave the mapping below.
+Opening every cluster gave +31.3 ps in the layout's timing (commit
+14c240a), but the sign-off command's slew check then read 412 ps at the
+slow corner (limit 320) on the four loads of the lane's reset register: the
+flag took that reset at the register's own output, 44 um away beside the
+counter loop, and the register, a weaker cell than a buffer, drove the
+longer net. The mapping now counts the new wire by which a spare gate taps
+a routed net that such a cell drives (commit 99dee0d), and the reset meets
+its gate near the register. That gave the mapping below.
 
 ============= ==============================================================
 Cluster       Spares taken on the relaid base
 ============= ==============================================================
-``spare_00``  ``flop`` (the flag), ``buffer``, ``nand``, ``nor``, ``oai``
-``spare_01``  ``oai``
-``spare_02``  ``aoi``, ``buffer``, ``inverter``, ``nand``, ``nor``
-``spare_08``  ``and``, ``aoi``, ``mux``, ``nand``, ``nor``, ``oai``
-``spare_10``  ``buffer``, ``nor``
+``spare_00``  ``flop`` (the flag), ``oai``
+``spare_01``  ``buffer``, ``inverter``, ``oai``
+``spare_02``  ``and``, ``aoi``, ``buffer``, ``inverter``, ``nand``, ``nor``, ``oai``, ``or``
+``spare_08``  ``aoi``, ``inverter``, ``nor``, ``oai``
+``spare_10``  ``buffer``, ``inverter``
 ============= ==============================================================
 
-It moves 55 pins, and the route held 7,214 nets and rerouted 39 (3 of them
-only by new wire beside the old, 21 reconnected). The wire comparison and
-the proof pass.
+It moves 53 pins and adds 18 nets. Of the 38 nets that change, 13 keep
+their wires to branch from and 7 are cleared for the router; the route held
+7,215 nets as fixed metal and left no violation. The wire comparison and
+the proof (3,888 endpoints over 2,085 cut points) pass.
 
-============================================= ======== ============ ========
-Figure (ps)                                   Base     Old mapping  Now
-============================================= ======== ============ ========
-Loop into the sum register, from the loop     157.8    153.0        153.1
-From any start                                79.0     74.2         74.2
-Flag's data input, setup                      tied     33.2         31.3
-``cfg_error`` data input, setup               92.4     91.7         92.1
-``cfg_rdata[8]`` data input, setup            173.9    -109.1       169.1
-Worst setup of the lane, slow corner          31.7     -109.1       31.3
-Worst hold, fast corner                       10.1     10.1         10.2
-============================================= ======== ============ ========
+============================================= ======== ============ ============ ========
+Figure (ps)                                   Base     Old mapping  Any cluster  Now
+============================================= ======== ============ ============ ========
+Loop into the sum register, from the loop     157.8    153.0        153.1        155.3
+From any start                                79.0     74.2         74.2         76.3
+Flag's data input, setup                      tied     33.2         31.3         21.0
+``cfg_error`` data input, setup               92.4     91.7         92.1         85.5
+``cfg_rdata[8]`` data input, setup            173.9    -109.1       169.1        74.4
+Worst setup of the lane, slow corner          31.7     -109.1       31.3         21.0
+Worst hold, fast corner                       10.1     10.1         10.2         10.2
+============================================= ======== ============ ============ ========
+
+The figures are the layout's timing with the test inputs low. The base
+column is revision B's relaid lane; the old mapping is that of commit
+d06655d, the next column that of commit 14c240a, and the last that of
+commit 99dee0d, as ``make signoff`` on a clean checkout of that commit
+rebuilt it.

@@ -76,6 +76,15 @@ Pool  Release 1.2 run           GDS     +47.4         0     10.2  0        0    
 Top   Release 1.2 run           GDS     +61.4         0     10.1  0        0     80.5% e137c13 ``layout_spares.rst``
 Lane  Release 1.2, revision B   GDS     +30.7         0     10.0  0        0     53.4% e137c13 ``layout_lane_revb.rst``
 Lane  Release 1.2, revision C   GDS     +20.3         0     9.9   0        0     53.4% e137c13 ``layout_lane_revc.rst``
+Lane  Mended RTL                GDS     +22.1         0     10.1           0           e4055f1 ``layout_clock_round_memories.rst``
+Top   Mended RTL                GDS     +25.8         0     10.1           0           e4055f1 ``layout_clock_round_memories.rst``
+Lane  Round memory columns      GDS     +16.3         0     10.2           0           18837cc ``layout_clock_round_memories.rst``
+Lane  Closed columns, lane only GDS     +31.7         0     10.1  40       0     53.5% b026d1c ``layout_clock_round_memories.rst``
+Pool  Closed columns, lane only GDS     +47.4         0     10.2  263      0     46.5% b026d1c ``layout_clock_round_memories.rst``
+Top   Closed columns, lane only GDS     +18.0         0     10.1  0        0     80.5% b026d1c ``layout_clock_round_memories.rst``
+Lane  Revision B, relaid base   GDS     +31.7         0     10.1           0     53.5% d0569f6 ``layout_lane_revb.rst``
+Lane  Revision C, any cluster   GDS     +31.3         0     10.2           0     53.5% 14c240a ``layout_lane_revc.rst``
+Lane  Revision C, weak taps     GDS     +21.0         0     10.2           0     53.5% 99dee0d ``layout_lane_revc.rst``
 ===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
 
 Up to commit 2c6ebfe the layout's logs printed the worst setup slack only
@@ -95,7 +104,14 @@ sign-off does and the top keeps 10 ps, and the release 1.1 run rebuilt
 exactly those layouts (the same DEF files at every level).
 The release 1.2 run (``make signoff`` on a clean checkout of commit
 e137c13, four threads a step) gave the same layout figures as the runs
-at e68b419 (base) and 28e15e7 (revision C) in the rows above.
+at e68b419 (base) and 28e15e7 (revision C) in the rows above. From the
+rows of commit b026d1c on, the overflow column gives the global route's
+count after the repairs' incremental route (the route stage's congestion
+line), where the router then left no violation; the earlier rows took
+another reading, not kept, and rows without a figure were not read. The
+pool's layout of b026d1c reads the same setup, hold and hold-buffer figures
+as release 1.2's, its RTL and its flow settings being unchanged; its DEF
+was not compared.
 
 The lane's ``MAX_GROUP`` went from 64 to 80 (RTL commit 5dd6988) between
 the runs at c24c084 and 3f5376d. Each run was made on the working tree that

@@ -63,13 +63,13 @@ asu_lane_revc,die_area_um2,8189.41
 asu_lane_revc,eco_cells,0
 asu_lane_revc,excepted_endpoints,0
 asu_lane_revc,exceptions,1
-asu_lane_revc,hold_slack_ns,0.010181
+asu_lane_revc,hold_slack_ns,0.010179
 asu_lane_revc,period_ns,0.889
-asu_lane_revc,power_mw,50.7361
-asu_lane_revc,setup_slack_ns,0.030264
+asu_lane_revc,power_mw,50.7362
+asu_lane_revc,setup_slack_ns,0.022843
 asu_lane_revc,synth_cells,4798
 asu_lane_revc,timed_endpoints,8724
-asu_lane_revc,wire_length_um,69749.2
+asu_lane_revc,wire_length_um,69715.9
 asu_pool,bench_cycles,20543
 asu_pool,bench_latency_cycles,18
 asu_pool,bench_lookups_per_cycle,4
