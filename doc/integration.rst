@@ -29,10 +29,10 @@ and outputs loaded with 10 fF. The action pins run in ALU order from bit 0 at
 the west end to bit 1,023 at the east end, so the ALUs' own inputs can line up
 with them. The block's clock insertion delay, which the chip's clock tree must
 balance against the match unit and the ALUs, is the mean arrival at the
-top's registers from the ``clk`` pin: about 577 ps at the slow corner and
-280 ps at the fast corner on the routed top (its final clock report in the
-release run on commit 4b2b3f3), with the partitions' registers within 3.4 ps
-of it at the slow corner and 12.5 ps at the fast corner.
+top's registers from the ``clk`` pin: about 667 ps at the slow corner and
+321 ps at the fast corner on the routed top (its final clock report in the
+whole sign-off run on commit 99dee0d), with the partitions' registers within 23.5 ps
+of it at the slow corner and 17.9 ps at the fast corner.
 
 The block routes up to M7, supplies included, and its supply is fed where the
 chip's grid lands on its M7 straps. Those are pins of the block: VDD and
@@ -347,28 +347,29 @@ partitions' views of the same corner and has two clock pins, ``clk`` and
 
 The top's figures below are taken at 20 ps of slew on every pin and a 10 fF
 load, as the worst over each group of pins, in ps. They are read from the
-views of the release run on commit 4b2b3f3 by ``scripts/view_figures.py``.
+views of the whole sign-off run on commit 99dee0d by ``scripts/view_figures.py``.
 Insertion is the larger of rise and fall on the longest clock path and the
-smaller on the shortest. Revision B's top views give the same figures.
+smaller on the shortest. Revision B's and revision C's top views give the
+same figures.
 
 =================================== =========== =========== ===========
 Arc                                 Slow        Typical     Fast
 =================================== =========== =========== ===========
-``clk`` insertion, longest/shortest 593 / 396   428 / 286   346 / 222
-``hclk`` insertion                  123 / 107   90 / 78     71 / 61
-``clk`` to ``action_*``             741         522         397
-``hclk`` to ``ahb_*`` outputs       484         327         240
-``match_*`` setup / hold            -242 / 448  -176 / 329  -135 / 261
-``ahb_*`` inputs setup / hold       399 / 55    256 / 45    178 / 37
-Minimum period, ``clk`` / ``hclk``  880 / 593   631 / 420   486 / 323
+``clk`` insertion, longest/shortest 735 / 498   535 / 357   419 / 274
+``hclk`` insertion                  139 / 118   100 / 85    79 / 65
+``clk`` to ``action_*``             803         566         430
+``hclk`` to ``ahb_*`` outputs       627         425         311
+``match_*`` setup / hold            -330 / 527  -242 / 378  -193 / 297
+``ahb_*`` inputs setup / hold       320 / 62    208 / 49    146 / 42
+Minimum period, ``clk`` / ``hclk``  832 / 514   607 / 368   480 / 287
 =================================== =========== =========== ===========
 
 A Liberty view can hold no path exception that names where a path ends. The
 top's constraints bound ``scan_en`` and ``test_mode`` into the ``hclk``
 domain by one core period with no hold check, but in its view they are
-ordinary setup and hold arcs against ``hclk`` (up to 460 ps of setup at the
+ordinary setup and hold arcs against ``hclk`` (up to 823 ps of setup at the
 slow corner). Constrain them in the chip as the top does. ``scan_en`` also
-has up to 1,031 ps of setup against ``clk`` at the slow corner, which the
+has up to 855 ps of setup against ``clk`` at the slow corner, which the
 shift period of 10 ns covers and which does not apply in func mode, where
 ``scan_en`` is held low. The raw resets ``rst_n`` and ``hresetn`` have setup
 arcs from their bound of one core period and no hold arcs.
@@ -430,9 +431,10 @@ Top     LEF, Liberty                      Written from revision A's database on 
 The lane's GDS, netlist, SPEF, LEF and Liberty are therefore what differs
 between the revisions, together with the top's GDS, which holds the lane.
 The top's Liberty could differ wherever one of its arcs runs through a lane,
-but in the release run on commit 4b2b3f3 the two revisions' top views differ
-only in their area, because no arc of the top reaches the counter loop that
-the change touched. The lane's LEF must keep revision A's
+but in the whole sign-off run on commit 99dee0d the two revisions' top views
+differ only in their area and, by at most 0.2 ps, in the longest clock tree
+path of ``clk``, because no data arc of the top reaches the counter loop
+that the change touched. The lane's LEF must keep revision A's
 outline and pins, because the top's frozen database was placed and routed
 against them. ``make handoff-revb`` compares the two abstracts up to their
 obstructions and stops on any difference, so the top's LEF comes out as

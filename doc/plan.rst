@@ -915,7 +915,7 @@ strip of cells in one row, so that it stays whole through the later stages.
 ========== ============== ================ ================== ========================
 Level      Bar            Placement limit  Extra clusters     Clusters
 ========== ============== ================ ================== ========================
-Lane       25 um          21 um            Two beside the     12 (three of them extra)
+Lane       25 um          21 um            Two beside the     11 (three of them extra)
                                            counter loop, one
                                            beside the
                                            configuration unit
