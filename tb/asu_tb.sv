@@ -958,9 +958,18 @@ module asu_tb;
   // Selection
   // ---------------------------------------------------------------------------
 
+  // Lowest or highest hash whose target floor(hash * live / 65536) is rank
+  function automatic logic [15:0] rank_hash(int rank, int live, bit highest);
+    if (highest)
+      return 16'(((rank + 1) * 65536 + live - 1) / live - 1);
+    return 16'((rank * 65536 + live - 1) / live);
+  endfunction
+
   task automatic test_selection();
     int limit;
     logic [15:0] hashes[$];
+    logic [79:0] bitmap;
+    logic [79:0] sweep[$];
     limit = int'(model.max_group);
 
     note("LANE_INFO of every lane");
@@ -1034,6 +1043,31 @@ module asu_tb;
       check_counter(lane, 1);
       check_counter(lane, limit - 1);
     end
+
+    // Leave one bit of every byte dead (patterns 0 to 7) or every other bit live (8 and 9), so that
+    // each bitmap bit is dead beside live ones and live beside dead ones. A bit stuck after the live
+    // count moves only the picks inside its own byte.
+    note("bitmap sweep: each bit dead among live bits and live among dead bits, groups 16 to 25");
+    for (int pattern = 0; pattern < 10; pattern++) begin
+      bitmap = '0;
+      for (int position = 0; position < limit; position++)
+        bitmap[position] = (pattern < 8) ? (position % 8 != pattern) : (position % 2 == pattern - 8);
+      sweep.push_back(bitmap);
+      for (int lane = 0; lane < 4; lane++)
+        write_group(lane, 16 + pattern, group_entry(bitmap, 9'd0, 9'd3, random_128()));
+    end
+
+    // Select every live member at both ends of its hash range
+    note("bitmap sweep: lookups on every live rank, on all lanes");
+    foreach (sweep[pattern]) begin
+      int live;
+      live = $countones(sweep[pattern]);
+      for (int rank = 0; rank < live; rank++) begin
+        script_lanes(4'b1111, group_pointer(16 + pattern), rank_hash(rank, live, 1'b0));
+        script_lanes(4'b1111, group_pointer(16 + pattern), rank_hash(rank, live, 1'b1));
+      end
+    end
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
