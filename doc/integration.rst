@@ -31,7 +31,7 @@ with them. The block's clock insertion delay, which the chip's clock tree must
 balance against the match unit and the ALUs, is the mean arrival at the
 top's registers from the ``clk`` pin: about 667 ps at the slow corner and
 321 ps at the fast corner on the routed top (its final clock report in the
-whole sign-off run on commit 99dee0d), with the partitions' registers within 23.5 ps
+release run on commit d28c5c1), with the partitions' registers within 23.5 ps
 of it at the slow corner and 17.9 ps at the fast corner.
 
 The block routes up to M7, supplies included, and its supply is fed where the
@@ -347,7 +347,7 @@ partitions' views of the same corner and has two clock pins, ``clk`` and
 
 The top's figures below are taken at 20 ps of slew on every pin and a 10 fF
 load, as the worst over each group of pins, in ps. They are read from the
-views of the whole sign-off run on commit 99dee0d by ``scripts/view_figures.py``.
+views of the release run on commit d28c5c1 by ``scripts/view_figures.py``.
 Insertion is the larger of rise and fall on the longest clock path and the
 smaller on the shortest. Revision B's and revision C's top views give the
 same figures.
@@ -387,24 +387,24 @@ and the macro group adds, for each memory, the power that the
 specification gives it for the IR-drop analysis (4.0 mW for a
 ``fakeram_256x128``, 2.5 mW for a ``fakeram_256x64`` and 3.0 mW for a
 ``fakeregfile_128x64``) to the power of its view. At the top the macro group
-is the partitions' own sign-off power, 50.6 mW for each lane and 60.4 mW
+is the partitions' own sign-off power, 50.7 mW for each lane and 60.8 mW
 for the pool.
 
 ========================= =========== =========== ===========
 Group, mW                 Lane        Pool        Top
 ========================= =========== =========== ===========
-Memories, Liberty views   31.05       25.39
+Memories, Liberty views   31.05       25.41
 Memories, specification   18.50       32.00
-Partitions                                        262.80
-Clock network             0.74        1.36        0.83
-Registers                 0.24        1.23        0.76
-Combinational logic       0.10        0.41        0.88
-Total                     50.62       60.40       265.27
+Partitions                                        263.60
+Clock network             0.83        1.64        1.17
+Registers                 0.26        1.31        0.81
+Combinational logic       0.10        0.45        0.93
+Total                     50.73       60.80       266.51
 Leakage, part of the rest 0.78        1.04        0.02
 ========================= =========== =========== ===========
 
-The standard cells of a lane take about 1.1 mW and those of the pool
-3.0 mW. The figures are from the release run on commit 4b2b3f3.
+The standard cells of a lane take about 1.2 mW and those of the pool
+3.4 mW. The figures are from the release run on commit d28c5c1.
 
 Revisions
 ---------
@@ -431,7 +431,7 @@ Top     LEF, Liberty                      Written from revision A's database on 
 The lane's GDS, netlist, SPEF, LEF and Liberty are therefore what differs
 between the revisions, together with the top's GDS, which holds the lane.
 The top's Liberty could differ wherever one of its arcs runs through a lane,
-but in the whole sign-off run on commit 99dee0d the two revisions' top views
+but in the release run on commit d28c5c1 the two revisions' top views
 differ only in their area and, by at most 0.2 ps, in the longest clock tree
 path of ``clk``, because no data arc of the top reaches the counter loop
 that the change touched. The lane's LEF must keep revision A's

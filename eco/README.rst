@@ -352,6 +352,8 @@ These limits remain:
 - No failing copy covers a set lost to a core reset, a fabric reset that
   clears the flag or a counter write that sets it alone.
 - Coverage and mutants of revision C were measured only by the sign-off
-  command's own checks on ``asu_lane_revc``, which pass in the release 1.2
-  run (commit e137c13). Its three mutant survivors are of the kinds listed
-  in the testbench guide (Known survivors), none in the flag's logic.
+  command's own checks on ``asu_lane_revc``, which pass in the release 1.3
+  run (commit d28c5c1). Its three mutant survivors there are of the kinds
+  listed in the testbench guide (Known survivors), none in the flag's logic.
+  The later sweep of the ``selection`` test was not run through revision C's
+  mutant check.

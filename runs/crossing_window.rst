@@ -19,7 +19,8 @@ ports, samples the request undecided. It is a measurement, not a check: it
 fails only where the path is missing or a view can't be read.
 
 On the build of the whole sign-off run (``make signoff``) on a clean
-checkout of commit 99dee0d:
+checkout of commit 99dee0d, whose routed top the release run on commit
+d28c5c1 rebuilt with the same DEF file:
 
 ======= ============ ============ ==================================== ======
 Corner  Setup slack  Hold slack   ``clk`` edge sampling the request     Window

@@ -387,4 +387,4 @@ The figures are the layout's timing with the test inputs low. The base
 column is revision B's relaid lane; the old mapping is that of commit
 d06655d, the next column that of commit 14c240a, and the last that of
 commit 99dee0d, as ``make signoff`` on a clean checkout of that commit
-rebuilt it.
+rebuilt it. The release run on commit d28c5c1 rebuilt the same DEF file.

@@ -85,6 +85,10 @@ Top   Closed columns, lane only GDS     +18.0         0     10.1  0        0    
 Lane  Revision B, relaid base   GDS     +31.7         0     10.1           0     53.5% d0569f6 ``layout_lane_revb.rst``
 Lane  Revision C, any cluster   GDS     +31.3         0     10.2           0     53.5% 14c240a ``layout_lane_revc.rst``
 Lane  Revision C, weak taps     GDS     +21.0         0     10.2           0     53.5% 99dee0d ``layout_lane_revc.rst``
+Lane  Release 1.3 run           GDS     +31.7         0     10.1  40       0     53.5% d28c5c1 ``layout_clock_round_memories.rst``
+Pool  Release 1.3 run           GDS     +47.4         0     10.2  263      0     46.5% d28c5c1 ``layout_pool.rst``
+Top   Release 1.3 run           GDS     +18.0         0     10.1  0        0     80.5% d28c5c1 ``layout_clock_round_memories.rst``
+Lane  Release 1.3, revision C   GDS     +21.0         0     10.2           0     53.5% d28c5c1 ``layout_lane_revc.rst``
 ===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
 
 Up to commit 2c6ebfe the layout's logs printed the worst setup slack only

@@ -12,7 +12,7 @@ asu,exceptions,12
 asu,hold_slack_ns,0.008914
 asu,max_delays_ns,0.889
 asu,period_ns,0.889
-asu,power_mw,265.71
+asu,power_mw,266.51
 asu,setup_slack_ns,0.06869
 asu,synth_cells,4734
 asu,timed_endpoints,12653
@@ -134,7 +134,7 @@ asu_revb,exceptions,12
 asu_revb,hold_slack_ns,0.008914
 asu_revb,max_delays_ns,0.889
 asu_revb,period_ns,0.889
-asu_revb,power_mw,265.71
+asu_revb,power_mw,266.51
 asu_revb,setup_slack_ns,0.06869
 asu_revb,synth_cells,4734
 asu_revb,timed_endpoints,12653
@@ -152,7 +152,7 @@ asu_revc,exceptions,12
 asu_revc,hold_slack_ns,0.008914
 asu_revc,max_delays_ns,0.889
 asu_revc,period_ns,0.889
-asu_revc,power_mw,265.71
+asu_revc,power_mw,266.51
 asu_revc,setup_slack_ns,0.06869
 asu_revc,synth_cells,4734
 asu_revc,timed_endpoints,12653

@@ -2,7 +2,7 @@ Sign-off report excerpts
 ========================
 
 Short excerpts of the ``make signoff`` run on a clean checkout of commit
-e137c13. Written by ``scripts/signoff_excerpts.py`` from the run's logs
+d28c5c1. Written by ``scripts/signoff_excerpts.py`` from the run's logs
 under ``build/checks/signoff/`` and the sign-off command's reports under
 ``build/signoff/CONFIGURATION/``; the lines are copied and only cut.
 
@@ -26,33 +26,33 @@ The checks of asu, without the notes that the command prints under them::
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 36 s
-   PASS  structure    7 of 7 items passed, 38 s
+   PASS  size         2 of 2 items passed, 64 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 58 s
-   PASS  placement    4 of 4 items passed, 128 s
-   PASS  crossings    12 of 12 items passed, 155 s
-   PASS  parasitics   3 of 3 items passed, 284 s
-   PASS  electrical   13 of 13 items passed, 352 s
-   PASS  equiv        6 of 6 items passed, 361 s
-   PASS  grid         7 of 7 items passed, 369 s
-   PASS  slack        42 of 42 items passed, 370 s
-   PASS  bench        11 of 11 items passed, 371 s
-   PASS  routing      6 of 6 items passed, 374 s
-   PASS  corners      11 of 11 items passed, 375 s
-   PASS  rtl          6 of 6 items passed, 378 s
-   PASS  clocks       16 of 16 items passed, 440 s
-   PASS  constrained  19 of 19 items passed, 440 s
-   PASS  exceptions   3 of 3 items passed, 440 s
-   PASS  sdc          21 of 21 items passed, 444 s
-   PASS  gatesim      14 of 14 items passed, 447 s
-   PASS  macros       11 of 11 items passed, 448 s
-   PASS  coverage     3 of 3 items passed, 462 s
-   PASS  power        4 of 4 items passed, 496 s
-   PASS  lvs          7 of 7 items passed, 676 s
-   PASS  ir           2 of 2 items passed, 857 s
-   PASS  mutants      2 of 2 items passed, 1078 s
-   PASS  drc          3 of 3 items passed, 1651 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  placement    4 of 4 items passed, 134 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  crossings    12 of 12 items passed, 229 s
+   PASS  rtl          6 of 6 items passed, 250 s
+   PASS  parasitics   3 of 3 items passed, 273 s
+   PASS  electrical   13 of 13 items passed, 277 s
+   PASS  slack        42 of 42 items passed, 278 s
+   PASS  corners      11 of 11 items passed, 278 s
+   PASS  routing      6 of 6 items passed, 674 s
+   PASS  grid         7 of 7 items passed, 704 s
+   PASS  exceptions   3 of 3 items passed, 711 s
+   PASS  clocks       16 of 16 items passed, 711 s
+   PASS  constrained  19 of 19 items passed, 711 s
+   PASS  sdc          21 of 21 items passed, 717 s
+   PASS  bench        13 of 13 items passed, 769 s
+   PASS  gatesim      18 of 18 items passed, 810 s
+   PASS  coverage     3 of 3 items passed, 819 s
+   PASS  macros       11 of 11 items passed, 823 s
+   PASS  power        4 of 4 items passed, 840 s
+   PASS  lvs          7 of 7 items passed, 1042 s
+   PASS  ir           2 of 2 items passed, 1324 s
+   PASS  mutants      2 of 2 items passed, 1766 s
+   PASS  drc          3 of 3 items passed, 2721 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -63,33 +63,33 @@ The checks of asu_revb, without the notes that the command prints under them::
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 66 s
-   PASS  structure    7 of 7 items passed, 67 s
-   PASS  frozen       6 of 6 items passed, 92 s
-   PASS  design       14 of 14 items passed, 93 s
-   PASS  equiv        6 of 6 items passed, 105 s
-   PASS  placement    4 of 4 items passed, 114 s
-   PASS  crossings    12 of 12 items passed, 117 s
-   PASS  parasitics   3 of 3 items passed, 172 s
-   PASS  electrical   13 of 13 items passed, 173 s
-   PASS  slack        42 of 42 items passed, 173 s
-   PASS  corners      11 of 11 items passed, 181 s
-   PASS  clocks       16 of 16 items passed, 408 s
-   PASS  constrained  19 of 19 items passed, 409 s
-   PASS  exceptions   3 of 3 items passed, 409 s
-   PASS  sdc          21 of 21 items passed, 416 s
-   PASS  rtl          6 of 6 items passed, 445 s
-   PASS  routing      6 of 6 items passed, 503 s
-   PASS  coverage     3 of 3 items passed, 530 s
-   PASS  bench        12 of 12 items passed, 540 s
-   PASS  gatesim      16 of 16 items passed, 558 s
-   PASS  power        4 of 4 items passed, 561 s
-   PASS  grid         7 of 7 items passed, 570 s
-   PASS  macros       11 of 11 items passed, 589 s
-   PASS  lvs          7 of 7 items passed, 732 s
-   PASS  ir           2 of 2 items passed, 922 s
-   PASS  mutants      2 of 2 items passed, 1016 s
-   PASS  drc          3 of 3 items passed, 1666 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 105 s
+   PASS  placement    4 of 4 items passed, 130 s
+   PASS  frozen       6 of 6 items passed, 136 s
+   PASS  design       14 of 14 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 162 s
+   PASS  crossings    12 of 12 items passed, 244 s
+   PASS  parasitics   3 of 3 items passed, 255 s
+   PASS  electrical   13 of 13 items passed, 256 s
+   PASS  slack        42 of 42 items passed, 257 s
+   PASS  corners      11 of 11 items passed, 257 s
+   PASS  clocks       16 of 16 items passed, 620 s
+   PASS  constrained  19 of 19 items passed, 639 s
+   PASS  bench        14 of 14 items passed, 639 s
+   PASS  exceptions   3 of 3 items passed, 647 s
+   PASS  sdc          21 of 21 items passed, 664 s
+   PASS  grid         7 of 7 items passed, 690 s
+   PASS  routing      6 of 6 items passed, 703 s
+   PASS  rtl          6 of 6 items passed, 728 s
+   PASS  coverage     3 of 3 items passed, 740 s
+   PASS  power        4 of 4 items passed, 777 s
+   PASS  macros       11 of 11 items passed, 778 s
+   PASS  gatesim      20 of 20 items passed, 781 s
+   PASS  lvs          7 of 7 items passed, 1079 s
+   PASS  ir           2 of 2 items passed, 1280 s
+   PASS  mutants      2 of 2 items passed, 1496 s
+   PASS  drc          3 of 3 items passed, 2708 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -100,33 +100,33 @@ The checks of asu_revc, without the notes that the command prints under them::
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 67 s
-   PASS  structure    7 of 7 items passed, 72 s
-   PASS  placement    4 of 4 items passed, 87 s
-   PASS  frozen       6 of 6 items passed, 93 s
-   PASS  design       14 of 14 items passed, 96 s
-   PASS  equiv        6 of 6 items passed, 112 s
-   PASS  crossings    12 of 12 items passed, 131 s
-   PASS  parasitics   3 of 3 items passed, 160 s
-   PASS  electrical   13 of 13 items passed, 161 s
-   PASS  slack        42 of 42 items passed, 161 s
-   PASS  corners      11 of 11 items passed, 161 s
-   PASS  grid         7 of 7 items passed, 285 s
-   PASS  rtl          6 of 6 items passed, 307 s
-   PASS  bench        13 of 13 items passed, 402 s
-   PASS  clocks       16 of 16 items passed, 464 s
-   PASS  exceptions   3 of 3 items passed, 465 s
-   PASS  constrained  19 of 19 items passed, 467 s
-   PASS  coverage     3 of 3 items passed, 472 s
-   PASS  sdc          21 of 21 items passed, 474 s
-   PASS  routing      6 of 6 items passed, 500 s
-   PASS  macros       11 of 11 items passed, 542 s
-   PASS  gatesim      18 of 18 items passed, 550 s
-   PASS  power        4 of 4 items passed, 603 s
-   PASS  lvs          7 of 7 items passed, 721 s
-   PASS  ir           2 of 2 items passed, 950 s
-   PASS  mutants      2 of 2 items passed, 1131 s
-   PASS  drc          3 of 3 items passed, 1670 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 111 s
+   PASS  frozen       6 of 6 items passed, 137 s
+   PASS  design       14 of 14 items passed, 141 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  placement    4 of 4 items passed, 191 s
+   PASS  crossings    12 of 12 items passed, 195 s
+   PASS  parasitics   3 of 3 items passed, 269 s
+   PASS  electrical   13 of 13 items passed, 270 s
+   PASS  slack        42 of 42 items passed, 270 s
+   PASS  corners      11 of 11 items passed, 271 s
+   PASS  rtl          6 of 6 items passed, 452 s
+   PASS  grid         7 of 7 items passed, 586 s
+   PASS  routing      6 of 6 items passed, 653 s
+   PASS  bench        15 of 15 items passed, 731 s
+   PASS  clocks       16 of 16 items passed, 732 s
+   PASS  constrained  19 of 19 items passed, 732 s
+   PASS  exceptions   3 of 3 items passed, 733 s
+   PASS  sdc          21 of 21 items passed, 737 s
+   PASS  coverage     3 of 3 items passed, 744 s
+   PASS  macros       11 of 11 items passed, 812 s
+   PASS  gatesim      22 of 22 items passed, 832 s
+   PASS  power        4 of 4 items passed, 833 s
+   PASS  lvs          7 of 7 items passed, 1058 s
+   PASS  ir           2 of 2 items passed, 1371 s
+   PASS  mutants      2 of 2 items passed, 1766 s
+   PASS  drc          3 of 3 items passed, 2727 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -143,12 +143,12 @@ Revision A:
 ====== ====== =========== =========== =========== =========== =========== ===========
 Mode   Corner Lane setup  Lane hold   Pool setup  Pool hold   Top setup   Top hold
 ====== ====== =========== =========== =========== =========== =========== ===========
-func   SS     30.9        34.4        59.4        15.8        61.4        23.5
-func   TT     118.0       18.6        146.2       13.1        243.1       15.7
-func   FF     157.0       10.2        193.7       10.2        293.8       9.9
-shift  SS     3490.0      29.0        3285.3      15.8        688.6       23.5
-shift  TT     3632.6      18.6        3494.7      13.1        760.1       15.7
-shift  FF     3711.6      10.2        3605.5      10.2        798.2       9.9
+func   SS     30.2        29.4        59.4        15.8        68.7        22.5
+func   TT     102.7       18.7        146.2       13.1        234.7       15.6
+func   FF     129.4       10.1        193.7       10.2        293.0       8.9
+shift  SS     3297.0      29.4        3285.3      15.8        615.8       22.5
+shift  TT     3508.5      18.7        3494.7      13.1        705.3       15.6
+shift  FF     3623.0      10.1        3605.5      10.2        757.4       8.9
 ====== ====== =========== =========== =========== =========== =========== ===========
 
 Revision B:
@@ -156,12 +156,12 @@ Revision B:
 ====== ====== =========== =========== =========== =========== =========== ===========
 Mode   Corner Lane setup  Lane hold   Pool setup  Pool hold   Top setup   Top hold
 ====== ====== =========== =========== =========== =========== =========== ===========
-func   SS     30.9        34.4        59.4        15.8        61.4        23.5
-func   TT     118.0       18.6        146.2       13.1        243.1       15.7
-func   FF     157.0       10.2        193.7       10.2        293.8       9.9
-shift  SS     3489.1      28.1        3285.3      15.8        688.6       23.5
-shift  TT     3632.6      18.6        3494.7      13.1        760.1       15.7
-shift  FF     3711.6      10.2        3605.5      10.2        798.2       9.9
+func   SS     30.1        29.4        59.4        15.8        68.7        22.5
+func   TT     102.6       18.7        146.2       13.1        234.6       15.6
+func   FF     130.0       10.1        193.7       10.2        293.0       8.9
+shift  SS     3296.9      29.4        3285.3      15.8        615.8       22.5
+shift  TT     3508.5      18.7        3494.7      13.1        705.3       15.6
+shift  FF     3622.3      10.1        3605.5      10.2        757.4       8.9
 ====== ====== =========== =========== =========== =========== =========== ===========
 
 Revision C:
@@ -169,12 +169,12 @@ Revision C:
 ====== ====== =========== =========== =========== =========== =========== ===========
 Mode   Corner Lane setup  Lane hold   Pool setup  Pool hold   Top setup   Top hold
 ====== ====== =========== =========== =========== =========== =========== ===========
-func   SS     21.4        34.4        59.4        15.8        61.8        23.5
-func   TT     117.9       18.5        146.2       13.1        243.1       15.7
-func   FF     157.0       10.2        193.7       10.2        293.8       9.9
-shift  SS     3489.1      28.0        3285.3      15.8        688.6       23.5
-shift  TT     3632.6      18.5        3494.7      13.1        760.1       15.7
-shift  FF     3711.7      10.2        3605.5      10.2        798.2       9.9
+func   SS     22.8        31.5        59.4        15.8        68.7        22.5
+func   TT     102.0       19.1        146.2       13.1        234.3       15.6
+func   FF     129.5       10.2        193.7       10.2        293.0       8.9
+shift  SS     3296.6      31.5        3285.3      15.8        615.8       22.5
+shift  TT     3508.8      19.1        3494.7      13.1        705.3       15.6
+shift  FF     3622.6      10.2        3605.5      10.2        757.4       8.9
 ====== ====== =========== =========== =========== =========== =========== ===========
 
 
@@ -183,24 +183,24 @@ Static drop
 
 From each level's ``ir/VDD.log`` and ``ir/VSS.log``::
 
-   asu_lane      VDD  total power 5.06e-02 W  worst drop 6.39e-03 V  0.91 %
-   asu_lane      VSS  total power 5.06e-02 W  worst drop 5.57e-03 V  0.80 %
-   asu_pool      VDD  total power 6.07e-02 W  worst drop 3.31e-03 V  0.47 %
-   asu_pool      VSS  total power 6.07e-02 W  worst drop 2.68e-03 V  0.38 %
-   asu           VDD  total power 2.66e-01 W  worst drop 2.19e-03 V  0.31 %
-   asu           VSS  total power 2.66e-01 W  worst drop 1.94e-03 V  0.28 %
-   asu_lane_revb VDD  total power 5.06e-02 W  worst drop 6.39e-03 V  0.91 %
-   asu_lane_revb VSS  total power 5.06e-02 W  worst drop 5.57e-03 V  0.80 %
-   asu_pool_revb VDD  total power 6.07e-02 W  worst drop 3.31e-03 V  0.47 %
-   asu_pool_revb VSS  total power 6.07e-02 W  worst drop 2.68e-03 V  0.38 %
-   asu_revb      VDD  total power 2.66e-01 W  worst drop 2.19e-03 V  0.31 %
-   asu_revb      VSS  total power 2.66e-01 W  worst drop 1.94e-03 V  0.28 %
-   asu_lane_revc VDD  total power 5.06e-02 W  worst drop 6.39e-03 V  0.91 %
-   asu_lane_revc VSS  total power 5.06e-02 W  worst drop 5.57e-03 V  0.80 %
-   asu_pool_revc VDD  total power 6.07e-02 W  worst drop 3.31e-03 V  0.47 %
-   asu_pool_revc VSS  total power 6.07e-02 W  worst drop 2.68e-03 V  0.38 %
-   asu_revc      VDD  total power 2.66e-01 W  worst drop 2.19e-03 V  0.31 %
-   asu_revc      VSS  total power 2.66e-01 W  worst drop 1.94e-03 V  0.28 %
+   asu_lane      VDD  total power 5.07e-02 W  worst drop 2.29e-03 V  0.33 %
+   asu_lane      VSS  total power 5.07e-02 W  worst drop 2.19e-03 V  0.31 %
+   asu_pool      VDD  total power 6.08e-02 W  worst drop 3.31e-03 V  0.47 %
+   asu_pool      VSS  total power 6.08e-02 W  worst drop 2.68e-03 V  0.38 %
+   asu           VDD  total power 2.67e-01 W  worst drop 2.19e-03 V  0.31 %
+   asu           VSS  total power 2.67e-01 W  worst drop 1.95e-03 V  0.28 %
+   asu_lane_revb VDD  total power 5.07e-02 W  worst drop 2.29e-03 V  0.33 %
+   asu_lane_revb VSS  total power 5.07e-02 W  worst drop 2.19e-03 V  0.31 %
+   asu_pool_revb VDD  total power 6.08e-02 W  worst drop 3.31e-03 V  0.47 %
+   asu_pool_revb VSS  total power 6.08e-02 W  worst drop 2.68e-03 V  0.38 %
+   asu_revb      VDD  total power 2.67e-01 W  worst drop 2.19e-03 V  0.31 %
+   asu_revb      VSS  total power 2.67e-01 W  worst drop 1.95e-03 V  0.28 %
+   asu_lane_revc VDD  total power 5.07e-02 W  worst drop 2.29e-03 V  0.33 %
+   asu_lane_revc VSS  total power 5.07e-02 W  worst drop 2.19e-03 V  0.31 %
+   asu_pool_revc VDD  total power 6.08e-02 W  worst drop 3.31e-03 V  0.47 %
+   asu_pool_revc VSS  total power 6.08e-02 W  worst drop 2.68e-03 V  0.38 %
+   asu_revc      VDD  total power 2.67e-01 W  worst drop 2.19e-03 V  0.31 %
+   asu_revc      VSS  total power 2.67e-01 W  worst drop 1.95e-03 V  0.28 %
 
 Frozen items
 ------------
@@ -231,65 +231,65 @@ Targets of every revision and revision A's reserve, from
 ``check-targets_revA.log``, ``_revB.log``, ``_revC.log`` and ``check-reserve_revA.log``::
 
    check-targets_revA:
-   pass: utilization (cells, taps and macros over the core), lane: 53.3% (target 50 to 54%)
+   pass: utilization (cells, taps and macros over the core), lane: 53.5% (target 50 to 54%)
    pass: utilization (cells, taps and macros over the core), pool: 46.5% (target 43 to 47%)
-   pass: SLVT share of cells, lane: 4.9% of 6214 (target at most 35%)
+   pass: SLVT share of cells, lane: 6.7% of 6341 (target at most 35%)
    pass: SLVT share of cells, pool: 0.2% of 18540 (target at most 35%)
-   pass: SLVT share of cells, top: 8.1% of 10519 (target at most 35%)
+   pass: SLVT share of cells, top: 6.9% of 10834 (target at most 35%)
    pass: north edge over height, top: 350.946 / 233.604 = 1.5023 (target 1.5 within 0.005)
    pass: channel width, top: widest 12.000 um (u_pool south to die edge) (target at most 12 um)
    pass: pin edges and order, top: 1509 pins, 0 misplaced (target the plan's edges, action_data in bit order from west)
    pass: pin edges and order, lane: 192 pins, 0 misplaced (target the plan's edges)
    pass: pin edges and order, pool: 1341 pins, 0 misplaced (target the plan's edges, action_data in bit order from west)
-   pass: static IR drop, lane: 0.91% (target at most 1.0%) VDD 0.91%, VSS 0.80%
+   pass: static IR drop, lane: 0.33% (target at most 1.0%) VDD 0.33%, VSS 0.31%
    pass: static IR drop, pool: 0.47% (target at most 1.0%) VDD 0.47%, VSS 0.38%
    pass: static IR drop, top: 0.31% (target at most 1.0%) VDD 0.31%, VSS 0.28%
-   pass: static IR drop, top and partition together, top + lane: 1.23% on VDD (target at most 2.0% a rail)
+   pass: static IR drop, top and partition together, top + lane: 0.64% on VDD (target at most 2.0% a rail)
    pass: static IR drop, top and partition together, top + pool: 0.79% on VDD (target at most 2.0% a rail)
-   pass: port register clock arrival from the mean of all levels, func_slow: 29.7 ps (u_lane3/req_pointer[1]$_DFF_P_/CLK) (target at most 30 ps)
-   pass: port register clock arrival from the mean of all levels, func_fast: 20.2 ps (u_lane3/req_pointer[1]$_DFF_P_/CLK) (target at most 30 ps)
+   pass: port register clock arrival from the mean of all levels, func_slow: 27.6 ps (u_lane2/req_valid$_DFF_P_/CLK) (target at most 30 ps)
+   pass: port register clock arrival from the mean of all levels, func_fast: 14.7 ps (u_lane1/u_config.cfg_done$_DFF_P_/CLK) (target at most 30 ps)
    check-targets_revB:
-   pass: utilization (cells, taps and macros over the core), lane: 53.4% (target 50 to 54%)
+   pass: utilization (cells, taps and macros over the core), lane: 53.5% (target 50 to 54%)
    pass: utilization (cells, taps and macros over the core), pool: 46.5% (target 43 to 47%)
-   pass: SLVT share of cells, lane: 5.9% of 6283 (target at most 35%)
+   pass: SLVT share of cells, lane: 7.8% of 6425 (target at most 35%)
    pass: SLVT share of cells, pool: 0.2% of 18540 (target at most 35%)
-   pass: SLVT share of cells, top: 8.1% of 10519 (target at most 35%)
+   pass: SLVT share of cells, top: 6.9% of 10834 (target at most 35%)
    pass: north edge over height, top: 350.946 / 233.604 = 1.5023 (target 1.5 within 0.005)
    pass: channel width, top: widest 12.000 um (u_pool south to die edge) (target at most 12 um)
    pass: pin edges and order, top: 1509 pins, 0 misplaced (target the plan's edges, action_data in bit order from west)
    pass: pin edges and order, lane: 192 pins, 0 misplaced (target the plan's edges)
    pass: pin edges and order, pool: 1341 pins, 0 misplaced (target the plan's edges, action_data in bit order from west)
-   pass: static IR drop, lane: 0.91% (target at most 1.0%) VDD 0.91%, VSS 0.80%
+   pass: static IR drop, lane: 0.33% (target at most 1.0%) VDD 0.33%, VSS 0.31%
    pass: static IR drop, pool: 0.47% (target at most 1.0%) VDD 0.47%, VSS 0.38%
    pass: static IR drop, top: 0.31% (target at most 1.0%) VDD 0.31%, VSS 0.28%
-   pass: static IR drop, top and partition together, top + lane: 1.23% on VDD (target at most 2.0% a rail)
+   pass: static IR drop, top and partition together, top + lane: 0.64% on VDD (target at most 2.0% a rail)
    pass: static IR drop, top and partition together, top + pool: 0.79% on VDD (target at most 2.0% a rail)
-   pass: port register clock arrival from the mean of all levels, func_slow: 29.7 ps (u_lane3/req_pointer[1]$_DFF_P_/CLK) (target at most 30 ps)
-   pass: port register clock arrival from the mean of all levels, func_fast: 20.2 ps (u_lane3/req_pointer[1]$_DFF_P_/CLK) (target at most 30 ps)
+   pass: port register clock arrival from the mean of all levels, func_slow: 27.6 ps (u_lane2/req_valid$_DFF_P_/CLK) (target at most 30 ps)
+   pass: port register clock arrival from the mean of all levels, func_fast: 14.7 ps (u_lane1/u_config.cfg_done$_DFF_P_/CLK) (target at most 30 ps)
    check-targets_revC:
-   pass: utilization (cells, taps and macros over the core), lane: 53.4% (target 50 to 54%)
+   pass: utilization (cells, taps and macros over the core), lane: 53.5% (target 50 to 54%)
    pass: utilization (cells, taps and macros over the core), pool: 46.5% (target 43 to 47%)
-   pass: SLVT share of cells, lane: 5.9% of 6283 (target at most 35%)
+   pass: SLVT share of cells, lane: 7.8% of 6425 (target at most 35%)
    pass: SLVT share of cells, pool: 0.2% of 18540 (target at most 35%)
-   pass: SLVT share of cells, top: 8.1% of 10519 (target at most 35%)
+   pass: SLVT share of cells, top: 6.9% of 10834 (target at most 35%)
    pass: north edge over height, top: 350.946 / 233.604 = 1.5023 (target 1.5 within 0.005)
    pass: channel width, top: widest 12.000 um (u_pool south to die edge) (target at most 12 um)
    pass: pin edges and order, top: 1509 pins, 0 misplaced (target the plan's edges, action_data in bit order from west)
    pass: pin edges and order, lane: 192 pins, 0 misplaced (target the plan's edges)
    pass: pin edges and order, pool: 1341 pins, 0 misplaced (target the plan's edges, action_data in bit order from west)
-   pass: static IR drop, lane: 0.91% (target at most 1.0%) VDD 0.91%, VSS 0.80%
+   pass: static IR drop, lane: 0.33% (target at most 1.0%) VDD 0.33%, VSS 0.31%
    pass: static IR drop, pool: 0.47% (target at most 1.0%) VDD 0.47%, VSS 0.38%
    pass: static IR drop, top: 0.31% (target at most 1.0%) VDD 0.31%, VSS 0.28%
-   pass: static IR drop, top and partition together, top + lane: 1.23% on VDD (target at most 2.0% a rail)
+   pass: static IR drop, top and partition together, top + lane: 0.64% on VDD (target at most 2.0% a rail)
    pass: static IR drop, top and partition together, top + pool: 0.79% on VDD (target at most 2.0% a rail)
-   pass: port register clock arrival from the mean of all levels, func_slow: 29.7 ps (u_lane3/req_pointer[1]$_DFF_P_/CLK) (target at most 30 ps)
-   pass: port register clock arrival from the mean of all levels, func_fast: 20.2 ps (u_lane3/req_pointer[1]$_DFF_P_/CLK) (target at most 30 ps)
+   pass: port register clock arrival from the mean of all levels, func_slow: 27.7 ps (u_lane2/req_valid$_DFF_P_/CLK) (target at most 30 ps)
+   pass: port register clock arrival from the mean of all levels, func_fast: 14.6 ps (u_lane1/u_config.cfg_done$_DFF_P_/CLK) (target at most 30 ps)
    check-reserve_revA:
    sum reserve: lane, log in build/checks/reserve/lane.log
-   loop     worst slack 207.0 ps, to u_counter.s11_sum[61]$_DFF_P_/D
-   counter  worst slack 152.8 ps, to u_counter.s11_sum[61]$_DFF_P_/D
-   member   worst slack 109.6 ps, to u_counter.s11_sum[34]$_DFF_P_/D
-   all      worst slack 109.6 ps, from u_member_table.u_macro/rd_out[16] to u_counter.s11_sum[34]$_DFF_P_/D
+   loop     worst slack 226.9 ps, to u_counter.s11_sum[63]$_DFF_P_/D
+   counter  worst slack 191.8 ps, to u_counter.s11_sum[63]$_DFF_P_/D
+   member   worst slack 128.6 ps, to u_counter.s11_sum[29]$_DFF_P_/D
+   all      worst slack 126.2 ps, from u_counter.s10_index[0]$_DFF_P_/QN to u_counter.s11_sum[14]$_DFF_P_/D
    sum reserve: PASS, every path into the counter sum register keeps at least 80 ps
 
 make signoff
@@ -297,7 +297,7 @@ make signoff
 
 The run's summary::
 
-   (80 min)
+   (121 min)
    build                              pass
    asu_lane                           pass
    asu_pool                           pass
@@ -310,6 +310,7 @@ The run's summary::
    asu_revc                           pass
    check-timing, revision A           pass
    check-reset, revision A            pass
+   check-reset-structure, revision A  pass
    check-scan, revision A             pass
    check-spares, revision A           pass
    check-targets, revision A          pass
@@ -319,6 +320,7 @@ The run's summary::
    check-cases, revision A            pass
    check-timing, revision B           pass
    check-reset, revision B            pass
+   check-reset-structure, revision B  pass
    check-scan, revision B             pass
    check-spares, revision B           pass
    check-targets, revision B          pass
@@ -326,6 +328,7 @@ The run's summary::
    check-handoff-sdc, revision B      pass
    check-timing, revision C           pass
    check-reset, revision C            pass
+   check-reset-structure, revision C  pass
    check-scan, revision C             pass
    check-spares, revision C           pass
    check-targets, revision C          pass

@@ -12,7 +12,7 @@ with 32 SRAM macros.
 
 The block comes in three revisions. Revision A wraps the hit counters.
 Revision B makes each count saturate at its all-ones value, as a functional
-change of 70 cells on revision A's routed lane; the pool and the top stay as
+change of 86 cells on revision A's routed lane; the pool and the top stay as
 they are and are built on revision B's lane views. Revision C adds a
 saturation flag to each lane's `LANE_INFO` register as a change of metal
 and vias alone on revision B's lane, using spare cells that every level now
@@ -27,39 +27,74 @@ integration, with the files of each revision, in
 [doc/integration.rst](doc/integration.rst). The patches of revisions B and C
 and their builds are described in [eco/README.rst](eco/README.rst).
 
-## Status: release 1.2, signed off (commit e137c13)
+## Status: release 1.3, signed off (commit d28c5c1)
 
-Release 1.2 is commit e137c13. `make signoff` on a clean checkout of that
+Release 1.3 is commit d28c5c1. `make signoff` on a clean checkout of that
 commit, with an empty build folder and four threads a step, rebuilt all
 three revisions at every level and gave SIGNOFF PASS with `--release` on
 all nine configurations, then passed every own check of every revision
-(`signoff: PASS`, 80 minutes 41 seconds on this machine, three
-configurations side by side). The figures in this README come from that
-run unless a line names another. Later commits on main change only
-documents, run records and the excerpt script that writes
-[runs/signoff_reports.rst](runs/signoff_reports.rst) from the run.
-Release 1.1 is commit 4b2b3f3 and release 1.0 is commit e3e9b22; `make
-signoff` on a checkout of either rebuilds it.
+(`signoff: PASS`, 121 minutes 57 seconds on this machine, three
+configurations side by side). The figures in this README come from that run unless a line names
+another. Later commits on main change documents and run records, and
+commit c790f2c sweeps the bench's `selection` test over every bit of the
+live bitmap (below). The whole sign-off has not run on that commit; the
+sign-off command's bench, coverage and mutant checks of the lane ran on it
+alone and passed (`SIGNOFF PARTIAL`, as `--only` gives), and CI passed.
+Release 1.2 is commit e137c13, release 1.1 commit 4b2b3f3 and release 1.0
+commit e3e9b22; `make signoff` on a checkout of any of them rebuilds it.
 
 | Configuration | Verdict | Checks passed | Setup SS / FF (func) | Hold FF / SS (func) | Static drop |
 |---|---|---|---|---|---|
-| `asu_lane` | SIGNOFF PASS | 29 | +30.9 / +157.0 ps | +10.2 / +34.4 ps | 0.91% |
+| `asu_lane` | SIGNOFF PASS | 29 | +30.2 / +129.4 ps | +10.1 / +29.4 ps | 0.33% |
 | `asu_pool` | SIGNOFF PASS | 29 | +59.4 / +193.7 ps | +10.2 / +15.8 ps | 0.47% |
-| `asu` | SIGNOFF PASS | 30 | +61.4 / +293.8 ps | +9.9 / +23.5 ps | 0.31% |
-| `asu_lane_revb` | SIGNOFF PASS (frozen, 70 cells added) | 30 | +30.9 / +157.0 ps | +10.2 / +34.4 ps | 0.91% |
+| `asu` | SIGNOFF PASS | 30 | +68.7 / +293.0 ps | +8.9 / +22.5 ps | 0.31% |
+| `asu_lane_revb` | SIGNOFF PASS (frozen, 86 cells added, 2 removed) | 30 | +30.1 / +130.0 ps | +10.1 / +29.4 ps | 0.33% |
 | `asu_pool_revb` | SIGNOFF PASS (frozen) | 30 | +59.4 / +193.7 ps | +10.2 / +15.8 ps | 0.47% |
-| `asu_revb` | SIGNOFF PASS (frozen, levels) | 31 | +61.4 / +293.8 ps | +9.9 / +23.5 ps | 0.31% |
-| `asu_lane_revc` | SIGNOFF PASS (frozen with base layers, 0 cells added, moved or resized) | 30 | +21.4 / +157.0 ps | +10.2 / +34.4 ps | 0.91% |
+| `asu_revb` | SIGNOFF PASS (frozen, levels) | 31 | +68.7 / +293.0 ps | +8.9 / +22.5 ps | 0.31% |
+| `asu_lane_revc` | SIGNOFF PASS (frozen with base layers, 0 cells added, moved or resized) | 30 | +22.8 / +129.5 ps | +10.2 / +31.5 ps | 0.33% |
 | `asu_pool_revc` | SIGNOFF PASS (frozen) | 30 | +59.4 / +193.7 ps | +10.2 / +15.8 ps | 0.47% |
-| `asu_revc` | SIGNOFF PASS (frozen, levels) | 31 | +61.8 / +293.8 ps | +9.9 / +23.5 ps | 0.31% |
+| `asu_revc` | SIGNOFF PASS (frozen, levels) | 31 | +68.7 / +293.0 ps | +8.9 / +22.5 ps | 0.31% |
 
 The project's own checks of that run passed for every revision: flat
-timing, the four-state reset, scan shift and capture through every chain
-with the spare flops, spares, targets, correlation (with its open rows
-listed), the hand-off SDC, revision A's reserve into the counter sum
-register (109.6 ps) and all failing cases. Report excerpts, with the worst
-slack of every mode and corner, the drops and the frozen items, are in
-[runs/signoff_reports.rst](runs/signoff_reports.rst).
+timing, the four-state reset, the reset structure, scan shift and capture
+through every chain with the spare flops, spares, targets, correlation
+(with its open rows listed), the hand-off SDC, revision A's reserve into
+the counter sum register (126.2 ps) and all failing cases. Report
+excerpts, with the worst slack of every mode and corner, the drops and the
+frozen items, are in [runs/signoff_reports.rst](runs/signoff_reports.rst).
+
+### Changes in release 1.3
+
+Release 1.3 mends three defects of release 1.2's RTL, which revisions A, B
+and C shared, and lays the lane and the top out anew on the mended RTL
+([run record](runs/bench_reset_and_member_write.rst)):
+
+- After a core reset, the core side raises its ready level only once the
+  slave's synchronized ready, returned through a synchronizer that no core
+  reset clears, reads low with the request low. The rules of ASU interface,
+  Resets, Core reset now hold for an `rst_n` pulse of any width.
+- A member write asks for its write slot from the cycle after the read's
+  grant, so any two free cycles in its window serve it.
+- Every register of the top that uses a synchronized reset synchronously
+  takes it through a retiming flop of its own domain, as the partitions'
+  registers do.
+
+Each mend has a test that fails on release 1.2's RTL and passes on the new:
+the bench tests `short_reset` and `member_write`, each with a failing RTL
+copy, and the project's structural reset check (`make
+check-reset-structure`), with a failing case. The interface and the
+integration notes state what now holds for resets, transfers, a stopped
+`hclk` and `ASU_ID`, among them the serve-edge window of 420 ps, measured
+on the routed top ([run record](runs/crossing_window.rst)), which revision
+C's bench takes. The lane's clock tree stage now measures a register's
+distance to its leaf round the memory columns, which brought the relaid
+lane's clock slew within its limit ([run
+record](runs/layout_clock_round_memories.rst)). Revision B's change was
+remade on the relaid lane by its own scripts (86 cells added, 2 removed,
+none moved or resized), and revision C's on its spares (19 spares, 38
+nets, [run record](runs/layout_lane_revc.rst)). The lane and the top were
+laid out anew by the flow, not changed by an ECO, so the tree holds no ECO
+or metal-change script that the new layouts leave unused.
 
 ### Spare cells
 
@@ -67,11 +102,11 @@ Every level carries spare clusters in its base, so that a fix after
 tapeout needs new masks for metal and vias only. A cluster holds one
 inverter, buffer, two-input NAND, NOR, AND, OR and XOR, AOI21, OAI21, an
 AOI22 as a multiplexer, one scan flop of the registers' kind and a tie
-cell (1.18 um2). The lane has 12 clusters (14.2 um2, 1.36% of its
+cell (1.18 um2). The lane has 11 clusters (13.0 um2, 1.23% of its
 standard-cell area), two of them beside the counter loop and one amid the
-configuration unit, the pool 42 (49.6 um2, 1.59%) and the top 23 (27.2
-um2, 1.78%). Every standard cell has a whole cluster within 21.7 um in the
-lane, 21.4 um in the pool and 37.4 um in the top (bars 25, 25 and 40 um).
+configuration unit, the pool 42 (49.6 um2, 1.59%) and the top 24 (28.3
+um2, 1.81%). Every standard cell has a whole cluster within 21.4 um in the
+lane, 21.4 um in the pool and 37.3 um in the top (bars 25, 25 and 40 um).
 The spare flops are working scan flops in the chains, so full scan holds
 for every flop. Spares are counted as their own kind and never toward the
 cell estimates ([plan](doc/plan.rst), Spare cells;
@@ -79,38 +114,35 @@ cell estimates ([plan](doc/plan.rst), Spare cells;
 
 | Target | Limit | Lane A | Lane B | Lane C | Pool | Top A | Top B | Top C |
 |---|---|---|---|---|---|---|---|---|
-| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +30.9 ps | +30.9 ps | +21.4 ps | +59.4 ps | +61.4 ps | +61.4 ps | +61.8 ps |
-| Hold slack, FF (func) | at least 0 | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | +9.9 ps | +9.9 ps | +9.9 ps |
-| Setup slack, FF (func) | at least 0 | +157.0 ps | +157.0 ps | +157.0 ps | +193.7 ps | +293.8 ps | +293.8 ps | +293.8 ps |
-| Hold slack, SS (func) | at least 0 | +34.4 ps | +34.4 ps | +34.4 ps | +15.8 ps | +23.5 ps | +23.5 ps | +23.5 ps |
-| Setup slack, SS (shift, 10 ns) | at least 0 | +3,490.0 ps | +3,489.1 ps | +3,489.1 ps | +3,285.3 ps | +688.6 ps | +688.6 ps | +688.6 ps |
-| Hold slack, FF (shift) | at least 0 | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | +9.9 ps | +9.9 ps | +9.9 ps |
-| Static IR drop | 1% per level | 0.91% | 0.91% | 0.91% | 0.47% | 0.31% | 0.31% | 0.31% |
+| Setup slack, SS, 889 ps, 5% OCV (func) | at least 0 | +30.2 ps | +30.1 ps | +22.8 ps | +59.4 ps | +68.7 ps | +68.7 ps | +68.7 ps |
+| Hold slack, FF (func) | at least 0 | +10.1 ps | +10.1 ps | +10.2 ps | +10.2 ps | +8.9 ps | +8.9 ps | +8.9 ps |
+| Setup slack, FF (func) | at least 0 | +129.4 ps | +130.0 ps | +129.5 ps | +193.7 ps | +293.0 ps | +293.0 ps | +293.0 ps |
+| Hold slack, SS (func) | at least 0 | +29.4 ps | +29.4 ps | +31.5 ps | +15.8 ps | +22.5 ps | +22.5 ps | +22.5 ps |
+| Setup slack, SS (shift, 10 ns) | at least 0 | +3,297.0 ps | +3,296.9 ps | +3,296.6 ps | +3,285.3 ps | +615.8 ps | +615.8 ps | +615.8 ps |
+| Hold slack, FF (shift) | at least 0 | +10.1 ps | +10.1 ps | +10.2 ps | +10.2 ps | +8.9 ps | +8.9 ps | +8.9 ps |
+| Static IR drop | 1% per level | 0.33% | 0.33% | 0.33% | 0.47% | 0.31% | 0.31% | 0.31% |
 | Die area (locked outline goal) | 8,190 / 31,280 / 81,990 um2 | 8,189.4 um2 | 8,189.4 um2 | 8,189.4 um2 | 31,274.9 um2 | 81,982.4 um2 | 81,982.4 um2 | 81,982.4 um2 |
-| Placed cells, spares apart (spare cells) | about 105,000 in all | 6,070 (144) | 6,139 (144) | 6,139 (144, 20 in use) | 18,036 (504) | 10,243 (276) | 10,243 (276) | 10,243 (276) |
-| Power, TT, workload run (memory power estimated) |  | 50.6 mW | 50.6 mW | 50.6 mW | 60.7 mW | 265.7 mW | 265.7 mW | 265.7 mW |
-| Cells added, moved or resized by the change | 400 (B), 0 (C) |  | 70 | 0 |  |  |  |  |
+| Placed cells, spares apart (spare cells) | about 105,000 in all | 6,209 (132) | 6,293 (132) | 6,293 (132, 19 in use) | 18,036 (504) | 10,546 (288) | 10,546 (288) | 10,546 (288) |
+| Power, TT, workload run (memory power estimated) |  | 50.7 mW | 50.7 mW | 50.7 mW | 60.8 mW | 266.5 mW | 266.5 mW | 266.5 mW |
+| Cells added, moved or resized by the change | 400 (B), 0 (C) |  | 86 | 0 |  |  |  |  |
 | Lookups per cycle, workload run | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
 | Latency, match_valid to action_valid | 18 cycles | 18 | 18 | 18 | 18 | 18 | 18 | 18 |
-| Hold buffers (make cell-kinds) |  | 498 | 498 | 498 | 1,263 | 1,165 | 1,165 | 1,165 |
-| Utilization of the routed core | 54% lane, 47% pool | 53.3% | 53.4% | 53.4% | 46.5% | 80.5% with partitions | 80.5% | 80.5% |
-| Spare area, share of the standard-cell area | at most 2% | 1.36% | 1.36% | 1.36% | 1.59% | 1.78% | 1.78% | 1.78% |
-| Farthest standard cell from a whole cluster | 25 um (lane, pool), 40 um (top) | 21.7 um | 21.7 um | 21.7 um | 21.4 um | 37.4 um | 37.4 um | 37.4 um |
-| Reserve into the counter sum register (revision A) | at least 80 ps | 109.6 ps |  |  |  |  |  |  |
-| Drop of top and partition together | at most 2% a rail |  |  |  |  | top and lane 1.23%, top and pool 0.79% | the same | the same |
-| Port registers of all levels, from their mean clock arrival (flat) | at most 30 ps |  |  |  |  | 29.7 ps SS, 20.2 ps FF | the same | the same |
-| SLVT share of placed cells | at most 35% | 4.9% | 5.9% | 5.9% | 0.2% | 8.1% | 8.1% | 8.1% |
+| Hold buffers (make cell-kinds) |  | 586 | 586 | 586 | 1,263 | 1,402 | 1,402 | 1,402 |
+| Utilization of the routed core | 54% lane, 47% pool | 53.5% | 53.5% | 53.5% | 46.5% | 80.5% with partitions | 80.5% | 80.5% |
+| Spare area, share of the standard-cell area | at most 2% | 1.23% | 1.23% | 1.23% | 1.59% | 1.81% | 1.81% | 1.81% |
+| Farthest standard cell from a whole cluster | 25 um (lane, pool), 40 um (top) | 21.4 um | 21.4 um | 21.4 um | 21.4 um | 37.3 um | 37.3 um | 37.3 um |
+| Reserve into the counter sum register (revision A) | at least 80 ps | 126.2 ps |  |  |  |  |  |  |
+| Drop of top and partition together | at most 2% a rail |  |  |  |  | top and lane 0.64%, top and pool 0.79% | the same | the same |
+| Port registers of all levels, from their mean clock arrival (flat) | at most 30 ps |  |  |  |  | 27.6 ps SS, 14.7 ps FF | the same | 27.7 ps SS, 14.6 ps FF |
+| SLVT share of placed cells | at most 35% | 6.7% | 7.8% | 7.8% | 0.2% | 6.9% | 6.9% | 6.9% |
 
-The flat port-register spread is 29.7 ps at the slow corner, just within
-its 30 ps, and the lane's static drop rose to 0.91% of its 1% share
-(0.43% in release 1.1); neither is traced yet.
-
-Power is almost all memory power: in the lane 49.5 mW of 50.6 mW, in the
-pool 57.4 mW of 60.7 mW, and the top counts each partition at its own
-sign-off power. Memory power is an estimate from typical-only Liberty views
-and the specification's per-macro figures. The pool and the top of
-revisions B and C are revision A's frozen layouts, signed off again with
-the revision's RTL, testbench and lane views.
+Power is almost all memory power: in the lane 49.5 mW of 50.7 mW, in the
+pool 57.4 mW of 60.8 mW, and the top counts each partition at the power of
+its own sign-off run (50.7 mW a lane, 60.8 mW for the pool, given in the
+top's configuration). Memory power is an estimate from typical-only
+Liberty views and the specification's per-macro figures. The pool and the
+top of revisions B and C are revision A's frozen layouts, signed off again
+with the revision's RTL, testbench and lane views.
 
 ### Revision C
 
@@ -119,86 +151,115 @@ Revision C's flag is specified in the [interface](doc/interface.rst)
 the review findings R13 to R17 are in the [review table](doc/design_review.rst).
 Its RTL, model and bench are patches in `eco/revc/` over revision B's. The
 bench's `saturation_flag` test checks 14 cases on all four lanes and takes
-the edge that serves each `LANE_INFO` access from the top's ports alone
-(ASU interface, Transfers). It passes on revision C's RTL in the simulator
-and in the sign-off command's Verilator bench, with every other test of
-revision B; three failing copies of the RTL each
-fail their case, and CI runs them. `make layout-lane-revc` maps the change
-onto spares of revision B's routed lane (the spare flop beside the loop and
-19 spare gates), reconnects them by metal, routes only the 40 changed nets
-with the other 7,063 wires held and with two free tracks beside the new
-wires on M4 to M7, and proves the final netlist equal to revision C's
-synthesized netlist and, in the project's equivalence step, to its RTL. The
-sign-off command's frozen check confirms that every base layer, cell, fill
-cell, pin and clock tree branch is revision B's, with 0 cells added, moved
-or resized. The flag's set path is the lane's worst setup path, +21.4 ps
-at the slow corner in sign-off; in the layout's timing the loop into the
-sum register has 148.1 ps (155.7 on revision B), and the error register,
-whose change the mapping takes at its enable multiplexer's data input,
-61.4 ps ([run record](runs/layout_lane_revc.rst)).
+the edge that serves each `LANE_INFO` access from the top's ports alone,
+with the interface's window of 420 ps (ASU interface, Transfers). It passes
+on revision C's RTL in the simulator and in the sign-off command's
+Verilator bench, with every other test of revision B; three failing copies
+of the RTL each fail their case, and CI runs them. `make layout-lane-revc`
+maps the change onto spares of revision B's routed lane (the spare flop
+beside the loop and 18 spare gates), reconnects them by metal, routes only
+the 38 changed nets with the other 7,215 nets held and with two free tracks
+beside the new wires on M4 to M7, and proves the final netlist equal to
+revision C's synthesized netlist and, in the project's equivalence step,
+to its RTL. The sign-off command's frozen check confirms that every base
+layer, cell, fill cell, pin and clock tree branch is revision B's, with 0
+cells added, moved or resized. The flag's set path is the lane's worst
+setup path, +22.8 ps at the slow corner in sign-off; in the layout's timing
+the loop into the sum register has 155.3 ps (157.8 on revision B), and the
+error register, whose change the mapping takes at an input of the gate
+that drives its data pin, 85.5 ps ([run record](runs/layout_lane_revc.rst)).
 
 ![Revision C's lane](doc/img/lane_revc.png)
 
-Revision C's lane: the 20 spares that the change took in red, its 40
-rerouted nets in orange, every other wire as revision B routed it.
+Revision C's lane: the 19 spares that the change took in red, its 38
+changed nets in orange, every other wire as revision B routed it.
 
 ### Closed
 
-- Release 1.2 (commit e137c13): SIGNOFF PASS with `--release` on all nine
+- Release 1.3 (commit d28c5c1): SIGNOFF PASS with `--release` on all nine
   configurations and every own check of every revision, from one `make
-  signoff` on a clean checkout (above); `runs/signoff.csv` holds the spare
-  base's figures, which the run's `record` checks matched.
+  signoff` on a clean checkout (above); `runs/signoff.csv` holds the
+  figures that the run's `record` checks matched.
+- The short core reset: the core side's ready level waits for the slave to
+  have seen it low. The bench test `short_reset` pulses `rst_n` for 0.1 to
+  60 ns in 152 trials over every `hclk` edge of the cut transfer, in four
+  cases, and checks every answer, every read and the five-cycle bound; each
+  case fails on release 1.2's RTL and passes on the new, in both
+  simulators and in revisions B and C.
+- The member write: the bench test `member_write` leaves two free cycles
+  1, 2, 3, 6 or 41 apart, or bubbles of 3 and 4 idle cycles, under
+  full-rate lookups on every lane; release 1.2's RTL timed out at 1 or 2
+  apart and at a bubble of 3, the new RTL writes every member.
+- The retimed resets of the top: `make check-reset-structure` traces every
+  asynchronously cleared flop's output through the flattened RTL of each
+  revision and lists 33 registers and gates on release 1.2's RTL and none
+  on the new; CI and the whole sign-off run it, with its failing case.
+- The interface's and integration notes' rules of resets, transfers, a
+  stopped `hclk`, the fabric reset's ERROR response and `ASU_ID`, with the
+  serve-edge window of 420 ps from the routed top (418 ps at the slow
+  corner, 244 ps at the fast one).
+- The lane and the top relaid on the mended RTL, with the lane's clock
+  tree measured round its memory columns; revision B's change (86 cells
+  added, 2 removed) and revision C's metal-only change (19 spares) remade
+  on the relaid lane by their own scripts, every target met. Revision A's
+  reserve into the counter sum register is 126.2 ps (at least 80).
 - Spare clusters in the base of every level, placed by a script after
   global placement and before the clock tree, their gates and ties kept
   from every repair, their flops stitched into balanced chains; `make
   check-spares` measures their area, wholeness, ties, flops and reach on
   the routed layouts and fails on its three bad inputs in `tests/cases/`.
-  The floorplan check, the scan check and `make cell-kinds` know them.
-- Revisions A and B rebuilt on the spare base, every target met again;
-  revision B's change remade by its own scripts (70 cells added, none moved
-  or resized). Revision A's reserve into the counter sum register is
-  109.6 ps (at least 80).
-- Revision C's specification (interface, Saturation flag), plan, review
-  findings R13 to R17, RTL, model, bench (14 cases of the flag, serve edges
-  from the ports) and three failing RTL copies, all run by CI.
-- Revision C's metal-only change as a scripted stage (`make
-  layout-lane-revc`): spares only, every other wire held, the base layers
-  frozen as the sign-off command confirms, timing met at every corner in
-  both modes, and the final netlist proved equal to revision C's
-  synthesized netlist and, by the project's equivalence step (`make
-  revc-equiv-final`), to its RTL. The flag's spare flop takes its
-  register's name in the copy that the step reads.
-- Revision C's own checks: flat timing, the four-state reset, scan shift
-  and capture through every chain (11,880 flops compared, 0 wrong, the
-  flag's register under its spare flop's name), spares (20 in use),
-  targets, correlation and the hand-off SDC; hand-off views (`make
-  handoff-revc`).
+- Revision C's specification, plan, review findings R13 to R17, RTL,
+  model, bench and three failing RTL copies, all run by CI; its metal-only
+  change as a scripted stage (`make layout-lane-revc`) with the base layers
+  frozen, and its final netlist proved equal to its synthesized netlist
+  and, by `make revc-equiv-final`, to its RTL.
+- The bench's `selection` test looks up every live rank of ten bitmaps
+  that leave each bit dead among live bits and live among dead ones
+  (commit c790f2c). The lane's mutant check then kills the release run's
+  survivor `u_selector.s6_bitmap[54]` stuck at 1; a sweep of all 160 stuck
+  bits in the simulator leaves only the ten last bits of a byte stuck at 1,
+  which no lookup can show ([tb/README.rst](tb/README.rst), Known
+  survivors).
+- Own checks of every revision: flat timing, the four-state reset, the
+  reset structure, scan shift and capture through every chain, spares,
+  targets, correlation and the hand-off SDC; hand-off views of every
+  revision (`make handoff`, `handoff-revb`, `handoff-revc`).
 - `make signoff` runs the nine configurations three side by side with
-  five jobs each and four threads a step (80 minutes for the release run).
-- The open rows of the project's own checks in `signoff/pending` use keys
-  without a colon (`correlation/NAME/ITEM`).
-- Everything closed in release 1.1 and not named below.
+  five jobs each and four threads a step (122 minutes for the release run).
+- Everything closed in release 1.2 and not named below.
 
 ### Open
 
-- The spares cost hold buffers: the top has 1,165, over release 1.1's 958
-  and the 1,000 that it was held to; the lane has 498 and the pool 1,263
-  ([run record](runs/layout_spares.rst)). The lane's static drop rose from
-  0.43% to 0.91% of its 1% share, not yet traced.
-- The flat port-register spread is 29.7 ps at the slow corner in all three
-  revisions, 0.3 ps inside its 30 ps. A wire added beside the port
-  registers' clock leaf moves it: revision C's change needed its spacing
-  rule of two free tracks to keep it there.
-- Revision C's bench allows one `clk` edge either way where a transfer
-  ends within 250 ps of a `clk` edge. That allowance was measured against
-  the lane's handshake on RTL and the synthesized lane, whose simulation
-  has no delays; a top netlist with back-annotated delays has not been
-  run.
+- The top has 1,402 hold buffers, over the 1,000 that it was held to
+  (1,165 in release 1.2, 958 in release 1.1); the lane has 586 (498 in
+  release 1.2) and the pool 1,263. Which paths took the lane's added ones
+  was not traced ([run record](runs/layout_clock_round_memories.rst)).
+- The lane's configuration unit's high-word staging register is clocked up
+  to 431 ps at the slow corner, against the lane's mean of 369.6 ps; why was
+  not traced. Sign-off's clock checks pass.
+- The flat port-register spread is 27.6 ps at the slow corner (27.7 ps in
+  revision C), within its 30 ps. A wire added beside the port registers'
+  clock leaf moves it: revision C's change keeps two free tracks beside its
+  new wires for that reason.
 - The layout tool's timer reads some setup ends worse than sign-off, so the
   layout's setup at sign-off's 100 worst ends is not all within 2 ps
-  (`signoff/pending`, rows `correlation/NAME/ITEM`): the lane's and the
-  pool's output ports up to 35 and 41 ps worse and a few register ends up
-  to 6.5 ps worse at every level; the top's outputs agree.
+  (`signoff/pending`, rows `correlation/NAME/ITEM`): the lane's output
+  ports up to 18.8 ps worse (12.2 ps in revision C), the pool's up to
+  41.5 ps, the top's scan outputs up to 86.5 ps, and a few register ends up
+  to 6.4 ps at every level.
+- The serve-edge window of 420 ps rests on static timing of the routed top
+  at the slow and fast corners; no top netlist has been simulated with
+  back-annotated delays. Revision C's bench does not model the serve up to
+  one `hclk` cycle later right behind another transfer.
+- The structural reset check reads the RTL, not the synthesized or final
+  netlists.
+- On release 1.2's RTL, `short_reset` shows the exact symptom of a read
+  answered with a refused write's answer in 2 of its 64 `stale_ready`
+  trials; the other failing trials break other rules that it checks.
+- A transfer in the first four `hclk` cycles after `hresetn` rises may be
+  refused (ASU interface, Resets, Fabric reset).
+- The top's drop analysis takes each partition's power as a figure in the
+  top's configuration, which must follow the partitions' own runs by hand.
 - Entries over 160 bits can't start at every 32-bit offset (review finding
   R6); memory timing and power rest on typical-only views; the mutant
   survivors in [tb/README.rst](tb/README.rst); revision B's core reset case
@@ -206,15 +267,14 @@ rerouted nets in orange, every other wire as revision B routed it.
   [eco/README.rst](eco/README.rst); the hand-off SDC files are checked in
   OpenSTA alone; revision B's carries drive up to 23 gates unbuffered.
 
-### Release 1.1
+### Release 1.2
 
-Release 1.1 (commit 4b2b3f3) is the last signed-off release: `make signoff`
-on a clean checkout gave SIGNOFF PASS with `--release` on the six
-configurations of revisions A and B and passed every own check, with setup
-at the slow corner of +17.7 ps (lane), +78.5 ps (pool) and +28.4 ps (top),
-hold at the fast corner of 9.8 to 10.0 ps, and 958 hold buffers at the top.
-Its README gives its figures in full (`git show 8ef19a5:README.md`).
-Release 1.0 is commit e3e9b22.
+Release 1.2 (commit e137c13) gave SIGNOFF PASS with `--release` on all nine
+configurations and passed every own check, with setup at the slow corner
+of +30.9 ps (lane), +59.4 ps (pool) and +61.4 ps (top) and 1,165 hold
+buffers at the top; its RTL had the three defects that release 1.3 mends.
+Its README gives its figures in full (`git show d06655d:README.md`).
+Release 1.1 is commit 4b2b3f3 and release 1.0 commit e3e9b22.
 
 ## Building and testing
 
@@ -225,10 +285,10 @@ failing cases, runs the sign-off command's early constraint check on every
 level, and runs its lock, design, bench and mutant checks on every level;
 it also applies the patches of revisions B and C, runs the design and bench
 checks on both revisions' lanes, and runs both revisions' benches on the
-simulator with their five failing bench cases. It took 6 minutes 40 seconds
-on a clean checkout of commit e137c13 with an empty home folder (18 minutes
-36 seconds on commit 1b60a1b while sign-off runs shared the machine). Later
-commits change no file that CI reads. A checkout that stands alone, as
+simulator with the seven failing bench cases; it also runs the structural
+reset check with its failing case. It took 11 minutes 28 seconds on a clean
+checkout of commit c790f2c with an empty home folder, while a sign-off
+check shared the machine. Later commits change no file that CI reads. A checkout that stands alone, as
 CI's does, has nothing for the sign-off command's lock comparison to
 compare with, so that check reads not applicable there.
 
