@@ -273,8 +273,9 @@ on the fifth ``clk`` edge after the first ``clk`` edge that follows the
 ``hclk`` edge lies within 420 ps of a ``clk`` edge, the lane can serve the
 access one edge earlier or later. The figure covers the insertion delays of
 both clock trees to the crossing's flops and the synchronizers'
-clock-to-output and setup and hold, at the slow and fast corners. Right behind another transfer, the lane can serve an
-access up to one ``hclk`` cycle later.
+clock-to-output and setup and hold, at the slow and fast corners. Right
+behind another transfer, the rule can count from the next ``hclk`` edge
+instead.
 
 Reads return the addressed word. Writes behave by region:
 
@@ -404,7 +405,8 @@ Core reset
 
    A transfer that starts after ``rst_n`` falls gets ERROR and is not
    carried out. Until the ready level has crossed, the ERROR can follow
-   wait states. A transfer in progress when the core reset arrives ends
+   wait states. After that, the ERROR comes at once, with no wait state
+   before it. A transfer in progress when the core reset arrives ends
    with ERROR, except that one whose answer is already crossing into the
    fabric domain may still end with OKAY within five ``hclk`` cycles of the
    fall, and was then carried out. The bound follows from the crossing: the

@@ -344,11 +344,11 @@ These limits remain:
   ``LANE_INFO`` access, and no read was left open. The 420 ps window is the
   interface's, measured by static timing on the routed top; no top netlist
   has been simulated with back-annotated delays.
-- Right behind another transfer a lane can serve an access up to one
-  ``hclk`` cycle later (ASU interface, Transfers). The bench takes every
-  serve edge from the transfer's own first data phase and does not model
-  that delay, which could matter where a flag changes near back-to-back
-  ``LANE_INFO`` accesses.
+- Right behind another transfer the serve-edge rule can count from the
+  next ``hclk`` edge (ASU interface, Transfers). The bench counts every
+  serve edge from the ``hclk`` edge that ends the transfer's own first
+  data-phase cycle and does not model the later count, which could matter
+  where a flag changes near back-to-back ``LANE_INFO`` accesses.
 - No failing copy covers a set lost to a core reset, a fabric reset that
   clears the flag or a counter write that sets it alone.
 - Coverage and mutants of revision C were measured only by the sign-off

@@ -249,13 +249,10 @@ changed nets in orange, every other wire as revision B routed it.
   to 6.4 ps at every level.
 - The serve-edge window of 420 ps rests on static timing of the routed top
   at the slow and fast corners; no top netlist has been simulated with
-  back-annotated delays. Revision C's bench does not model the serve up to
-  one `hclk` cycle later right behind another transfer.
+  back-annotated delays. Revision C's bench does not model the serve-edge
+  rule counting from the next `hclk` edge right behind another transfer.
 - The structural reset check reads the RTL, not the synthesized or final
   netlists.
-- On release 1.2's RTL, `short_reset` shows the exact symptom of a read
-  answered with a refused write's answer in 2 of its 64 `stale_ready`
-  trials; the other failing trials break other rules that it checks.
 - A transfer in the first four `hclk` cycles after `hresetn` rises may be
   refused (ASU interface, Resets, Fabric reset).
 - The top's drop analysis takes each partition's power as a figure in the
