@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 UTILIZATION = {"lane": 54.0, "pool": 47.0}
@@ -16,6 +17,8 @@ SLVT_LIMIT = 35.0
 LEVEL_DROP_LIMIT = 1.0
 RAIL_DROP_LIMIT = 2.0
 EDGE_TOLERANCE = 0.5
+# The top's configuration gives each partition's power to one decimal of a milliwatt
+POWER_TOLERANCE_MW = 0.05
 DESIGNS = {"lane": "asu_lane", "pool": "asu_pool", "top": "asu"}
 
 
@@ -163,11 +166,46 @@ def read_drops(path):
     return float(worst), rails
 
 
+def read_power(path):
+    """Total power of a level's sign-off run, in mW"""
+    figures = json.loads(Path(path).read_text()).get("figures", {})
+    if not isinstance(figures.get("power_mw"), (int, float)):
+        raise ValueError(f"{path}: no power_mw figure")
+    return float(figures["power_mw"])
+
+
+def check_partition_power(results, config, reports):
+    """The partitions' power in the top's drop analysis against their own sign-off runs"""
+    try:
+        configured = tomllib.loads(Path(config).read_text()).get("power", {}).get("macro_mw", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        results.add("partition power in the top's drop analysis", "top", "unread", "the partitions' own runs",
+                    False, str(error))
+        return
+    for level in ("lane", "pool"):
+        target = f"the {DESIGNS[level]} run within {POWER_TOLERANCE_MW} mW"
+        given = configured.get(DESIGNS[level])
+        if not isinstance(given, (int, float)):
+            results.add("partition power in the top's drop analysis", level, "not given", target, False,
+                        f"{config} has no [power] macro_mw for {DESIGNS[level]}")
+            continue
+        try:
+            measured = read_power(reports[level])
+        except (OSError, ValueError, json.JSONDecodeError) as error:
+            results.add("partition power in the top's drop analysis", level, f"{given} mW, run unread", target,
+                        False, str(error))
+            continue
+        results.add("partition power in the top's drop analysis", level,
+                    f"{given} mW given, {measured:.2f} mW in {reports[level]}", target,
+                    abs(given - measured) <= POWER_TOLERANCE_MW + 1e-9)
+
+
 def main():
     arguments = argparse.ArgumentParser(description=__doc__)
     arguments.add_argument("--figures", nargs=3, metavar=("LANE", "POOL", "TOP"), required=True)
     arguments.add_argument("--reports", nargs=3, metavar=("LANE", "POOL", "TOP"), required=True)
     arguments.add_argument("--timing", nargs="+", required=True, help="flat timing reports of the functional mode")
+    arguments.add_argument("--power-config", required=True, help="the top's sign-off configuration, for its [power] table")
     options = arguments.parse_args()
     results = Results()
     levels = {}
@@ -282,6 +320,9 @@ def main():
                 passed = total <= RAIL_DROP_LIMIT
             results.add("static IR drop, top and partition together", f"top + {level}", measured,
                         f"at most {RAIL_DROP_LIMIT}% a rail", passed)
+
+    # The partitions' power that the top's drop analysis takes
+    check_partition_power(results, options.power_config, dict(zip(("lane", "pool", "top"), options.reports)))
 
     # Clock arrival at the port registers, from the flat timing reports
     for path in options.timing:

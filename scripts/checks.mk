@@ -243,6 +243,7 @@ FIGURES_COMMAND = $(OPENROAD) -no_init -exit scripts/layout_figures.tcl
 TARGET_FIGURES := $(foreach level,$(CHECK_LEVELS),$(CHECKS)/targets/$(level).txt)
 TARGET_REPORTS := $(foreach level,$(CHECK_LEVELS),$(SIGNOFF_OUT)/$(CHECK_RUN_$(level))/report.json)
 TARGET_TIMING = $(FLAT_LOGS)/func_slow.log $(FLAT_LOGS)/func_fast.log
+TARGET_POWER_CONFIG := signoff/$(CHECK_RUN_top).toml
 
 define figure_rules
 .PHONY: figures-$(1)
@@ -259,7 +260,8 @@ check-targets:
 	@$(MAKE) --no-print-directory -k $(addprefix figures-,$(CHECK_LEVELS)) || true
 	@echo "targets: flat timing of the functional mode, for the clock arrival at the port registers"
 	@$(MAKE) --no-print-directory -k check-timing-func-slow check-timing-func-fast > $(CHECKS)/targets/timing.log 2>&1 || true
-	@python3 scripts/check_targets.py --figures $(TARGET_FIGURES) --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING)
+	@python3 scripts/check_targets.py --figures $(TARGET_FIGURES) --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING) \
+	  --power-config $(TARGET_POWER_CONFIG)
 
 # The top's hand-off SDC in plain OpenSTA against the sign-off constraints as sign-off reads them
 HANDOFF_CHECK_FOLDER ?= $(HANDOFF_DIR)/rev$(REVISION)
@@ -289,7 +291,7 @@ BASE_BENCH_CASES := bench_short_reset_stale_ready bench_member_write_late_slot
 BENCH_CASES := $(BASE_BENCH_CASES) $(REVB_BENCH_CASES) $(REVC_BENCH_CASES)
 SPARE_CASES := spares_missing_clusters spares_gate_on_logic spares_flop_gated_clock
 CASES := $(SPARE_CASES) timing_loaded_request reset_floating_valid reset_raw_into_data scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
-  targets_swapped_action_pins targets_ir_over_split reserve_loaded_member_read correlation_heavy_clock_nets \
+  targets_swapped_action_pins targets_ir_over_split targets_stale_partition_power reserve_loaded_member_read correlation_heavy_clock_nets \
   handoff_sdc_sourced_helper handoff_sdc_before_tree $(BENCH_CASES)
 check-cases:
 	@mkdir -p $(CHECKS)
@@ -367,7 +369,7 @@ check-case-targets_swapped_action_pins:
 	  $(FIGURES_COMMAND) > $(CASE_DIR)/swapped_pins_figures.log 2>&1 || { tail -5 $(CASE_DIR)/swapped_pins_figures.log; exit 1; }
 	@scripts/expect_failure.sh tests/cases/targets_swapped_action_pins $(CASE_DIR)/targets_swapped_action_pins.log \
 	  python3 scripts/check_targets.py --figures $(filter-out %/top.txt,$(TARGET_FIGURES)) $(CASE_DIR)/swapped_pins.txt \
-	  --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING)
+	  --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING) --power-config $(TARGET_POWER_CONFIG)
 
 # Copy a revision's patched sources from $(1), apply the case's RTL patch and expect the bench run $(3)
 # of the design description $(2) to fail
@@ -402,7 +404,13 @@ $(addprefix check-case-,$(REVC_BENCH_CASES)): check-case-%: revc-src
 check-case-targets_ir_over_split:
 	@scripts/expect_failure.sh tests/cases/targets_ir_over_split $(CASE_DIR)/targets_ir_over_split.log \
 	  python3 scripts/check_targets.py --figures $(TARGET_FIGURES) \
-	  --reports $(foreach level,lane pool top,tests/cases/targets_ir_over_split/$(level).json) --timing $(TARGET_TIMING)
+	  --reports $(foreach level,lane pool top,tests/cases/targets_ir_over_split/$(level).json) --timing $(TARGET_TIMING) \
+	  --power-config $(TARGET_POWER_CONFIG)
+
+check-case-targets_stale_partition_power:
+	@scripts/expect_failure.sh tests/cases/targets_stale_partition_power $(CASE_DIR)/targets_stale_partition_power.log \
+	  python3 scripts/check_targets.py --figures $(TARGET_FIGURES) --reports $(TARGET_REPORTS) --timing $(TARGET_TIMING) \
+	  --power-config tests/cases/targets_stale_partition_power/asu.toml
 
 check-case-handoff_sdc_sourced_helper:
 	@rm -rf $(CASE_DIR)/sourced_helper

@@ -157,6 +157,7 @@ names = ["ahb_htrans[0]"]
 reason = "ahb_htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which are both answered with a zero-wait OKAY"
 
 # Partition power for the top's drop: each partition's total from its own sign-off run
-# (lane 50.7 mW and pool 60.8 mW on the workload, memories and logic together)
+# (lane 50.7 mW and pool 60.8 mW on the workload, memories and logic together);
+# make check-targets fails when they differ from the partitions' runs by more than 0.05 mW
 [power]
 macro_mw = { asu_lane = 50.7, asu_pool = 60.8 }
