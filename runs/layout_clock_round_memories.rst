@@ -58,9 +58,33 @@ corner (the third row's check ran alone on a scratch build of the same
 files). The fourth and fifth rows ran on a scratch build only, and the
 fifth equals the layouts that commit b026d1c builds.
 
-The lane's 586 hold buffers compare with 498 in release 1.2. None of them
-lies on the member table's write data, whose new path from the table's read
-data was checked for it. Which paths took the others was not traced.
+The lane's 586 hold buffers compare with 498 in release 1.2. To see where
+they went, each chain of hold buffers in the routed lane of commit d2593ae
+and in release 1.2's lane, rebuilt from commit e137c13 with ``make
+layout-lane``, was followed to the first pin that it feeds, and through one
+gate where that pin belongs to logic.
+
+======================================== =========== ===========
+Hold buffers ending at                   Release 1.2 d2593ae
+======================================== =========== ===========
+Group table write data, address, enable  0           144
+Other memory inputs                      1           1
+Register data inputs                     359         307
+Scan inputs                              134         131
+Scan enables                             4           3
+Total                                    498         586
+======================================== =========== ===========
+
+The group table's clock pin now arrives later than the staged words that
+it writes. At the fast corner, on the layout's own extracted wires, the
+memory is clocked at 175.4 ps (165.6 ps in release 1.2) and
+``u_config.g_stage_word[0].word_data[0]`` at 165.7 ps (166.3 ps). The
+memory's 50 ps hold time then leaves that path under the 10 ps margin
+without a buffer, where release 1.2 met it by 13.7 ps. The staging
+registers' clock gates drive their flops directly now, one buffer level
+fewer than before, while the tree's mean at the fast corner moved from 164.0
+to 171.7 ps. None of the buffers lies on the member table's write data,
+whose new path from the table's read data was checked for it.
 
 Not done: the top's hold buffers (1,402) stay above the 1,000 that the top
 was held to, and the pool's sensitivity was not traced further than the

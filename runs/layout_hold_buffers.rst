@@ -154,3 +154,45 @@ Later
 Since commit a30e8de the routed stages extract their wires in OpenROAD as
 sign-off does, the top repairs hold to 10 ps again and keeps 958 hold
 buffers (run record "Extraction of the routed wires").
+
+Where the buffers stand
+-----------------------
+
+``make hold-buffer-ends`` follows each chain of hold buffers on a routed
+layout to the pin that it feeds, through one gate where that pin belongs to
+logic, and notes whether the chain starts at an input port. On the layouts
+of commit d2593ae (the same counts as release 1.3):
+
+================================ ====== ====== ======
+Hold buffers ending at           Lane   Pool   Top
+================================ ====== ====== ======
+Register data, from an input     286    446    1,022
+Register data, other             21     42     228
+Memory inputs through a gate     145    10     0
+Scan inputs                      131    756    147
+Other                            3      9      5
+Total                            586    1,263  1,402
+================================ ====== ====== ======
+
+At the top, 1,028 of the buffers sit on the match registers
+(``g_lane[*].u_match_reg.data_s1``), about four a bit, 115 on the
+configuration read data from the partitions (``u_cfg.rdata_q``) and 92 on
+the AHB-Lite request registers. The match inputs have a minimum input delay
+of 0 that counts from the clock's arrival at the register nearest the mean,
+here ``g_action[1].u_action_reg.data_s18[0]``. At the fast corner that
+register's early clock arrives at 320.2 ps and the late clock of
+``g_lane[0].u_match_reg.data_s1[5]`` at 368.7 ps. On early arrivals alone
+the match registers lie only 4 ps after the action registers (mean 323.2
+against 319.1 ps). The rest is the 5% derate, read early on one side and
+late on the other over the whole tree, because the timer takes no
+reconvergence credit across an input delay. The two clocks share the tree
+down to ``clkbuf_3_2__f_clk``, whose arrival alone differs by 32.2 ps
+between the early and late reads. The data therefore needs about 58 ps after
+the reference edge, where the port buffer gives 15 ps, and five buffers make
+up the rest (18.2 ps of hold slack in the layout).
+
+The same budgets take the lane's 286 and the pool's 446 buffers behind
+input ports. The top's count stays over the 1,000 that it was held to as
+long as its port budgets count from a reference register without that
+credit. Not tried: a layout that places the match registers on a branch of
+their own nearer the root, or hold buffers of a larger delay.

@@ -147,6 +147,29 @@ $(eval $(call crossing_window_rules,fast,FF))
 .PHONY: crossing-window
 crossing-window: crossing-window-slow crossing-window-fast
 
+# What each level's hold buffers feed on its routed layout. A measurement for the run records, not a check.
+HOLD_END_LOGS ?= $(CHECKS)/hold_buffer_ends
+.PHONY: hold-buffer-ends $(addprefix hold-buffer-ends-,$(CHECK_LEVELS))
+hold-buffer-ends: $(addprefix hold-buffer-ends-,$(CHECK_LEVELS))
+$(addprefix hold-buffer-ends-,$(CHECK_LEVELS)): hold-buffer-ends-%:
+	@mkdir -p $(HOLD_END_LOGS)/$*
+	@LEVEL=$* OUT=$(HOLD_END_LOGS)/$* THREADS=$(THREADS) ODB=$(CHECK_LAYOUT_$*)/8_final.odb \
+	  BLOCK_LEFS="$(if $(filter top,$*),$(CHECK_BLOCK_LEFS))" \
+	  $(LAYOUT) -exit scripts/hold_buffer_ends.tcl > $(HOLD_END_LOGS)/$*.log 2>&1; \
+	  status=$$?; grep "^hold buffers" $(HOLD_END_LOGS)/$*.log | sed 's/^/$*: /'; exit $$status
+
+# Clock path to a register group of a routed level, e.g. REGISTER=u_config.high_data LEVEL=lane
+.PHONY: register-clock-path
+register-clock-path:
+	@mkdir -p $(CHECKS)/register_clock_path
+	@LEVEL=$(LEVEL) OUT=$(CHECKS)/register_clock_path THREADS=$(THREADS) REGISTER='$(REGISTER)' PLACES='$(PLACES)' \
+	  ODB=$(CHECK_LAYOUT_$(LEVEL))/8_final.odb SDC=$(CHECK_LAYOUT_$(LEVEL))/$(LAYOUT_DESIGN_$(LEVEL)).sdc \
+	  SPEF=$(CHECK_LAYOUT_$(LEVEL))/$(LAYOUT_DESIGN_$(LEVEL)).spef \
+	  BLOCK_LEFS="$(if $(filter top,$(LEVEL)),$(CHECK_BLOCK_LEFS))" BLOCK_LIBS="$(if $(filter top,$(LEVEL)),$(CHECK_BLOCK_LIBS))" \
+	  $(LAYOUT) -exit scripts/register_clock_path.tcl > $(CHECKS)/register_clock_path/$(LEVEL).log 2>&1; \
+	  status=$$?; grep -E "^(register clock path|Error)" $(CHECKS)/register_clock_path/$(LEVEL).log; \
+	  sed -n '/^Startpoint/,/slack/p' $(CHECKS)/register_clock_path/$(LEVEL).log; exit $$status
+
 # Revision B's reserve on every path into the lane's counter sum register, at the slow corner
 RESERVE_LOG ?= $(CHECKS)/reserve/lane.log
 check-reserve: $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_VIEWS))

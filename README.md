@@ -232,11 +232,19 @@ changed nets in orange, every other wire as revision B routed it.
 
 - The top has 1,402 hold buffers, over the 1,000 that it was held to
   (1,165 in release 1.2, 958 in release 1.1); the lane has 586 (498 in
-  release 1.2) and the pool 1,263. Which paths took the lane's added ones
-  was not traced ([run record](runs/layout_clock_round_memories.rst)).
+  release 1.2) and the pool 1,263. At the top, 1,028 of them delay the
+  match inputs, whose minimum input delay of 0 counts from a reference
+  register with the clock derate read early on one side and late on the
+  other and no reconvergence credit ([run
+  record](runs/layout_hold_buffers.rst), Where the buffers stand). In the
+  lane, 144 stand in front of the group table's inputs, whose clock now
+  arrives about 10 ps later than that of the staged words that it writes
+  ([run record](runs/layout_clock_round_memories.rst)).
 - The lane's configuration unit's high-word staging register is clocked up
-  to 431 ps at the slow corner, against the lane's mean of 369.6 ps; why was
-  not traced. Sign-off's clock checks pass.
+  to 431 ps at the slow corner, against the lane's mean of 369.6 ps, because
+  its clock gate's subtree spans two register groups 40 um apart (flow
+  guide, Results). It sets the lane's skew of 74.7 ps and costs no timing.
+  Sign-off's clock checks pass.
 - The flat port-register spread is 27.6 ps at the slow corner (27.7 ps in
   revision C), within its 30 ps. A wire added beside the port registers'
   clock leaf moves it: revision C's change keeps two free tracks beside its
