@@ -194,14 +194,43 @@ check-reset-final: $(CELL_MODELS) $(if $(filter placed,$(CHECK_SOURCE)),$(CHECK_
 	@scripts/check_reset.sh final $(CHECKS)/reset $(CELL_MODELS) $(MEMORY_MODELS) \
 	  $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
 
-# Registers behind an asynchronously asserted reset, in the RTL flattened with its partitions
-.PHONY: check-reset-structure
+# Registers behind an asynchronously asserted reset, in the RTL flattened with its partitions and in the
+# synthesized and final netlists of each level
+.PHONY: check-reset-structure check-reset-structure-rtl check-reset-structure-netlist check-reset-structure-final
+check-reset-structure:
+	@$(MAKE) --no-print-directory -k check-reset-structure-rtl check-reset-structure-netlist check-reset-structure-final
+
 RESET_STRUCTURE = python3 scripts/reset_structure.py --yosys $(or $(YOSYS),yosys) \
   $(addprefix --model ,$(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_R.v)
-check-reset-structure:
+check-reset-structure-rtl:
 	@mkdir -p $(CHECKS)/reset_structure
 	@set -o pipefail; $(RESET_STRUCTURE) --out $(CHECKS)/reset_structure $(CHECK_RTL) \
 	  | tee $(CHECKS)/reset_structure/check.log
+
+# The partitions take the top's synchronized core reset at rst_n and are checked on their own netlists.
+# scan_en and test_mode are held low as in functional operation.
+RESET_STRUCTURE_NETLIST = python3 scripts/reset_structure_netlist.py --yosys $(or $(YOSYS),yosys) --cells $(CELL_MODELS) \
+  $(addprefix --model ,$(MEMORY_MODELS)) $(addprefix --rtl-model ,$(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_R.v) \
+  --hold scan_en=0 $(addprefix --rename ,$(SCAN_RENAMES))
+RESET_STRUCTURE_lane := --reset-input rst_n:clk
+RESET_STRUCTURE_pool := --reset-input rst_n:clk
+RESET_STRUCTURE_top := --block-reset rst_n:clk --hold test_mode=0
+reset_structure_netlist = $(if $(filter netlist,$(1)),$(CHECK_SYNTH_$(2)),$(call check_netlist,$(2)))
+
+define reset_structure_rules
+.PHONY: check-reset-structure-$(1)-$(2)
+check-reset-structure-$(1)-$(2): $$(CELL_MODELS) $(if $(filter final,$(1)),$$(if $$(filter placed,$$(CHECK_SOURCE)),$$(CHECK_VIEWS)))
+	@mkdir -p $$(CHECKS)/reset_structure/$(1)/$(2)
+	@echo "reset structure: $(2), $(1) $$(call reset_structure_netlist,$(1),$(2)), log in $$(CHECKS)/reset_structure/$(1)/$(2)/check.log"
+	@set -o pipefail; $$(RESET_STRUCTURE_NETLIST) --out $$(CHECKS)/reset_structure/$(1)/$(2) \
+	  --netlist $$(call reset_structure_netlist,$(1),$(2)) --top $$(CHECK_DESIGN_$(2)) $$(RESET_STRUCTURE_$(2)) \
+	  $(if $(filter top,$(2)),$$(addprefix --block ,$$(call reset_structure_netlist,$(1),lane) $$(call reset_structure_netlist,$(1),pool))) \
+	  $$(CHECK_RTL) | tee $$(CHECKS)/reset_structure/$(1)/$(2)/check.log
+endef
+$(foreach view,netlist final,$(foreach level,$(CHECK_LEVELS),$(eval $(call reset_structure_rules,$(view),$(level)))))
+
+check-reset-structure-netlist check-reset-structure-final: check-reset-structure-%:
+	@$(MAKE) --no-print-directory -k $(foreach level,$(CHECK_LEVELS),check-reset-structure-$*-$(level))
 
 # A copy of revision A's RTL whose action registers load on the synchronized core reset before it is retimed
 RAW_RESET_CASE = $(CASE_DIR)/reset_raw_into_data
