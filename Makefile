@@ -28,7 +28,7 @@ all: synth
 # Continuous integration: every level synthesized, checked and proved, and the lane through placement.
 # The sign-off command's runs are independent, so three go side by side.
 CI_SIGNOFF_RUNS := 3
-ci: check-reset-structure-rtl check-case-reset_raw_into_data synth check-reset-structure-netlist equiv layout-ci
+ci: check-reset-structure-rtl check-case-reset_raw_into_data synth check-reset-structure-netlist check-case-reset_unretimed_valid equiv layout-ci
 	$(MAKE) -j $(CI_SIGNOFF_RUNS) --output-sync=target ci-early ci-function
 
 # Sign-off command on every level: constraints and taps before routing, the lane on its placed layout

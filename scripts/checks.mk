@@ -243,6 +243,14 @@ check-case-reset_raw_into_data:
 	@scripts/expect_failure.sh tests/cases/reset_raw_into_data $(RAW_RESET_CASE).log \
 	  $(RESET_STRUCTURE) --out $(RAW_RESET_CASE)/check $(addprefix $(RAW_RESET_CASE)/,$(RTL))
 
+# The lane's synthesized netlist with its output valid register loaded on the synchronized reset, not the retimed one
+check-case-reset_unretimed_valid: $(CELL_MODELS)
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/reset_unretimed_valid/mutate.py $(BUILD)/synth/asu_lane/asu_lane.v $(CASE_DIR)/unretimed_valid.v
+	@scripts/expect_failure.sh tests/cases/reset_unretimed_valid $(CASE_DIR)/reset_unretimed_valid.log \
+	  $(RESET_STRUCTURE_NETLIST) --out $(CASE_DIR)/unretimed_valid --netlist $(CASE_DIR)/unretimed_valid.v --top asu_lane \
+	  $(RESET_STRUCTURE_lane) $(RTL)
+
 # Stitched copies of the placed netlists, the scan check's known good input until the layouts stitch their own
 $(CHECKS)/scan/example/asu_lane.v $(CHECKS)/scan/example/asu_lane_chains.txt &: \
     $(CHECKS)/placed/lane/asu_lane.v tests/cases/scan_stitched_example/stitch.py
@@ -342,7 +350,7 @@ REVC_BENCH_CASES := bench_flag_clear_wins_same_edge bench_flag_set_after_sum_loa
 BASE_BENCH_CASES := bench_short_reset_stale_ready bench_member_write_late_slot
 BENCH_CASES := $(BASE_BENCH_CASES) $(REVB_BENCH_CASES) $(REVC_BENCH_CASES)
 SPARE_CASES := spares_missing_clusters spares_gate_on_logic spares_flop_gated_clock
-CASES := $(SPARE_CASES) timing_loaded_request reset_floating_valid reset_raw_into_data scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
+CASES := $(SPARE_CASES) timing_loaded_request reset_floating_valid reset_raw_into_data reset_unretimed_valid scan_broken_chain scan_wrong_parity scan_capture_inverted_gate \
   targets_swapped_action_pins targets_ir_over_split targets_stale_partition_power reserve_loaded_member_read correlation_heavy_clock_nets \
   handoff_sdc_sourced_helper handoff_sdc_before_tree $(BENCH_CASES)
 check-cases:
