@@ -119,7 +119,7 @@ class Design:
                 return chain
             copied = [source for source in self.cell(instance).inputs
                       if self.effect(instance, source, pin) in ("copy", "inverted")]
-            if len(copied) != 1:
+            if len(copied) != 1 or (instance.name, copied[0]) not in self.netlist.pins:
                 return chain
             net = self.netlist.pins[(instance.name, copied[0])]
             chain.append(net)
@@ -150,7 +150,8 @@ def clock_domains(design):
             else:
                 pins = [source for source in cell.inputs if cell.roles[source] == "clock"]
             for source in pins:
-                found |= trace(design.netlist.pins[(instance.name, source)], depth + 1)
+                if (instance.name, source) in design.netlist.pins:
+                    found |= trace(design.netlist.pins[(instance.name, source)], depth + 1)
         memo[net] = frozenset(found)
         return memo[net]
 
@@ -221,7 +222,8 @@ def sources_of(design, domain, options, registers):
             if instance == "port":
                 sources.setdefault(net, {"name": pin, "domain": None, "flop": None})
             elif design.kind(instance) == "logic":
-                pending += [netlist.pins[(instance.name, source)] for source in design.cell(instance).inputs]
+                pending += [netlist.pins[(instance.name, source)] for source in design.cell(instance).inputs
+                            if (instance.name, source) in netlist.pins]
 
     for entry in options.reset_input:
         port, clock = pair(entry, ":")
