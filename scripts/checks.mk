@@ -211,7 +211,7 @@ check-reset-structure-rtl:
 # scan_en and test_mode are held low as in functional operation.
 RESET_STRUCTURE_NETLIST = python3 scripts/reset_structure_netlist.py --yosys $(or $(YOSYS),yosys) --cells $(CELL_MODELS) \
   $(addprefix --model ,$(MEMORY_MODELS)) $(addprefix --rtl-model ,$(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_R.v) \
-  --hold scan_en=0 $(addprefix --rename ,$(SCAN_RENAMES))
+  --hold scan_en=0 $(foreach rename,$(SCAN_RENAMES),--rename '$(rename)')
 RESET_STRUCTURE_lane := --reset-input rst_n:clk
 RESET_STRUCTURE_pool := --reset-input rst_n:clk
 RESET_STRUCTURE_top := --block-reset rst_n:clk --hold test_mode=0
