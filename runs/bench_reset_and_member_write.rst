@@ -85,6 +85,46 @@ Mended, revisions B and C   814 and 818             PASS
 The four-state reset check passes on the mended RTL and also on the old
 one, which is why it could not show this defect.
 
+The structural check now also reads the synthesized and final netlists of
+each level (Sign-off checks, Reset structure). There it finds the
+synchronizers by their flop names and the retiming flops by structure,
+holds ``scan_en`` and ``test_mode`` low, and checks the lane and the pool on
+their own netlists with ``rst_n`` as the top's synchronized reset. Synthesis
+and layout kept the mended structure at every level of the three revisions.
+
+=============================== ============================== ==================
+Netlists                        Build                          Result
+=============================== ============================== ==================
+Synthesized, revision A         ``make synth`` on d2593ae      PASS, three levels
+Synthesized, revisions B and C  ``make eco-synth`` and         PASS, three levels
+                                ``make revc-synth`` on d2593ae
+Final, revisions A, B and C     Whole sign-off run on d2593ae  PASS, nine
+                                (``layout/final.v``)           configurations
+=============================== ============================== ==================
+
+Each lane and the pool have one retiming flop and the top has ten, the
+RTL's 15 once the four lanes are counted. The final top of revision A gave:
+
+.. code-block:: text
+
+   reset structure: 1813 flops, 13 clock gates, 0 memory macros, 5 partitions, 9008 logic cells, 323 nets constant in functional mode
+   reset structure: 24 flops carry no register name of the RTL, such as spare_00_flop, spare_01_flop, spare_02_flop
+   reset structure: allowed, 4 asynchronous pins, 5 partition reset inputs, 3 synchronizer flop pins
+   reset structure: PASS, 6 asynchronous sources reach only asynchronous pins, partition reset inputs, synchronizer flop pins and 10 retiming flops
+
+In no netlist did a reset reach a scan flop's ``SI``, and holding the test
+inputs low blocked no gate input on a reset's path, so the functional mode
+hid nothing. The flops without a register name are the unused spare flops,
+which no reset reaches. The case
+``reset_unretimed_valid`` feeds the gate in front of the lane's
+``req_valid`` with ``rst_n`` instead of the retiming flop's output, and the
+check fails on it:
+
+.. code-block:: text
+
+   FAIL: req_valid, D, from rst_n (clk)
+   reset structure: FAIL, 1 end takes an asynchronously asserted reset
+
 Not run: the tests on gate-level netlists with delays, seeds other than 1
-for ``member_write`` in Verilator, and the structural check on the
-synthesized and routed netlists.
+for ``member_write`` in Verilator, and the netlist check on netlists of the
+RTL of d06655d, which were not rebuilt.
