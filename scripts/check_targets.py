@@ -183,7 +183,7 @@ def check_partition_power(results, config, reports):
                     False, str(error))
         return
     for level in ("lane", "pool"):
-        target = f"the {DESIGNS[level]} run within {POWER_TOLERANCE_MW} mW"
+        target = f"the {level}'s own run within {POWER_TOLERANCE_MW} mW"
         given = configured.get(DESIGNS[level])
         if not isinstance(given, (int, float)):
             results.add("partition power in the top's drop analysis", level, "not given", target, False,
