@@ -2,7 +2,7 @@ Sign-off report excerpts
 ========================
 
 Short excerpts of the ``make signoff`` run on a clean checkout of commit
-d28c5c1. Written by ``scripts/signoff_excerpts.py`` from the run's logs
+e2950b0. Written by ``scripts/signoff_excerpts.py`` from the run's logs
 under ``build/checks/signoff/`` and the sign-off command's reports under
 ``build/signoff/CONFIGURATION/``; the lines are copied and only cut.
 
@@ -23,36 +23,36 @@ Verdicts
 
 The checks of asu, without the notes that the command prints under them::
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 64 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 29 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 74 s
-   PASS  design       14 of 14 items passed, 94 s
-   PASS  placement    4 of 4 items passed, 134 s
-   PASS  equiv        6 of 6 items passed, 136 s
-   PASS  crossings    12 of 12 items passed, 229 s
-   PASS  rtl          6 of 6 items passed, 250 s
-   PASS  parasitics   3 of 3 items passed, 273 s
-   PASS  electrical   13 of 13 items passed, 277 s
-   PASS  slack        42 of 42 items passed, 278 s
-   PASS  corners      11 of 11 items passed, 278 s
-   PASS  routing      6 of 6 items passed, 674 s
-   PASS  grid         7 of 7 items passed, 704 s
-   PASS  exceptions   3 of 3 items passed, 711 s
-   PASS  clocks       16 of 16 items passed, 711 s
-   PASS  constrained  19 of 19 items passed, 711 s
-   PASS  sdc          21 of 21 items passed, 717 s
-   PASS  bench        13 of 13 items passed, 769 s
-   PASS  gatesim      18 of 18 items passed, 810 s
-   PASS  coverage     3 of 3 items passed, 819 s
-   PASS  macros       11 of 11 items passed, 823 s
-   PASS  power        4 of 4 items passed, 840 s
-   PASS  lvs          7 of 7 items passed, 1042 s
-   PASS  ir           2 of 2 items passed, 1324 s
-   PASS  mutants      2 of 2 items passed, 1766 s
-   PASS  drc          3 of 3 items passed, 2721 s
+   PASS  design       14 of 14 items passed, 44 s
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  rtl          6 of 6 items passed, 111 s
+   PASS  parasitics   3 of 3 items passed, 232 s
+   PASS  equiv        6 of 6 items passed, 297 s
+   PASS  electrical   13 of 13 items passed, 305 s
+   PASS  slack        42 of 42 items passed, 306 s
+   PASS  routing      6 of 6 items passed, 309 s
+   PASS  crossings    12 of 12 items passed, 309 s
+   PASS  corners      11 of 11 items passed, 313 s
+   PASS  clocks       16 of 16 items passed, 354 s
+   PASS  constrained  19 of 19 items passed, 354 s
+   PASS  exceptions   3 of 3 items passed, 354 s
+   PASS  sdc          21 of 21 items passed, 356 s
+   PASS  bench        13 of 13 items passed, 376 s
+   PASS  coverage     3 of 3 items passed, 379 s
+   PASS  gatesim      18 of 18 items passed, 400 s
+   PASS  grid         7 of 7 items passed, 400 s
+   PASS  power        4 of 4 items passed, 407 s
+   PASS  macros       11 of 11 items passed, 413 s
+   PASS  lvs          7 of 7 items passed, 518 s
+   PASS  ir           2 of 2 items passed, 687 s
+   PASS  mutants      2 of 2 items passed, 1036 s
+   PASS  drc          3 of 3 items passed, 1410 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -63,33 +63,33 @@ The checks of asu_revb, without the notes that the command prints under them::
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 102 s
-   PASS  structure    7 of 7 items passed, 105 s
-   PASS  placement    4 of 4 items passed, 130 s
-   PASS  frozen       6 of 6 items passed, 136 s
-   PASS  design       14 of 14 items passed, 140 s
-   PASS  equiv        6 of 6 items passed, 162 s
-   PASS  crossings    12 of 12 items passed, 244 s
-   PASS  parasitics   3 of 3 items passed, 255 s
-   PASS  electrical   13 of 13 items passed, 256 s
-   PASS  slack        42 of 42 items passed, 257 s
-   PASS  corners      11 of 11 items passed, 257 s
-   PASS  clocks       16 of 16 items passed, 620 s
-   PASS  constrained  19 of 19 items passed, 639 s
-   PASS  bench        14 of 14 items passed, 639 s
-   PASS  exceptions   3 of 3 items passed, 647 s
-   PASS  sdc          21 of 21 items passed, 664 s
-   PASS  grid         7 of 7 items passed, 690 s
-   PASS  routing      6 of 6 items passed, 703 s
-   PASS  rtl          6 of 6 items passed, 728 s
-   PASS  coverage     3 of 3 items passed, 740 s
-   PASS  power        4 of 4 items passed, 777 s
-   PASS  macros       11 of 11 items passed, 778 s
-   PASS  gatesim      20 of 20 items passed, 781 s
-   PASS  lvs          7 of 7 items passed, 1079 s
-   PASS  ir           2 of 2 items passed, 1280 s
-   PASS  mutants      2 of 2 items passed, 1496 s
-   PASS  drc          3 of 3 items passed, 2708 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  frozen       6 of 6 items passed, 64 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  rtl          6 of 6 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 225 s
+   PASS  parasitics   3 of 3 items passed, 309 s
+   PASS  placement    4 of 4 items passed, 320 s
+   PASS  slack        42 of 42 items passed, 322 s
+   PASS  electrical   13 of 13 items passed, 323 s
+   PASS  routing      6 of 6 items passed, 324 s
+   PASS  crossings    12 of 12 items passed, 325 s
+   PASS  corners      11 of 11 items passed, 325 s
+   PASS  coverage     3 of 3 items passed, 367 s
+   PASS  exceptions   3 of 3 items passed, 378 s
+   PASS  clocks       16 of 16 items passed, 378 s
+   PASS  constrained  19 of 19 items passed, 378 s
+   PASS  sdc          21 of 21 items passed, 386 s
+   PASS  power        4 of 4 items passed, 401 s
+   PASS  bench        14 of 14 items passed, 412 s
+   PASS  macros       11 of 11 items passed, 475 s
+   PASS  gatesim      20 of 20 items passed, 488 s
+   PASS  lvs          7 of 7 items passed, 524 s
+   PASS  ir           2 of 2 items passed, 709 s
+   PASS  mutants      2 of 2 items passed, 1122 s
+   PASS  drc          3 of 3 items passed, 1429 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -100,33 +100,33 @@ The checks of asu_revc, without the notes that the command prints under them::
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 102 s
-   PASS  structure    7 of 7 items passed, 111 s
-   PASS  frozen       6 of 6 items passed, 137 s
-   PASS  design       14 of 14 items passed, 141 s
-   PASS  equiv        6 of 6 items passed, 173 s
-   PASS  placement    4 of 4 items passed, 191 s
-   PASS  crossings    12 of 12 items passed, 195 s
-   PASS  parasitics   3 of 3 items passed, 269 s
-   PASS  electrical   13 of 13 items passed, 270 s
-   PASS  slack        42 of 42 items passed, 270 s
-   PASS  corners      11 of 11 items passed, 271 s
-   PASS  rtl          6 of 6 items passed, 452 s
-   PASS  grid         7 of 7 items passed, 586 s
-   PASS  routing      6 of 6 items passed, 653 s
-   PASS  bench        15 of 15 items passed, 731 s
-   PASS  clocks       16 of 16 items passed, 732 s
-   PASS  constrained  19 of 19 items passed, 732 s
-   PASS  exceptions   3 of 3 items passed, 733 s
-   PASS  sdc          21 of 21 items passed, 737 s
-   PASS  coverage     3 of 3 items passed, 744 s
-   PASS  macros       11 of 11 items passed, 812 s
-   PASS  gatesim      22 of 22 items passed, 832 s
-   PASS  power        4 of 4 items passed, 833 s
-   PASS  lvs          7 of 7 items passed, 1058 s
-   PASS  ir           2 of 2 items passed, 1371 s
-   PASS  mutants      2 of 2 items passed, 1766 s
-   PASS  drc          3 of 3 items passed, 2727 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  frozen       6 of 6 items passed, 64 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  placement    4 of 4 items passed, 80 s
+   PASS  crossings    12 of 12 items passed, 83 s
+   PASS  parasitics   3 of 3 items passed, 113 s
+   PASS  electrical   13 of 13 items passed, 113 s
+   PASS  slack        42 of 42 items passed, 114 s
+   PASS  corners      11 of 11 items passed, 114 s
+   PASS  clocks       16 of 16 items passed, 289 s
+   PASS  grid         7 of 7 items passed, 294 s
+   PASS  constrained  19 of 19 items passed, 307 s
+   PASS  equiv        6 of 6 items passed, 310 s
+   PASS  rtl          6 of 6 items passed, 312 s
+   PASS  exceptions   3 of 3 items passed, 315 s
+   PASS  sdc          21 of 21 items passed, 331 s
+   PASS  coverage     3 of 3 items passed, 374 s
+   PASS  routing      6 of 6 items passed, 376 s
+   PASS  macros       11 of 11 items passed, 436 s
+   PASS  bench        15 of 15 items passed, 440 s
+   PASS  power        4 of 4 items passed, 490 s
+   PASS  lvs          7 of 7 items passed, 529 s
+   PASS  gatesim      22 of 22 items passed, 539 s
+   PASS  ir           2 of 2 items passed, 738 s
+   PASS  mutants      2 of 2 items passed, 1082 s
+   PASS  drc          3 of 3 items passed, 1411 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -246,6 +246,8 @@ Targets of every revision and revision A's reserve, from
    pass: static IR drop, top: 0.31% (target at most 1.0%) VDD 0.31%, VSS 0.28%
    pass: static IR drop, top and partition together, top + lane: 0.64% on VDD (target at most 2.0% a rail)
    pass: static IR drop, top and partition together, top + pool: 0.79% on VDD (target at most 2.0% a rail)
+   pass: partition power in the top's drop analysis, lane: 50.7 mW given, 50.73 mW in build/signoff/asu_lane/report.json (target the lane's own run within 0.05 mW)
+   pass: partition power in the top's drop analysis, pool: 60.8 mW given, 60.80 mW in build/signoff/asu_pool/report.json (target the pool's own run within 0.05 mW)
    pass: port register clock arrival from the mean of all levels, func_slow: 27.6 ps (u_lane2/req_valid$_DFF_P_/CLK) (target at most 30 ps)
    pass: port register clock arrival from the mean of all levels, func_fast: 14.7 ps (u_lane1/u_config.cfg_done$_DFF_P_/CLK) (target at most 30 ps)
    check-targets_revB:
@@ -264,6 +266,8 @@ Targets of every revision and revision A's reserve, from
    pass: static IR drop, top: 0.31% (target at most 1.0%) VDD 0.31%, VSS 0.28%
    pass: static IR drop, top and partition together, top + lane: 0.64% on VDD (target at most 2.0% a rail)
    pass: static IR drop, top and partition together, top + pool: 0.79% on VDD (target at most 2.0% a rail)
+   pass: partition power in the top's drop analysis, lane: 50.7 mW given, 50.74 mW in build/signoff/asu_lane_revb/report.json (target the lane's own run within 0.05 mW)
+   pass: partition power in the top's drop analysis, pool: 60.8 mW given, 60.80 mW in build/signoff/asu_pool_revb/report.json (target the pool's own run within 0.05 mW)
    pass: port register clock arrival from the mean of all levels, func_slow: 27.6 ps (u_lane2/req_valid$_DFF_P_/CLK) (target at most 30 ps)
    pass: port register clock arrival from the mean of all levels, func_fast: 14.7 ps (u_lane1/u_config.cfg_done$_DFF_P_/CLK) (target at most 30 ps)
    check-targets_revC:
@@ -282,6 +286,8 @@ Targets of every revision and revision A's reserve, from
    pass: static IR drop, top: 0.31% (target at most 1.0%) VDD 0.31%, VSS 0.28%
    pass: static IR drop, top and partition together, top + lane: 0.64% on VDD (target at most 2.0% a rail)
    pass: static IR drop, top and partition together, top + pool: 0.79% on VDD (target at most 2.0% a rail)
+   pass: partition power in the top's drop analysis, lane: 50.7 mW given, 50.74 mW in build/signoff/asu_lane_revc/report.json (target the lane's own run within 0.05 mW)
+   pass: partition power in the top's drop analysis, pool: 60.8 mW given, 60.80 mW in build/signoff/asu_pool_revc/report.json (target the pool's own run within 0.05 mW)
    pass: port register clock arrival from the mean of all levels, func_slow: 27.7 ps (u_lane2/req_valid$_DFF_P_/CLK) (target at most 30 ps)
    pass: port register clock arrival from the mean of all levels, func_fast: 14.6 ps (u_lane1/u_config.cfg_done$_DFF_P_/CLK) (target at most 30 ps)
    check-reserve_revA:
@@ -297,7 +303,7 @@ make signoff
 
 The run's summary::
 
-   (121 min)
+   (68 min)
    build                              pass
    asu_lane                           pass
    asu_pool                           pass

@@ -27,21 +27,22 @@ integration, with the files of each revision, in
 [doc/integration.rst](doc/integration.rst). The patches of revisions B and C
 and their builds are described in [eco/README.rst](eco/README.rst).
 
-## Status: release 1.3, signed off (commit d28c5c1)
+## Status: release 1.4, signed off (commit e2950b0)
 
-Release 1.3 is commit d28c5c1. `make signoff` on a clean checkout of that
+Release 1.4 is commit e2950b0. `make signoff` on a clean checkout of that
 commit, with an empty build folder and four threads a step, rebuilt all
 three revisions at every level and gave SIGNOFF PASS with `--release` on
 all nine configurations, then passed every own check of every revision
-(`signoff: PASS`, 121 minutes 57 seconds on this machine, three
-configurations side by side). The figures in this README come from that run unless a line names
-another. Later commits on main change documents and run records, and
-commit c790f2c sweeps the bench's `selection` test over every bit of the
-live bitmap (below). The whole sign-off has not run on that commit; the
-sign-off command's bench, coverage and mutant checks of the lane ran on it
-alone and passed (`SIGNOFF PARTIAL`, as `--only` gives), and CI passed.
-Release 1.2 is commit e137c13, release 1.1 commit 4b2b3f3 and release 1.0
-commit e3e9b22; `make signoff` on a checkout of any of them rebuilds it.
+(`signoff: PASS`, 68 minutes 48 seconds on this machine, three
+configurations side by side). The figures in this README come from that
+run unless a line names another. Release 1.4 keeps release 1.3's RTL, flow
+and constraints, and the run rebuilt its figures exactly. It adds the
+bench's sweep of the `selection` test, the reset-structure check on the
+synthesized and final netlists, the partitions' power in the targets check,
+and two measurements of the routed layouts (below). Release 1.3 is commit
+d28c5c1, release 1.2 commit e137c13, release 1.1 commit 4b2b3f3 and
+release 1.0 commit e3e9b22; `make signoff` on a checkout of any of them
+rebuilds it.
 
 | Configuration | Verdict | Checks passed | Setup SS / FF (func) | Hold FF / SS (func) | Static drop |
 |---|---|---|---|---|---|
@@ -62,6 +63,32 @@ through every chain with the spare flops, spares, targets, correlation
 the counter sum register (126.2 ps) and all failing cases. Report
 excerpts, with the worst slack of every mode and corner, the drops and the
 frozen items, are in [runs/signoff_reports.rst](runs/signoff_reports.rst).
+
+### Changes in release 1.4
+
+- The bench's `selection` test looks up every live rank of ten bitmaps
+  that leave each bit of the group's live bitmap dead among live bits and
+  live among dead ones. The lane's mutant check no longer leaves
+  `u_selector.s6_bitmap[54]` stuck at 1 alive. A sweep of all 160 stuck
+  bits in the simulator leaves only the ten last bits of a byte stuck at 1,
+  which no lookup can show ([tb/README.rst](tb/README.rst), Known
+  survivors).
+- `make check-reset-structure` also reads the synthesized and final
+  netlists of every level and revision. It finds the synchronizers by name
+  and the retiming flops by structure, holds the test inputs low, and fails
+  on a flop that it cannot place, as its new case shows ([run
+  record](runs/bench_reset_and_member_write.rst), Reset structure).
+- `make check-targets` holds the partitions' power that the top's drop
+  analysis takes from the top's configuration to within 0.05 mW of the
+  partitions' own runs, and fails on the figures of an earlier build.
+- `make hold-buffer-ends` shows what each level's hold buffers feed, and
+  `make register-clock-path` the clock path of a register group
+  ([scripts/README.rst](scripts/README.rst)). Their findings are in the
+  open items below.
+- The interface states that right behind another transfer the serve-edge
+  rule can count from the next `hclk` edge, and that once the ready level
+  has crossed, a core reset's ERROR comes with no wait state before it
+  (ASU interface, Transfers and Resets).
 
 ### Changes in release 1.3
 
@@ -176,10 +203,11 @@ changed nets in orange, every other wire as revision B routed it.
 
 ### Closed
 
-- Release 1.3 (commit d28c5c1): SIGNOFF PASS with `--release` on all nine
+- Release 1.4 (commit e2950b0): SIGNOFF PASS with `--release` on all nine
   configurations and every own check of every revision, from one `make
   signoff` on a clean checkout (above); `runs/signoff.csv` holds the
-  figures that the run's `record` checks matched.
+  figures that the run's `record` checks matched, the same as release
+  1.3's (commit d28c5c1).
 - The short core reset: the core side's ready level waits for the slave to
   have seen it low. The bench test `short_reset` pulses `rst_n` for 0.1 to
   60 ns in 152 trials over every `hclk` edge of the cut transfer, in four
@@ -193,7 +221,10 @@ changed nets in orange, every other wire as revision B routed it.
 - The retimed resets of the top: `make check-reset-structure` traces every
   asynchronously cleared flop's output through the flattened RTL of each
   revision and lists 33 registers and gates on release 1.2's RTL and none
-  on the new; CI and the whole sign-off run it, with its failing case.
+  on the new. It also traces the synthesized and final netlists of every
+  level and revision, which pass with the RTL's 15 retiming flops. CI runs
+  it on the RTL and the synthesized netlists and the whole sign-off on all
+  three, each with its failing case.
 - The interface's and integration notes' rules of resets, transfers, a
   stopped `hclk`, the fabric reset's ERROR response and `ASU_ID`, with the
   serve-edge window of 420 ps from the routed top (418 ps at the slow
@@ -213,19 +244,19 @@ changed nets in orange, every other wire as revision B routed it.
   change as a scripted stage (`make layout-lane-revc`) with the base layers
   frozen, and its final netlist proved equal to its synthesized netlist
   and, by `make revc-equiv-final`, to its RTL.
-- The bench's `selection` test looks up every live rank of ten bitmaps
-  that leave each bit dead among live bits and live among dead ones
-  (commit c790f2c). The lane's mutant check then kills the release run's
-  survivor `u_selector.s6_bitmap[54]` stuck at 1; a sweep of all 160 stuck
-  bits in the simulator leaves only the ten last bits of a byte stuck at 1,
-  which no lookup can show ([tb/README.rst](tb/README.rst), Known
-  survivors).
+- The bench's `selection` test covers every bit of the live bitmap. In the
+  release run the mutant checks of the lanes of all three revisions leave
+  only the survivors listed in [tb/README.rst](tb/README.rst) (Known
+  survivors), and none in the selector.
+- The partitions' power in the top's drop analysis: `make check-targets`
+  holds the top configuration's figures to the partitions' own runs of the
+  same revision and fails on a stale table.
 - Own checks of every revision: flat timing, the four-state reset, the
   reset structure, scan shift and capture through every chain, spares,
   targets, correlation and the hand-off SDC; hand-off views of every
   revision (`make handoff`, `handoff-revb`, `handoff-revc`).
 - `make signoff` runs the nine configurations three side by side with
-  five jobs each and four threads a step (122 minutes for the release run).
+  five jobs each and four threads a step (69 minutes for the release run).
 - Everything closed in release 1.2 and not named below.
 
 ### Open
@@ -259,12 +290,11 @@ changed nets in orange, every other wire as revision B routed it.
   at the slow and fast corners; no top netlist has been simulated with
   back-annotated delays. Revision C's bench does not model the serve-edge
   rule counting from the next `hclk` edge right behind another transfer.
-- The structural reset check reads the RTL, not the synthesized or final
-  netlists.
 - A transfer in the first four `hclk` cycles after `hresetn` rises may be
   refused (ASU interface, Resets, Fabric reset).
-- The top's drop analysis takes each partition's power as a figure in the
-  top's configuration, which must follow the partitions' own runs by hand.
+- The top's configuration gives each partition's power by hand. The targets
+  check fails when the figures no longer follow the partitions' runs, but
+  it does not update them.
 - Entries over 160 bits can't start at every 32-bit offset (review finding
   R6); memory timing and power rest on typical-only views; the mutant
   survivors in [tb/README.rst](tb/README.rst); revision B's core reset case
@@ -291,9 +321,10 @@ level, and runs its lock, design, bench and mutant checks on every level;
 it also applies the patches of revisions B and C, runs the design and bench
 checks on both revisions' lanes, and runs both revisions' benches on the
 simulator with the seven failing bench cases; it also runs the structural
-reset check with its failing case. It took 11 minutes 28 seconds on a clean
-checkout of commit c790f2c with an empty home folder, while a sign-off
-check shared the machine. Later commits change no file that CI reads. A checkout that stands alone, as
+reset check on the RTL and on the synthesized netlists, each with its
+failing case. It took 6 minutes 27 seconds on a clean checkout of commit
+e2950b0 with an empty home folder, while the release run's build shared
+the machine. Later commits change no file that CI reads. A checkout that stands alone, as
 CI's does, has nothing for the sign-off command's lock comparison to
 compare with, so that check reads not applicable there.
 
