@@ -352,8 +352,6 @@ These limits remain:
 - No failing copy covers a set lost to a core reset, a fabric reset that
   clears the flag or a counter write that sets it alone.
 - Coverage and mutants of revision C were measured only by the sign-off
-  command's own checks on ``asu_lane_revc``, which pass in the release 1.3
-  run (commit d28c5c1). Its three mutant survivors there are of the kinds
-  listed in the testbench guide (Known survivors), none in the flag's logic.
-  The later sweep of the ``selection`` test was not run through revision C's
-  mutant check.
+  command's own checks on ``asu_lane_revc``, which pass in the release 1.4
+  run (commit e2950b0). Its two mutant survivors there are listed in the
+  testbench guide (Known survivors), and neither is in the flag's logic.
