@@ -38,8 +38,9 @@ configurations side by side). The figures in this README come from that
 run unless a line names another. Release 1.4 keeps release 1.3's RTL, flow
 and constraints, and the run rebuilt its figures exactly. It adds the
 bench's sweep of the `selection` test, the reset-structure check on the
-synthesized and final netlists, the partitions' power in the targets check,
-and two measurements of the routed layouts (below). Release 1.3 is commit
+synthesized and final netlists, the partitions' power in the targets check
+(Closed, below) and two measurements of the routed layouts
+([scripts/README.rst](scripts/README.rst)). Release 1.3 is commit
 d28c5c1, release 1.2 commit e137c13, release 1.1 commit 4b2b3f3 and
 release 1.0 commit e3e9b22; `make signoff` on a checkout of any of them
 rebuilds it.
@@ -63,65 +64,6 @@ through every chain with the spare flops, spares, targets, correlation
 the counter sum register (126.2 ps) and all failing cases. Report
 excerpts, with the worst slack of every mode and corner, the drops and the
 frozen items, are in [runs/signoff_reports.rst](runs/signoff_reports.rst).
-
-### Changes in release 1.4
-
-- The bench's `selection` test looks up every live rank of ten bitmaps
-  that leave each bit of the group's live bitmap dead among live bits and
-  live among dead ones. The lane's mutant check no longer leaves
-  `u_selector.s6_bitmap[54]` stuck at 1 alive. A sweep of all 160 stuck
-  bits in the simulator leaves only the ten last bits of a byte stuck at 1,
-  which no lookup can show ([tb/README.rst](tb/README.rst), Known
-  survivors).
-- `make check-reset-structure` also reads the synthesized and final
-  netlists of every level and revision. It finds the synchronizers by name
-  and the retiming flops by structure, holds the test inputs low, and fails
-  on a flop that it cannot place, as its new case shows ([run
-  record](runs/bench_reset_and_member_write.rst), Reset structure).
-- `make check-targets` holds the partitions' power that the top's drop
-  analysis takes from the top's configuration to within 0.05 mW of the
-  partitions' own runs, and fails on the figures of an earlier build.
-- `make hold-buffer-ends` shows what each level's hold buffers feed, and
-  `make register-clock-path` the clock path of a register group
-  ([scripts/README.rst](scripts/README.rst)). Their findings are in the
-  open items below.
-- The interface states that right behind another transfer the serve-edge
-  rule can count from the next `hclk` edge, and that once the ready level
-  has crossed, a core reset's ERROR comes with no wait state before it
-  (ASU interface, Transfers and Resets).
-
-### Changes in release 1.3
-
-Release 1.3 mends three defects of release 1.2's RTL, which revisions A, B
-and C shared, and lays the lane and the top out anew on the mended RTL
-([run record](runs/bench_reset_and_member_write.rst)):
-
-- After a core reset, the core side raises its ready level only once the
-  slave's synchronized ready, returned through a synchronizer that no core
-  reset clears, reads low with the request low. The rules of ASU interface,
-  Resets, Core reset now hold for an `rst_n` pulse of any width.
-- A member write asks for its write slot from the cycle after the read's
-  grant, so any two free cycles in its window serve it.
-- Every register of the top that uses a synchronized reset synchronously
-  takes it through a retiming flop of its own domain, as the partitions'
-  registers do.
-
-Each mend has a test that fails on release 1.2's RTL and passes on the new:
-the bench tests `short_reset` and `member_write`, each with a failing RTL
-copy, and the project's structural reset check (`make
-check-reset-structure`), with a failing case. The interface and the
-integration notes state what now holds for resets, transfers, a stopped
-`hclk` and `ASU_ID`, among them the serve-edge window of 420 ps, measured
-on the routed top ([run record](runs/crossing_window.rst)), which revision
-C's bench takes. The lane's clock tree stage now measures a register's
-distance to its leaf round the memory columns, which brought the relaid
-lane's clock slew within its limit ([run
-record](runs/layout_clock_round_memories.rst)). Revision B's change was
-remade on the relaid lane by its own scripts (86 cells added, 2 removed,
-none moved or resized), and revision C's on its spares (19 spares, 38
-nets, [run record](runs/layout_lane_revc.rst)). The lane and the top were
-laid out anew by the flow, not changed by an ECO, so the tree holds no ECO
-or metal-change script that the new layouts leave unused.
 
 ### Spare cells
 
@@ -208,15 +150,18 @@ changed nets in orange, every other wire as revision B routed it.
   signoff` on a clean checkout (above); `runs/signoff.csv` holds the
   figures that the run's `record` checks matched, the same as release
   1.3's (commit d28c5c1).
-- The short core reset: the core side's ready level waits for the slave to
-  have seen it low. The bench test `short_reset` pulses `rst_n` for 0.1 to
-  60 ns in 152 trials over every `hclk` edge of the cut transfer, in four
-  cases, and checks every answer, every read and the five-cycle bound; each
+- The short core reset: the core side's ready level waits for the slave's
+  synchronized ready, returned through a synchronizer that no core reset
+  clears, to read low with the request low, so the rules of ASU interface,
+  Resets, Core reset hold for an `rst_n` pulse of any width. The bench
+  test `short_reset` pulses `rst_n` for 0.1 to 60 ns in 152 trials over
+  every `hclk` edge of the cut transfer, in four cases, and checks every answer, every read and the five-cycle bound; each
   case fails on release 1.2's RTL and passes on the new, in both
   simulators and in revisions B and C.
-- The member write: the bench test `member_write` leaves two free cycles
-  1, 2, 3, 6 or 41 apart, or bubbles of 3 and 4 idle cycles, under
-  full-rate lookups on every lane; release 1.2's RTL timed out at 1 or 2
+- The member write asks for its write slot from the cycle after the read's
+  grant ([run record](runs/bench_reset_and_member_write.rst)). The bench
+  test `member_write` leaves two free cycles 1, 2, 3, 6 or 41 apart, or
+  bubbles of 3 and 4 idle cycles, under full-rate lookups on every lane; release 1.2's RTL timed out at 1 or 2
   apart and at a bubble of 3, the new RTL writes every member.
 - The retimed resets of the top: `make check-reset-structure` traces every
   asynchronously cleared flop's output through the flattened RTL of each
@@ -229,11 +174,13 @@ changed nets in orange, every other wire as revision B routed it.
   stopped `hclk`, the fabric reset's ERROR response and `ASU_ID`, with the
   serve-edge window of 420 ps from the routed top (418 ps at the slow
   corner, 244 ps at the fast one).
-- The lane and the top relaid on the mended RTL, with the lane's clock
-  tree measured round its memory columns; revision B's change (86 cells
-  added, 2 removed) and revision C's metal-only change (19 spares) remade
-  on the relaid lane by their own scripts, every target met. Revision A's
-  reserve into the counter sum register is 126.2 ps (at least 80).
+- The lane and the top relaid by the flow on the mended RTL, with the
+  lane's clock tree measured round its memory columns ([run
+  record](runs/layout_clock_round_memories.rst)); revision B's change (86
+  cells added, 2 removed) and revision C's metal-only change (19 spares, 38
+  nets) remade on the relaid lane by their own scripts, every target met,
+  and no ECO or metal-change script left unused. Revision A's reserve into
+  the counter sum register is 126.2 ps (at least 80).
 - Spare clusters in the base of every level, placed by a script after
   global placement and before the clock tree, their gates and ties kept
   from every repair, their flops stitched into balanced chains; `make
@@ -267,7 +214,8 @@ changed nets in orange, every other wire as revision B routed it.
   match inputs, whose minimum input delay of 0 counts from a reference
   register with the clock derate read early on one side and late on the
   other and no reconvergence credit ([run
-  record](runs/layout_hold_buffers.rst), Where the buffers stand). In the
+  record](runs/layout_hold_buffers.rst), Where the buffers stand; `make
+  hold-buffer-ends`). In the
   lane, 144 stand in front of the group table's inputs, whose clock now
   arrives about 10 ps later than that of the staged words that it writes
   ([run record](runs/layout_clock_round_memories.rst)).
