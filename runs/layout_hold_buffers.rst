@@ -194,5 +194,12 @@ up the rest (18.2 ps of hold slack in the layout).
 The same budgets take the lane's 286 and the pool's 446 buffers behind
 input ports. The top's count stays over the 1,000 that it was held to as
 long as its port budgets count from a reference register without that
-credit. Not tried: a layout that places the match registers on a branch of
-their own nearer the root, or hold buffers of a larger delay.
+credit. A clock tapped earlier for the match registers would need fewer
+buffers, but they are port registers, which the specification holds within
+30 ps of the mean of all levels. In the flat timing of the release 1.4 run
+the top's port registers lie between 611.4 and 643.0 ps at the slow corner
+against a mean of 626.3 ps, so about 15 ps of room is left at the slow
+corner and, by the ratio of the two corners' latencies, about 7 ps at the
+fast one. That is worth at most one of the four buffers of a bit, about
+256 in all, which by this estimate still leaves about 1,150. Neither that
+layout nor hold buffers of a larger delay were tried.
