@@ -174,7 +174,7 @@
  ========================= ==========================================================
  
  Tests
-@@ -70,13 +76,15 @@
+@@ -71,13 +77,15 @@
                   hashes 0 and 0xFFFF, bitmap bits above ``MAX_GROUP``, base
                   wrap past member 511, reserved pointer bits, on all lanes
  ``counters``     Hits on one member 1, 2, 3 and 4 cycles apart, members that
@@ -194,7 +194,7 @@
  ``pool``         Every offset and width at words 100, 101, 510 and 511, the
                   errors past the window and past word 511, every pair owned by
                   every lane in turn (including one lane owning all and one
-@@ -147,7 +155,43 @@
+@@ -148,7 +156,68 @@
  that gives the pulse, its place and every answer, and each case prints how
  the cut transfer ended and how many later transfers were refused and served.
  
@@ -222,13 +222,38 @@
 +                all ones written on each lane under same-member traffic
 +``core_reset``  Counts at all ones in packets (lane 0), in bytes (lane 1) and in
 +                both (lane 2), and counts that reach all ones among the hits of
-+                lane 3, hit on every cycle. ``rst_n`` falls after 40 hits, with
-+                18 of them in flight, and rises under further lookups. Each
-+                counter is read as soon as transfers are served again. Lanes 1
-+                and 3 are hit six times from the first cycle that must be
-+                served, and their reads may be ordered before or after those
-+                hits. Every counter is then hit and read once more
++                lane 3. ``rst_n`` falls after 40 hits under 10 more and rises
++                under further lookups, five times on five members (listed
++                below). Each counter is read as soon as transfers are served
++                again. Lanes 1 and 3 are hit six times from the first cycle
++                that must be served, and their reads may be ordered before or
++                after those hits. Every counter is then hit and read once more
 +=============== ===================================================================
++
++The five core resets of the ``core_reset`` case fall at these places in the
++traffic. The member selects the counter bank (bits 8:7) and its row (bits
++6:0). The hits come one every ``Spacing`` cycles, ``Idle`` cycles pass
++after the 40th, and ``rst_n`` falls ``Fall`` after a rising edge of ``clk``.
++``In flight`` counts the hits presented in the 18 cycles before the fall.
++Lane 3's packet count reaches all ones with its 10th hit each time, and its
++byte count with the hit in the last column.
++
++====== ==== === ======= ==== ====== ========= ===============
++Member Bank Row Spacing Idle Fall   In flight Lane 3's bytes
++====== ==== === ======= ==== ====== ========= ===============
++300    2    44  1       0    0.1 ns 18        30th hit
++77     0    77  1       24   0.3 ns 0         40th hit
++190    1    62  6       0    0.8 ns 3         39th hit
++460    3    76  2       0    0.6 ns 9         36th hit
++100    0    100 1       0    0.6 ns 18        23rd hit
++====== ==== === ======= ==== ====== ========= ===============
++
++A fall 0.6 or 0.8 ns after the edge comes after the falling edge of ``clk``,
++on which the bench presents that cycle's lookups, so the first of the 10
++later hits is presented in the cycle of the fall and must not be counted.
++The bench takes a count of lane 3 as saturated once the hit that saturates
++it was presented more than 18 cycles before the fall, and prints how many of
++the 40 hits lane 0 counted.
 +
 +A count at all ones must read all ones after the core reset and after the
 +hits that follow it, and the bench reports any other value of such a count
@@ -239,7 +264,7 @@
  about 5 s on RTL in Verilator.
  
  The workload prints these figures:
-@@ -167,8 +211,10 @@
+@@ -168,8 +237,10 @@
  Coverage
  --------
  
@@ -266,7 +291,7 @@
  
    string test_name = "workload";
    real   clk_period_ns = 0.889;
-@@ -1050,7 +1053,7 @@
+@@ -1084,7 +1087,7 @@
        if (int'(model.hit_log[position].lane) != lane || int'(model.hit_log[position].member) != member)
          continue;
        if (seen >= cut)
@@ -275,7 +300,7 @@
        seen++;
      end
      return value;
-@@ -1065,7 +1068,7 @@
+@@ -1099,7 +1102,7 @@
        if (int'(model.hit_log[position].lane) != lane || int'(model.hit_log[position].member) != member)
          continue;
        if (seen < cut)
@@ -284,7 +309,7 @@
        seen++;
      end
      return value;
-@@ -1096,7 +1099,7 @@
+@@ -1130,7 +1133,7 @@
        gap_after.push_back(index == stamps.size() - 1 || stamps[index + 1] > stamps[index] + 1);
    endfunction
  
@@ -293,7 +318,7 @@
      int first;
      int lowest;
      int highest;
-@@ -1115,11 +1118,11 @@
+@@ -1149,11 +1152,11 @@
          script_idle(1);
      end
      wait_cycles(40);
@@ -309,7 +334,7 @@
      drain();
      ahb_raw(counter_address(lane, member, 0), 1'b0, '0, item);
      value[31:0] = item.rdata;
-@@ -1129,10 +1132,10 @@
+@@ -1163,10 +1166,10 @@
                   lowest, highest, gap_after);
      found = 1'b0;
      for (int cut = lowest; cut <= highest; cut++)
@@ -323,7 +348,7 @@
      model.set_counter(lane, member, value);
    endtask
  
-@@ -1389,12 +1392,275 @@
+@@ -1423,12 +1426,316 @@
  
      for (int lane = 0; lane < 4; lane++) begin
        note($sformatf("lane %0d: counter clear and counter read under same-member traffic", lane));
@@ -416,32 +441,52 @@
 +
 +  // Saturated counts through a core reset in mid-traffic. Lanes 0 and 2 hold all ones in
 +  // packets and lanes 1 and 2 in bytes. Lane 3 reaches all ones in packets with its tenth
-+  // hit and in bytes with its thirtieth, which is still in flight when rst_n falls.
-+  task automatic saturated_core_reset(int member);
++  // hit and in bytes with its hit number byte_hit, which can be in flight when rst_n falls.
++  task automatic saturated_core_reset(int member, int spacing, int quiet, real offset_ns, int byte_hit);
 +    logic [13:0] lengths[4];
 +    logic [63:0] starts[4][$];
 +    logic [63:0] value;
 +    bit          saturated_packets[4];
 +    bit          saturated_bytes[4];
 +    int          first;
++    int          phase_first;
++    int          kept;
++    int          in_flight;
 +    realtime     released;
 +
 +    lengths = '{14'd1500, 14'd64, 14'd9000, 14'd1000};
-+    saturated_packets = '{1'b1, 1'b0, 1'b1, 1'b1};
++    saturated_packets = '{1'b1, 1'b0, 1'b1, 1'b0};
 +    saturated_bytes = '{1'b0, 1'b1, 1'b1, 1'b0};
 +    write_counters(member, '{{PACKETS_FULL, 36'h0_1234_5678},
 +                             {28'h000_0100, BYTES_FULL},
 +                             {PACKETS_FULL, BYTES_FULL},
-+                             {PACKETS_FULL - 28'd10, BYTES_FULL - 36'd29500}});
++                             {PACKETS_FULL - 28'd10, BYTES_FULL - 36'(1000 * byte_hit - 500)}});
 +
-+    // Drop rst_n after 40 hits on every lane, so that the last 18 are in flight, and keep the
-+    // lookups going while it is low
-+    note("40 hits on every lane, then rst_n falls under the next 10");
-+    script_hits(member, lengths, 50, 1);
++    // Drop rst_n after 40 hits on every lane and keep the lookups going while it is low
++    note($sformatf("member %0d: 40 hits at a spacing of %0d cycles and %0d idle cycles, then rst_n falls %0.1f ns after a rising clk edge under 10 more hits",
++                   member, spacing, quiet, offset_ns));
++    phase_first = model.hit_log.size();
++    script_hits(member, lengths, 40, spacing);
++    script_idle(quiet);
++    script_hits(member, lengths, 10, 1);
 +    wait (script.size() <= 10);
 +    @(posedge clk);
-+    #0.1;
-+    note("rst_n falls");
++    #(offset_ns);
++
++    // Count lane 3's hits that the reset must keep and those it may keep
++    kept = 0;
++    in_flight = 0;
++    for (int position = phase_first; position < model.hit_log.size(); position++) begin
++      if (int'(model.hit_log[position].lane) != 3 || int'(model.hit_log[position].member) != member)
++        continue;
++      if (longint'(model.hit_log[position].cycle) < cycle - LATENCY)
++        kept++;
++      else if (longint'(model.hit_log[position].cycle) < cycle)
++        in_flight++;
++    end
++    saturated_packets[3] = kept >= 10;
++    saturated_bytes[3] = kept >= byte_hit;
++    note($sformatf("rst_n falls with %0d hits kept and %0d in flight on every lane", kept, in_flight));
 +    core_reset_assert();
 +    wait (script.size() == 0);
 +    @(posedge clk);
@@ -481,6 +526,8 @@
 +      check(found, $sformatf("lane %0d counter %0d reads %h (packets %0d, bytes %0d) after the core reset, not a count that the reset and the hits since leave",
 +                             lane, member, value, value[63:36], value[35:0]));
 +      check_saturated(lane, member, value, saturated_packets[lane], saturated_bytes[lane], "after the core reset");
++      if (lane == 0)
++        note($sformatf("lane 0 counted %0d of the 40 hits before the fall", (value[35:0] - 36'h0_1234_5678) / 1500));
 +    end
 +
 +    note("hits on every lane after the read");
@@ -488,8 +535,9 @@
 +    script_hits(member, lengths, 2, 3);
 +    drain();
 +
-+    // Lane 3's byte count has passed all ones by now, whichever of its hits the reset kept
-+    saturated_bytes[3] = 1'b1;
++    // Lane 3 has had 11 hits since the reset
++    saturated_packets[3] = kept + 11 >= 10;
++    saturated_bytes[3] = kept + 11 >= byte_hit;
 +    for (int lane = 0; lane < 4; lane++) begin
 +      read_counter(lane, member, value);
 +      check_saturated(lane, member, value, saturated_packets[lane], saturated_bytes[lane],
@@ -499,6 +547,7 @@
 +
 +  task automatic test_saturation();
 +    int members[$];
++    int reset_members[$];
 +    logic [7:0] overheads[$];
 +    void'($value$plusargs("case=%s", saturation_case));
 +    check(saturation_case == "" || saturation_case inside {"full_rate", "one_count", "distance", "overhead",
@@ -591,16 +640,33 @@
 +      end
 +    end
 +
-+    // Member 300 adds no overhead, so each hit adds exactly its length
-+    if (saturation_selected("core_reset", "saturated counts through a core reset in mid-traffic"))
-+      saturated_core_reset(300);
++    // Member 300 adds no overhead, so each hit adds exactly its length. The other members
++    // are loaded without overhead after the first reset, so that its traffic and data stay
++    // as they were.
++    if (saturation_selected("core_reset", "saturated counts through a core reset in mid-traffic")) begin
++      saturated_core_reset(300, 1, 0, 0.1, 30);
++
++      reset_members = '{77, 100, 190, 460};
++      note("loading members 77, 100, 190 and 460 of all four lanes without overhead");
++      foreach (reset_members[index])
++        for (int lane = 0; lane < 4; lane++)
++          write_member(lane, reset_members[index],
++                       member_entry(action_pointer(lane, $urandom_range(1), $urandom_range(3)),
++                                    3'($urandom_range(4)), 8'sd0, 8'($urandom)));
++
++      // Place the fall with no hit, three, nine and 18 hits in flight, in every counter bank
++      saturated_core_reset(77, 1, 24, 0.3, 40);
++      saturated_core_reset(190, 6, 0, 0.8, 39);
++      saturated_core_reset(460, 2, 0, 0.6, 36);
++      saturated_core_reset(100, 1, 0, 0.6, 23);
++    end
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
    // Pool
    // ---------------------------------------------------------------------------
  
-@@ -2973,6 +3239,7 @@
+@@ -3007,6 +3314,7 @@
        "workload":     test_workload();
        "selection":    test_selection();
        "counters":     test_counters();
