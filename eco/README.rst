@@ -103,8 +103,9 @@ Case            Revision A RTL                                   Revision B RTL
                 failed checks
 ``overhead``    Fails, 6 of 8 counters wrong (16 checks)         Passes
 ``written``     Fails, 12 of 16 counters wrong (26 checks)       Passes
-``core_reset``  Fails, 4 of 4 counters wrong after the reset and  Passes
-                after the later hits (19 checks)
+``core_reset``  Fails, 4 of 4 counters wrong after each of the   Passes
+                first two resets, before the run stopped at 40
+                failed checks (in the four-state simulator)
 =============== ================================================ ==============
 
 Revision A gets the read-backs of the written all-ones values right, and
@@ -129,15 +130,41 @@ Core reset on saturated counts
 A core reset keeps the counter table and drops the hits in flight (ASU
 interface, Counting and Resets), so a count at all ones must read all ones
 after the reset and after every later hit. The ``core_reset`` case of the
-``saturation`` test checks this on member 300 of every lane. Lanes 0, 1 and 2
-hold all ones in packets, in bytes and in both, and lane 3 reaches all ones
-in packets with its 10th hit and in bytes with its 30th. ``rst_n`` falls
-after 40 hits on every cycle and rises under further lookups. The model
-gives every value that a run of the last 18 hits can leave, from the values
-that it kept before each hit. Each counter is read as soon as transfers are
-served again (36.6 ns after the release in both simulators), then hit five
-more times and read again. Besides the model's check, the bench reports a
-saturated count that is not all ones on a line of its own:
+``saturation`` test checks this on every lane with five core resets, each on
+a member of its own. Lanes 0, 1 and 2 hold all ones in packets, in bytes
+and in both, and lane 3 reaches all ones in packets with its 10th hit and in
+bytes with a later one. ``rst_n`` falls after 40 hits, under 10 more, and
+rises under further lookups. The model gives every value that a run of the
+hits in flight can leave, from the values that it kept before each hit.
+Each counter is read as soon as transfers are served again (33.9 to 38.7 ns
+after the release in both simulators), then hit five more times and read
+again.
+
+The resets vary the hits in flight, the place of the fall in the ``clk``
+cycle and the counter bank. The member's bits 8:7 select the bank and bits
+6:0 its row (ASU plan, Tables). The testbench guide lists the spacing of
+the hits and the idle cycles before each fall.
+
+====== ====== ===== =============== ========= ================== ==================
+Member Bank   Row   Fall after the  Hits in   Lane 3's bytes     Hits of the 40
+                    ``clk`` edge    flight    saturate with      counted (lane 0)
+====== ====== ===== =============== ========= ================== ==================
+300    2      44    0.1 ns          18        30th hit           30
+77     0      77    0.3 ns          0         40th hit           40
+190    1      62    0.8 ns          3         39th hit           39
+460    3      76    0.6 ns          9         36th hit           35
+100    0      100   0.6 ns          18        23rd hit           30
+====== ====== ===== =============== ========= ================== ==================
+
+The last column is what revision B's RTL gave, the same with seeds 1, 2 and
+3 in both simulators. Lane 3's saturating hit was therefore counted at
+members 300, 77, 190 and 100 and dropped at member 460, where its byte count
+saturates only with the hits after the reset. In the three resets that fall
+0.6 or 0.8 ns after the edge, the cycle's lookups are presented before the
+fall and must not be counted.
+
+Besides the model's check, the bench reports a saturated count that is not
+all ones on a line of its own:
 
 .. code-block:: text
 
@@ -155,13 +182,17 @@ passes when it fails with the lines in the case's ``expected.txt``.
 Case                                       Change to the saturated count              ``core_reset`` case
 ========================================== ========================================== ====================
 ``bench_reset_clears_saturated_count``     Cleared to zero                            Fails on all four
-                                                                                      lanes (19 checks)
+                                                                                      lanes (38 checks)
 ``bench_reset_steps_back_saturated_count`` One below all ones                         Fails on lanes 0 and
-                                                                                      2 (5 checks)
+                                                                                      2 (10 checks)
 ========================================== ========================================== ====================
 
-No other run of the patched bench shows either fault. Every other test,
-and every other case of the ``saturation`` test, passes on both copies.
+Both copies fail at members 300 and 100, with the same checks at each
+(19 and 5), and pass the resets at members 77, 190 and 460. Their fault
+alters only a write-back that is under way as the reset arrives, so none
+was under way at those three members. No other run of the patched bench
+shows either fault. Every other test, and every other case of the
+``saturation`` test, passes on both copies.
 
 These limits remain:
 
@@ -171,9 +202,11 @@ These limits remain:
   reset.
 - The reads of lanes 1 and 3 are accepted before or after the six hits
   that follow the release, but in every run seen they came after them.
-- The reset falls at one phase of the traffic, on one member and one row
-  of one counter bank. On revision A's RTL 30 of the 40 hits were counted,
-  so lane 3's saturating hit is the last one that the reset keeps.
+- The five resets fall at four places in the ``clk`` cycle and rise at one,
+  0.1 ns after the edge. Every lane is hit in the same cycles, so the
+  reset cuts the four lanes' hits at the same place.
+- The seed changes the data, not the timing, so seeds 2 and 3 reach the
+  same cycles as seed 1.
 
 Revision C
 ==========

@@ -44,13 +44,76 @@ Revision A's RTL, case alone                            Fails, 19 checks
 The simulator and Verilator gave the same failed checks on both copies
 and on revision A's RTL. The stepped-back copy fails only on lanes 0 and 2,
 which are read before any hit that follows the reset, because a count one
-below all ones saturates again at its next hit. The runs used seed 1 and
-one phase of the reset against the traffic. Coverage and mutants of
-revision B were not measured again.
+below all ones saturates again at its next hit.
 
-CI was not run whole. Its steps that touch the bench passed on their own:
-the lock, design and bench checks of revision B's lane (82 s) and revision
-B's bench on the simulator with both failing cases (7 s). Revision A's bench
-passed the sign-off command's design and bench checks and all seven runs on
-the simulator. Revision A's other failing cases need the sign-off runs'
-layouts and were not run.
+Five resets
+-----------
+
+That case reset the core once, 0.1 ns after a ``clk`` edge with 18 hits in
+flight, on member 300 in counter bank 2. It now resets the core five times
+on five members of every lane, each set up as before, and its first reset
+is the earlier one with the same traffic and data (Revision B, Core reset
+on saturated counts, and ASU testbench, Tests, in revision B's copy).
+
+====== ==== === ======= ==== ====== ========= ============== ===============
+Member Bank Row Spacing Idle Fall   In flight Lane 3's bytes Hits counted
+                                                             (lane 0)
+====== ==== === ======= ==== ====== ========= ============== ===============
+300    2    44  1       0    0.1 ns 18        30th hit       30 of 40
+77     0    77  1       24   0.3 ns 0         40th hit       40 of 40
+190    1    62  6       0    0.8 ns 3         39th hit       39 of 40
+460    3    76  2       0    0.6 ns 9         36th hit       35 of 40
+100    0    100 1       0    0.6 ns 18        23rd hit       30 of 40
+====== ==== === ======= ==== ====== ========= ============== ===============
+
+Each reset prints where it fell and what lane 0 kept:
+
+.. code-block:: text
+
+   saturation: rst_n falls with 31 hits kept and 9 in flight on every lane
+   saturation: lane 0 counted 35 of the 40 hits before the fall
+
+At member 460 the reset dropped lane 3's saturating hit, so that count
+reached all ones only with the hits after the reset. In the other resets
+it was counted. Run alone, the case now simulates 7,165 ``clk`` cycles
+instead of 3,152, and the whole ``saturation`` run 14,589 instead of
+10,579, which the simulator runs in well under a second.
+
+On revision B's RTL the sign-off command's design and bench checks gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        13 of 13 items passed, 56 s
+
+=================================== =========================== ==================================
+Sources                             Bench with one reset        Bench with five resets
+=================================== =========================== ==================================
+Revision B's RTL                    10 of 10 runs pass          10 of 10 runs pass, seeds 1 to 3
+Reset clears a saturated count      ``saturation`` fails,       ``saturation`` fails, 38 checks
+                                    19 checks                   (19 at members 300 and 100 each)
+Reset steps a saturated count back  ``saturation`` fails,       ``saturation`` fails, 10 checks
+                                    5 checks                    (5 at members 300 and 100 each)
+Revision A's RTL, case alone        Fails, 19 checks            Fails, stopped at 40 checks in
+                                                                the second reset
+Revision C's RTL                    11 of 11 runs pass          11 of 11 runs pass
+=================================== =========================== ==================================
+
+Both failing copies pass the resets at members 77, 190 and 460, because
+their fault alters only a write-back under way as the reset arrives. Each
+still fails with the lines of its ``expected.txt``.
+
+The simulator ran the case alone and the whole bench of revision B with
+seeds 1, 2 and 3. The sign-off command's bench check always runs Verilator
+with seed 1 (its ``--seed`` draws other mutants), so the bench that it
+built was also run on the ``saturation`` test with ``+verilator+seed+2`` and
+``+verilator+seed+3``. Every run passed, with the same counts at each reset.
+The seed changes the data, not the timing, so the seeds reach the same
+cycles. Revision C's bench patch was made again against the new patched
+testbench, and ``make revc-src revc-bench`` passed all 11 runs on the
+simulator.
+
+Not run: the failing copies with seeds 2 and 3, the case in Verilator on
+revision A's RTL, and coverage and mutants of revisions B and C, which have
+not been measured since the case was first added. The release of ``rst_n``
+still comes 0.1 ns after a ``clk`` edge in every reset.
