@@ -101,7 +101,8 @@ Revision C's RTL                    11 of 11 runs pass          11 of 11 runs pa
 
 Both failing copies pass the resets at members 77, 190 and 460, because
 their fault alters only a write-back under way as the reset arrives. Each
-still fails with the lines of its ``expected.txt``.
+still fails with the lines of its ``expected.txt``, with the same checks for
+seeds 1, 2 and 3.
 
 The simulator ran the case alone and the whole bench of revision B with
 seeds 1, 2 and 3. The sign-off command's bench check always runs Verilator
@@ -113,7 +114,21 @@ cycles. Revision C's bench patch was made again against the new patched
 testbench, and ``make revc-src revc-bench`` passed all 11 runs on the
 simulator.
 
-Not run: the failing copies with seeds 2 and 3, the case in Verilator on
-revision A's RTL, and coverage and mutants of revisions B and C, which have
-not been measured since the case was first added. The release of ``rst_n``
-still comes 0.1 ns after a ``clk`` edge in every reset.
+``make ci`` passed on commit 7e0fe6d in 14 minutes, with the sign-off
+command's runs one at a time on four cores. Its bench steps gave:
+
+.. code-block:: text
+
+   signoff: asu_lane_revb lock,design,bench
+   PASS  bench        13 of 13 items passed, 60 s
+   signoff: asu_lane_revc lock,design,bench
+   PASS  bench        14 of 14 items passed, 52 s
+   bench: 10 passed, 0 failed
+   bench: 11 passed, 0 failed
+   case bench_reset_clears_saturated_count: pass, the check failed as expected
+   case bench_reset_steps_back_saturated_count: pass, the check failed as expected
+
+Not run: the case in Verilator on revision A's RTL, and coverage and
+mutants of revisions B and C, which have not been measured since the case
+was first added. The release of ``rst_n`` still comes 0.1 ns after a
+``clk`` edge in every reset.
