@@ -74,7 +74,7 @@ runs the model as revision B, and its new ``saturation`` test covers the
 cases of revision B on all four lanes. Its cases are listed in the patched
 testbench guide, and ``+case=NAME`` runs one of them alone.
 
-``make eco-bench`` runs the eight runs on the simulator and passes a run
+``make eco-bench`` runs the ten runs on the simulator and passes a run
 only on a clean exit whose last verdict is ``BENCH PASS``. To build and run
 the patched bench in Verilator, as the sign-off command does, you use the
 copy as the testbench guide shows:
@@ -113,7 +113,7 @@ lanes 2 and 3 after the first hits of the ``overhead`` case. Those hits add
 no bytes and take no packet count past all ones, so both revisions agree
 there.
 
-On revision B's RTL all eight tests of the patched bench pass. The workload
+On revision B's RTL all ten tests of the patched bench pass. The workload
 gives 4.00 lookups per cycle and a latency of 18 cycles, and the
 ``counters`` test passes with its carries past all ones checked as
 saturation. The same runs in the four-state simulator agree, and the
@@ -281,8 +281,8 @@ interface's window, the bench allows the edge before or after, and the model
 leaves bit 8 open only where the two differ. The ``same_edge`` case launches
 its clears more than 420 ps from every ``clk`` edge, in the middle of the
 period, so each has one serve edge. Every
-write to ``LANE_INFO`` answers OKAY. The other eight tests run unchanged,
-and ``make revc-bench`` runs all nine on the simulator. The testbench guide
+write to ``LANE_INFO`` answers OKAY. The other ten tests run unchanged,
+and ``make revc-bench`` runs all eleven on the simulator. The testbench guide
 lists the cases of the ``saturation_flag`` test, which ``+case=NAME`` runs
 one at a time.
 
@@ -315,7 +315,7 @@ On revision B every clearing write answers ERROR and bit 8 always reads 0.
 The cases whose flag must stay clear (``exact``, ``max_group``) therefore
 fail there only on the ERROR answers.
 
-On revision C's RTL all nine runs pass in both simulators. The workload
+On revision C's RTL all eleven runs pass in both simulators. The workload
 gives 4.00 lookups per cycle and a latency of 18 cycles. In the
 ``same_edge`` case the clear was served 7 to 13 edges after the hit's cycle
 on each lane, 6 or 7 times on the sum-load edge and 7 times on the edge
@@ -346,8 +346,10 @@ Case                                Change to the flag                          
                                     whatever bit 8 holds
 =================================== =========================================== ======================================
 
-Each copy passes the other 21 runs: the eight other tests and the 13 other
-cases of ``saturation_flag``. Two broader faults were also tried and are
+Each copy passed the other 21 runs of the bench as it stood when the
+copies were made: eight other tests and the 13 other cases of
+``saturation_flag``. The later tests ``short_reset`` and ``member_write``
+were not run on the copies. Two broader faults were also tried and are
 not kept as cases, because each fails several cases. A set taken from the
 saturation carries without stage 10's valid bit fails ``distance``,
 ``at_all_ones``, ``exact``, ``same_edge``, ``idle_clear`` and

@@ -246,7 +246,8 @@ changed nets in orange, every other wire as revision B routed it.
 - Entries over 160 bits can't start at every 32-bit offset (review finding
   R6); memory timing and power rest on typical-only views; the mutant
   survivors in [tb/README.rst](tb/README.rst); revision B's core reset case
-  covers one phase, member and seed; revision C's bench limits in
+  releases the reset at one phase and cuts every lane at the same hit;
+  revision C's bench limits in
   [eco/README.rst](eco/README.rst); the hand-off SDC files are checked in
   OpenSTA alone; revision B's carries drive up to 23 gates unbuffered.
 
