@@ -387,6 +387,6 @@ These limits remain:
 - No failing copy covers a set lost to a core reset, a fabric reset that
   clears the flag or a counter write that sets it alone.
 - Coverage and mutants of revision C were measured only by the sign-off
-  command's own checks on ``asu_lane_revc``, which pass in the release 1.4
-  run (commit e2950b0). Its two mutant survivors there are listed in the
+  command's own checks on ``asu_lane_revc``, which pass in the release 1.5
+  run (commit 6b500c7). Its two mutant survivors there are listed in the
   testbench guide (Known survivors), and neither is in the flag's logic.

@@ -93,6 +93,10 @@ Lane  Release 1.4 run           GDS     +31.7         0     10.1  40       0    
 Pool  Release 1.4 run           GDS     +47.4         0     10.2  263      0     46.5% e2950b0 ``layout_pool.rst``
 Top   Release 1.4 run           GDS     +18.0         0     10.1  0        0     80.5% e2950b0 ``layout_clock_round_memories.rst``
 Lane  Release 1.4, revision C   GDS     +21.0         0     10.2           0     53.5% e2950b0 ``layout_lane_revc.rst``
+Lane  Release 1.5 run           GDS     +31.7         0     10.1  40       0     53.5% 6b500c7 ``layout_clock_round_memories.rst``
+Pool  Release 1.5 run           GDS     +47.4         0     10.2  263      0     46.5% 6b500c7 ``layout_pool.rst``
+Top   Release 1.5 run           GDS     +18.0         0     10.1  0        0     80.5% 6b500c7 ``layout_clock_round_memories.rst``
+Lane  Release 1.5, revision C   GDS     +21.0         0     10.2           0     53.5% 6b500c7 ``layout_lane_revc.rst``
 ===== ========================= ======= ============= ===== ===== ======== ===== ===== ======= ============================
 
 Up to commit 2c6ebfe the layout's logs printed the worst setup slack only
@@ -115,7 +119,8 @@ e2950b0, four threads a step) changed no file of the RTL, the flow or the
 constraints since release 1.3, and rebuilt the same figures. Its DEF files
 at every level and for revisions B and C are byte for byte those of a whole
 run on commit d2593ae the same day; release 1.3's build was not kept for a
-comparison.
+comparison. The release 1.5 run on commit 6b500c7, which changed only
+revision B's bench and documents, built the same DEF files again.
 The release 1.2 run (``make signoff`` on a clean checkout of commit
 e137c13, four threads a step) gave the same layout figures as the runs
 at e68b419 (base) and 28e15e7 (revision C) in the rows above. From the

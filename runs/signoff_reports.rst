@@ -2,7 +2,7 @@ Sign-off report excerpts
 ========================
 
 Short excerpts of the ``make signoff`` run on a clean checkout of commit
-e2950b0. Written by ``scripts/signoff_excerpts.py`` from the run's logs
+6b500c7. Written by ``scripts/signoff_excerpts.py`` from the run's logs
 under ``build/checks/signoff/`` and the sign-off command's reports under
 ``build/signoff/CONFIGURATION/``; the lines are copied and only cut.
 
@@ -26,33 +26,33 @@ The checks of asu, without the notes that the command prints under them::
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 28 s
-   PASS  structure    7 of 7 items passed, 29 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 25 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 44 s
-   PASS  placement    4 of 4 items passed, 62 s
-   PASS  rtl          6 of 6 items passed, 111 s
-   PASS  parasitics   3 of 3 items passed, 232 s
-   PASS  equiv        6 of 6 items passed, 297 s
-   PASS  electrical   13 of 13 items passed, 305 s
-   PASS  slack        42 of 42 items passed, 306 s
-   PASS  routing      6 of 6 items passed, 309 s
-   PASS  crossings    12 of 12 items passed, 309 s
-   PASS  corners      11 of 11 items passed, 313 s
-   PASS  clocks       16 of 16 items passed, 354 s
-   PASS  constrained  19 of 19 items passed, 354 s
-   PASS  exceptions   3 of 3 items passed, 354 s
-   PASS  sdc          21 of 21 items passed, 356 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  crossings    12 of 12 items passed, 86 s
+   PASS  parasitics   3 of 3 items passed, 212 s
+   PASS  electrical   13 of 13 items passed, 270 s
+   PASS  slack        42 of 42 items passed, 271 s
+   PASS  placement    4 of 4 items passed, 271 s
+   PASS  corners      11 of 11 items passed, 271 s
+   PASS  routing      6 of 6 items passed, 298 s
+   PASS  rtl          6 of 6 items passed, 307 s
    PASS  bench        13 of 13 items passed, 376 s
-   PASS  coverage     3 of 3 items passed, 379 s
-   PASS  gatesim      18 of 18 items passed, 400 s
-   PASS  grid         7 of 7 items passed, 400 s
-   PASS  power        4 of 4 items passed, 407 s
-   PASS  macros       11 of 11 items passed, 413 s
-   PASS  lvs          7 of 7 items passed, 518 s
-   PASS  ir           2 of 2 items passed, 687 s
-   PASS  mutants      2 of 2 items passed, 1036 s
-   PASS  drc          3 of 3 items passed, 1410 s
+   PASS  grid         7 of 7 items passed, 382 s
+   PASS  power        4 of 4 items passed, 411 s
+   PASS  exceptions   3 of 3 items passed, 426 s
+   PASS  clocks       16 of 16 items passed, 426 s
+   PASS  constrained  19 of 19 items passed, 426 s
+   PASS  sdc          21 of 21 items passed, 431 s
+   PASS  coverage     3 of 3 items passed, 437 s
+   PASS  lvs          7 of 7 items passed, 446 s
+   PASS  macros       11 of 11 items passed, 455 s
+   PASS  gatesim      18 of 18 items passed, 501 s
+   PASS  ir           2 of 2 items passed, 693 s
+   PASS  mutants      2 of 2 items passed, 926 s
+   PASS  drc          3 of 3 items passed, 1241 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -63,33 +63,33 @@ The checks of asu_revb, without the notes that the command prints under them::
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 48 s
-   PASS  structure    7 of 7 items passed, 50 s
-   PASS  frozen       6 of 6 items passed, 64 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  frozen       6 of 6 items passed, 65 s
+   PASS  equiv        6 of 6 items passed, 66 s
+   PASS  placement    4 of 4 items passed, 80 s
    PASS  design       14 of 14 items passed, 81 s
-   PASS  rtl          6 of 6 items passed, 108 s
-   PASS  equiv        6 of 6 items passed, 108 s
-   PASS  grid         7 of 7 items passed, 225 s
-   PASS  parasitics   3 of 3 items passed, 309 s
-   PASS  placement    4 of 4 items passed, 320 s
-   PASS  slack        42 of 42 items passed, 322 s
-   PASS  electrical   13 of 13 items passed, 323 s
-   PASS  routing      6 of 6 items passed, 324 s
-   PASS  crossings    12 of 12 items passed, 325 s
-   PASS  corners      11 of 11 items passed, 325 s
-   PASS  coverage     3 of 3 items passed, 367 s
-   PASS  exceptions   3 of 3 items passed, 378 s
-   PASS  clocks       16 of 16 items passed, 378 s
-   PASS  constrained  19 of 19 items passed, 378 s
-   PASS  sdc          21 of 21 items passed, 386 s
-   PASS  power        4 of 4 items passed, 401 s
-   PASS  bench        14 of 14 items passed, 412 s
-   PASS  macros       11 of 11 items passed, 475 s
-   PASS  gatesim      20 of 20 items passed, 488 s
-   PASS  lvs          7 of 7 items passed, 524 s
-   PASS  ir           2 of 2 items passed, 709 s
-   PASS  mutants      2 of 2 items passed, 1122 s
-   PASS  drc          3 of 3 items passed, 1429 s
+   PASS  parasitics   3 of 3 items passed, 108 s
+   PASS  electrical   13 of 13 items passed, 108 s
+   PASS  slack        42 of 42 items passed, 109 s
+   PASS  corners      11 of 11 items passed, 109 s
+   PASS  crossings    12 of 12 items passed, 127 s
+   PASS  grid         7 of 7 items passed, 306 s
+   PASS  clocks       16 of 16 items passed, 325 s
+   PASS  constrained  19 of 19 items passed, 325 s
+   PASS  exceptions   3 of 3 items passed, 325 s
+   PASS  rtl          6 of 6 items passed, 327 s
+   PASS  routing      6 of 6 items passed, 330 s
+   PASS  bench        14 of 14 items passed, 330 s
+   PASS  sdc          21 of 21 items passed, 330 s
+   PASS  macros       11 of 11 items passed, 361 s
+   PASS  gatesim      20 of 20 items passed, 374 s
+   PASS  coverage     3 of 3 items passed, 376 s
+   PASS  power        4 of 4 items passed, 410 s
+   PASS  lvs          7 of 7 items passed, 470 s
+   PASS  ir           2 of 2 items passed, 684 s
+   PASS  mutants      2 of 2 items passed, 996 s
+   PASS  drc          3 of 3 items passed, 1266 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -100,33 +100,33 @@ The checks of asu_revc, without the notes that the command prints under them::
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 47 s
-   PASS  structure    7 of 7 items passed, 50 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 64 s
    PASS  frozen       6 of 6 items passed, 64 s
-   PASS  design       14 of 14 items passed, 65 s
-   PASS  placement    4 of 4 items passed, 80 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  equiv        6 of 6 items passed, 77 s
    PASS  crossings    12 of 12 items passed, 83 s
-   PASS  parasitics   3 of 3 items passed, 113 s
-   PASS  electrical   13 of 13 items passed, 113 s
-   PASS  slack        42 of 42 items passed, 114 s
-   PASS  corners      11 of 11 items passed, 114 s
-   PASS  clocks       16 of 16 items passed, 289 s
-   PASS  grid         7 of 7 items passed, 294 s
-   PASS  constrained  19 of 19 items passed, 307 s
-   PASS  equiv        6 of 6 items passed, 310 s
-   PASS  rtl          6 of 6 items passed, 312 s
-   PASS  exceptions   3 of 3 items passed, 315 s
-   PASS  sdc          21 of 21 items passed, 331 s
-   PASS  coverage     3 of 3 items passed, 374 s
-   PASS  routing      6 of 6 items passed, 376 s
-   PASS  macros       11 of 11 items passed, 436 s
-   PASS  bench        15 of 15 items passed, 440 s
-   PASS  power        4 of 4 items passed, 490 s
-   PASS  lvs          7 of 7 items passed, 529 s
-   PASS  gatesim      22 of 22 items passed, 539 s
-   PASS  ir           2 of 2 items passed, 738 s
-   PASS  mutants      2 of 2 items passed, 1082 s
-   PASS  drc          3 of 3 items passed, 1411 s
+   PASS  parasitics   3 of 3 items passed, 117 s
+   PASS  electrical   13 of 13 items passed, 117 s
+   PASS  slack        42 of 42 items passed, 118 s
+   PASS  corners      11 of 11 items passed, 118 s
+   PASS  grid         7 of 7 items passed, 278 s
+   PASS  clocks       16 of 16 items passed, 287 s
+   PASS  constrained  19 of 19 items passed, 288 s
+   PASS  exceptions   3 of 3 items passed, 293 s
+   PASS  sdc          21 of 21 items passed, 299 s
+   PASS  routing      6 of 6 items passed, 348 s
+   PASS  rtl          6 of 6 items passed, 375 s
+   PASS  bench        15 of 15 items passed, 377 s
+   PASS  power        4 of 4 items passed, 383 s
+   PASS  macros       11 of 11 items passed, 387 s
+   PASS  coverage     3 of 3 items passed, 390 s
+   PASS  gatesim      22 of 22 items passed, 408 s
+   PASS  lvs          7 of 7 items passed, 482 s
+   PASS  ir           2 of 2 items passed, 624 s
+   PASS  mutants      2 of 2 items passed, 902 s
+   PASS  drc          3 of 3 items passed, 1239 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -303,7 +303,7 @@ make signoff
 
 The run's summary::
 
-   (68 min)
+   (66 min)
    build                              pass
    asu_lane                           pass
    asu_pool                           pass

@@ -27,21 +27,22 @@ integration, with the files of each revision, in
 [doc/integration.rst](doc/integration.rst). The patches of revisions B and C
 and their builds are described in [eco/README.rst](eco/README.rst).
 
-## Status: release 1.4, signed off (commit e2950b0)
+## Status: release 1.5, signed off (commit 6b500c7)
 
-Release 1.4 is commit e2950b0. `make signoff` on a clean checkout of that
+Release 1.5 is commit 6b500c7. `make signoff` on a clean checkout of that
 commit, with an empty build folder and four threads a step, rebuilt all
 three revisions at every level and gave SIGNOFF PASS with `--release` on
 all nine configurations, then passed every own check of every revision
-(`signoff: PASS`, 68 minutes 48 seconds on this machine, three
+(`signoff: PASS`, 66 minutes 1 second on this machine, three
 configurations side by side). The figures in this README come from that
-run unless a line names another. Release 1.4 keeps release 1.3's RTL, flow
+run unless a line names another. Release 1.5 keeps release 1.3's RTL, flow
 and constraints, and the run rebuilt its figures exactly. It adds the
-bench's sweep of the `selection` test, the reset-structure check on the
-synthesized and final netlists, the partitions' power in the targets check
-(Closed, below) and two measurements of the routed layouts
-([scripts/README.rst](scripts/README.rst)). Release 1.3 is commit
-d28c5c1, release 1.2 commit e137c13, release 1.1 commit 4b2b3f3 and
+bench's sweep of the `selection` test, five core resets in revision B's
+`core_reset` case, the reset-structure check on the synthesized and final
+netlists, the partitions' power in the targets check (Closed, below) and
+two measurements of the routed layouts
+([scripts/README.rst](scripts/README.rst)). Release 1.4 is commit e2950b0,
+release 1.3 commit d28c5c1, release 1.2 commit e137c13, release 1.1 commit 4b2b3f3 and
 release 1.0 commit e3e9b22; `make signoff` on a checkout of any of them
 rebuilds it.
 
@@ -145,11 +146,12 @@ changed nets in orange, every other wire as revision B routed it.
 
 ### Closed
 
-- Release 1.4 (commit e2950b0): SIGNOFF PASS with `--release` on all nine
+- Release 1.5 (commit 6b500c7): SIGNOFF PASS with `--release` on all nine
   configurations and every own check of every revision, from one `make
   signoff` on a clean checkout (above); `runs/signoff.csv` holds the
-  figures that the run's `record` checks matched, the same as release
-  1.3's (commit d28c5c1).
+  figures that the run's `record` checks matched, the same as releases
+  1.3 and 1.4 (commits d28c5c1 and e2950b0), with the same DEF files as
+  release 1.4's run.
 - The short core reset: the core side's ready level waits for the slave's
   synchronized ready, returned through a synchronizer that no core reset
   clears, to read low with the request low, so the rules of ASU interface,
@@ -195,6 +197,11 @@ changed nets in orange, every other wire as revision B routed it.
   release run the mutant checks of the lanes of all three revisions leave
   only the survivors listed in [tb/README.rst](tb/README.rst) (Known
   survivors), and none in the selector.
+- Revision B's `core_reset` case resets the core five times, on members in
+  every counter bank, with 0 to 18 hits in flight and the fall 0.1 to
+  0.8 ns after a `clk` edge, and passes with seeds 1 to 3 in both
+  simulators; both failing copies still fail ([run
+  record](runs/bench_revb_core_reset.rst)).
 - The partitions' power in the top's drop analysis: `make check-targets`
   holds the top configuration's figures to the partitions' own runs of the
   same revision and fails on a stale table.
@@ -203,7 +210,7 @@ changed nets in orange, every other wire as revision B routed it.
   targets, correlation and the hand-off SDC; hand-off views of every
   revision (`make handoff`, `handoff-revb`, `handoff-revc`).
 - `make signoff` runs the nine configurations three side by side with
-  five jobs each and four threads a step (69 minutes for the release run).
+  five jobs each and four threads a step (66 minutes for the release run).
 - Everything closed in release 1.2 and not named below.
 
 ### Open
@@ -271,8 +278,8 @@ it also applies the patches of revisions B and C, runs the design and bench
 checks on both revisions' lanes, and runs both revisions' benches on the
 simulator with the seven failing bench cases; it also runs the structural
 reset check on the RTL and on the synthesized netlists, each with its
-failing case. It took 6 minutes 27 seconds on a clean checkout of commit
-e2950b0 with an empty home folder, while the release run's build shared
+failing case. It took 6 minutes 34 seconds on a clean checkout of commit
+6b500c7 with an empty home folder, while the release run's build shared
 the machine. Later commits change no file that CI reads. A checkout that stands alone, as
 CI's does, has nothing for the sign-off command's lock comparison to
 compare with, so that check reads not applicable there.
